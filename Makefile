@@ -93,3 +93,12 @@ netlist-smoke: model
 
 coverage: model
 	$(MAKE) -C tb/top coverage
+
+# Hold and clock crossings on one routed seed of flow/pnr.sh
+.PHONY: sta
+SEED ?= 1
+STA_RUN = build/pnr_$(LANES)/seed$(SEED)
+
+sta:
+	$(PYTHON) tools/sta/check.py --netlist $(STA_RUN)/routed.json --sdf $(STA_RUN)/routed.sdf \
+	  --crossings doc/crossings.tsv --report $(STA_RUN)/sta.txt

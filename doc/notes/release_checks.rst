@@ -1,12 +1,14 @@
 Release checks
 ==============
 
-Three checks on the whole design run at a release rather than in CI,
-because each takes from a minute to hours. The four-state run shows that no
-control output is unknown once the resets have ended, the netlist smoke
+Four checks on the whole design run at a release rather than in CI,
+because each takes from a minute to an hour. The four-state run shows that
+no control output is unknown once the resets have ended, the netlist smoke
 test runs the top-level testbench's ``smoke`` case on the synthesized
 ``emulator_system``, and the coverage run measures how many RTL lines the
-top-level testbench reaches.
+top-level testbench reaches. ``make sta`` checks hold and every clock
+crossing on a routed seed against ``doc/crossings.tsv``, and is described
+in ``doc/notes/sta.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +16,7 @@ top-level testbench reaches.
    * - Target
      - Sources
      - Build folder
-     - Run time on one core
+     - Run time
    * - ``make fourstate``
      - ``tb/fourstate/``
      - ``build/fourstate/``
@@ -22,11 +24,15 @@ top-level testbench reaches.
    * - ``make netlist-smoke``
      - ``tb/gate/``
      - ``build/gate/``
-     - 8 minutes of synthesis and about 2.5 hours of C++ compilation
+     - about 50 minutes with 8 compiler jobs on a loaded machine
    * - ``make coverage``
      - ``coverage`` target of ``tb/top/Makefile``
      - ``build/coverage/``
      - about 6 minutes
+   * - ``make sta``
+     - ``tools/sta/``, ``doc/crossings.tsv``
+     - the routed seed's folder
+     - 3 s on the system trial, 27 s on a random design of the full size
 
 Four-state run
 --------------
@@ -132,30 +138,32 @@ Netlist smoke test
 ``flow/synth.sh`` (``read_verilog -DSYNTHESIS``, ``synth_ecp5 -nowidelut``),
 but with ``emulator_system`` on top, because the top-level testbench drives
 it. Yosys keeps ``$scopeinfo`` cells after flattening. They carry no logic
-and have no model, so they are deleted before ``write_verilog -noattr``. The
-netlist goes to ``build/gate/emulator_system.v``.
+and have no model, so they are deleted. The internal nets and cells are
+then renamed to short private names (``rename -hide``), and the netlist is
+written with ``write_verilog -noattr`` to ``build/gate/emulator_system.v``.
+The ports keep their names, and the bench reaches nothing else.
 
-.. list-table:: Cells in the netlist
+.. list-table:: Cells in the netlist of commit 58cc12f
    :header-rows: 1
 
    * - Cell
      - Count
      - Simulation model
    * - ``LUT4``
-     - 45,315
+     - 45,316
      - Yosys ``cells_sim.v``
    * - ``TRELLIS_FF``
      - 40,583
      - Yosys ``cells_sim.v``
    * - ``CCU2C``
-     - 5,432
+     - 5,438
      - Yosys ``cells_sim.v``
    * - ``TRELLIS_DPR16X4``
      - 1,480
      - Yosys ``cells_sim.v``
    * - ``DP16KD``
      - 115
-     - Yosys ``cells_sim.v``
+     - ``tb/gate/DP16KD.v``
    * - ``MULT18X18D``
      - 106
      - ``tb/gate/MULT18X18D.v``
@@ -164,51 +172,120 @@ netlist goes to ``build/gate/emulator_system.v``.
      - 2, 1, 1, 1, 18, 18, 18
      - ``tb/ecp5/``
 
+Cell models
+~~~~~~~~~~~
+
 The Yosys models are used where Yosys installs them (``yosys-config
 --datdir``). ``cells_sim.v`` pulls in its helpers by relative path, which
 Verilator does not search, so the target expands it with ``verilator -E``
 into ``build/gate/ecp5_cells.v`` at build time. Yosys has only a black box
-for ``MULT18X18D``, so ``tb/gate/MULT18X18D.v`` models it. It covers the
-parallel multiply with its input, pipeline and output registers, clock,
-enable and reset selection and synchronous reset, and stops the simulation
-if the bypass, the shift inputs or asynchronous resets are used. Before
-the netlist is built, ``make -C tb/gate multiplier`` checks the model. It
-runs ``registered_multiplier`` with and without ``SYNTHESIS`` in Icarus,
+for ``MULT18X18D``. Its ``DP16KD`` declares the ports and parameters but
+drives no output, so the target cuts it out of the expanded file and fails
+if it is still there. Both cells are modelled in ``tb/gate/``.
+
+``tb/gate/MULT18X18D.v`` covers the parallel multiply with its input,
+pipeline and output registers, clock, enable and reset selection and
+synchronous reset, and stops the simulation if the bypass, the shift inputs
+or asynchronous resets are used. ``make -C tb/gate multiplier`` checks it.
+It runs ``registered_multiplier`` with and without ``SYNTHESIS`` in Icarus,
 with and without input registers, for 20,000 cycles of random samples,
 gains and clears, and the products must be equal. A third run flips one
-gain bit on one cycle and must differ. The target then calls ``make -C
-tb/top smoke`` with ``DUT_SOURCES``, ``DUT_MODULE`` and ``OBJECTS`` pointing
-at the netlist.
+gain bit on one cycle and must differ.
+
+``tb/gate/DP16KD.v`` covers the settings that the Yosys block RAM mapping
+writes: both ports 9 or 18 bits wide with byte enables on ``ADx[1:0]``, or
+36 bits with port A writing and port B reading, no output register, each of
+the three write modes, clock enables, chip selects, clock inversion and
+synchronous or asynchronous output reset, and the ``INITVAL`` contents. It
+stops the simulation on other widths or on output registers. A read on one
+port in the cycle the other port writes the same word returns the old word.
+The device does not promise this, and the design never does it.
+
+``make -C tb/gate memory`` checks the model. ``tb/gate/memory_trial.v``
+holds the four memory shapes of the emulator: a delay line of 1,024 by 24
+bits with a read-write and a read port, as in ``delay_copy``, and the
+keyframe ring (2,048 by 22 and 18 bits) and targets (256 by 22 and 18 bits)
+with a read enable, as in ``keyframe_engine``. Yosys maps them to the same
+three ``DP16KD`` settings as in the emulator (18, 9 and 36 bits, read before
+write), and the target fails if one of them is missing. The bench fills
+every word, runs 20,000 cycles of random writes and reads, writes one word
+and reads every word back. The RTL and the netlist with the model must give
+the same 22,050 lines of output, and a run with one written bit flipped
+must differ. The check was also seen to fail with two faults planted in a
+copy of the model, read before write turned into no change and the two
+byte enables swapped.
+
+Build
+~~~~~
+
+The target builds the testbench itself rather than through
+``tb/top/Makefile``, whose settings compile one file at a time. It asks
+``tb/top/Makefile`` for its sources and Verilator options, so the two builds
+stay alike, and replaces ``-j 1 --output-groups 0`` by ``JOBS`` groups (8 by
+default). It stops if that setting is no longer there. Verilator writes
+about 1,200 small C++ files for the netlist, and each of them includes the
+class header of the whole design, so with one file per compiler run most of
+the time goes into reading that header. Hiding the internal names halves the
+header (25.5 MB to 13.7 MB), and the groups make it 16 compiler runs instead
+of about 1,200. ``TIMEOUT`` (3,600 s by default) bounds the simulation.
 
 Result
 ~~~~~~
 
-The model check passes, and the corrupted run differs on the two products
-that follow the flipped bit. Synthesis took 8 minutes 7 seconds.
-
-The smoke case has not run on the netlist, because the simulator could not
-be built in the time available. Verilator took about 5 minutes to translate
-the netlist and wrote 1,081 C++ files (230 MB). Each file takes about 8.5 s
-with the testbench's compiler settings, so the build needs about 2.5 hours
-on one core, and it was stopped after 14 files. A lower optimization level
-does not help, because one file compiled outside the build took 11.7 s at
-``-O0`` and 10.8 s at ``-O1``. Two ways to shrink the code were tried and
-stopped:
+The netlist was synthesized from commit 58cc12f, with only a testbench
+Makefile changed in the tree at that moment. The tree was in flux, with
+the control, tap, lane and read-path RTL being edited, so the netlist was
+simulated with the testbench of the same commit, taken with ``git archive``
+into a separate folder.
 
 .. list-table::
    :header-rows: 1
 
-   * - Attempt
-     - Outcome
-   * - flat netlist, Verilator with module inlining off (``-fno-inline``)
-     - translation still running after 20 minutes at 3.3 GB, stopped
-   * - hierarchical netlist (``synth_ecp5 -noflatten``, 2 minutes, 12.5 MB
-       of Verilog against 47.8 MB)
-     - Verilator inlined it again and wrote 1,118 files (453 MB), stopped
+   * - Run
+     - Build
+     - Smoke case
+   * - full names, ``tb/top`` settings, one job
+     - 1,081 files, about 8.5 s each, stopped after 14 files
+     - not run
+   * - hidden names, 8 groups, Yosys ``DP16KD``, split 20,000 and 1,000
+     - 16.5 minutes (4 to translate, 12 to compile)
+     - fails, 4,138 of 4,140 receiver words wrong
+   * - ``make netlist-smoke`` as it is now, with ``tb/gate/DP16KD.v``
+     - 31.5 minutes (10.5 to translate, 21 to compile)
+     - passes in 129 s, 0 of 4,140 words wrong
 
-The build has to be run with several compiler jobs at a release. The
-testbench's Verilator settings fix the job count at one, so this needs a
-setting for it in ``tb/top/Makefile``.
+The first run of the smoke case failed. Lane alignment, latency matching,
+mesh forwarding and the output offset were the same as in the RTL, but the
+receiver sums were wrong:
+
+.. code-block:: text
+
+    [2158] LATENCY_MATCH 00000601: H in use 1, measured 2
+    input offsets: output n + 94, node words n + 83, imports n + 83 (2998 mismatching receiver words)
+    [4511] pin to pin, zero-delay tap: local 638.000 ns, import from its mesh pin 465.000 ns, one hop 538.000 ns
+    compared 414 samples x 10 receivers: 4138 mismatching words, 0 missing
+    CASE smoke FAIL: 2 errors
+
+The RTL build of the same commit passes the case in 9 s, with 388.0 ns
+local and one hop. Everything that differs passes through block RAM (the
+delay lines and the keyframe store), and the Yosys ``DP16KD`` has no
+behaviour, so the netlist was not at fault. With ``tb/gate/DP16KD.v`` the
+case passes:
+
+.. code-block:: text
+
+    input offsets: output n + 94, node words n + 88, imports n + 86 (0 mismatching receiver words)
+    [4511] pin to pin, zero-delay tap: local 388.000 ns, import from its mesh pin 315.000 ns, one hop 388.000 ns
+    compared 414 samples x 10 receivers: 0 mismatching words, 0 missing
+    CASE smoke PASS
+    - Verilator: $finish at 226us; walltime 128.600 s; speed 2.653 us/s
+
+The whole target took 52 minutes 25 seconds of wall time with a load
+average of 18 to 42 on the 15-core machine: 3 minutes for the two model
+checks, 15.7 for synthesis, 31.5 for the simulator and 2 for the case. The
+simulator runs at 2.65 µs of simulated time a second, a tenth of the RTL
+build's speed. The two builds in the table ran under different loads and
+with different file splits, so their times do not compare the settings.
 
 Line coverage
 -------------

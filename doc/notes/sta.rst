@@ -369,6 +369,153 @@ is stopped, so its bound only keeps the route from growing unnoticed.
      - 282.65
      - 3.538
 
+Crossing list of the emulator
+-----------------------------
+
+``doc/crossings.tsv`` lists every clock crossing of ``emulator_top``. The
+core (``emulator_core`` and below) runs on ``clk_core`` alone, so every
+crossing sits in the clocking block, the register blocks and the host port.
+The bounds follow the kinds above, with periods of 8.333 ns (``clk_core``),
+16.667 ns (``clk_ctrl``) and 8.0 ns (``eth_rxc``, ``clk_eth_tx``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Clocks
+     - Kind
+     - Bound ns
+   * - core reset synchronizer, from the gearing sequencer
+     - ``clk_ctrl`` to ``clk_core``
+     - reset
+     - 8.333
+   * - receive reset synchronizer, from ``reset_ctrl``
+     - ``clk_ctrl`` to ``eth_rxc``
+     - reset
+     - 8.0
+   * - transmit reset synchronizer, from the domain reset request
+     - ``clk_ctrl`` to ``clk_eth_tx``
+     - reset
+     - 8.0
+   * - gearbox reset of the 36 IDDRX2F and ODDRX2F
+     - ``clk_ctrl`` to ``clk_core``
+     - static
+     - 8.333
+   * - register command and response FIFO pointers
+     - ``clk_ctrl`` and ``clk_core``, both ways
+     - gray
+     - 8.333
+   * - host request FIFO pointers (published commit pointer and read pointer)
+     - ``eth_rxc`` and ``clk_ctrl``, both ways
+     - gray
+     - 8.0
+   * - host response FIFO pointers
+     - ``clk_ctrl`` and ``clk_eth_tx``, both ways
+     - gray
+     - 8.0
+   * - flush handshakes of the four FIFOs, ``hold`` and echo
+     - both ways
+     - level
+     - destination period
+   * - MAC counters (four receive, two transmit)
+     - ``eth_rxc``, ``clk_eth_tx`` to ``clk_ctrl``
+     - gray
+     - 8.0
+
+The FIFO rows put a ``*`` after the FIFO name, so that they still match
+when the pointer logic moves into a submodule of the FIFO. The reset rows
+take any ``clk_ctrl`` register as source, because ``gearing_ready``,
+``reset_ctrl`` and the request flops are named after a different net in
+every netlist. The destination pattern and the ``LSR`` check still pin each
+of them to its synchronizer. The transmit synchronizer has two rows, because
+its last flop can be named after the reset net it drives
+(``host.eth_tx_reset_TRELLIS_FF_Q``). A reset row matches nothing where the
+top level ties the request low.
+
+The list also names, in comments, what is not timed: the FIFO memories from
+write to read register, the strobe reference (``CLKOS3`` sampled as data),
+the gearing between ``clk_edge`` and ``clk_core`` inside the I/O cells, the
+``CLKDIVF`` reset and the edge clock stop, and the board reset and PLL lock
+inputs. ``clk_eth_tx`` and ``clk_eth_tx_90`` are not joined by any data
+path in the emulator, because the TXC output cell takes only constants, so
+the ``related`` row of the probe has no counterpart here.
+
+Note that the MAC counters cross as gray codes but are cleared at reset in
+one step. A transmit reset alone (a reset request, or the Ethernet PLL
+losing lock) can therefore show a register read of the transmit counters a
+torn value within two ``clk_ctrl`` cycles of the reset. The receive counters
+are cleared only while ``clk_ctrl`` is itself in reset, so they are not
+affected.
+
+System trial
+~~~~~~~~~~~~
+
+The full design does not route yet, so the list is tested on a trial that
+has all of its crossings. The trial is ``emulator_top`` itself, with the
+core replaced by ``tests/cases/sta/core_stub.v``, which keeps the same ports
+and loops the lanes back in ``clk_core``. It is synthesized as
+``flow/synth.sh`` does it (``-DSYNTHESIS``, ``-nowidelut``) and placed with
+the pin constraints, so the cell names of the clocking, control and host
+logic are those of the full design. It has 1,991 flip-flops, 2,348
+``TRELLIS_COMB`` and 5 ``DP16KD`` after packing.
+
+We ran the trial on two trees, seed 1 each. On commit 58cc12f the domain
+reset requests are tied low in ``emulator_top``. The check passes with 212
+crossing paths, an empty list reports exactly those 212 as unlisted, and 21
+of the 23 rows match, the two transmit reset rows being the exception.
+Taking out any one of the 21 rows in turn makes the check fail on that
+row's paths (2 to 64 unlisted crossings each). On the working tree at the
+time, which was in flux, the FIFO pointer logic had moved into a shared
+module and a register block at the top drove the core and transmit reset
+requests. There the check passes with 218 paths and all 23 rows match, and
+taking out either transmit row or the core reset row fails it. The worst
+delays on 58cc12f were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Paths
+     - Worst ns
+     - Bound ns
+   * - core reset
+     - 3
+     - 2.071
+     - 8.333
+   * - receive reset
+     - 3
+     - 2.350
+     - 8.0
+   * - gearbox reset
+     - 36
+     - 4.613
+     - 8.333
+   * - gray pointers, eight rows
+     - 3 to 11 each
+     - 1.724
+     - 8.0 to 8.333
+   * - flush handshakes, eight rows
+     - 2 each
+     - 1.386
+     - 8.0 to 16.667
+   * - MAC counters, two rows
+     - 64 and 32
+     - 1.529
+     - 8.0
+
+On the working tree the transmit reset request took 1.809 ns against 8.0 ns.
+The names of the full design may still differ from the trial's, so the
+first ``make sta`` on a routed full design may need the patterns adjusted.
+
+Release target
+~~~~~~~~~~~~~~
+
+``make sta`` runs the check on one routed seed of ``flow/pnr.sh``
+(``build/pnr_24/seed1`` by default, ``SEED`` and ``LANES`` pick another)
+with ``doc/crossings.tsv`` and writes ``sta.txt`` beside the routed files.
+A missing netlist, SDF or list stops it with exit status 2. ``STA_RUN``
+points it at any other folder with ``routed.json`` and ``routed.sdf``.
+
 Run time
 --------
 
@@ -421,12 +568,18 @@ by hand from its SDF. Each failure is then shown once on an edited copy.
      - ``test_unknown_clocked_cell_is_an_error``
    * - malformed crossing list
      - ``test_bad_crossing_list_is_an_error``
+   * - crossing list of the emulator with a row taken out (three rows)
+     - ``test_system_trial_without_a_row_fails``
 
-``tests/sta/test_routed.py`` synthesizes and routes both trial designs into
-``build/sta/routed_test`` (about 20 s), checks that they pass, that a missing
-row and a tight bound fail, and that the longest paths agree with nextpnr. It
-fails when Yosys or nextpnr is missing.
+``tests/sta/test_routed.py`` synthesizes and routes the three trial designs
+into ``build/sta/routed_test`` (``STA_ROUTED_OUT`` moves it), checks that
+they pass, that a missing row and a tight bound fail, and that the longest
+paths agree with nextpnr. On the system trial it also checks that every row
+of ``doc/crossings.tsv`` matches a path. The three routes take about two
+minutes on a loaded machine, most of it for the system trial. The test fails
+when Yosys or nextpnr is missing. The trials read their control sources from
+``rtl/files.f``, so a file added to the control block is picked up.
 
-The full emulator has not been through the check yet, because no routed run
-has written an SDF, and its own crossing list ``doc/crossings.tsv`` is still
-to be written.
+The full emulator has not been through the check yet, because it does not
+route. Its crossing list has been checked on the system trial only (see
+below).
