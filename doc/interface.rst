@@ -24,8 +24,13 @@ time, so read data always comes back in order. Writes are posted, stream at
 one a cycle and reach the core in the order they were taken, and a core read
 sees every core write taken before it. ``reg_ready`` is low during a control
 reset, while a read is outstanding, and for core addresses while the
-command FIFO is full or flushing and for 48 ``clk_ctrl`` cycles after a
-TABLE_CLEAR write.
+command FIFO is full or flushing.
+
+DOMAIN_RESET and the two MDIO registers (0x0020 to 0x0022) are answered by
+``board_control`` in ``emulator_top``, which sits on the bus between the
+host port and ``emulator_system``. A testbench that drives the ``reg_*``
+ports of ``emulator_system`` does not reach them and reads zero there, as
+for any unmapped address below 0x0100.
 
 Reserved bits read as zero and must be written as zero. An access to an
 unmapped address reads zero and is ignored. A core read that a core reset
@@ -38,7 +43,8 @@ Control-domain registers
 
 The host counters are 16 bits wide, wrap around and are never cleared by a
 write. The receive and transmit counters restart at zero with their
-domain's reset and HOST_REPEATS with a control reset.
+domain's reset and HOST_REPEATS with a control reset. SCRATCH,
+DOMAIN_RESET and the two MDIO registers read zero after a control reset.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +103,27 @@ domain's reset and HOST_REPEATS with a control reset.
      - HOST_TX_FRAMES
      - R
      - [15:0] frames sent, [31:16] frames cut short for want of data
+   * - 0x0020
+     - DOMAIN_RESET
+     - RW
+     - Write [31:16] = 0x5245 with 1 in [0] to reset the core domain, in
+       [1] the control domain, in [2] the Ethernet transmit domain, after
+       the answer to the write (see domain resets below). A write with any
+       other value in [31:16] is ignored. Read [2:0] requests not yet
+       carried out
+   * - 0x0021
+     - MDIO_COMMAND
+     - RW
+     - Write: [15:0] data to write, [20:16] PHY register, [25:21] PHY
+       address, [26] read when 1, write when 0. Starts one management frame
+       unless MDIO_STATUS [16] is set, in which case it is ignored. Read: the
+       last command that started a frame
+   * - 0x0022
+     - MDIO_STATUS
+     - R
+     - [15:0] data of the last read, [16] busy, [17] the last MDIO_COMMAND
+       write was ignored because a frame was running, [18] no PHY drove the
+       turnaround bit of the last read (its data then reads 0xFFFF)
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -152,15 +179,18 @@ does. "Kept" means that a core reset leaves the register as it was.
      - TABLE_CLEAR
      - RW
      - Write any value to clear the shadow bank and its error bits. Read [0]
-       clear in progress (64 core cycles)
+       reads 1 in the 6 core cycles after the write and 0 from the 7th core
+       cycle after the last TABLE_CLEAR or SHADOW_SLOT write. In between it
+       can read either, while the loader writes lane selects
      - 0, a clear in progress goes on
    * - 0x0107
      - TABLE_ERROR
      - R
      - shadow table: [0] copy port used twice in a window cycle, [1] copy
        port read in its write cycle, [2] two receivers on one bus, [3]
-       field out of range, slot written twice or written during a clear.
-       Sticky, cleared only by TABLE_CLEAR, a write is ignored
+       field out of range or slot written twice, [4] both lanes of a
+       crossbar pair read one region in a window cycle. Sticky, cleared
+       only by TABLE_CLEAR, a write is ignored
      - 0, kept
    * - 0x0108
      - KEYFRAME_STATUS
@@ -336,7 +366,7 @@ Loading a table
 
 The packer writes the first four steps, and the host does the rest.
 
-#. Write TABLE_CLEAR. The next core access waits until the clear is done.
+#. Write TABLE_CLEAR. Slot writes may follow at once.
 #. Write UNIT_SOURCE for each unit whose source changes.
 #. Write SHADOW_SLOT for every enabled slot.
 #. Write GENERATION with the table's generation in [15:8].
@@ -390,13 +420,15 @@ Requests that meet
        reads, or of a stream the unit cannot hold
      - Refused, bit 9 set. A write of the current source is accepted and
        changes nothing. Any accepted write clears bit 9
-   * - TABLE_CLEAR followed at once by SHADOW_SLOT writes
-     - The bus holds every core access for 48 ``clk_ctrl`` cycles (800 ns)
-       after TABLE_CLEAR, longer than the 64-cycle clear (533 ns), so the
-       slot writes find the clear done. Control-domain registers are still
-       answered
+   * - TABLE_CLEAR followed at once by SHADOW_SLOT writes, and further
+       TABLE_CLEAR writes among them
+     - Exactly the result of the same writes spaced apart: each TABLE_CLEAR
+       empties the shadow bank and its error bits, and every slot write is
+       checked against the writes made since the last clear, in bus order.
+       No access waits. A read of TABLE_CLEAR can show bit 0 set, as stated
+       in the register map
    * - TABLE_ERROR or COMMIT read right after a SHADOW_SLOT write
-     - Bits 0, 1 and 3 include the write. Bit 2 (and COMMIT bit 2 through
+     - Bits 0, 1, 3 and 4 include the write. Bit 2 (and COMMIT bit 2 through
        it) includes only writes made at least four core cycles before the
        read
    * - LATENCY_MATCH write and an enable of the outputs in the same cycle
@@ -407,6 +439,22 @@ Requests that meet
    * - Register access during a core reset
      - Core accesses are not taken until the reset and the FIFO flush have
        ended. Control-domain registers are answered
+   * - DOMAIN_RESET write and other accesses
+     - Every access taken before the write, and every access later in the
+       same request, reaches its register before any reset starts. The
+       request is answered first. No later request starts until the resets
+       have ended, see domain resets. Only requests of the host port are
+       held back, so accesses that a testbench drives onto the bus inside
+       ``emulator_top`` meet the resets as the specification's reset plan
+       states
+   * - MDIO_COMMAND written while a frame runs
+     - Ignored, MDIO_STATUS [17] set, the running frame and MDIO_COMMAND
+       unchanged. The next write taken while MDIO_STATUS [16] reads 0 starts
+       a frame and clears [17]
+   * - MDIO_STATUS read while a frame runs
+     - [16] reads 1 from the cycle after the MDIO_COMMAND write. [15:0] and
+       [18] keep the last completed read until the frame ends, and a read
+       frame updates them when [16] falls
    * - Request frame with the sequence number of the last answered request
      - Answered from the response cache whatever its other fields, nothing
        executed, HOST_REPEATS counts it. Not after a BUSY answer, which is
@@ -418,6 +466,81 @@ Requests that meet
      - Handled one at a time in arrival order. The second waits in the
        4 KB request FIFO, and a frame that does not fit is dropped without
        an answer and counted in HOST_RX_OVERFLOWS
+
+Domain resets
+-------------
+
+The host resets the core, control or Ethernet transmit domain, or several of
+them, by writing DOMAIN_RESET. The write only records the request, and from
+then on the host port starts no new request. The request that carried the
+write runs to its end and is answered as usual, and the resets follow in
+this order:
+
+#. ``board_control`` waits until the host port's engine and the MDIO master
+   have both been idle for 1,024 ``clk_ctrl`` cycles (17.1 us) in a row.
+   That is long enough for the transmitter to send every queued response,
+   at most 270 words (8.6 us), so the answer has left the line before any
+   reset starts, and no management frame is ever cut.
+#. The core and Ethernet transmit requests that were asked for rise
+   together and stay high for 64 ``clk_ctrl`` cycles (1.07 us). Each domain
+   is in reset from the rising edge of its request until its synchronizer
+   releases it, two or three of its own clock cycles after the request
+   falls.
+#. A control request comes last. It is high for one cycle, and the control
+   domain, DOMAIN_RESET included, is then in reset for about four
+   ``clk_ctrl`` cycles.
+#. After a core or transmit reset alone, the port waits 128 more
+   ``clk_ctrl`` cycles (2.1 us), by which time both FIFO flushes have ended,
+   and then takes the next request.
+
+The next request therefore starts at most 1,216 ``clk_ctrl`` cycles
+(20.3 us) after the answer to the write has left the line, or that long
+after a running management frame ends if that is later. A READ of one
+register sent as soon as the answer arrives is answered within 22 us of
+the answer.
+
+For example, a WRITE_LIST that writes a core register, then 0x52450001 to
+DOMAIN_RESET, then another core register gets its OK answer with both
+writes done. About 17 us after the answer the core domain is reset for
+1.07 us, and a READ that the host sent as soon as the answer came in is
+run after that and sees the state after the reset.
+
+What each reset does inside the emulator is in the specification's reset
+plan. The host sees this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Seen by the host
+   * - [0] core
+     - The answer arrives. Requests that arrive meanwhile wait in the
+       request FIFO and run after the reset. The core registers change as
+       the specification's core reset plan states
+   * - [1] control
+     - The answer arrives. A request that arrives before the control reset
+       ends is dropped without an answer, because the reset flushes the
+       request FIFO and resets the receiver, and the host retries it as for
+       any missing answer. The retry runs once, because the reset clears the
+       response cache. SCRATCH, HOST_REPEATS and the MDIO registers read
+       zero, the receive counters restart, and the PHY stays out of reset,
+       so the link stays up
+   * - [2] Ethernet transmit
+     - The answer arrives and no frame is cut. Requests that arrive
+       meanwhile run after the reset. HOST_TX_FRAMES restarts at zero
+   * - several
+     - As each alone, in the order of the steps above
+
+The key in [31:16] keeps a write burst across the local registers from
+resetting anything. A write of the key with zero in [2:0] does nothing.
+Further DOMAIN_RESET writes made before the resets start add their bits. A
+read of DOMAIN_RESET through the host port always reads zero, because the
+port runs no request while one is waiting. After a control or transmit reset
+the response cache is empty, so a retry of the request that carried the
+write, sent because its answer was lost on the line, runs again and resets
+the domains a second time. A board reset or a loss of lock of the main PLL
+before the resets start drops the request with the rest of the control
+domain.
 
 Host frames
 -----------
@@ -543,6 +666,54 @@ bytes including the FCS, the FCS is right, the destination is the port's
 address or broadcast, the EtherType is 0x88B5, and the whole frame found
 room in the request FIFO. Any other frame gets no answer and is counted.
 
+PHY management
+--------------
+
+``board_control`` drives the PHY's management interface (IEEE 802.3 clause
+22) on ``eth_mdc`` and ``eth_mdio``. A write to MDIO_COMMAND starts one
+frame, and the host reads MDIO_STATUS until bit 16 reads 0. Each frame is
+the standard one (32 preamble ones, start, opcode, PHY address, register,
+turnaround, 16 data bits, most significant bit first), followed by one idle
+bit, so bit 16 stays set for 65 bit times (1,950 ``clk_ctrl`` cycles,
+32.5 us). MDIO_COMMAND has no key, so a write burst across 0x0021 starts
+a frame, and a host should not write the local registers in bulk. To write
+0x1140 to register 0 of the PHY at address 3, for
+example, the host writes 0x00601140 to MDIO_COMMAND. To read register 1,
+it writes 0x04610000 and reads the data from MDIO_STATUS [15:0] once bit 16
+is clear.
+
+Both pins leave ``clk_ctrl`` flops, so their phase at the pins is set by
+the divider below, and the routed delays change it only by the skew between
+the two outputs, a few nanoseconds against 250 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Timing
+   * - ``eth_mdc``
+     - ``clk_ctrl`` divided by 30, 2.0 MHz (500 ns). Low for the first 15
+       cycles of a bit and high for the last 15, low between frames
+   * - ``eth_mdio`` driven by us
+     - Changes with the falling edge of MDC, so it is stable for 250 ns
+       before and after each rising edge. Driven from the first preamble bit
+       to the register address of a read and to the last data bit of a
+       write, released during the turnaround and data of a read and between
+       frames
+   * - ``eth_mdio`` driven by the PHY
+     - Taken through two flops, so the pin is sampled two ``clk_ctrl``
+       cycles (33 ns) before MDC rises. The PHY's output delay of at most
+       300 ns after the previous rising edge leaves 167 ns
+   * - ``eth_reset_n``
+     - Follows ``board_reset_n`` alone. The host resets the PHY through its
+       control register
+
+A control reset from a loss of lock of the main PLL can cut a frame short,
+and MDIO is then released. The PHY may take the next frame's preamble as
+the rest of a cut write and write ones into its register, so the host
+rewrites that register after such a reset. The board reset resets the PHY
+as well, so it leaves no such case.
+
 Lanes at the pins
 -----------------
 
@@ -633,7 +804,10 @@ the next load (the packer's ``--current``). The table above gives::
     write 0x0104 0x00000c00                         # GENERATION
 
 Slot 61 is lane 10 in window cycle 1, and its entry 0x0df has enable and
-new set, receiver 7, unit 3, copy 0 and delay 0. The writes always come in
+new set, receiver 7, unit 3, copy 0 and delay 0. A kept tap that the packer
+moved to another copy of its unit carries the comment ``kept, copy N
+before`` after the register name, with ``N`` its copy in the current
+placement. The writes always come in
 this order: TABLE_CLEAR, a UNIT_SOURCE write for each unit whose source
 changes, the enabled slots in ascending order, and GENERATION. The packer
 does not write COMMIT. Without ``--current`` the packer assumes the state
@@ -678,6 +852,10 @@ measured, and the lab must confirm them.
        2 ns by the PHY and no transmit delay added by the PHY (TXC leaves
        2 ns after the data)
      - RGMII receive sampling and transmit timing
+   * - PHY management
+     - MDIO pulled up on the board (about 1.5 kOhm to 2.5 V), PHY address
+       set by strapping and known to the host
+     - MDIO idle level, absent-PHY flag in MDIO_STATUS
    * - lane cell timing
      - a received bit reaches the fabric in the cycle after it is sampled,
        and a transmitted group starts one edge-clock cycle after the core

@@ -40,18 +40,24 @@ module emulator_top #(
     wire        clk_eth_tx_90;
     wire        reset_eth_tx;
     wire        reg_valid;
+    wire        system_valid;
     wire        reg_write;
     wire [15:0] reg_address;
     wire [31:0] reg_write_data;
     wire        reg_ready;
+    wire        system_ready;
     wire        reg_read_valid;
+    wire        system_read_valid;
     wire [31:0] reg_read_data;
+    wire [31:0] system_read_data;
     wire [255:0] host_status;
-
-    // Domain reset requests come only from the board reset in this image
-    wire core_reset_request = 1'b0;
-    wire ctrl_reset_request = 1'b0;
-    wire eth_tx_reset_request = 1'b0;
+    wire        host_idle;
+    wire        host_pause;
+    wire        core_reset_request;
+    wire        ctrl_reset_request;
+    wire        eth_tx_reset_request;
+    wire        mdio_out;
+    wire        mdio_drive;
 
     emulator_system #(.LANES(LANES)) system (
         .refclk              (refclk),
@@ -67,13 +73,13 @@ module emulator_top #(
         .clk_core            (clk_core),
         .clk_ctrl            (clk_ctrl),
         .reset_ctrl          (reset_ctrl),
-        .reg_valid           (reg_valid),
+        .reg_valid           (system_valid),
         .reg_write           (reg_write),
         .reg_address         (reg_address),
         .reg_write_data      (reg_write_data),
-        .reg_ready           (reg_ready),
-        .reg_read_valid      (reg_read_valid),
-        .reg_read_data       (reg_read_data),
+        .reg_ready           (system_ready),
+        .reg_read_valid      (system_read_valid),
+        .reg_read_data       (system_read_data),
         .host_status         (host_status),
         .clk_eth_tx          (clk_eth_tx),
         .clk_eth_tx_90       (clk_eth_tx_90),
@@ -113,12 +119,40 @@ module emulator_top #(
         .reg_ready     (reg_ready),
         .reg_read_valid(reg_read_valid),
         .reg_read_data (reg_read_data),
-        .host_status   (host_status)
+        .host_status   (host_status),
+        .request_pause (host_pause),
+        .idle          (host_idle)
     );
 
-    // PHY management is left to the PHY's strapping; the PHY leaves reset with the control domain
-    assign eth_mdc = 1'b0;
-    assign eth_mdio = 1'bz;
-    assign eth_reset_n = ~reset_ctrl;
+    // domain resets and PHY management
+    board_control board (
+        .clk_ctrl            (clk_ctrl),
+        .ctrl_reset          (reset_ctrl),
+        .reg_valid           (reg_valid),
+        .reg_write           (reg_write),
+        .reg_address         (reg_address),
+        .reg_write_data      (reg_write_data),
+        .reg_ready           (reg_ready),
+        .reg_read_valid      (reg_read_valid),
+        .reg_read_data       (reg_read_data),
+        .system_valid        (system_valid),
+        .system_ready        (system_ready),
+        .system_read_valid   (system_read_valid),
+        .system_read_data    (system_read_data),
+        .host_idle           (host_idle),
+        .host_pause          (host_pause),
+        .core_reset_request  (core_reset_request),
+        .ctrl_reset_request  (ctrl_reset_request),
+        .eth_tx_reset_request(eth_tx_reset_request),
+        .mdc                 (eth_mdc),
+        .mdio_out            (mdio_out),
+        .mdio_drive          (mdio_drive),
+        .mdio_in             (eth_mdio)
+    );
+
+    assign eth_mdio = mdio_drive ? mdio_out : 1'bz;
+
+    // The PHY leaves reset with the board alone, so a control reset keeps the link up.
+    assign eth_reset_n = board_reset_n;
 
 endmodule

@@ -22,11 +22,14 @@ rtl/tap/row_bus.v
 rtl/tap/tap_lane.v
 rtl/tap/tap_path.v
 rtl/control/async_fifo.v
+rtl/control/board_control.v
 rtl/control/control_regs.v
 rtl/control/crc32_byte.v
 rtl/control/fifo_flush.v
+rtl/control/fifo_pointers.v
 rtl/control/host_engine.v
 rtl/control/host_port.v
+rtl/control/mdio_master.v
 rtl/control/packet_fifo.v
 rtl/control/rgmii_rx.v
 rtl/control/rgmii_tx.v

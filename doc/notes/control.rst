@@ -18,11 +18,18 @@ The RTL is in ``rtl/control/``:
    * - ``control_regs``
      - local registers, command and response FIFOs, core bus master
    * - ``async_fifo``
-     - dual-clock FIFO with gray pointers and a registered first-word output
-   * - ``fifo_flush``
-     - one side of the FIFO reset handshake
+     - dual-clock FIFO with a registered first-word output
    * - ``packet_fifo``
      - dual-clock FIFO that passes only committed packets
+   * - ``fifo_pointers``
+     - pointer synchronizers, read side and flush handshake of both FIFOs
+   * - ``fifo_flush``
+     - one side of the FIFO reset handshake
+   * - ``board_control``
+     - DOMAIN_RESET and its reset sequence, MDIO registers, bus split at
+       the top level
+   * - ``mdio_master``
+     - clause 22 management frames on ``eth_mdc`` and ``eth_mdio``
    * - ``host_port``, ``host_engine``, ``rgmii_rx``, ``rgmii_tx``,
        ``crc32_byte``
      - Ethernet host port (see ``host.rst``)
@@ -122,15 +129,58 @@ Clock-domain crossings
 ----------------------
 
 Every crossing of the control block and the host port goes through a FIFO,
-apart from the host port's counters. Each FIFO crosses only gray-coded
-pointers and the handshake bits. The data words sit in RAM written in the
-source clock and read in the destination clock, LUT RAM (TRELLIS_DPR16X4) for
-the register FIFOs and block RAM for the host FIFOs.
+apart from the host port's counters and the domain reset requests. Each FIFO
+crosses only gray-coded pointers and the handshake bits. Both FIFO types
+keep their memory and write pointer and share ``fifo_pointers`` for the
+rest: the two synchronizers, the read pointer and output-valid flag, and the
+two ``fifo_flush`` sides. ``async_fifo`` hands it its write pointer, and
+``packet_fifo`` its published commit pointer. The data words sit in RAM
+written in the source clock and read in the destination clock, LUT RAM
+(TRELLIS_DPR16X4) for the register FIFOs and block RAM for the host FIFOs.
 
 Every crossing, with its synchronizer and the bound that the routed-delay
 check holds it to, is listed in the specification. The command FIFO holds
 16 entries and the response FIFO 4, and both also keep one entry in their
 output register.
+
+Top-level registers
+-------------------
+
+``board_control`` sits in ``emulator_top`` between the host port and
+``emulator_system``. It answers 0x0020 to 0x0027 in the next cycle and
+passes every other access through, so the host sees one register bus. It
+keeps the one-read rule of the bus by refusing its own accesses while a read
+of ``emulator_system`` is outstanding. The registers and the sequence are
+in the interface.
+
+A DOMAIN_RESET write only sets bits in ``waiting`` and raises
+``host_pause``, which keeps the host engine from leaving its idle state.
+The sequencer then counts cycles in which the engine is idle and the MDIO
+master is not busy, and starts again from zero whenever either is not. We
+count from the engine rather than from the response FIFO because a stalled
+transmitter must not block a reset that may be the host's way out. The
+1,024 cycles cover the worst queue in the response FIFO: a READ of 256
+words (263 stream words) followed by the 7 words of the answer to the
+reset write, 270 words at four ``clk_eth_tx`` cycles each, 8.6 us, plus the
+frame's padding, FCS and gap.
+
+The core and transmit requests then stay high for 64 cycles, and the
+control request is set last. It clears in our own reset one cycle later, so
+the reset is short but seen everywhere, and the same reset clears the
+sequencer. Without a control reset we hold ``host_pause`` for 128 more
+cycles, which covers the register FIFO flush after a core reset and the
+response FIFO flush after a transmit reset (each under 20 cycles).
+
+DOMAIN_RESET takes a write only with 0x5245 in bits 31 to 16. Without the
+key a host that writes a burst from SCRATCH upwards, as a quick way to fill
+a frame, would reset the emulator.
+
+``mdio_master`` runs a 30-cycle bit: MDC is low for cycles 0 to 14 and
+high for 15 to 29, and MDIO changes at the start of the bit. A frame is 32
+counted preamble bits, the 32 shifted frame bits and one idle bit. In a
+read it samples the second turnaround bit (zero from a PHY, one from the
+pull-up when none answers) and the 16 data bits at the rising edges, and
+copies them into MDIO_STATUS when the frame ends.
 
 Reset of one domain
 -------------------
@@ -176,11 +226,11 @@ it has seen ``hold``, are dropped by the flush and never delivered.
 Verification
 ------------
 
-``make -C tb/control test`` builds the three testbenches with Icarus into
-``build/control`` and runs them with several clock pairs (``host_port_tb``
-is described in ``host.rst``). Both clocks drift
-by 4% with 1% jitter, so the phase between them keeps moving. Each run ends
-with ``N passed, M failed`` and exits non-zero on any failure.
+``make -C tb/control test`` builds the four testbenches with Icarus into
+``build/control`` (or the folder given as ``BUILD``) and runs them with
+several clock pairs (``host_port_tb`` is described in ``host.rst``). Both
+clocks drift by 4% with 1% jitter, so the phase between them keeps moving.
+Each run ends with ``N passed, M failed`` and exits non-zero on any failure.
 
 ``async_fifo_tb`` writes a counting sequence and checks that the reader gets
 it in order without loss or duplicates, except that a flush drops the
@@ -194,6 +244,20 @@ against the accesses taken, in order, allowing only commands taken just
 before a reset to be dropped. It checks every read value and the reset rules
 above, including an access offered in the first cycle after each reset.
 
+``slot_loader_tb`` tests the read path's table loader here, because the
+loader's clear is what lets the register bus do without a hold after
+TABLE_CLEAR. It sends 300 rounds of a TABLE_CLEAR followed at once by up to
+40 SHADOW_SLOT writes (15% of them illegal, some to a slot already written,
+some above ``SLOTS``), with occasional gaps, reads and a second clear in the
+middle, and swaps the banks now and then while the loader is idle. An
+instant model of the specified checks, the crossbar pair rule included,
+gives the error bits, which are compared every cycle as a register read sees
+them, and the unit maps, and once the loader is idle the lane selects and
+delay tables of the shadow bank are compared with the model's entries. It
+also checks that at most five lane selects wait, that TABLE_CLEAR bit 0
+reads 1 for exactly six cycles after a lone clear, and that it never reads 1
+more than six cycles after the last clear or slot write.
+
 ``make -C tb/control planted`` runs the planted faults in
 ``tb/control/planted.sh`` and fails unless each check it names fails.
 
@@ -203,13 +267,17 @@ above, including an access offered in the first cycle after each reset.
    * - Run
      - Result
    * - ``async_fifo_tb``, 5 clock pairs, depth 8, and depth 4
-     - 2,689 to 6,898 checks each, 0 failed
+     - 2,705 to 6,914 checks each, 0 failed
    * - ``control_regs_tb``, 3 clock pairs, 24 lanes, and 26 lanes
-     - 2,979 to 3,299 checks each, 0 failed
+     - 2,967 to 3,236 checks each, 0 failed
+   * - ``slot_loader_tb``, two seeds at 24 lanes, one at 26
+     - 33,773 to 34,979 checks each, 0 failed, TABLE_CLEAR bit 0 at most
+       6 cycles after the last write
    * - Random clock pairs (30 for the FIFO, 30 for the registers)
-     - 0 failed
-   * - Planted faults, including the host port's
-     - 25 of 25 caught
+     - 0 failed, run before the FIFO pointer logic moved into
+       ``fifo_pointers`` and not repeated since
+   * - Planted faults, including the host port's and the loader's
+     - 34 of 34 caught
 
 The simulations do not model metastability, so a synchroniser never resolves
 late. The handshake has at least one full round trip of margin wherever a
@@ -242,12 +310,13 @@ Resources and timing
      - 296
      - 21 DPR16X4
 
-We expect about 250 LUTs: the local read multiplexer, the pointer
-increments and comparisons, and the LUT RAM write decoding. No EBR or
-multiplier is used. The out-of-context run (``make -C tb/control ooc``,
-record in ``runs/control_ooc/``) gives 294 FF, 299 LUT and carry cells and
-21 LUT RAM blocks, with 203 MHz on ``clk_ctrl`` and 248 MHz on ``clk_core``
-against targets of 80 and 160 MHz.
+We expect about 250 LUTs: the local read multiplexer, the pointer increments
+and comparisons, and the LUT RAM write decoding. No EBR or multiplier is
+used. ``board_control`` with its MDIO master synthesizes (Yosys
+``synth_ecp5``) to 191 LUT4, 16 carry cells and 164 FF. The out-of-context
+run (``make -C tb/control ooc``, record in ``runs/control_ooc/``) gives 294
+FF, 299 LUT and carry cells and 21 LUT RAM blocks, with 203 MHz on
+``clk_ctrl`` and 248 MHz on ``clk_core`` against targets of 80 and 160 MHz.
 
 Decisions left open by the specification
 ----------------------------------------

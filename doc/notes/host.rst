@@ -16,8 +16,9 @@ Frames travel through three clock domains:
 #. ``rgmii_tx`` (``clk_eth_tx``) sends the response with preamble, padding
    and FCS.
 
-``host_port`` ties these together and drives ``control_regs`` as the master
-of the register bus.
+``host_port`` ties these together and drives the register bus as its
+master. In ``emulator_top`` the bus passes ``board_control`` (see
+``control.rst``) on its way to ``control_regs``.
 
 Frames, requests and counters
 -----------------------------
@@ -46,6 +47,17 @@ ahead, and it stays ahead because it writes faster than the line drains.
 
 What each reset does to the host port is in the specification's reset
 plan.
+
+Two signals serve the host's own domain resets. ``idle`` is high while the
+engine waits for a request, and while ``request_pause`` is high the engine
+finishes the request it has and then stays idle, so frames that arrive wait
+in the request FIFO. ``board_control`` raises the pause with a DOMAIN_RESET
+write and holds it until the resets have ended.
+
+The PHY's reset pin follows the board reset alone. We do not tie it to the
+control reset, because that would drop the link for every reset the host
+asks for, and a PHY wants a reset pulse of milliseconds, far longer than
+ours. The host can reset the PHY through MDIO instead.
 
 A frame that starts in the first cycle after a receive reset is received
 normally when the reset lasted long enough for the FIFO handshake to finish
@@ -82,15 +94,34 @@ reset and the retry after it, a receive reset in mid-frame, a transmit reset
 in mid-response, a control reset in mid-request, and a request in the first
 cycle after each of these resets.
 
+``board_control`` sits between the host port and ``control_regs`` in this
+testbench as in ``emulator_top``, and every domain reset passes a
+``reset_sync`` as at the top, with the receive side following the control
+domain. A PHY model answers MDIO frames at address 3, checks the MDC and
+MDIO timing at the pins and flags contention. The sequence adds an MDIO
+write and read back, a command while busy, a read of an absent PHY, a write
+burst across the local registers (which must reset nothing), a core, a
+transmit and a control reset requested through DOMAIN_RESET (each with a
+request sent as soon as the answer arrives), all three at once, and a
+control reset requested while an MDIO frame runs.
+
 .. list-table:: Results
    :header-rows: 1
 
    * - Run
      - Result
    * - ``host_port_tb``, three receive clock periods
-     - 199 checks each, 0 failed
+     - 713 checks each, 0 failed
+   * - Reset from the host, after the end of the answer on the line
+     - core reset 16.4 to 16.5 us later and 1,042 to 1,046 ns long, the
+       next request answered 20.8 us after the answer, with ``clk_ctrl``
+       drifting by 6%
+   * - MDIO at the pins, with ``clk_ctrl`` up to 6% fast
+     - MDC period 470 ns, high and low 235 ns, MDIO setup and hold 235 ns
    * - Planted faults (FCS check forced good, cache disabled, padding
-       broken)
+       broken, pause ignored, quiet time of 4 cycles, control reset
+       skipped, DOMAIN_RESET key ignored, MDIO bits shifted, MDC high after
+       3 cycles)
      - each caught
 
 Resources

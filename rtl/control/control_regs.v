@@ -48,7 +48,6 @@ module control_regs #(
     reg         read_pending;
     reg  [31:0] scratch;
     reg  [31:0] local_data;
-    reg  [5:0]  clear_hold;
 
     wire local_access = reg_address[15:8] == 8'h00;
 
@@ -88,11 +87,8 @@ module control_regs #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // control-domain side
-    // A table clear walks the shadow bank's records for 64 core cycles, and a
-    // slot written meanwhile would be flagged. Core accesses therefore wait 48
-    // control cycles after a TABLE_CLEAR, so the host need not poll its busy bit.
     assign reg_ready = !ctrl_reset && !read_pending
-                       && (local_access || (command_ready && !response_flush && clear_hold == 6'd0));
+                       && (local_access || (command_ready && !response_flush));
 
     wire accept = reg_valid && reg_ready;
 
@@ -109,17 +105,11 @@ module control_regs #(
     always @(posedge clk_ctrl) begin
         if (ctrl_reset) begin
             scratch        <= 32'd0;
-            clear_hold     <= 6'd0;
             read_pending   <= 1'b0;
             reg_read_valid <= 1'b0;
             reg_read_data  <= 32'd0;
         end else begin
             reg_read_valid <= 1'b0;
-
-            if (accept && reg_write && reg_address == 16'h0106)
-                clear_hold <= 6'd48;
-            else if (clear_hold != 6'd0)
-                clear_hold <= clear_hold - 6'd1;
 
             if (accept && local_access && reg_write && reg_address[7:0] == 8'h03)
                 scratch <= reg_write_data;

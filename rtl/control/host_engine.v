@@ -31,6 +31,9 @@ module host_engine #(
     input             reg_read_valid,
     input      [31:0] reg_read_data,
 
+    input             pause,
+    output            idle,
+
     output reg [15:0] repeats
 );
     localparam [7:0] VERSION    = 8'd1;
@@ -130,7 +133,7 @@ module host_engine #(
             case (state)
                 IDLE: begin
                     copy_index <= 9'd0;
-                    if (rx_valid)
+                    if (rx_valid && !pause)
                         state <= COPY;
                 end
 
@@ -316,5 +319,6 @@ module host_engine #(
     end
 
     assign tx_valid = output_valid && state == STREAM;
+    assign idle     = state == IDLE;
     assign tx_data  = stream_word;
 endmodule

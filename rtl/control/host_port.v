@@ -2,7 +2,8 @@
 // Received frames cross from clk_eth_rx to clk_ctrl in a packet FIFO, so the
 // engine only sees whole frames that passed the CRC and address checks.
 // Responses cross from clk_ctrl to clk_eth_tx in a plain FIFO. The MAC
-// counters cross as gray codes and are read through control_regs.
+// counters cross as gray codes and are read through control_regs. While
+// request_pause is high the engine finishes its request and starts no other.
 module host_port #(
     parameter [47:0] MAC_ADDRESS = 48'h02_00_00_00_00_01
 ) (
@@ -28,7 +29,9 @@ module host_port #(
     input          reg_read_valid,
     input  [31:0]  reg_read_data,
 
-    output [255:0] host_status
+    output [255:0] host_status,
+    input          request_pause,
+    output         idle
 );
     localparam [15:0] ETHER_TYPE = 16'h88B5;
 
@@ -116,6 +119,8 @@ module host_port #(
         .reg_ready      (reg_ready),
         .reg_read_valid (reg_read_valid),
         .reg_read_data  (reg_read_data),
+        .pause          (request_pause),
+        .idle           (idle),
         .repeats        (repeats)
     );
 

@@ -2,8 +2,8 @@
 // The writer commits a packet after its last entry or discards it, and the
 // reader only sees committed entries. A commit moves the committed pointer by
 // many entries at once, so the pointer that crosses is stepped after it one
-// entry per write clock and stays a proper gray sequence. Resets flush the
-// FIFO as in async_fifo.
+// entry per write clock and stays a proper gray sequence. The crossing, the
+// reset flush and the read side are in fifo_pointers.
 module packet_fifo #(
     parameter WIDTH = 35,
     parameter ADDRESS_WIDTH = 10
@@ -43,47 +43,28 @@ module packet_fifo #(
     reg  [POINTER_WIDTH-1:0] commit_binary;
     reg  [POINTER_WIDTH-1:0] publish_binary;
     reg  [POINTER_WIDTH-1:0] publish_gray;
-    reg  [POINTER_WIDTH-1:0] read_gray_meta;
-    reg  [POINTER_WIDTH-1:0] read_gray_sync;
     reg  [POINTER_WIDTH-1:0] read_binary_seen;
 
-    reg  [POINTER_WIDTH-1:0] read_binary;
-    reg  [POINTER_WIDTH-1:0] read_gray;
-    reg  [POINTER_WIDTH-1:0] publish_gray_meta;
-    reg  [POINTER_WIDTH-1:0] publish_gray_sync;
+    wire [POINTER_WIDTH-1:0] read_gray_sync;
+    wire                     write_clear;
+    wire                     fetch;
+    wire [ADDRESS_WIDTH-1:0] read_address;
     reg  [WIDTH-1:0]         output_data;
-    reg                      output_valid;
 
-    wire write_hold;
-    wire write_echo;
-    wire write_clear;
-    wire read_hold;
-    wire read_echo;
-    wire read_clear;
-
-    // reset handshake
-    fifo_flush write_control (
-        .clock             (write_clock),
-        .reset             (write_reset),
-        .peer_hold         (read_hold),
-        .peer_echo         (read_echo),
-        .peer_pointer_zero (read_gray_sync == {POINTER_WIDTH{1'b0}}),
-        .hold              (write_hold),
-        .echo              (write_echo),
-        .flush             (write_flush),
-        .clear_pointer     (write_clear)
-    );
-
-    fifo_flush read_control (
-        .clock             (read_clock),
-        .reset             (read_reset),
-        .peer_hold         (write_hold),
-        .peer_echo         (write_echo),
-        .peer_pointer_zero (publish_gray_sync == {POINTER_WIDTH{1'b0}}),
-        .hold              (read_hold),
-        .echo              (read_echo),
-        .flush             (read_flush),
-        .clear_pointer     (read_clear)
+    fifo_pointers #(.ADDRESS_WIDTH(ADDRESS_WIDTH)) pointers (
+        .write_clock    (write_clock),
+        .write_reset    (write_reset),
+        .write_gray     (publish_gray),
+        .read_gray_sync (read_gray_sync),
+        .write_flush    (write_flush),
+        .write_clear    (write_clear),
+        .read_clock     (read_clock),
+        .read_reset     (read_reset),
+        .read_ready     (read_ready),
+        .fetch          (fetch),
+        .read_address   (read_address),
+        .read_valid     (read_valid),
+        .read_flush     (read_flush)
     );
 
     // write side
@@ -99,8 +80,6 @@ module packet_fifo #(
     assign write_ready = !write_flush && !almost_full;
 
     always @(posedge write_clock) begin
-        read_gray_meta   <= read_gray;
-        read_gray_sync   <= read_gray_meta;
         read_binary_seen <= gray_to_binary(read_gray_sync);
         almost_full      <= write_used >= DEPTH - 1'b1;
 
@@ -128,34 +107,10 @@ module packet_fifo #(
         end
     end
 
-    // read side
-    wire empty = read_gray == publish_gray_sync;
-    wire fetch = !read_flush && !empty && (!output_valid || read_ready);
-    wire [POINTER_WIDTH-1:0] read_binary_next = read_binary + 1'b1;
-
-    always @(posedge read_clock) begin
-        publish_gray_meta <= publish_gray;
-        publish_gray_sync <= publish_gray_meta;
-
+    // output register
+    always @(posedge read_clock)
         if (fetch)
-            output_data <= memory[read_binary[ADDRESS_WIDTH-1:0]];
+            output_data <= memory[read_address];
 
-        if (read_flush)
-            output_valid <= 1'b0;
-        else if (fetch)
-            output_valid <= 1'b1;
-        else if (read_ready)
-            output_valid <= 1'b0;
-
-        if (read_clear) begin
-            read_binary <= {POINTER_WIDTH{1'b0}};
-            read_gray   <= {POINTER_WIDTH{1'b0}};
-        end else if (fetch) begin
-            read_binary <= read_binary_next;
-            read_gray   <= read_binary_next ^ (read_binary_next >> 1);
-        end
-    end
-
-    assign read_valid = output_valid && !read_flush;
-    assign read_data  = output_data;
+    assign read_data = output_data;
 endmodule

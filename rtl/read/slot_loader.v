@@ -4,8 +4,9 @@
 // entry for one copy port and a lane select, both written into the shadow
 // bank. Port use and written slots are tracked per bank so that a port used
 // twice, a read in a write cycle, a field out of range or a second write to
-// a slot is flagged. TABLE_CLEAR walks the shadow bank's bookkeeping and
-// lane selects back to zero.
+// a slot is flagged. TABLE_CLEAR empties the shadow bank's bookkeeping at
+// once and writes its lane selects back to zero over six cycles, while slot
+// writes that follow at once queue their lane selects behind it.
 //
 // Nothing here is reset by the core reset, because the specification keeps
 // both table banks across it. Registers start from their configuration
@@ -69,7 +70,8 @@ module slot_loader #(
     wire        port_b = (lane >= LANES_A);
     wire [5:0]  use_index = {unit, 1'b0} + {1'b0, unit} + {4'd0, copy};
 
-    wire range = receiver > 4'd9 || unit > 5'd17 || copy > 2'd2 || delay > 10'd1000;
+    wire range = receiver > 4'd9 || unit > 5'd17 || copy > 2'd2 || delay > 10'd1000
+                 || bus_write_data[31:23] != 9'd0;
     wire write_cycle = (copy == 2'd0 && !port_b && cycle == 3'd4)
                     || (copy == 2'd1 &&  port_b && cycle == 3'd4)
                     || (copy == 2'd2 && !port_b && cycle == 3'd5);
@@ -104,68 +106,60 @@ module slot_loader #(
         check_write_cycle <= enable && write_cycle;
     end
 
-    // bookkeeping, per bank: ports used (one word per unit and copy, bit
-    // port * 6 + cycle) and slots written (16 slots a word)
-    reg [11:0] port_use [0:127];
+    // Bookkeeping, per bank: ports used (one word per unit, 12 bits for each
+    // copy, bit port * 6 + cycle) and slots written (16 slots a word). Each
+    // word has a flag in flip-flops that says it was written since the last
+    // clear, so a clear takes one cycle and the next slot can be checked
+    // straight away. One word per unit rather than per copy keeps the flags
+    // few.
+    localparam integer WRITTEN_WORDS = (SLOT_COUNT + 15) / 16;
+    localparam [3:0]   WORDS = WRITTEN_WORDS[3:0];
+
+    reg [35:0] port_use [0:63];
     reg [15:0] slot_written [0:31];
+    reg [17:0] use_fresh [0:1];
+    reg [WRITTEN_WORDS-1:0] written_fresh [0:1];
 
-    reg        walking;
-    reg        walk_bank;
-    reg [5:0]  walk_index;
+    wire [5:0]  use_address = {shadow_bank, check_unit};
+    wire [4:0]  written_address = {shadow_bank, check_number[7:4]};
+    wire        use_word_fresh = check_unit < 5'd18 && use_fresh[shadow_bank][check_unit];
+    wire        written_word_fresh = check_number[7:4] < WORDS
+                                     && written_fresh[shadow_bank][check_number[7:4]];
 
-    integer k;
-    initial begin
-        table_write_enable = {108{1'b0}};
-        select_write_enable = {LANES{1'b0}};
-        unit_read_bank0 = 18'd0;
-        unit_read_bank1 = 18'd0;
-        error_twice = 1'b0;
-        error_write_cycle = 1'b0;
-        error_range = 1'b0;
-        check_slot = 1'b0;
-        check_clear = 1'b0;
-        walking = 1'b0;
-        for (k = 0; k < 128; k = k + 1)
-            port_use[k] = 12'd0;
-        for (k = 0; k < 32; k = k + 1)
-            slot_written[k] = 16'd0;
-    end
+    // one-hot places of this slot in its words, decoded beside the RAM read
+    wire [5:0]  cycle_mask = 6'd1 << check_cycle;
+    wire [11:0] port_mask = check_port_b ? {cycle_mask, 6'd0} : {6'd0, cycle_mask};
+    wire [35:0] use_mask = {check_copy == 2'd2 ? port_mask : 12'd0, check_copy == 2'd1 ? port_mask : 12'd0,
+                            check_copy == 2'd0 ? port_mask : 12'd0};
+    wire [15:0] written_mask = 16'd1 << check_number[3:0];
 
-    wire [6:0]  use_address = walking ? {walk_bank, walk_index} : {shadow_bank, check_use};
-    wire [4:0]  written_address = walking ? {walk_bank, walk_index[3:0]} : {shadow_bank, check_number[7:4]};
-    wire [11:0] use_word = port_use[use_address];
-    wire [15:0] written_word = slot_written[written_address];
-    wire [3:0]  use_bit = check_port_b ? 4'd6 + {1'b0, check_cycle} : {1'b0, check_cycle};
-
-    wire already = written_word[check_number[3:0]];
-    wire conflict = use_word[use_bit];
-    wire accept = check_slot && !walking && !already;
+    wire already = written_word_fresh && |(slot_written[written_address] & written_mask);
+    wire conflict = use_word_fresh && |(port_use[use_address] & use_mask);
+    wire accept = check_slot && !already;
     wire take = accept && check_enable && !check_range && !check_write_cycle && !conflict;
 
-    assign busy = walking || check_clear;
+    // A word is rewritten for every slot that reaches it, taken or not, so
+    // that the write enables and the flags do not wait for the checks.
+    wire use_write = check_slot && check_enable && !check_range;
 
     always @(posedge clk) begin
-        if (walking) begin
-            port_use[use_address] <= 12'd0;
-            slot_written[written_address] <= 16'd0;
-        end else begin
-            if (accept)
-                slot_written[written_address] <= written_word | (16'd1 << check_number[3:0]);
-            if (take)
-                port_use[use_address] <= use_word | (12'd1 << use_bit);
-        end
+        if (check_slot)
+            slot_written[written_address] <= (written_word_fresh ? slot_written[written_address] : 16'd0)
+                                             | written_mask;
+        if (use_write)
+            port_use[use_address] <= (use_word_fresh ? port_use[use_address] : 36'd0)
+                                     | (take ? use_mask : 36'd0);
     end
 
-    // clear walk
     always @(posedge clk) begin
         if (check_clear) begin
-            walking <= 1'b1;
-            walk_bank <= shadow_bank;
-            walk_index <= 6'd0;
-        end else if (walking) begin
-            walk_index <= walk_index + 6'd1;
-            if (walk_index == 6'd63)
-                walking <= 1'b0;
+            use_fresh[shadow_bank] <= 18'd0;
+            written_fresh[shadow_bank] <= {WRITTEN_WORDS{1'b0}};
+        end else begin
+            if (check_slot)
+                written_fresh[shadow_bank][check_number[7:4]] <= 1'b1;
+            if (use_write)
+                use_fresh[shadow_bank][check_unit] <= 1'b1;
         end
     end
 
@@ -173,7 +167,7 @@ module slot_loader #(
     // the cycle after a slot write already includes that write. Only
     // TABLE_CLEAR clears the errors, so a flagged table can never read clean.
     wire clear_errors = check_clear;
-    wire flag_range = check_slot && (walking || already || check_range);
+    wire flag_range = check_slot && (already || check_range);
     wire flag_write_cycle = accept && check_enable && !check_range && check_write_cycle;
     wire flag_twice = accept && check_enable && !check_range && !check_write_cycle && conflict;
 
@@ -199,7 +193,98 @@ module slot_loader #(
         end
     end
 
+    // Lane select clear. The lane selects sit in the crossbar lanes and share
+    // one write port, so a clear writes the six window cycles of the shadow
+    // bank in six cycles, starting in the cycle that checks the clear.
+    // Entries 6 and 7 of each bank are never read and are left alone.
+    reg        walking;
+    reg        walk_bank;
+    reg [2:0]  walk_index;
+
+    always @(posedge clk) begin
+        if (check_clear) begin
+            walking <= 1'b1;
+            walk_bank <= shadow_bank;
+            walk_index <= 3'd1;
+        end else if (walking) begin
+            walk_index <= walk_index + 3'd1;
+            if (walk_index == 3'd5)
+                walking <= 1'b0;
+        end
+    end
+
+    // Slot selects taken while the walk holds the port wait in a queue and
+    // leave it in order, one a cycle. At most one slot arrives a cycle, so
+    // the queue never holds more than the five taken during a walk. A clear
+    // drops what is queued, because its walk overwrites the same bank.
+    localparam integer QUEUE_BITS = 1 + 3 + 8 + 7;
+
+    reg [QUEUE_BITS-1:0] queue [0:7];
+    reg [2:0]            queue_head;
+    reg [2:0]            queue_tail;
+    reg [3:0]            queue_count;
+
+    wire [QUEUE_BITS-1:0] taken_select = {shadow_bank, check_cycle, check_lane, check_copy, check_unit};
+    wire                  port_busy = check_clear || walking || queue_count != 4'd0;
+    wire                  queue_push = take && port_busy;
+    wire                  queue_pop = !check_clear && !walking && queue_count != 4'd0;
+    wire [QUEUE_BITS-1:0] select_entry = queue_pop ? queue[queue_head] : taken_select;
+    wire                  select_write = queue_pop || take;
+
+    always @(posedge clk) begin
+        if (queue_push)
+            queue[queue_tail] <= taken_select;
+
+        if (check_clear) begin
+            queue_head <= 3'd0;
+            queue_tail <= 3'd0;
+            queue_count <= 4'd0;
+        end else begin
+            if (queue_push)
+                queue_tail <= queue_tail + 3'd1;
+            if (queue_pop)
+                queue_head <= queue_head + 3'd1;
+            queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+        end
+    end
+
+    assign busy = port_busy;
+
+    // configuration values
+    integer k;
+    initial begin
+        table_write_enable = {108{1'b0}};
+        select_write_enable = {LANES{1'b0}};
+        unit_read_bank0 = 18'd0;
+        unit_read_bank1 = 18'd0;
+        error_twice = 1'b0;
+        error_write_cycle = 1'b0;
+        error_range = 1'b0;
+        check_slot = 1'b0;
+        check_clear = 1'b0;
+        use_fresh[0] = 18'd0;
+        use_fresh[1] = 18'd0;
+        written_fresh[0] = {WRITTEN_WORDS{1'b0}};
+        written_fresh[1] = {WRITTEN_WORDS{1'b0}};
+        walking = 1'b0;
+        queue_head = 3'd0;
+        queue_tail = 3'd0;
+        queue_count = 4'd0;
+        for (k = 0; k < 64; k = k + 1)
+            port_use[k] = 36'd0;
+        for (k = 0; k < 32; k = k + 1)
+            slot_written[k] = 16'd0;
+    end
+
     // table writes, registered so that they reach the ports from one place
+    wire       select_bank = select_entry[QUEUE_BITS-1];
+    wire [2:0] select_cycle = select_entry[QUEUE_BITS-2:QUEUE_BITS-4];
+    wire [7:0] select_lane = select_entry[14:7];
+    wire [6:0] select_value = select_entry[6:0];
+    wire       select_walk = check_clear || walking;
+    wire [2:0] select_walk_index = check_clear ? 3'd0 : walk_index;
+    wire       select_walk_bank = check_clear ? shadow_bank : walk_bank;
+
     integer p;
     always @(posedge clk) begin
         for (p = 0; p < 108; p = p + 1)
@@ -208,9 +293,10 @@ module slot_loader #(
         table_write_delay <= check_delay;
 
         for (p = 0; p < LANES; p = p + 1)
-            select_write_enable[p] <= (take && p == {24'd0, check_lane}) || (walking && walk_index < 6'd8);
-        select_write_address <= walking ? {walk_bank, walk_index[2:0]} : {shadow_bank, check_cycle};
-        select_write_data <= walking ? 8'd0 : {1'b1, check_copy, check_unit};
+            select_write_enable[p] <= select_walk || (select_write && p == {24'd0, select_lane});
+        select_write_address <= select_walk ? {select_walk_bank, select_walk_index}
+                                            : {select_bank, select_cycle};
+        select_write_data <= select_walk ? 8'd0 : {1'b1, select_value};
     end
 
 endmodule

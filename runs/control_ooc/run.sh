@@ -9,7 +9,7 @@ seed=${SEED:-1}
 rtl=rtl/control
 
 yosys -q -l "$out/synth_$lanes.log" -p "
-    read_verilog $rtl/control_regs.v $rtl/async_fifo.v $rtl/fifo_flush.v
+    read_verilog $rtl/control_regs.v $rtl/async_fifo.v $rtl/fifo_pointers.v $rtl/fifo_flush.v
     chparam -set LANES $lanes control_regs
     synth_ecp5 -nowidelut -top control_regs -json $out/control_regs_$lanes.json
     tee -o $out/stat_$lanes.txt stat"
@@ -23,7 +23,7 @@ nextpnr-ecp5 --quiet --85k --package CABGA554 --speed 8 --out-of-context \
 # The DDR cells need pins, so plain flops stand in for them here.
 yosys -q -l "$out/synth_host.log" -p "
     read_verilog $rtl/host_port.v $rtl/host_engine.v $rtl/rgmii_rx.v $rtl/rgmii_tx.v
-    read_verilog $rtl/packet_fifo.v $rtl/crc32_byte.v $rtl/async_fifo.v $rtl/fifo_flush.v
+    read_verilog $rtl/packet_fifo.v $rtl/crc32_byte.v $rtl/async_fifo.v $rtl/fifo_pointers.v $rtl/fifo_flush.v
     hierarchy -top host_port
     read_verilog runs/control_ooc/ddr_flops.v
     chtype -map IDDRX1F ddr_input_flops

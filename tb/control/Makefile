@@ -1,21 +1,23 @@
 # Control block: unit testbenches, planted faults, lint and out-of-context runs
 ROOT  := $(abspath ../..)
-BUILD := $(ROOT)/build/control
+BUILD ?= $(ROOT)/build/control
 RTL   := $(ROOT)/rtl/control
 TB    := $(ROOT)/tb/control
 
-FIFO_RTL := $(RTL)/async_fifo.v $(RTL)/fifo_flush.v
+FIFO_RTL := $(RTL)/async_fifo.v $(RTL)/fifo_pointers.v $(RTL)/fifo_flush.v
 REGS_RTL := $(RTL)/control_regs.v $(FIFO_RTL)
 HOST_RTL := $(RTL)/host_port.v $(RTL)/host_engine.v $(RTL)/rgmii_rx.v $(RTL)/rgmii_tx.v \
-            $(RTL)/packet_fifo.v $(RTL)/crc32_byte.v $(REGS_RTL)
+            $(RTL)/packet_fifo.v $(RTL)/crc32_byte.v $(RTL)/board_control.v $(RTL)/mdio_master.v \
+            $(ROOT)/rtl/io/reset_sync.v $(REGS_RTL)
+LOADER_RTL := $(ROOT)/rtl/read/slot_loader.v
 ECP5_MODELS := $(ROOT)/tb/ecp5/IDDRX1F.v $(ROOT)/tb/ecp5/ODDRX1F.v
 
 IVERILOG := iverilog -g2012
 VVP      := vvp -n
 
-.PHONY: test fifo regs host planted lint ooc clean
+.PHONY: test fifo regs host loader planted lint ooc clean
 
-test: fifo regs host
+test: fifo regs host loader
 
 $(BUILD):
 	mkdir -p $@
@@ -34,6 +36,12 @@ $(BUILD)/control_regs_tb_26: $(TB)/control_regs_tb.sv $(REGS_RTL) | $(BUILD)
 
 $(BUILD)/host_port_tb: $(TB)/host_port_tb.sv $(HOST_RTL) $(ECP5_MODELS) | $(BUILD)
 	$(IVERILOG) -o $@ $^
+
+$(BUILD)/slot_loader_tb: $(TB)/slot_loader_tb.sv $(LOADER_RTL) | $(BUILD)
+	$(IVERILOG) -o $@ $^
+
+$(BUILD)/slot_loader_tb_26: $(TB)/slot_loader_tb.sv $(LOADER_RTL) | $(BUILD)
+	$(IVERILOG) -Pslot_loader_tb.LANES=26 -o $@ $^
 
 # clock pairs: both ways round, near-equal, and far apart
 fifo: $(BUILD)/async_fifo_tb $(BUILD)/async_fifo_tb_depth4
@@ -55,14 +63,21 @@ host: $(BUILD)/host_port_tb
 	$(VVP) $(BUILD)/host_port_tb +seed=2 +rx_period=7.96
 	$(VVP) $(BUILD)/host_port_tb +seed=3 +rx_period=8.04
 
-planted: $(BUILD)/async_fifo_tb $(BUILD)/control_regs_tb $(BUILD)/host_port_tb
-	sh $(TB)/planted.sh
+loader: $(BUILD)/slot_loader_tb $(BUILD)/slot_loader_tb_26
+	$(VVP) $(BUILD)/slot_loader_tb +seed=1
+	$(VVP) $(BUILD)/slot_loader_tb +seed=2
+	$(VVP) $(BUILD)/slot_loader_tb_26 +seed=3
+
+planted: $(BUILD)/async_fifo_tb $(BUILD)/control_regs_tb $(BUILD)/host_port_tb $(BUILD)/slot_loader_tb
+	BUILD=$(BUILD) sh $(TB)/planted.sh
 
 lint:
 	verilator --lint-only -Wall --top-module async_fifo $(FIFO_RTL)
 	verilator --lint-only -Wall --top-module control_regs -GLANES=24 $(REGS_RTL)
 	verilator --lint-only -Wall --top-module control_regs -GLANES=26 $(REGS_RTL)
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module host_port $(HOST_RTL) $(ECP5_MODELS)
+	verilator --lint-only -Wall --top-module board_control $(RTL)/board_control.v $(RTL)/mdio_master.v
+	verilator --lint-only -Wall -GLANES=26 --top-module slot_loader $(LOADER_RTL)
 
 ooc:
 	sh $(ROOT)/runs/control_ooc/run.sh

@@ -196,21 +196,21 @@ module async_fifo_tb;
     integer read_reset_peer_cycles = 0;
 
     always @(posedge write_clock) begin
-        if (!(dut.write_control.need && !dut.write_control.hold))
+        if (!(dut.pointers.write_control.need && !dut.pointers.write_control.hold))
             write_hold_wait = $realtime;
         if ($realtime - write_hold_wait > HOLD_BOUND * 1.1 * (write_period + read_period))
             fail("write reset not passed on");
     end
 
     always @(posedge read_clock) begin
-        if (!(dut.read_control.need && !dut.read_control.hold))
+        if (!(dut.pointers.read_control.need && !dut.pointers.read_control.hold))
             read_hold_wait = $realtime;
         if ($realtime - read_hold_wait > HOLD_BOUND * 1.1 * (write_period + read_period))
             fail("read reset not passed on");
     end
 
     always @(posedge read_clock) begin
-        write_reset_peer_cycles = (write_reset && dut.write_control.hold) ? write_reset_peer_cycles + 1 : 0;
+        write_reset_peer_cycles = (write_reset && dut.pointers.write_control.hold) ? write_reset_peer_cycles + 1 : 0;
         if (write_reset_peer_cycles > PEER_BOUND) begin
             if (read_valid)
                 fail("read_valid while the write side is in reset");
@@ -220,7 +220,7 @@ module async_fifo_tb;
     end
 
     always @(posedge write_clock) begin
-        read_reset_peer_cycles = (read_reset && dut.read_control.hold) ? read_reset_peer_cycles + 1 : 0;
+        read_reset_peer_cycles = (read_reset && dut.pointers.read_control.hold) ? read_reset_peer_cycles + 1 : 0;
         if (read_reset_peer_cycles > PEER_BOUND) begin
             if (write_ready)
                 fail("write_ready while the read side is in reset");
@@ -273,11 +273,11 @@ module async_fifo_tb;
         if (break_mode == "read_flush")
             force dut.read_flush = 1'b0;
         if (break_mode == "write_sync")
-            force dut.write_control.hold_meta = 1'b0;
+            force dut.pointers.write_control.hold_meta = 1'b0;
         if (break_mode == "write_hold")
-            force dut.write_control.hold = 1'b0;
+            force dut.pointers.write_control.hold = 1'b0;
         if (break_mode == "read_hold")
-            force dut.read_control.hold = 1'b0;
+            force dut.pointers.read_control.hold = 1'b0;
 
         for (round = 0; round < 400; round = round + 1) begin
             choice = $urandom % 9;
@@ -301,9 +301,9 @@ module async_fifo_tb;
                     read_percent = 90;
                     if (break_mode == "empty") begin
                         write_cycles(10);
-                        force dut.empty = 1'b1;
+                        force dut.pointers.empty = 1'b1;
                         write_cycles(50);
-                        release dut.empty;
+                        release dut.pointers.empty;
                     end else
                         write_cycles(60);
                     writer_stopped = 0;

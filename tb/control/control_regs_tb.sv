@@ -449,7 +449,7 @@ module control_regs_tb;
 
         // planted faults
         if (break_mode == "order")
-            force dut.command_fifo.read_binary[0] = 1'b0;
+            force dut.command_fifo.pointers.read_binary[0] = 1'b0;
         if (break_mode == "stale_read")
             force dut.read_stage = 2'b00;
         if (break_mode == "bus_valid")

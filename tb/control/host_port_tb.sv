@@ -1,4 +1,4 @@
-// host_port and control_regs driven with frames at the RGMII pins
+// host_port, board_control and control_regs driven with frames at the RGMII pins
 `timescale 1ns / 1ps
 
 module host_port_tb;
@@ -6,6 +6,11 @@ module host_port_tb;
     localparam [47:0] HOST_MAC = 48'h02_00_00_00_00_AA;
     localparam [15:0] ETHER_TYPE = 16'h88B5;
     localparam [15:0] PUSH_ADDRESS = 16'h010C;
+    localparam [15:0] DOMAIN_RESET = 16'h0020;
+    localparam [31:0] RESET_KEY = 32'h52450000;
+    localparam [15:0] MDIO_COMMAND = 16'h0021;
+    localparam [15:0] MDIO_STATUS = 16'h0022;
+    localparam [4:0]  PHY_ADDRESS = 5'd3;
 
     localparam OK = 0, BAD_VERSION = 1, BAD_OPCODE = 2, BAD_LENGTH = 3, BUSY = 4;
     localparam READ = 1, WRITE = 2, WRITE_LIST = 3;
@@ -34,6 +39,32 @@ module host_port_tb;
     wire        reg_read_valid;
     wire [31:0] reg_read_data;
     wire [255:0] host_status;
+    wire        system_valid;
+    wire        system_ready;
+    wire        system_read_valid;
+    wire [31:0] system_read_data;
+    wire        host_idle;
+    wire        host_pause;
+
+    // Domain resets as at the top level: the testbench's own reset or the
+    // board_control request, through three-flop synchronizers, with the
+    // receive side following the control domain.
+    wire core_reset_request;
+    wire ctrl_reset_request;
+    wire eth_tx_reset_request;
+    wire ctrl_domain_reset;
+    wire core_domain_reset;
+    wire eth_rx_domain_reset;
+    wire eth_tx_domain_reset;
+
+    reset_sync ctrl_sync (.clock(clk_ctrl), .reset_in(ctrl_reset | ctrl_reset_request),
+                          .reset_out(ctrl_domain_reset));
+    reset_sync core_sync (.clock(clk_core), .reset_in(core_reset | core_reset_request),
+                          .reset_out(core_domain_reset));
+    reset_sync eth_rx_sync (.clock(clk_eth_rx), .reset_in(eth_rx_reset | ctrl_domain_reset),
+                            .reset_out(eth_rx_domain_reset));
+    reset_sync eth_tx_sync (.clock(clk_eth_tx), .reset_in(eth_tx_reset | eth_tx_reset_request),
+                            .reset_out(eth_tx_domain_reset));
 
     wire        bus_valid;
     wire        bus_write;
@@ -43,12 +74,12 @@ module host_port_tb;
 
     host_port #(.MAC_ADDRESS(DUT_MAC)) dut (
         .clk_ctrl       (clk_ctrl),
-        .ctrl_reset     (ctrl_reset),
+        .ctrl_reset     (ctrl_domain_reset),
         .clk_eth_rx     (clk_eth_rx),
-        .eth_rx_reset   (eth_rx_reset),
+        .eth_rx_reset   (eth_rx_domain_reset),
         .clk_eth_tx     (clk_eth_tx),
         .clk_eth_tx90   (clk_eth_tx90),
-        .eth_tx_reset   (eth_tx_reset),
+        .eth_tx_reset   (eth_tx_domain_reset),
         .rgmii_rxd      (rgmii_rxd),
         .rgmii_rx_ctl   (rgmii_rx_ctl),
         .rgmii_txc      (rgmii_txc),
@@ -61,22 +92,57 @@ module host_port_tb;
         .reg_ready      (reg_ready),
         .reg_read_valid (reg_read_valid),
         .reg_read_data  (reg_read_data),
-        .host_status    (host_status)
+        .host_status    (host_status),
+        .request_pause  (host_pause),
+        .idle           (host_idle)
+    );
+
+    // PHY management pins with the board's pull-up
+    wire mdc;
+    wire mdio_out;
+    wire mdio_drive;
+    reg  phy_drive = 0;
+    reg  phy_out = 1;
+    wire mdio = mdio_drive ? mdio_out : phy_drive ? phy_out : 1'b1;
+
+    board_control board (
+        .clk_ctrl            (clk_ctrl),
+        .ctrl_reset          (ctrl_domain_reset),
+        .reg_valid           (reg_valid),
+        .reg_write           (reg_write),
+        .reg_address         (reg_address),
+        .reg_write_data      (reg_write_data),
+        .reg_ready           (reg_ready),
+        .reg_read_valid      (reg_read_valid),
+        .reg_read_data       (reg_read_data),
+        .system_valid        (system_valid),
+        .system_ready        (system_ready),
+        .system_read_valid   (system_read_valid),
+        .system_read_data    (system_read_data),
+        .host_idle           (host_idle),
+        .host_pause          (host_pause),
+        .core_reset_request  (core_reset_request),
+        .ctrl_reset_request  (ctrl_reset_request),
+        .eth_tx_reset_request(eth_tx_reset_request),
+        .mdc                 (mdc),
+        .mdio_out            (mdio_out),
+        .mdio_drive          (mdio_drive),
+        .mdio_in             (mdio)
     );
 
     control_regs #(.LANES(24)) registers (
         .clk_ctrl       (clk_ctrl),
-        .ctrl_reset     (ctrl_reset),
-        .reg_valid      (reg_valid),
+        .ctrl_reset     (ctrl_domain_reset),
+        .reg_valid      (system_valid),
         .reg_write      (reg_write),
         .reg_address    (reg_address),
         .reg_write_data (reg_write_data),
-        .reg_ready      (reg_ready),
-        .reg_read_valid (reg_read_valid),
-        .reg_read_data  (reg_read_data),
+        .reg_ready      (system_ready),
+        .reg_read_valid (system_read_valid),
+        .reg_read_data  (system_read_data),
         .host_status    (host_status),
         .clk_core       (clk_core),
-        .core_reset     (core_reset),
+        .core_reset     (core_domain_reset),
         .bus_valid      (bus_valid),
         .bus_write      (bus_write),
         .bus_address    (bus_address),
@@ -138,6 +204,115 @@ module host_port_tb;
                 pushes = pushes + 1;
         end
     end
+
+    // PHY management model at PHY_ADDRESS. It answers clause 22 frames and
+    // records the timing seen at the pins.
+    reg [15:0] phy_registers [0:31];
+    integer    phy_ones = 0;
+    integer    phy_bit = -1;
+    reg [31:0] phy_frame;
+    realtime   mdc_rise = 0;
+    realtime   mdc_fall = 0;
+    realtime   mdio_change = 0;
+    realtime   min_high = 1e9;
+    realtime   min_low = 1e9;
+    realtime   min_period = 1e9;
+    realtime   min_setup = 1e9;
+    realtime   min_hold = 1e9;
+    realtime   mdio_frame_end = 0;
+    integer    mdio_frames = 0;
+    integer    contention = 0;
+    realtime   phy_delay;
+
+    integer register_index;
+    initial
+        for (register_index = 0; register_index < 32; register_index = register_index + 1)
+            phy_registers[register_index] = 16'h0000;
+
+    always @(mdio_out or mdio_drive) begin
+        if (mdio_drive && $realtime - mdc_rise < 500.0 && $realtime - mdc_rise < min_hold)
+            min_hold = $realtime - mdc_rise;
+        mdio_change = $realtime;
+    end
+
+    always @(mdio_drive or phy_drive)
+        if (mdio_drive && phy_drive)
+            contention = contention + 1;
+
+    always @(negedge mdc) begin
+        if (mdc_rise > 0 && $realtime - mdc_rise < min_high)
+            min_high = $realtime - mdc_rise;
+        mdc_fall = $realtime;
+    end
+
+    always @(posedge mdc) begin
+        if ($realtime - mdc_fall < min_low)
+            min_low = $realtime - mdc_fall;
+        if ($realtime - mdc_rise < min_period)
+            min_period = $realtime - mdc_rise;
+        if (mdio_drive && $realtime - mdio_change < min_setup)
+            min_setup = $realtime - mdio_change;
+        mdc_rise = $realtime;
+        phy_delay = ($urandom % 301);
+
+        // preamble, then 32 frame bits
+        if (phy_bit < 0) begin
+            if (mdio === 1'b1)
+                phy_ones = phy_ones + 1;
+            else begin
+                if (phy_ones >= 32) begin
+                    phy_frame = 32'd0;
+                    phy_bit = 1;
+                end
+                phy_ones = 0;
+            end
+        end else begin
+            phy_frame[31 - phy_bit] = mdio;
+            phy_bit = phy_bit + 1;
+            if (phy_bit == 14 && (phy_frame[31:30] != 2'b01 || phy_frame[27:23] != PHY_ADDRESS))
+                phy_bit = -1;
+            else if (phy_bit == 15 && phy_frame[29:28] == 2'b10) begin
+                phy_out <= #(phy_delay) 1'b0;
+                phy_drive <= #(phy_delay) 1'b1;
+            end else if (phy_bit >= 16 && phy_bit < 32 && phy_frame[29:28] == 2'b10)
+                phy_out <= #(phy_delay) phy_registers[phy_frame[22:18]][31 - phy_bit];
+            else if (phy_bit == 32) begin
+                if (phy_frame[29:28] == 2'b01 && phy_frame[17:16] == 2'b10)
+                    phy_registers[phy_frame[22:18]] = phy_frame[15:0];
+                phy_drive <= #(phy_delay) 1'b0;
+                mdio_frame_end = $realtime;
+                mdio_frames = mdio_frames + 1;
+                phy_bit = -1;
+            end
+        end
+    end
+
+    // domain resets seen by the blocks
+    realtime core_reset_rise = 0, core_reset_fall = 0;
+    realtime ctrl_reset_rise = 0, ctrl_reset_fall = 0;
+    realtime tx_reset_rise = 0, tx_reset_fall = 0;
+    integer  core_resets = 0, ctrl_resets = 0, tx_resets = 0;
+    realtime last_core_write = 0;
+    realtime response_end = 0;
+
+    always @(posedge core_domain_reset) begin
+        core_reset_rise = $realtime;
+        core_resets = core_resets + 1;
+    end
+    always @(negedge core_domain_reset) core_reset_fall = $realtime;
+    always @(posedge ctrl_domain_reset) begin
+        ctrl_reset_rise = $realtime;
+        ctrl_resets = ctrl_resets + 1;
+    end
+    always @(negedge ctrl_domain_reset) ctrl_reset_fall = $realtime;
+    always @(posedge eth_tx_domain_reset) begin
+        tx_reset_rise = $realtime;
+        tx_resets = tx_resets + 1;
+    end
+    always @(negedge eth_tx_domain_reset) tx_reset_fall = $realtime;
+    always @(posedge clk_core)
+        if (bus_valid && bus_write)
+            last_core_write = $realtime;
 
     // CRC-32 as on the wire
     function automatic [31:0] crc_step(input [31:0] crc, input [7:0] data);
@@ -308,6 +483,7 @@ module host_port_tb;
             for (i = 0; i < response_length; i = i + 1)
                 response[i] = line[i + 8];
             responses_seen = responses_seen + 1;
+            response_end = $realtime;
         end
     endtask
 
@@ -412,6 +588,76 @@ module host_port_tb;
         end
     endtask
 
+    // one register through its own request
+    reg [31:0] read_value;
+
+    task automatic read_one(input [15:0] address, input [8*40-1:0] what);
+        begin
+            sequence_number = sequence_number + 1;
+            start_request(DUT_MAC, ETHER_TYPE, 1, READ, sequence_number, 1, address);
+            finish_frame(0, 1);
+            exchange(80000);
+            check_header(READ, sequence_number, OK, 1, address, what);
+            read_value = got_response ? response_word(24) : 32'hXXXXXXXX;
+        end
+    endtask
+
+    task automatic write_one(input [15:0] address, input [31:0] value, input [8*40-1:0] what);
+        begin
+            sequence_number = sequence_number + 1;
+            start_request(DUT_MAC, ETHER_TYPE, 1, WRITE, sequence_number, 1, address);
+            put_word(value);
+            finish_frame(0, 1);
+            exchange(80000);
+            check_header(WRITE, sequence_number, OK, 0, address, what);
+        end
+    endtask
+
+    task automatic put_pair(input [15:0] address, input [31:0] value);
+        begin
+            put_half(address);
+            put_half(16'h0000);
+            put_word(value);
+        end
+    endtask
+
+    task automatic mdio_wait(input [8*40-1:0] what);
+        integer polls;
+        begin
+            polls = 0;
+            read_one(MDIO_STATUS, what);
+            while (read_value[16] === 1'b1 && polls < 100) begin
+                #2000;
+                read_one(MDIO_STATUS, what);
+                polls = polls + 1;
+            end
+            check(read_value[16] === 1'b0, {what, ": MDIO busy cleared"});
+        end
+    endtask
+
+    function automatic [31:0] mdio_command(input read, input [4:0] phy, input [4:0] register_number,
+                                           input [15:0] data);
+        mdio_command = {5'd0, read, phy, register_number, data};
+    endfunction
+
+    // Waits until the control domain has been reset a given number of times.
+    task automatic wait_control_resets(input integer count, input integer limit_ns);
+        integer waited;
+        begin
+            waited = 0;
+            while (ctrl_resets < count && waited < limit_ns) begin
+                #100;
+                waited = waited + 100;
+            end
+            repeat (40) @(posedge clk_ctrl);
+        end
+    endtask
+
+    integer  core_before;
+    integer  ctrl_before;
+    integer  tx_before;
+    realtime answer_end;
+
     // planted faults
     initial begin
         #1;
@@ -421,6 +667,8 @@ module host_port_tb;
             force dut.engine.cache_valid = 1'b0;
         if (break_mode == "pad")
             force dut.transmitter.length = 11'd100;
+        if (break_mode == "pause")
+            force board.host_pause = 1'b0;
     end
 
     // limit
@@ -642,6 +890,158 @@ module host_port_tb;
         repeat (2) @(posedge clk_ctrl);
         ctrl_reset = 0;
         read_request(16'h0000, 1, "read right after control reset");
+
+        // PHY management: a write, a read back and the status bits
+        write_one(MDIO_COMMAND, mdio_command(0, PHY_ADDRESS, 5'd4, 16'hA5C3), "MDIO write");
+        read_one(MDIO_STATUS, "MDIO status during a frame");
+        check(read_value[16] === 1'b1, "MDIO busy during a frame");
+        mdio_wait("MDIO write");
+        check(phy_registers[4] == 16'hA5C3, "MDIO write reached the PHY register");
+        write_one(MDIO_COMMAND, mdio_command(1, PHY_ADDRESS, 5'd4, 16'h0000), "MDIO read");
+        mdio_wait("MDIO read");
+        check(read_value[15:0] == 16'hA5C3 && read_value[18:17] == 2'b00, "MDIO read data");
+        read_one(MDIO_COMMAND, "MDIO command read back");
+        check(read_value == mdio_command(1, PHY_ADDRESS, 5'd4, 16'h0000), "MDIO command read back");
+
+        // a second command while the first runs is ignored
+        sequence_number = sequence_number + 1;
+        start_request(DUT_MAC, ETHER_TYPE, 1, WRITE_LIST, sequence_number, 2, 0);
+        put_pair(MDIO_COMMAND, mdio_command(0, PHY_ADDRESS, 5'd5, 16'h1111));
+        put_pair(MDIO_COMMAND, mdio_command(0, PHY_ADDRESS, 5'd6, 16'h2222));
+        finish_frame(0, 1);
+        exchange(80000);
+        check_header(WRITE_LIST, sequence_number, OK, 0, 0, "MDIO commands back to back");
+        mdio_wait("MDIO commands back to back");
+        check(phy_registers[5] == 16'h1111 && phy_registers[6] == 16'h0000 && read_value[17] === 1'b1,
+              "MDIO command while busy ignored");
+        read_one(MDIO_COMMAND, "MDIO command after one was ignored");
+        check(read_value == mdio_command(0, PHY_ADDRESS, 5'd5, 16'h1111), "MDIO command keeps the one taken");
+
+        // no PHY at another address
+        write_one(MDIO_COMMAND, mdio_command(1, 5'd7, 5'd1, 16'h0000), "MDIO read of an absent PHY");
+        mdio_wait("MDIO read of an absent PHY");
+        check(read_value[18] === 1'b1 && read_value[17] === 1'b0 && read_value[15:0] == 16'hFFFF,
+              "MDIO absent PHY flagged");
+        check(mdio_frames == 3 && contention == 0, "MDIO frames seen by the PHY");
+
+        // core reset from the host: the answer goes out first, writes of the
+        // same request land before the reset, and a request sent at once
+        // runs after it
+        read_one(DOMAIN_RESET, "DOMAIN_RESET read");
+        check(read_value == 32'd0, "DOMAIN_RESET reads zero");
+
+        // a write burst across the local registers resets nothing
+        core_before = core_resets;
+        ctrl_before = ctrl_resets;
+        tx_before = tx_resets;
+        write_request(16'h0003, 32, 32'h00070007, "burst over the local registers");
+        mdio_wait("burst over the local registers");
+        #30000;
+        check(core_resets == core_before && ctrl_resets == ctrl_before && tx_resets == tx_before,
+              "DOMAIN_RESET without its key ignored");
+        scratch_value = 32'h00070007;
+        core_before = core_resets;
+        ctrl_before = ctrl_resets;
+        tx_before = tx_resets;
+        sequence_number = sequence_number + 1;
+        start_request(DUT_MAC, ETHER_TYPE, 1, WRITE_LIST, sequence_number, 3, 0);
+        put_pair(16'h1200, 32'h600D0001);
+        put_pair(DOMAIN_RESET, RESET_KEY | 32'd1);
+        put_pair(16'h1201, 32'h600D0002);
+        finish_frame(0, 1);
+        exchange(80000);
+        check_header(WRITE_LIST, sequence_number, OK, 0, 0, "core reset request");
+        answer_end = response_end;
+        check(core_resets == core_before, "reset before the answer left the line");
+        write_request(16'h1202, 1, 32'h600D0003, "request right after a core reset request");
+        check(core_resets == core_before + 1, "core reset carried out");
+        check(core_resets == core_before + 1 && response_end > core_reset_fall, "request after a domain reset answered before it");
+        check(response_end - answer_end < 22000.0, "request after a domain reset answered within 22 us");
+        $display("request after the core reset request answered %0.0f ns after the answer", response_end - answer_end);
+        check(core_reset_rise - answer_end > 15000.0 && core_reset_rise - answer_end < 19000.0,
+              "core reset 15 to 19 us after the answer");
+        check(core_reset_fall - core_reset_rise > 64 * 15.6 && core_reset_fall - core_reset_rise < 64 * 17.7 + 30.0,
+              "core reset length");
+        check(core_memory[16'h1200] == 32'h600D0001 && core_memory[16'h1201] == 32'h600D0002,
+              "writes of the reset request reached the core");
+        check(ctrl_resets == ctrl_before && tx_resets == tx_before, "only the core domain reset");
+        $display("core reset %0.0f ns after the answer, %0.0f ns long", core_reset_rise - answer_end,
+                 core_reset_fall - core_reset_rise);
+
+        // Ethernet transmit reset from the host
+        core_before = core_resets;
+        tx_before = tx_resets;
+        write_one(DOMAIN_RESET, RESET_KEY | 32'd4, "transmit reset request");
+        answer_end = response_end;
+        check(tx_resets == tx_before, "reset before the answer left the line");
+        read_one(16'h0017, "frames sent after the transmit reset");
+        check(tx_resets == tx_before + 1, "transmit reset carried out");
+        check(tx_resets == tx_before + 1 && response_end > tx_reset_fall, "request after a domain reset answered before it");
+        check(read_value[15:0] == 16'd0, "HOST_TX_FRAMES restarted by the transmit reset");
+        check(tx_reset_rise - answer_end > 15000.0 && tx_reset_rise - answer_end < 19000.0,
+              "transmit reset 15 to 19 us after the answer");
+        check(core_resets == core_before && ctrl_resets == ctrl_before, "only the transmit domain reset");
+
+        // control reset from the host: a request sent at once is dropped and
+        // its retry runs once
+        write_one(16'h0003, 32'h5C5C1234, "SCRATCH before a control reset");
+        tx_before = tx_resets;
+        write_one(DOMAIN_RESET, RESET_KEY | 32'd2, "control reset request");
+        answer_end = response_end;
+        check(ctrl_resets == ctrl_before, "reset before the answer left the line");
+        pushes_before = pushes;
+        sequence_number = sequence_number + 1;
+        start_request(DUT_MAC, ETHER_TYPE, 1, WRITE, sequence_number, 1, PUSH_ADDRESS);
+        put_word(32'h00000404);
+        finish_frame(0, 1);
+        exchange(30000);
+        check(!got_response, "request waiting for a control reset dropped");
+        check(ctrl_resets == ctrl_before + 1, "control reset carried out");
+        check(pushes == pushes_before, "request waiting for a control reset did nothing");
+        check(ctrl_reset_rise - answer_end > 15000.0 && ctrl_reset_rise - answer_end < 19000.0,
+              "control reset 15 to 19 us after the answer");
+        check(ctrl_reset_fall - ctrl_reset_rise < 6 * 17.4, "control reset length");
+        exchange(80000);
+        check_header(WRITE, sequence_number, OK, 0, PUSH_ADDRESS, "retry after the control reset");
+        check(pushes == pushes_before + 1, "retry after the control reset ran once");
+        scratch_value = 0;
+        read_request(16'h0003, 1, "SCRATCH after the control reset");
+        check(core_resets == core_before && tx_resets == tx_before, "only the control domain reset");
+
+        // all three at once: core and transmit together, control last
+        core_before = core_resets;
+        ctrl_before = ctrl_resets;
+        tx_before = tx_resets;
+        write_one(DOMAIN_RESET, RESET_KEY | 32'd7, "reset of every domain");
+        wait_control_resets(ctrl_before + 1, 40000);
+        check(ctrl_resets == ctrl_before + 1, "control reset not carried out");
+        check(core_resets == core_before + 1 && tx_resets == tx_before + 1, "core and transmit resets carried out");
+        check(tx_reset_rise - core_reset_rise < 20.0 && core_reset_rise - tx_reset_rise < 20.0,
+              "core and transmit resets together");
+        check(ctrl_reset_rise > core_reset_rise + 64 * 16.0, "control reset after the others");
+        read_request(16'h0000, 1, "read after resetting every domain");
+
+        // a control reset waits for a running MDIO frame
+        ctrl_before = ctrl_resets;
+        sequence_number = sequence_number + 1;
+        start_request(DUT_MAC, ETHER_TYPE, 1, WRITE_LIST, sequence_number, 2, 0);
+        put_pair(MDIO_COMMAND, mdio_command(0, PHY_ADDRESS, 5'd9, 16'h0BAD));
+        put_pair(DOMAIN_RESET, RESET_KEY | 32'd2);
+        finish_frame(0, 1);
+        exchange(80000);
+        check_header(WRITE_LIST, sequence_number, OK, 0, 0, "control reset during an MDIO frame");
+        wait_control_resets(ctrl_before + 1, 80000);
+        check(ctrl_resets == ctrl_before + 1, "control reset carried out");
+        check(phy_registers[9] == 16'h0BAD && mdio_frame_end < ctrl_reset_rise,
+              "control reset waited for the MDIO frame");
+        read_request(16'h0000, 1, "read after the control reset");
+
+        check(min_period >= 400.0, "MDC period");
+        check(min_high >= 160.0, "MDC high time");
+        check(min_low >= 160.0, "MDC low time");
+        check(min_setup >= 10.0 && min_hold >= 10.0, "MDIO setup and hold at the PHY");
+        $display("MDC period %0.1f ns, high %0.1f ns, low %0.1f ns, MDIO setup %0.1f ns, hold %0.1f ns",
+                 min_period, min_high, min_low, min_setup, min_hold);
 
         check(short_gaps == 0, "inter-frame gap");
         check(status_word(5) == 0, "no receive overflow");

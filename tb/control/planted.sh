@@ -2,9 +2,13 @@
 # Planted faults for the control testbenches. Every one must be caught.
 set -u
 cd "$(dirname "$0")/../.."
-build=build/control/planted
+binaries=${BUILD:-build/control}
+build=$binaries/planted
 mkdir -p "$build"
-rtl="rtl/control/async_fifo.v rtl/control/fifo_flush.v"
+rtl="rtl/control/async_fifo.v rtl/control/fifo_pointers.v rtl/control/fifo_flush.v"
+host_rtl="rtl/control/host_port.v rtl/control/host_engine.v rtl/control/rgmii_rx.v rtl/control/rgmii_tx.v
+          rtl/control/packet_fifo.v rtl/control/crc32_byte.v rtl/io/reset_sync.v rtl/control/control_regs.v
+          tb/ecp5/IDDRX1F.v tb/ecp5/ODDRX1F.v $rtl"
 missed=0
 
 # name, testbench, expected message, then a plusarg fault or a sed mutation
@@ -22,17 +26,17 @@ judge() {
 }
 
 fifo_fault() {
-    vvp -n build/control/async_fifo_tb "+break=$1" > "$build/fifo_$1.log" 2>&1
+    vvp -n "$binaries/async_fifo_tb" "+break=$1" > "$build/fifo_$1.log" 2>&1
     judge "fifo $1" "$2" "$build/fifo_$1.log" $?
 }
 
 regs_fault() {
-    vvp -n build/control/control_regs_tb "+break=$1" > "$build/regs_$1.log" 2>&1
+    vvp -n "$binaries/control_regs_tb" "+break=$1" > "$build/regs_$1.log" 2>&1
     judge "regs $1" "$2" "$build/regs_$1.log" $?
 }
 
 host_fault() {
-    vvp -n build/control/host_port_tb "+break=$1" > "$build/host_$1.log" 2>&1
+    vvp -n "$binaries/host_port_tb" "+break=$1" > "$build/host_$1.log" 2>&1
     judge "host $1" "$2" "$build/host_$1.log" $?
 }
 
@@ -46,6 +50,30 @@ regs_mutant() {
     iverilog -g2012 -o "$build/regs_$1" tb/control/control_regs_tb.sv "$build/control_regs_$1.v" $rtl
     vvp -n "$build/regs_$1" > "$build/regs_$1.log" 2>&1
     judge "regs $1" "$3" "$build/regs_$1.log" $?
+}
+
+loader_fault() {
+    vvp -n "$binaries/slot_loader_tb" "+break=$1" > "$build/loader_$1.log" 2>&1
+    judge "loader $1" "$2" "$build/loader_$1.log" $?
+}
+
+# A copy of one host-side file with one change, run in the host port testbench
+host_mutant() {
+    file=$2
+    base=$(basename "$file")
+    sed -e "$3" "$file" > "$build/$1_$base"
+    if cmp -s "$file" "$build/$1_$base"; then
+        echo "planted host $1: MISSED (the mutation matched nothing)"
+        missed=$((missed + 1))
+        return
+    fi
+    sources=""
+    for source in $host_rtl rtl/control/board_control.v rtl/control/mdio_master.v; do
+        [ "$source" = "$file" ] || sources="$sources $source"
+    done
+    iverilog -g2012 -o "$build/host_$1" tb/control/host_port_tb.sv "$build/$1_$base" $sources
+    vvp -n "$build/host_$1" > "$build/host_$1.log" 2>&1
+    judge "host $1" "$4" "$build/host_$1.log" $?
 }
 
 fifo_fault full         "more entries accepted than the FIFO holds"
@@ -79,6 +107,22 @@ regs_mutant first_read  's/(local_access || (command_ready/(local_access \&\& !r
 host_fault crc          "bad CRC not answered"
 host_fault repeat       "repeated push ran once"
 host_fault pad          "framing and FCS"
+host_fault pause        "request after a domain reset answered before it"
+
+host_mutant quiet  rtl/control/board_control.v 's/QUIET_CYCLES = 1024/QUIET_CYCLES = 4/' \
+                   "reset before the answer left the line"
+host_mutant order  rtl/control/board_control.v 's/state                <= control_next ? CONTROL : SETTLE;/state <= SETTLE;/' \
+                   "control reset not carried out"
+host_mutant key    rtl/control/board_control.v 's/\&\& reg_write_data\[31:16\] == RESET_KEY;/;/' \
+                   "DOMAIN_RESET without its key ignored"
+host_mutant mdio   rtl/control/mdio_master.v 's/in_preamble || frame\[31\]/in_preamble || frame[30]/' \
+                   "MDIO write reached the PHY register"
+host_mutant mdc    rtl/control/mdio_master.v 's/tick == HALF_PERIOD\[5:0\] \&\& bit_index/tick == 6'"'"'d3 \&\& bit_index/' \
+                   "MDC low time"
+
+loader_fault queue      "lane select differs from the model"
+loader_fault fresh      "unit maps differ from the model"
+loader_fault pair       "error bits differ from the model"
 
 echo "$missed planted faults missed"
 [ "$missed" -eq 0 ]
