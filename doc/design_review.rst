@@ -447,3 +447,100 @@ held.
      - none
      -
      - lanes testbench ``search_to_mute`` and ``one_direction``
+   * - C24
+     - The loader has no pair check, and the specification's table of
+       read-path outputs still defines ``shadow_error`` as TABLE_ERROR bits
+       0, 1 or 3. Slot 12 (lane 2, window cycle 0) reads unit 6 and slot 18
+       (lane 3) reads unit 11, both through copy 1, so pair 1 reads region
+       4 twice. TABLE_ERROR reads 0, the table commits, and channel 4
+       carries the OR of both copies to both lanes (streams of 0x0A00A0
+       and 0x00B00B give 0x0AB0AB on lanes 2 and 3), which corrupts one
+       link into receiver 0 and one into receiver 5. A muted unit on one
+       lane gives that lane its partner's sample instead of zero. With bit
+       4 added to TABLE_ERROR alone, the table would still commit and the
+       later slot would read zero.
+     - high
+     - Fixed. ``slot_loader`` keeps a region-use word per pair and bank,
+       flags the later slot with bit 4 (no port, no lane select), and
+       ``shadow_error`` includes bit 4. The specification's read-path
+       outputs and the interface's TABLE_ERROR rows list it.
+     - read-path testbench pair steps: 237 of 237 checks at 24 and 26
+       lanes, and the eleven pair breaks fail as they must (``make -C
+       tb/read sim LANES=26``)
+   * - C25
+     - The bit-exact model has no pair rule. For the table of C24 it reads
+       TABLE_ERROR 0, commits at boundary 1 and plays stream 6 to receiver
+       0 and stream 11 to receiver 5. The specified RTL sets bit 4 and
+       blocks that commit, so TABLE_ERROR, COMMIT bit 2, BLOCKED_COUNT,
+       the active generation and both receivers' outputs differ from the
+       model for every table that breaks the rule.
+     - medium
+     - Fixed. ``Model::write_shadow_slot`` checks the pair after the port
+       (``kPairRegion``), and the model runner's own tables keep the rule.
+     - ``tests/model/test_pairs.cpp`` (13 tests at 24 and 26 lanes, each
+       seen to fail on an altered model), ``make -C model statistics``
+   * - C26
+     - The top-level testbench loads tables written by
+       ``tests/cases/top/make_tables.py``, whose placer keeps the copy-port
+       and bus rules but not the pair rule. ``full.txt`` has 12 pairs that
+       read one region in one window cycle (slots 12 and 18 read units 1
+       and 3 through copy 0), ``delays.txt`` has 3 and each random table 2.
+       On the present read path both lanes of every such pair get the OR
+       of two samples (all 24 of them in window 2100 of ``full.txt``). With
+       the loader check every one of these loads sets bit 4, which the
+       testbench reports as an error after loading a legal table. The
+       cases ``random_tables``, ``full_table``, ``saturation`` and
+       ``delays`` fail either way, and with ``delays`` the 388.0 ns and
+       392.2 ns latency figures lose their run.
+     - high
+     - Give ``make_tables.py`` the pair rule, or place its tables with the
+       packer, and write the tables again with ``full.txt`` still at 144
+       slots. Then measure the pin-to-pin latency again.
+     - top-level cases ``random_tables``, ``full_table``, ``saturation``,
+       ``delays_edge_0`` and ``delays_edge_1`` once the tables follow the
+       rule. The top-level testbench has not run on the pair crossbar
+   * - C27
+     - Random table ``full/24/0-17/0`` is placed, and the next table gives
+       its one-tap link 5 (slot 134, lane 22, window cycle 2) stream 2
+       instead of 14. The only free copy port of stream 2 there is copy 2
+       (region 6), which the kept partner slot 140 (lane 23, unit 4) also
+       reads, so the packer rejects the load with the cause pairs and asks
+       for ``--renew``. That sets the new flag on every slot, so every
+       untouched link loads its keyframe target at the commit instead of
+       ramping to it and is not bit-identical. All three copies of a unit
+       hold the same samples at the same address, and a placement that
+       changes only the copy of five kept reads (lanes 17 to 20 and 23)
+       passes every hardware rule of the packer's checker and keeps every
+       untouched link bit-identical. The checker only objects that
+       unchanged entries were rewritten. The 26-lane case of the same test
+       (``full/26/0-17/0``, slot 67) needs two copy changes.
+     - medium
+     - Fixed. The specification lets a kept slot read another copy of its
+       unit. The placer tries the kept copies first and otherwise moves as
+       few kept taps as it can (one in both cases above), and the checker
+       accepts a copy change of a kept tap and nothing else.
+     - ``tests/packer``: ``test_blocked_read_moves_one_kept_copy``,
+       ``test_kept_links_that_share_a_region_take_another_copy``;
+       ``runs/packer_measure``, loads with a changed source
+   * - C28
+     - The specification says that the pairs halve the first stage and
+       that the derivation is in the resources section, but that section
+       still derives the read path from a channel per lane (24 lanes x 9
+       regions x 24 bits x 4, 29,460 LUT) and puts the read crossbar over
+       24,000 LUT. The read notes give 52,624 LUT sites for the whole
+       24-lane design without naming a run, and cite ``runs/packer_measure``
+       for the cost of the rule, although that run (commit 441c498) came
+       before it. Synthesis of ``read_path`` with only the crossbar changed
+       gives 28,355 LUT4 and 15,560 FF with a channel per lane and 20,206
+       LUT4 and 12,104 FF with pairs at 24 lanes, and 30,370 and 22,426
+       LUT4 at 26 lanes. The saving of 8,149 LUT4 (10,368 in the first
+       stage, less the wider second stage) agrees with the 8,085 claimed.
+       At 26 lanes the first stage keeps 14 channels per region against
+       26, which is not half.
+     - low
+     - Fixed. The resources section and the read notes derive the pair
+       crossbar and give ``make -C tb/read synth`` at 24 and 26 lanes,
+       52,624 names ``runs/pair_crossbar_pnr``, and the packer measurement
+       was run again with the rule (98.73% to 100%, unchanged).
+     - ``make -C tb/read synth`` at 24 and 26 lanes, ``make
+       packer-measure``

@@ -10,7 +10,9 @@ mkdir -p "$out"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth/emulator.json" \
   --lpf constraints/emulator.lpf \
-  --placer static --router router2 --seed "$seed" \
+  ${FLOORPLAN:---pre-place flow/floorplan.py} \
+  --placer ${PLACER:-static} --router router2 --seed "$seed" \
+  ${PNR_OPTIONS:-} \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --sdf "$out/routed.sdf" \
   --textcfg "$out/emulator.config" \
@@ -27,4 +29,10 @@ fi
 [ $routed -eq 0 ] || { echo "nextpnr failed (exit $routed)"; exit 1; }
 
 ecppack --compress "$out/emulator.config" "$out/emulator.bit" || exit 1
-grep -q "timing: PASS" "$out/summary.txt"
+
+# hold and clock crossings on the routed delays
+python3 tools/sta/check.py --netlist "$out/routed.json" --sdf "$out/routed.sdf" \
+  --crossings doc/crossings.tsv --report "$out/sta.txt" > "$out/sta.out" 2>&1
+sta=$?
+tail -3 "$out/sta.out"
+grep -q "timing: PASS" "$out/summary.txt" && [ $sta -eq 0 ]

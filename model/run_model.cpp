@@ -252,8 +252,9 @@ int run_noise(const Options& options) {
 }
 
 // Full-table placement used by the saturation scenario. Each port group
-// reads distinct units in every cycle and each row and cycle carries one left
-// and one right receiver, so the table passes every loader check.
+// reads distinct units in every cycle, the two lanes of a crossbar pair read
+// different copies, and each row and cycle carries one left and one right
+// receiver, so the table passes every loader check.
 std::vector<SlotEntry> full_table(int lanes) {
   std::vector<SlotEntry> table(emu::kWindowCycles * lanes);
   int group_a = (lanes + 1) / 2;
@@ -274,6 +275,10 @@ std::vector<SlotEntry> full_table(int lanes) {
       entry.unit = port == 0 ? lane : emu::kUnits - 1 - (lane - group_a);
       entry.copy = 0;
       while (!emu::copy_readable(entry.copy, port, cycle)) ++entry.copy;
+      if ((port == 0 ? lane : lane - group_a) % 2 == 1) {
+        ++entry.copy;
+        while (!emu::copy_readable(entry.copy, port, cycle)) ++entry.copy;
+      }
       entry.delay = (emu::kWindowCycles * lane + cycle) * 7 % (emu::kMaxDelay + 1);
     }
   }
@@ -344,6 +349,7 @@ class TablePlacer {
     int port = emu::lane_port(lane, lanes_);
     if (!emu::copy_readable(entry.copy, port, cycle)) return false;
     if (ports_.count(port_key(entry, port, cycle))) return false;
+    if (regions_.count(region_key(lane, cycle, entry))) return false;
     auto bus = buses_.find(bus_key(lane, cycle, entry.receiver));
     return bus == buses_.end() || bus->second == entry.receiver;
   }
@@ -351,12 +357,16 @@ class TablePlacer {
   void take(int slot, const SlotEntry& entry) {
     int lane = slot / emu::kWindowCycles, cycle = slot % emu::kWindowCycles;
     ports_.insert(port_key(entry, emu::lane_port(lane, lanes_), cycle));
+    regions_.insert(region_key(lane, cycle, entry));
     buses_[bus_key(lane, cycle, entry.receiver)] = entry.receiver;
   }
 
  private:
   static int port_key(const SlotEntry& entry, int port, int cycle) {
     return ((entry.unit * emu::kCopies + entry.copy) * 2 + port) * emu::kWindowCycles + cycle;
+  }
+  int region_key(int lane, int cycle, const SlotEntry& entry) const {
+    return (emu::lane_pair(lane, lanes_) * emu::kWindowCycles + cycle) * 9 + emu::copy_region(entry.unit, entry.copy);
   }
   int bus_key(int lane, int cycle, int receiver) const {
     int side = receiver < emu::kLeftReceivers ? 0 : 1;
@@ -365,6 +375,7 @@ class TablePlacer {
 
   int lanes_;
   std::set<int> ports_;
+  std::set<int> regions_;
   std::map<int, int> buses_;
 };
 

@@ -198,8 +198,9 @@ Saturation
 ~~~~~~~~~~
 
 The saturation scenario commits a full table at boundary 1 with every slot
-new. Each row and window cycle carries one left and one right receiver, and
-each port group reads distinct units, so the table loads without errors.
+new. Each row and window cycle carries one left and one right receiver,
+each port group reads distinct units and the two lanes of a crossbar pair
+read different copies, so the table loads without errors.
 Every stream carries ``(2031, 2031)``. Left slots get the largest gain
 ``(131071, 0, 0)``, so a single tap saturates, and right slots get
 ``(65536, 0, 5)``, so at most 16 taps give 1,016 LSB and never saturate.
@@ -232,9 +233,11 @@ the slots at the half-way sample, and feeds random words with rare losses
 and non-data samples. Keyframes come every period with now and then a
 missing, late or wrong-generation one. The runner fails if the loader flags
 a table that the placer accepted, and prints the counters and a hash of all
-output words. ``--dump FILE`` writes every output word for comparison.
-Seed 1 over 200,000 samples with 24 lanes gives 100 enabled slots, late 7,
-mismatch 6, blocked 0 and output hash ``a250c07605d83b5b``.
+output words. ``--dump FILE`` writes every output word for comparison. The
+placer keeps the copy-port, bus and crossbar pair rules. Seed 1 over
+200,000 samples with 24 lanes gives 109 enabled slots, late 6, mismatch 5,
+blocked 0 and output hash ``a142a0382f35d21c`` (``make -C model
+statistics``).
 
 Checks on altered models
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,9 +21,10 @@ fill counters (``rtl/read/``). The top module is ``read_path`` with parameter
    * - ``delay_copy``
      - one copy (row) of one unit: two DP16KD, two delay tables, two port
        addresses, output registers
-   * - ``crossbar_lane``
-     - one lane: slot select table, one-hot decode with mute, first stage
-       per region of each EBR row, second stage
+   * - ``crossbar_pair``
+     - two lanes (one at the end of an odd port group): slot select tables,
+       one-hot decode with mute, one first-stage channel per region, second
+       stage per lane
    * - ``slot_loader``
      - SHADOW_SLOT decode, port and slot bookkeeping, error flags, clear walk
    * - ``unit_control``
@@ -93,28 +94,42 @@ Read crossbar
 
 Each lane has a 16 x 8 slot table ``{enable, copy, unit}`` in LUT RAM, read at
 the same ``{bank, window cycle}`` two cycles after the delay tables. The entry
-is decoded into three 18-bit one-hot selects, one per EBR row. A row's
-select is all zero unless the slot is enabled, its copy is that row and its
-unit is not muted, so a disabled slot or muted unit reads as zero without a
-separate zero stage.
+is decoded into an 18-bit one-hot unit select, zero for a muted unit, and a
+9-bit one-hot region, zero for a disabled slot.
 
-The first stage works on regions. Each EBR row is cut into three regions of
-six units (units 0 to 5, 6 to 11 and 12 to 17), and for every lane each
-region has its own registered 6-to-1 AND-OR of the copy ports on the lane's
-port (A for lanes below ``ceil(LANES / 2)``, B for the rest). The region's
-six select bits are registered twice in the region, one copy for each twelve
-data bits. The second stage ORs the nine regional results of the lane,
-registered, and that register is ``lane_sample``. For example, lane 3
-reading unit 8, copy 1 has a nonzero select only in region 1 of row 1, and
-the other eight regional registers of lane 3 hold zero.
+The crossbar is built per pair of lanes (``crossbar_pair``). Each EBR row is
+cut into three regions of six units (units 0 to 5, 6 to 11 and 12 to 17), and
+for every pair each region has one channel, a registered 6-to-1 AND-OR of the
+copy ports on the pair's port (A for lanes below ``ceil(LANES / 2)``, B for
+the rest). The channel's six select bits are the OR of both lanes' unit
+selects, each gated by that lane's region, and are registered twice in the
+region, one copy for each twelve data bits. The loader never lets both lanes
+of a pair read one region in one window cycle, so at most one lane drives a
+channel's select. Beside each lane, the second stage picks the channel of
+the lane's own region with a registered 9-to-1 AND-OR, and that register is
+``lane_sample``. The region select is delayed by one register so that it
+meets the channel it picks. For example, with lane 2 reading unit 8, copy 1
+(region 4) and lane 3 reading unit 9, copy 2 (region 7) in one cycle,
+channel 4 of pair 1 carries lane 2's read, channel 7 carries lane 3's read,
+and the other seven channels hold zero.
+
+The first crossbar gave every lane its own channel in every region, which
+made its first stage 24 x 9 x 24 registered AND-ORs, about 23,000
+TRELLIS_COMB and 5,184 nets between the regions and the lanes. It did not
+route in the whole design (``runs/first_full_pnr``). Sharing a channel
+between the two lanes of a pair halves both, and the second stage grows from
+a 9-input OR to a 9-to-1 AND-OR. Synthesis of the whole 24-lane design went
+from 60,709 to 52,624 LUT sites (``runs/pair_crossbar_pnr``). The rule that this needs costs the packer
+little (``runs/packer_measure``): two reads of one unit by one port group in
+one cycle already need two copies, so only reads of two different units of
+one third, in one row and cycle, can meet it.
 
 The regions let the placer keep a region's copies, their output registers
-and the first stage of all lanes in one box beside a third of the EBR row,
-so the wide data nets stay local and only one register per lane bit and
-region crosses the die. An 18-to-1 select per row did not route at full
-density (``runs/read_ooc/README.md``). The regional version has the same
-number of register stages as that one, so the pipeline timing below did not
-change with it.
+and the first stage of all pairs in one box beside a third of the EBR row,
+so the wide data nets stay local and only one register per channel bit
+crosses the die. An 18-to-1 select per row did not route at full density
+(``runs/read_ooc/README.md``). Every version has the same number of register
+stages, so the pipeline timing below did not change with them.
 
 We carry the mute in the select path rather than in the data. The mute of a
 unit is known before its window starts, so folding it into the one-hot
@@ -190,8 +205,11 @@ The checks are made in this order, and the first that applies decides:
      - bit 1
    * - port already used in that window cycle
      - bit 0
+   * - the other lane of the pair reads the same region in that window cycle
+     - bit 4
    * - none of the above
-     - port taken, delay table and lane select written, unit marked read
+     - port taken, region taken, delay table and lane select written, unit
+       marked read
 
 A flagged entry takes no port and writes no lane select. TABLE_CLEAR clears
 the error bits and the shadow bank's unit map at once, then walks 64 cycles
@@ -328,7 +346,7 @@ Registers
      - any value starts a clear of the shadow bank
    * - 0x0107
      - TABLE_ERROR
-     - [0], [1], [3] (bit 2 comes from the tap path)
+     - [0], [1], [3], [4] (bit 2 comes from the tap path)
      - ignored, only TABLE_CLEAR clears the bits
    * - 0x010E
      - STROBE_TRIM
@@ -385,9 +403,9 @@ Resources
 ---------
 
 The estimate follows from the widths. A LUT4 can AND two inputs with their
-own one-hot selects and OR the results, so a regional 6-to-1 AND-OR takes 3
-LUTs plus one to combine the three partial results, and the nine-way OR of
-the second stage takes 3.
+own one-hot selects and OR the results, so a channel's 6-to-1 AND-OR takes 3
+LUTs plus one to combine the three partial results, and the 9-to-1 AND-OR of
+the second stage takes 6.
 
 .. list-table::
    :header-rows: 1
@@ -399,16 +417,16 @@ the second stage takes 3.
      - LUT RAM (16 x 4)
      - EBR
    * - First stage
-     - 24 lanes x 9 regions x 24 bits x 4 LUT
-     - 20,740
-     - 5,180
+     - 12 pairs x 9 regions x 24 bits x 4 LUT
+     - 10,370
+     - 2,590
      - 0
      - 0
    * - Decode and second stage
-     - 24 lanes x (54 select + 12 predecode + 72 OR), selects registered
-       twice per region
-     - 3,310
-     - 3,460
+     - 24 lanes x (18 select + 9 region + 12 predecode + 144 pick), pair
+       selects registered twice per region
+     - 4,390
+     - 2,400
      - 48
      - 0
    * - Delay lines and addresses
@@ -432,13 +450,14 @@ the second stage takes 3.
      - 0
    * - Total (24 lanes)
      - 
-     - 29,460
-     - 15,280
+     - 20,170
+     - 11,630
      - 404
      - 108
 
 The synthesized figures (``make -C tb/read synth``) agree with the estimate.
-CCU2C cells hold two LUTs each, and the DPR16X4 count is the LUT RAM.
+CCU2C cells hold two LUTs each, and the DPR16X4 count is the LUT RAM. The
+loader's bookkeeping for the pair rule adds 45 DPR16X4.
 
 .. list-table::
    :header-rows: 1
@@ -450,31 +469,50 @@ CCU2C cells hold two LUTs each, and the DPR16X4 count is the LUT RAM.
      - FF
      - DP16KD
      - MULT18X18D
-   * - 24 lanes
+   * - 24 lanes, a channel per lane and region
      - 28,087
      - 884
      - 404
      - 15,499
      - 108
      - 0
-   * - 26 lanes
+   * - 26 lanes, a channel per lane and region
      - 30,094
      - 888
      - 408
      - 16,213
      - 108
      - 0
+   * - 24 lanes, pairs
+     - 20,567
+     - 885
+     - 449
+     - 12,144
+     - 108
+     - 0
+   * - 26 lanes, pairs
+     - 22,763
+     - 889
+     - 453
+     - 12,897
+     - 108
+     - 0
 
-After packing, the 24-lane read path fills 32,945 of the 83,640 LUT sites
-(39%), against 6,000 LUTs in the requirements' table for the delay lines and
-17,300 for the crossbar in the plan. The regional first stage costs about
+With a channel per lane, the 24-lane read path filled 32,945 of the 83,640
+LUT sites after packing (39%), against 6,000 LUTs in the requirements' table
+for the delay lines and 17,300 for the crossbar in the plan. Pairs take
+7,520 LUT4 and 3,355 registers off the 24-lane build. At 26 lanes a port
+group of 13 lanes has seven channels per region, so the saving there is
+7,331 LUT4. The regional first stage costs about
 1,250 LUT4 and 1,500 registers more than the 18-to-1 version (26,841 LUT4,
 12,946 FF), and reading the delay tables a cycle earlier another 1,030
 registers.
 
-The first stage dominates. Its floor with LUT4 is about 40 LUT per lane bit
-(54 copy ports need 27 AND-OR LUTs, 9 to combine them within the regions and
-3 for the nine-way OR), against the 30 that the plan assumed. Wide-function muxes (PFUMX and L6MUX21) would bring an 18-to-1
+The first stage dominates. With a channel per lane its floor with LUT4 was
+about 40 LUT per lane bit (54 copy ports need 27 AND-OR LUTs, 9 to combine
+them within the regions and 3 for the nine-way OR), against the 30 that the
+plan assumed. With pairs it is about 24 (18 for half a channel in each of
+nine regions and 6 for the pick). Wide-function muxes (PFUMX and L6MUX21) would bring an 18-to-1
 select down to about 11 LUT per bit, but the flow synthesizes with
 ``-nowidelut``, and in a test yosys mapped the same select worse with wide
 muxes enabled (24 LUT per bit) than without (15).
@@ -557,6 +595,12 @@ steps drive the register side:
 * each loader error, with back-to-back slot writes for the port conflict,
   a TABLE_ERROR read in the cycle after a slot write, a TABLE_ERROR write
   that must leave the bits set, and TABLE_CLEAR between the errors,
+* the pair rule: partners in one region (bit 4, no port taken, the lane
+  reads zero after the commit), one unit on two copies, two units of one
+  third, neighbouring thirds, the group boundary, the unpaired lane at 26
+  lanes and the order against bits 0, 1 and 3, with random tables that use
+  pairs heavily (``pair-use`` requires both lanes of a pair to read in at
+  least 80% of pair cycles),
 * losses on a node stream (twice, 400 samples apart) and an import, and a
   stream without data for ten samples,
 * a reference pulse that moves by one cycle, which must set STROBE_TRIM
@@ -568,9 +612,10 @@ steps drive the register side:
    * - Run
      - Result
    * - ``make sim`` (24 lanes)
-     - 145 passed, 0 failed, 693,936 lane samples compared
+     - 237 passed, 0 failed, 693,936 lane samples compared
    * - ``make sim26``
-     - 145 passed, 0 failed, 751,764 lane samples compared
+     - 237 passed, 0 failed, 751,764 lane samples compared, and the eleven
+       pair breaks fail
    * - ``make lint`` (24 and 26 lanes)
      - clean
    * - ``make broken``

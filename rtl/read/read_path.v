@@ -44,7 +44,7 @@ module read_path #(
     output                    shadow_error
 );
 
-    genvar u, r, l;
+    genvar u, r;
 
     // settings kept across a core reset
     reg [2:0] strobe_trim;
@@ -128,7 +128,8 @@ module read_path #(
     wire             error_twice;
     wire             error_write_cycle;
     wire             error_range;
-    wire [2:0]       error_next;
+    wire             error_pair;
+    wire [3:0]       error_next;
     wire             clear_busy;
 
     slot_loader #(.LANES(LANES)) loader (
@@ -149,6 +150,7 @@ module read_path #(
         .error_twice          (error_twice),
         .error_write_cycle    (error_write_cycle),
         .error_range          (error_range),
+        .error_pair           (error_pair),
         .error_next           (error_next),
         .busy                 (clear_busy)
     );
@@ -184,7 +186,7 @@ module read_path #(
     );
 
     assign shadow_filled = &(filled | ~unit_read_shadow);
-    assign shadow_error = error_twice || error_write_cycle || error_range;
+    assign shadow_error = error_twice || error_write_cycle || error_range || error_pair;
 
     // delay lines, port data ordered by row, port, unit
     wire [3*18*24-1:0] port_a;
@@ -228,24 +230,32 @@ module read_path #(
         end
     endgenerate
 
-    // crossbar, lanes below LANES_A read port A
+    // crossbar, lanes below LANES_A read port A, in pairs within each group
     localparam LANES_A = (LANES + 1) / 2;
+    localparam LANES_B = LANES - LANES_A;
+    localparam PAIRS_A = (LANES_A + 1) / 2;
+    localparam PAIRS_B = (LANES_B + 1) / 2;
 
+    genvar p;
     generate
-        for (l = 0; l < LANES; l = l + 1) begin : lane
-            wire [3*18*24-1:0] rows = (l < LANES_A) ? port_a : port_b;
+        for (p = 0; p < PAIRS_A + PAIRS_B; p = p + 1) begin : pair
+            localparam GROUP_B = p >= PAIRS_A;
+            localparam FIRST = GROUP_B ? LANES_A + 2 * (p - PAIRS_A) : 2 * p;
+            localparam LEFT = GROUP_B ? LANES - FIRST : LANES_A - FIRST;
+            localparam COUNT = LEFT < 2 ? LEFT : 2;
+            wire [3*18*24-1:0] rows = GROUP_B ? port_b : port_a;
 
-            crossbar_lane read_lane (
+            crossbar_pair #(.COUNT(COUNT)) read_pair (
                 .clk                  (clk_core),
                 .row0_data            (rows[0 +: 18*24]),
                 .row1_data            (rows[18*24 +: 18*24]),
                 .row2_data            (rows[2*18*24 +: 18*24]),
                 .select_address_early (schedule_now),
-                .select_write_enable  (select_write_enable[l]),
+                .select_write_enable  (select_write_enable[FIRST +: COUNT]),
                 .select_write_address (select_write_address),
                 .select_write_data    (select_write_data),
                 .mute                 (mute_window),
-                .sample               (lane_sample[l*24 +: 24])
+                .sample               (lane_sample[FIRST*24 +: COUNT*24])
             );
         end
     endgenerate
@@ -297,7 +307,7 @@ module read_path #(
                 16'h0102: bus_read_data <= sample_index;
                 16'h0103: bus_read_data <= boundary_number;
                 16'h0106: bus_read_data <= {31'd0, clear_busy};
-                16'h0107: bus_read_data <= {28'd0, error_next[2], 1'b0, error_next[1:0]};
+                16'h0107: bus_read_data <= {27'd0, error_next[3:2], 1'b0, error_next[1:0]};
                 16'h010E: bus_read_data <= {22'd0, mismatch, locked, 5'd0, strobe_trim};
                 default:
                     if (bus_address >= 16'h0110 && bus_address <= 16'h0121)

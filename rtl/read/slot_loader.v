@@ -2,9 +2,10 @@
 //
 // Snoops SHADOW_SLOT writes and turns each slot entry into a delay-table
 // entry for one copy port and a lane select, both written into the shadow
-// bank. Port use and written slots are tracked per bank so that a port used
-// twice, a read in a write cycle, a field out of range or a second write to
-// a slot is flagged. TABLE_CLEAR empties the shadow bank's bookkeeping at
+// bank. Port use, region use and written slots are tracked per bank so that
+// a port used twice, a read in a write cycle, both lanes of a crossbar pair
+// in one region, a field out of range or a second write to a slot is
+// flagged. TABLE_CLEAR empties the shadow bank's bookkeeping at
 // once and writes its lane selects back to zero over six cycles, while slot
 // writes that follow at once queue their lane selects behind it.
 //
@@ -39,7 +40,8 @@ module slot_loader #(
     output reg                 error_twice,
     output reg                 error_write_cycle,
     output reg                 error_range,
-    output     [2:0]           error_next,
+    output reg                 error_pair,
+    output     [3:0]           error_next,
     output                     busy
 );
 
@@ -47,6 +49,8 @@ module slot_loader #(
     localparam integer PORT_A_LANES = (LANES + 1) / 2;
     localparam [7:0] SLOTS = SLOT_COUNT[7:0];
     localparam [7:0] LANES_A = PORT_A_LANES[7:0];
+    localparam integer PORT_A_PAIRS = (PORT_A_LANES + 1) / 2;
+    localparam [7:0] PAIRS_A = PORT_A_PAIRS[7:0];
 
     // field decode, straight from the bus
     wire [7:0]  slot = bus_address[7:0];
@@ -70,6 +74,12 @@ module slot_loader #(
     wire        port_b = (lane >= LANES_A);
     wire [5:0]  use_index = {unit, 1'b0} + {1'b0, unit} + {4'd0, copy};
 
+    // crossbar pair and region of the read
+    wire [3:0]  group_pair = port_b ? lane[4:1] - PAIRS_A[3:0] + {3'd0, lane[0] & LANES_A[0]} : lane[4:1];
+    wire [3:0]  pair = port_b ? PAIRS_A[3:0] + group_pair : group_pair;
+    wire [1:0]  third = unit < 5'd6 ? 2'd0 : unit < 5'd12 ? 2'd1 : 2'd2;
+    wire [3:0]  region = {copy, 1'b0} + {2'd0, copy} + {2'd0, third};
+
     wire range = receiver > 4'd9 || unit > 5'd17 || copy > 2'd2 || delay > 10'd1000
                  || bus_write_data[31:23] != 9'd0;
     wire write_cycle = (copy == 2'd0 && !port_b && cycle == 3'd4)
@@ -89,6 +99,8 @@ module slot_loader #(
     reg        check_enable;
     reg        check_range;
     reg        check_write_cycle;
+    reg [3:0]  check_pair;
+    reg [3:0]  check_region;
 
     always @(posedge clk) begin
         check_slot <= slot_command;
@@ -104,6 +116,8 @@ module slot_loader #(
         check_enable <= enable;
         check_range <= enable && range;
         check_write_cycle <= enable && write_cycle;
+        check_pair <= pair;
+        check_region <= region;
     end
 
     // Bookkeeping, per bank: ports used (one word per unit, 12 bits for each
@@ -133,10 +147,20 @@ module slot_loader #(
                             check_copy == 2'd0 ? port_mask : 12'd0};
     wire [15:0] written_mask = 16'd1 << check_number[3:0];
 
+    // Regions used by each crossbar pair, one word per pair and bank, bit
+    // window cycle * 9 + region, with the same fresh flags as above.
+    reg [53:0] region_use [0:31];
+    reg [15:0] region_fresh [0:1];
+
+    wire [4:0]  region_address = {shadow_bank, check_pair};
+    wire        region_word_fresh = region_fresh[shadow_bank][check_pair];
+    wire [53:0] region_mask = 54'd1 << ({2'd0, check_cycle, 3'd0} + {5'd0, check_cycle} + {4'd0, check_region});
+
     wire already = written_word_fresh && |(slot_written[written_address] & written_mask);
     wire conflict = use_word_fresh && |(port_use[use_address] & use_mask);
+    wire clash = region_word_fresh && |(region_use[region_address] & region_mask);
     wire accept = check_slot && !already;
-    wire take = accept && check_enable && !check_range && !check_write_cycle && !conflict;
+    wire take = accept && check_enable && !check_range && !check_write_cycle && !conflict && !clash;
 
     // A word is rewritten for every slot that reaches it, taken or not, so
     // that the write enables and the flags do not wait for the checks.
@@ -149,17 +173,23 @@ module slot_loader #(
         if (use_write)
             port_use[use_address] <= (use_word_fresh ? port_use[use_address] : 36'd0)
                                      | (take ? use_mask : 36'd0);
+        if (use_write)
+            region_use[region_address] <= (region_word_fresh ? region_use[region_address] : 54'd0)
+                                          | (take ? region_mask : 54'd0);
     end
 
     always @(posedge clk) begin
         if (check_clear) begin
             use_fresh[shadow_bank] <= 18'd0;
             written_fresh[shadow_bank] <= {WRITTEN_WORDS{1'b0}};
+            region_fresh[shadow_bank] <= 16'd0;
         end else begin
             if (check_slot)
                 written_fresh[shadow_bank][check_number[7:4]] <= 1'b1;
             if (use_write)
                 use_fresh[shadow_bank][check_unit] <= 1'b1;
+            if (use_write)
+                region_fresh[shadow_bank][check_pair] <= 1'b1;
         end
     end
 
@@ -170,12 +200,14 @@ module slot_loader #(
     wire flag_range = check_slot && (already || check_range);
     wire flag_write_cycle = accept && check_enable && !check_range && check_write_cycle;
     wire flag_twice = accept && check_enable && !check_range && !check_write_cycle && conflict;
+    wire flag_pair = accept && check_enable && !check_range && !check_write_cycle && !conflict && clash;
 
-    assign error_next = clear_errors ? 3'd0
-                      : {error_range || flag_range, error_write_cycle || flag_write_cycle,
-                         error_twice || flag_twice};
+    assign error_next = clear_errors ? 4'd0
+                      : {error_pair || flag_pair, error_range || flag_range,
+                         error_write_cycle || flag_write_cycle, error_twice || flag_twice};
 
     always @(posedge clk) begin
+        error_pair <= error_next[3];
         error_range <= error_next[2];
         error_write_cycle <= error_next[1];
         error_twice <= error_next[0];
@@ -260,20 +292,25 @@ module slot_loader #(
         error_twice = 1'b0;
         error_write_cycle = 1'b0;
         error_range = 1'b0;
+        error_pair = 1'b0;
         check_slot = 1'b0;
         check_clear = 1'b0;
         use_fresh[0] = 18'd0;
         use_fresh[1] = 18'd0;
         written_fresh[0] = {WRITTEN_WORDS{1'b0}};
         written_fresh[1] = {WRITTEN_WORDS{1'b0}};
+        region_fresh[0] = 16'd0;
+        region_fresh[1] = 16'd0;
         walking = 1'b0;
         queue_head = 3'd0;
         queue_tail = 3'd0;
         queue_count = 4'd0;
         for (k = 0; k < 64; k = k + 1)
             port_use[k] = 36'd0;
-        for (k = 0; k < 32; k = k + 1)
+        for (k = 0; k < 32; k = k + 1) begin
             slot_written[k] = 16'd0;
+            region_use[k] = 54'd0;
+        end
     end
 
     // table writes, registered so that they reach the ports from one place

@@ -7,8 +7,14 @@ BREAK   ?=
 
 .PHONY: sim sim26 lint broken clean synth ooc-slice ooc-slice-floorplan ooc-full
 
+# A plain run at 26 lanes, where every pair case applies, also runs the
+# pair-rule breaks, so that CI sees each of them fail. pair-select alone runs to
+# sample 2000, so the 24-lane run leaves them out to save CI time.
 sim: $(BUILD)/sim_$(LANES)
 	vvp -n $< $(if $(BREAK),+break=$(BREAK))
+ifeq ($(BREAK)$(LANES),26)
+	$(MAKE) --no-print-directory broken BREAKS="$(PAIR_BREAKS)"
+endif
 
 sim26:
 	$(MAKE) sim LANES=26
@@ -25,12 +31,15 @@ clean:
 	rm -rf $(BUILD)/sim_* $(BUILD)/broken_*
 
 # Each check is run once against a corrupted expectation and must fail.
-BREAKS := delay mute latency swap timing start registers errors clear fill refusal lanes
+# Only an odd port group has an unpaired lane, so pair-odd needs 26 lanes.
+PAIR_BREAKS := pair-flag pair-port pair-clear pair-group pair-copies pair-thirds pair-first \
+               pair-shadow pair-sparse pair-select $(if $(filter 26,$(LANES)),pair-odd)
+BREAKS := delay mute latency swap timing start registers errors clear fill refusal lanes $(PAIR_BREAKS)
 
-broken: $(foreach b,$(BREAKS),$(BUILD)/broken_$(b).log)
-	@for b in $(BREAKS); do echo "break=$$b: $$(tail -n 1 $(BUILD)/broken_$$b.log)"; done
+broken: $(foreach b,$(BREAKS),$(BUILD)/broken_$(LANES)_$(b).log)
+	@for b in $(BREAKS); do echo "break=$$b: $$(tail -n 1 $(BUILD)/broken_$(LANES)_$$b.log)"; done
 
-$(BUILD)/broken_%.log: $(BUILD)/sim_$(LANES)
+$(BUILD)/broken_$(LANES)_%.log: $(BUILD)/sim_$(LANES)
 	@if vvp -n $< +break=$* > $@.run 2>&1; then \
 	  echo "break=$*: check did not fail"; exit 1; \
 	fi
@@ -44,7 +53,7 @@ PNR_OPTIONS ?=
 
 $(BUILD)/slice/slice.json: $(RTL) timing/row_slice.v
 	mkdir -p $(BUILD)/slice
-	yosys -q -l $(BUILD)/slice/yosys.log -p "read_verilog $(ROOT)/rtl/read/delay_copy.v $(ROOT)/rtl/read/crossbar_lane.v timing/row_slice.v; synth_ecp5 -nowidelut -top row_slice -json $@"
+	yosys -q -l $(BUILD)/slice/yosys.log -p "read_verilog $(ROOT)/rtl/read/delay_copy.v $(ROOT)/rtl/read/crossbar_pair.v timing/row_slice.v; synth_ecp5 -nowidelut -top row_slice -json $@"
 
 $(BUILD)/full/read_path_$(LANES).json: $(RTL)
 	mkdir -p $(BUILD)/full

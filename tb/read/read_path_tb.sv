@@ -12,6 +12,7 @@ module read_path_tb;
     parameter LANES = 24;
     localparam SLOTS = 6 * LANES;
     localparam LANES_A = (LANES + 1) / 2;
+    localparam PAIR_KIND_MIN = 5;
 
     // +break=<check> corrupts one expectation to show that the check can fail
     string broken = "";
@@ -79,6 +80,8 @@ module read_path_tb;
     integer failed = 0;
     integer lane_checks = 0;
     integer lane_failures = 0;
+    integer pair_lane_checks = 0;
+    integer pair_lane_failures = 0;
     integer timing_failures = 0;
 
     task automatic check(input string name, input bit condition, input string detail);
@@ -162,6 +165,9 @@ module read_path_tb;
     bit         error_twice = 0;
     bit         error_write_cycle = 0;
     bit         error_range = 0;
+    bit         error_pair = 0;
+    integer     pair_flags = 0;
+    bit         pair_marked [0:1][0:255];
 
     // per-window snapshot, ring of eight
     bit         window_bank [0:7];
@@ -213,6 +219,7 @@ module read_path_tb;
         reg [31:0] want_index;
         bit swap;
         bit ref_strobe;
+        bit marked;
 
         ref_strobe = ref_phase == 0 && ref_running;
         if (reset) begin
@@ -271,12 +278,20 @@ module read_path_tb;
                 end
                 for (l = 0; l < LANES; l = l + 1) begin
                     want = expected_sample(l, ref_phase, ref_sample - 1);
-                    lane_checks = lane_checks + 1;
+                    marked = pair_marked[window_bank[(ref_sample - 1) % 8]][6 * l + ref_phase];
+                    if (marked)
+                        pair_lane_checks = pair_lane_checks + 1;
+                    else
+                        lane_checks = lane_checks + 1;
                     if (lane_sample[l*24 +: 24] !== want) begin
-                        lane_failures = lane_failures + 1;
-                        if (lane_failures <= 10)
-                            $display("FAIL lanes: window %0d cycle %0d lane %0d got %h want %h",
-                                     ref_sample - 1, ref_phase, l, lane_sample[l*24 +: 24], want);
+                        if (marked)
+                            pair_lane_failures = pair_lane_failures + 1;
+                        else
+                            lane_failures = lane_failures + 1;
+                        if (lane_failures + pair_lane_failures <= 10)
+                            $display("FAIL %s: window %0d cycle %0d lane %0d got %h want %h",
+                                     marked ? "pair-zero" : "lanes", ref_sample - 1, ref_phase, l,
+                                     lane_sample[l*24 +: 24], want);
                         if (broken != "") begin
                             failed = failed + 1;
                             stop_broken();
@@ -379,6 +394,53 @@ module read_path_tb;
         end
     endfunction
 
+    // Lanes of one port group pair up from the group's first lane, and the
+    // last lane of an odd group has no partner.
+    function automatic integer pair_partner(input integer lane);
+        integer first;
+        integer last;
+        begin
+            first = (lane < LANES_A) ? 0 : LANES_A;
+            last = (lane < LANES_A) ? LANES_A - 1 : LANES - 1;
+            if ((lane - first) % 2 == 1)
+                pair_partner = lane - 1;
+            else if (lane < last)
+                pair_partner = lane + 1;
+            else
+                pair_partner = -1;
+            if (broken == "pair-group" && lane == LANES_A - 1)
+                pair_partner = LANES_A;
+            if (broken == "pair-group" && lane == LANES_A)
+                pair_partner = LANES_A - 1;
+            if (broken == "pair-odd" && pair_partner < 0)
+                pair_partner = lane - 1;
+        end
+    endfunction
+
+    function automatic integer region(input integer unit, input integer copy);
+        if (broken == "pair-copies")
+            region = unit / 6;
+        else if (broken == "pair-thirds")
+            region = 3 * copy + unit / 9;
+        else
+            region = 3 * copy + unit / 6;
+    endfunction
+
+    // the partner lane already reads the same region in this window cycle
+    function automatic bit pair_conflict(input integer bank, input integer slot, input integer unit,
+                                         input integer copy);
+        integer partner;
+        reg [22:0] other;
+        begin
+            partner = pair_partner(slot / 6);
+            pair_conflict = 0;
+            if (partner >= 0 && broken != "pair-flag") begin
+                other = table_entry[bank][6 * partner + slot % 6];
+                pair_conflict = other[0] && region(other[10:6], other[12:11]) == region(unit, copy);
+            end
+        end
+    endfunction
+
     function automatic [31:0] slot_entry(input integer unit, input integer copy, input integer delay,
                                          input integer receiver);
         slot_entry = {9'd0, delay[9:0], copy[1:0], unit[4:0], receiver[3:0], 1'b1, 1'b1};
@@ -395,8 +457,10 @@ module read_path_tb;
         bank = !ref_bank;
         bus_write_word(16'h0106, 32'd0);
         for (s = 0; s < 256; s = s + 1) begin
-            table_entry[bank][s] = 23'd0;
+            if (broken != "pair-clear")
+                table_entry[bank][s] = 23'd0;
             slot_written[bank][s] = 0;
+            pair_marked[bank][s] = 0;
         end
         for (u = 0; u < 18; u = u + 1) begin
             unit_read[bank][u] = 0;
@@ -408,6 +472,7 @@ module read_path_tb;
         error_twice = 0;
         error_write_cycle = 0;
         error_range = 0;
+        error_pair = 0;
         bus_read_word(16'h0106, busy);
         check("clear", busy[0] === 1'b1, "busy not set after TABLE_CLEAR");
         while (busy[0])
@@ -437,11 +502,20 @@ module read_path_tb;
             if (entry[0]) begin
                 if (range)
                     error_range = 1;
+                else if (broken == "pair-first" && pair_conflict(bank, slot, unit, copy))
+                    error_pair = 1;
                 else if (write_cycle_read(lane, cycle, copy))
                     error_write_cycle = 1;
                 else if (port_used[bank][unit][copy][port][cycle])
                     error_twice = 1;
-                else begin
+                else if (pair_conflict(bank, slot, unit, copy)) begin
+                    error_pair = 1;
+                    pair_flags = pair_flags + 1;
+                    if (broken == "pair-port")
+                        port_used[bank][unit][copy][port][cycle] = 1;
+                    if (broken == "pair-select")
+                        table_entry[bank][slot] = entry[22:0];
+                end else begin
                     port_used[bank][unit][copy][port][cycle] = 1;
                     unit_read[bank][unit] = 1;
                     table_entry[bank][slot] = entry[22:0];
@@ -458,14 +532,16 @@ module read_path_tb;
             lane = slot / 6;
             cycle = slot % 6;
             slot_fits = !slot_written[bank][slot] && !write_cycle_read(lane, cycle, copy)
-                        && !port_used[bank][unit][copy][lane >= LANES_A][cycle];
+                        && !port_used[bank][unit][copy][lane >= LANES_A][cycle]
+                        && !pair_conflict(bank, slot, unit, copy);
         end
     endfunction
 
     task automatic error_check(input string name);
-        read_check(name, 16'h0107, 32'h0000_000B,
-                   {28'd0, error_range, 1'b0, error_write_cycle, error_twice});
-        check(name, shadow_error === (error_twice || error_write_cycle || error_range),
+        read_check(name, 16'h0107, 32'h0000_001B,
+                   {27'd0, error_pair, error_range, 1'b0, error_write_cycle, error_twice});
+        check(name, shadow_error === (error_twice || error_write_cycle || error_range
+                                      || (error_pair && broken != "pair-shadow")),
               "shadow_error disagrees with TABLE_ERROR");
     endtask
 
@@ -478,6 +554,113 @@ module read_path_tb;
         end
     endfunction
 
+    // A unit for a random read beside the partner's read of (unit, copy),
+    // mostly one that shares the partner's unit, row or third. Units 15 and
+    // 16 are left to the fixed part because of the source tests.
+    task automatic near_read(input integer partner_unit, input integer partner_copy, input bit near,
+                             output integer unit, output integer copy);
+        integer kind;
+        kind = near ? next_random() % 4 : 3;
+        case (kind)
+            0: begin
+                unit = partner_unit;
+                copy = (partner_copy + 1 + next_random() % 2) % 3;
+            end
+            1: begin
+                unit = 6 * ((partner_unit / 6 + 1 + next_random() % 2) % 3) + next_random() % 6;
+                copy = partner_copy;
+            end
+            2: begin
+                unit = 6 * (partner_unit / 6) + (partner_unit % 6 + 1 + next_random() % 5) % 6;
+                copy = (partner_copy + 1 + next_random() % 2) % 3;
+            end
+            default: begin
+                unit = next_random() % 18;
+                copy = next_random() % 3;
+            end
+        endcase
+        if (unit == 15 || unit == 16)
+            unit = unit - 3;
+    endtask
+
+    // reads of both lanes of a pair in one window cycle, over the pairs
+    // that the random part fills
+    integer pair_cycles;
+    integer pair_both;
+    integer pair_same_unit;
+    integer pair_same_row;
+    integer pair_same_third;
+
+    task automatic count_pairs(input integer bank);
+        integer lane;
+        integer cycle;
+        reg [22:0] first;
+        reg [22:0] second;
+        pair_cycles = 0;
+        pair_both = 0;
+        pair_same_unit = 0;
+        pair_same_row = 0;
+        pair_same_third = 0;
+        for (lane = 5; lane < LANES; lane = lane + 1)
+            if (pair_partner(lane) > lane)
+                for (cycle = 0; cycle < 6; cycle = cycle + 1) begin
+                    first = table_entry[bank][6 * lane + cycle];
+                    second = table_entry[bank][6 * pair_partner(lane) + cycle];
+                    pair_cycles = pair_cycles + 1;
+                    if (first[0] && second[0]) begin
+                        pair_both = pair_both + 1;
+                        if (first[10:6] == second[10:6])
+                            pair_same_unit = pair_same_unit + 1;
+                        else if (first[12:11] == second[12:11])
+                            pair_same_row = pair_same_row + 1;
+                        else if (first[10:6] / 6 == second[10:6] / 6)
+                            pair_same_third = pair_same_third + 1;
+                    end
+                end
+    endtask
+
+    // Pair cases inside table one, so that their lanes are compared after
+    // the commit. Lanes 3 and LANES_A + 3 are flagged and must read zero,
+    // lanes 5 and LANES_A + 4 then take the ports that those entries left.
+    task automatic load_pair_cases();
+        integer bank;
+        integer flags;
+        bank = !ref_bank;
+        flags = pair_flags;
+        load_slot(6 * 2 + 0, slot_entry(6, 1, 3, 0));
+        load_slot(6 * 3 + 0, slot_entry(11, 1, 4, 0));
+        load_slot(6 * 5 + 0, slot_entry(11, 1, 7, 0));
+        load_slot(6 * (LANES_A + 2) + 3, slot_entry(12, 2, 13, 9));
+        load_slot(6 * (LANES_A + 3) + 3, slot_entry(17, 2, 14, 9));
+        load_slot(6 * (LANES_A + 4) + 3, slot_entry(17, 2, 15, 9));
+        pair_marked[bank][6 * 2 + 0] = 1;
+        pair_marked[bank][6 * 3 + 0] = 1;
+        pair_marked[bank][6 * 5 + 0] = 1;
+        pair_marked[bank][6 * (LANES_A + 2) + 3] = 1;
+        pair_marked[bank][6 * (LANES_A + 3) + 3] = 1;
+        pair_marked[bank][6 * (LANES_A + 4) + 3] = 1;
+        check("pairs", pair_flags == flags + 2, "flagged pair entries in table one");
+
+        // allowed: across the group boundary, one unit on two copies,
+        // one row in two thirds
+        load_slot(6 * (LANES_A - 1) + 1, slot_entry(8, 2, 100, 1));
+        load_slot(6 * LANES_A + 1, slot_entry(8, 2, 101, 6));
+        load_slot(6 * 2 + 2, slot_entry(7, 0, 8, 2));
+        load_slot(6 * 3 + 2, slot_entry(7, 2, 9, 2));
+        load_slot(6 * 2 + 3, slot_entry(3, 1, 10, 2));
+        load_slot(6 * 3 + 3, slot_entry(3, 0, 11, 2));
+        load_slot(6 * 2 + 5, slot_entry(5, 1, 12, 3));
+        load_slot(6 * 2 + 4, slot_entry(12, 1, 13, 3));
+
+        // allowed: the unpaired last lane of each odd group
+        if (LANES_A % 2 == 1) begin
+            load_slot(6 * (LANES_A - 2) + 2, slot_entry(13, 0, 5, 1));
+            load_slot(6 * (LANES_A - 1) + 2, slot_entry(14, 0, 6, 1));
+            load_slot(6 * (LANES - 2) + 0, slot_entry(12, 2, 998, 5));
+        end
+        check("pairs", pair_flags == flags + 2, "allowed pair entries in table one");
+    endtask
+
     // a fixed part that covers delays 0, 1 and 1000 on local and import
     // units, then random entries that fit
     task automatic load_table(input integer seed, input bit second);
@@ -489,6 +672,9 @@ module read_path_tb;
         integer delay;
         integer slot;
         integer bank;
+        integer partner;
+        reg [22:0] other;
+        bit heavy;
         bank = !ref_bank;
         random_state = seed;
         load_slot(6 * 0 + 0, slot_entry(0, 0, 0, 1));
@@ -513,15 +699,19 @@ module read_path_tb;
         load_slot(6 * (LANES_A + 1) + 1, slot_entry(12, 0, 1, 8));
         load_slot(6 * (LANES_A + 1) + 2, slot_entry(12, 0, 1000, 8));
 
+        if (!second)
+            load_pair_cases();
+
+        // random reads, mostly beside the partner's read
+        heavy = (broken != "pair-sparse");
         for (lane = 5; lane < LANES; lane = lane + 1)
             for (cycle = 0; cycle < 6; cycle = cycle + 1) begin
                 slot = 6 * lane + cycle;
-                if (!slot_written[bank][slot] && next_random() % 8 != 0) begin
+                partner = pair_partner(lane);
+                other = (partner >= 0) ? table_entry[bank][6 * partner + cycle] : 23'd0;
+                if (!slot_written[bank][slot] && next_random() % (heavy ? 16 : 2) != 0) begin
                     for (tries = 0; tries < 20; tries = tries + 1) begin
-                        unit = next_random() % 16;
-                        if (unit == 15)
-                            unit = 17;
-                        copy = next_random() % 3;
+                        near_read(other[10:6], other[12:11], heavy && other[0], unit, copy);
                         delay = next_random() % 1001;
                         if (slot_fits(bank, slot, unit, copy))
                             break;
@@ -530,6 +720,153 @@ module read_path_tb;
                         load_slot(slot, slot_entry(unit, copy, delay, next_random() % 10));
                 end
             end
+
+        count_pairs(bank);
+        $display("table %0d: both lanes read in %0d of %0d pair cycles (%0d one unit, %0d one row, %0d one third)",
+                 second + 1, pair_both, pair_cycles, pair_same_unit, pair_same_row, pair_same_third);
+        check("pair-use", pair_both * 10 >= pair_cycles * 8 && pair_same_unit >= PAIR_KIND_MIN
+              && pair_same_row >= PAIR_KIND_MIN && pair_same_third >= PAIR_KIND_MIN,
+              "random table does not use the pairs enough");
+    endtask
+
+    // TABLE_ERROR and shadow_error after a pair case, then the reference
+    // against the bits that the loader table gives for the case
+    task automatic pair_case(input string name, input [4:0] want);
+        reg [4:0] bits;
+        error_check(name);
+        bits = {error_pair, error_range, 1'b0, error_write_cycle, error_twice};
+        check(name, bits === want, $sformatf("reference has bits %b, the case wants %b", bits, want));
+    endtask
+
+    function automatic [31:0] disabled(input [31:0] entry);
+        disabled = entry & ~32'd1;
+    endfunction
+
+    // Loader cases of the pair rule, each from a clear of the shadow bank.
+    // Lane LANES_A is the first lane of group B.
+    task automatic pair_loader_cases();
+        integer first_b;
+        first_b = LANES_A;
+
+        // a flagged entry takes no port
+        clear_table();
+        load_slot(6 * 2 + 0, slot_entry(6, 1, 0, 0));
+        load_slot(6 * 3 + 0, slot_entry(11, 1, 0, 0));
+        pair_case("pairs", 5'b10000);
+        load_slot(6 * 5 + 0, slot_entry(11, 1, 0, 0));
+        pair_case("pairs", 5'b10000);
+        load_slot(6 * 7 + 0, slot_entry(11, 1, 0, 0));
+        pair_case("pairs", 5'b10001);
+
+        // group B, odd lane first
+        clear_table();
+        load_slot(6 * (first_b + 1) + 1, slot_entry(0, 2, 0, 0));
+        load_slot(6 * first_b + 1, slot_entry(5, 2, 0, 0));
+        pair_case("pairs", 5'b10000);
+
+        // the clear forgets the partner's read
+        clear_table();
+        load_slot(6 * 3 + 0, slot_entry(11, 1, 0, 0));
+        pair_case("pairs", 5'b00000);
+
+        // partner written in the cycle before
+        clear_table();
+        back_to_back = 1'b1;
+        load_slot(6 * 8 + 5, slot_entry(6, 1, 0, 0));
+        load_slot(6 * 9 + 5, slot_entry(11, 1, 0, 0));
+        back_to_back = 1'b0;
+        @(negedge clk);
+        pair_case("pairs", 5'b10000);
+
+        // last lane of group A and first lane of group B
+        clear_table();
+        load_slot(6 * (first_b - 1) + 2, slot_entry(8, 2, 0, 0));
+        load_slot(6 * first_b + 2, slot_entry(8, 2, 0, 0));
+        load_slot(6 * (first_b - 1) + 3, slot_entry(0, 0, 0, 0));
+        load_slot(6 * first_b + 3, slot_entry(1, 0, 0, 0));
+        pair_case("pairs", 5'b00000);
+
+        // last two lanes of each group, a pair only in an even group
+        clear_table();
+        load_slot(6 * (first_b - 2) + 4, slot_entry(7, 2, 0, 0));
+        load_slot(6 * (first_b - 1) + 4, slot_entry(6, 2, 0, 0));
+        pair_case("pairs", (LANES_A % 2 == 1) ? 5'b00000 : 5'b10000);
+        clear_table();
+        load_slot(6 * (LANES - 2) + 3, slot_entry(13, 1, 0, 0));
+        load_slot(6 * (LANES - 1) + 3, slot_entry(12, 1, 0, 0));
+        pair_case("pairs", ((LANES - LANES_A) % 2 == 1) ? 5'b00000 : 5'b10000);
+
+        // one unit on two copies
+        clear_table();
+        load_slot(6 * 2 + 3, slot_entry(3, 0, 0, 0));
+        load_slot(6 * 3 + 3, slot_entry(3, 1, 0, 0));
+        load_slot(6 * (first_b + 2) + 2, slot_entry(14, 0, 0, 0));
+        load_slot(6 * (first_b + 3) + 2, slot_entry(14, 2, 0, 0));
+        pair_case("pairs", 5'b00000);
+
+        // two units of one third in one row
+        clear_table();
+        load_slot(6 * 2 + 1, slot_entry(0, 1, 0, 0));
+        load_slot(6 * 3 + 1, slot_entry(5, 1, 0, 0));
+        pair_case("pairs", 5'b10000);
+        clear_table();
+        load_slot(6 * first_b + 0, slot_entry(12, 0, 0, 0));
+        load_slot(6 * (first_b + 1) + 0, slot_entry(17, 0, 0, 0));
+        pair_case("pairs", 5'b10000);
+        clear_table();
+        load_slot(6 * 6 + 2, slot_entry(6, 2, 0, 0));
+        load_slot(6 * 7 + 2, slot_entry(11, 2, 0, 0));
+        pair_case("pairs", 5'b10000);
+
+        // one row, neighbouring units of two thirds
+        clear_table();
+        load_slot(6 * 2 + 1, slot_entry(5, 1, 0, 0));
+        load_slot(6 * 3 + 1, slot_entry(6, 1, 0, 0));
+        load_slot(6 * 8 + 1, slot_entry(11, 0, 0, 0));
+        load_slot(6 * 9 + 1, slot_entry(12, 0, 0, 0));
+        pair_case("pairs", 5'b00000);
+
+        // bit 0 decides before the pair rule
+        clear_table();
+        load_slot(6 * 2 + 1, slot_entry(4, 2, 0, 0));
+        load_slot(6 * 3 + 1, slot_entry(4, 2, 0, 0));
+        pair_case("pair-order", 5'b00001);
+
+        // an entry flagged for its port reads nothing, so its partner may
+        // read the region
+        clear_table();
+        load_slot(6 * 4 + 0, slot_entry(0, 0, 0, 0));
+        load_slot(6 * 2 + 0, slot_entry(0, 0, 0, 0));
+        load_slot(6 * 3 + 0, slot_entry(1, 0, 0, 0));
+        pair_case("pair-order", 5'b00001);
+        load_slot(6 * 5 + 0, slot_entry(2, 0, 0, 0));
+        pair_case("pair-order", 5'b10001);
+
+        // bit 1 decides, and an entry flagged for the write cycle reads nothing
+        clear_table();
+        load_slot(6 * 2 + 4, slot_entry(4, 0, 0, 0));
+        load_slot(6 * 3 + 4, slot_entry(5, 0, 0, 0));
+        load_slot(6 * first_b + 4, slot_entry(4, 1, 0, 0));
+        load_slot(6 * (first_b + 1) + 4, slot_entry(5, 1, 0, 0));
+        pair_case("pair-order", 5'b00010);
+
+        // bit 3 decides, for a field out of range and for a slot written twice
+        clear_table();
+        load_slot(6 * 2 + 5, slot_entry(6, 1, 0, 0));
+        load_slot(6 * 3 + 5, slot_entry(7, 1, 1001, 0));
+        pair_case("pair-order", 5'b01000);
+        clear_table();
+        load_slot(6 * 2 + 0, slot_entry(0, 0, 0, 0));
+        load_slot(6 * 3 + 0, slot_entry(6, 0, 0, 0));
+        pair_case("pair-order", 5'b00000);
+        load_slot(6 * 3 + 0, slot_entry(1, 0, 0, 0));
+        pair_case("pair-order", 5'b01000);
+
+        // a disabled entry takes no region
+        clear_table();
+        load_slot(6 * 2 + 0, slot_entry(0, 0, 0, 0));
+        load_slot(6 * 3 + 0, disabled(slot_entry(1, 0, 0, 0)));
+        pair_case("pair-order", 5'b00000);
     endtask
 
     // commit at the boundary of sample 2000 * b
@@ -583,6 +920,8 @@ module read_path_tb;
             table_entry[1][k] = 23'd0;
             slot_written[0][k] = 0;
             slot_written[1][k] = 0;
+            pair_marked[0][k] = 0;
+            pair_marked[1][k] = 0;
         end
         for (u = 0; u < 18; u = u + 1)
             for (k = 0; k < 36; k = k + 1) begin
@@ -615,6 +954,8 @@ module read_path_tb;
         check("timing", first_sample_cycles == 6, $sformatf("sample 0 lasted %0d cycles", first_sample_cycles));
         read_check("registers", 16'h010E, 32'h0000_0307, 32'h0000_0102);
 
+        pair_loader_cases();
+
         // unit 15 takes stream 3, unit 16 is left alone for now
         wait_sample(100);
         write_source(15, 3, 0);
@@ -627,6 +968,8 @@ module read_path_tb;
         clear_table();
         load_table(11, 0);
         error_check("errors");
+        check("pairs", error_pair && !error_twice && !error_write_cycle && !error_range,
+              "table one flags only its pair cases");
         check("fill", shadow_filled === 1'b0, "shadow_filled before unit 15 is filled");
 
         // read the filled bit every cycle across the 1024th write
@@ -749,6 +1092,8 @@ module read_path_tb;
         error_check("errors");
         load_table(23, 1);
         error_check("errors");
+        check("pairs", !error_pair && !error_twice && !error_write_cycle && !error_range,
+              "table two is valid");
         check("fill", shadow_filled === 1'b1, "shadow_filled for table two");
 
         // Only table two reads unit 16. A change is accepted until the
@@ -775,9 +1120,13 @@ module read_path_tb;
               $sformatf("lane reading unit 5 gave zero for %0d windows", mute_zero_windows));
         check("lanes", lane_failures == 0, $sformatf("%0d of %0d lane samples wrong", lane_failures, lane_checks));
         check("lanes", lane_checks > 100000, "too few lane samples checked");
+        check("pair-zero", pair_lane_failures == 0,
+              $sformatf("%0d of %0d lane samples of the pair cases wrong", pair_lane_failures, pair_lane_checks));
+        check("pair-zero", pair_lane_checks >= 12000, "too few lane samples of the pair cases checked");
         check("timing", timing_failures == 0, "timer outputs");
 
-        $display("%0d lane samples compared", lane_checks);
+        $display("%0d lane samples compared, %0d of them in the pair cases", lane_checks + pair_lane_checks,
+                 pair_lane_checks);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1);

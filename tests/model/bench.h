@@ -148,6 +148,11 @@ class Bench {
     run_to(boundary_sample(boundary) - 400);
     load_shadow(table, generation);
     EXPECT_EQ(model.table_errors(), 0u);
+
+    // The table must be clean by the specification as well, not only by the model
+    reference::Loader loader(model.lanes());
+    for (const Placed& placed : table) loader.write(placed.slot, emu::encode_slot(placed.entry));
+    EXPECT_EQ(loader.errors(), 0u);
     model.arm_commit();
     apply_at(generation, boundary, gains);
   }

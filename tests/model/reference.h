@@ -143,4 +143,105 @@ inline uint32_t slot_word(bool enable, bool is_new, int receiver, int unit, int 
          (static_cast<uint32_t>(delay) << 13);
 }
 
+// Read ports and crossbar pairs
+inline int read_port(int lane, int lanes) { return lane < (lanes + 1) / 2 ? 0 : 1; }
+
+inline bool copy_readable(int copy, int port, int cycle) {
+  if (cycle == 4 && copy == 0 && port == 0) return false;
+  if (cycle == 4 && copy == 1 && port == 1) return false;
+  if (cycle == 5 && copy == 2 && port == 0) return false;
+  return true;
+}
+
+inline int region(int unit, int copy) { return 3 * copy + unit / 6; }
+
+// First lane of the lane's pair, the lane itself when it has no partner
+inline int pair_leader(int lane, int lanes) {
+  int first = read_port(lane, lanes) == 0 ? 0 : (lanes + 1) / 2;
+  return first + (lane - first) / 2 * 2;
+}
+
+// Other lane of the pair, or -1 for the last lane of an odd port group
+inline int partner(int lane, int lanes) {
+  int leader = pair_leader(lane, lanes);
+  int other = lane == leader ? lane + 1 : leader;
+  if (other >= lanes || read_port(other, lanes) != read_port(lane, lanes)) return -1;
+  return other;
+}
+
+// TABLE_ERROR bits
+constexpr uint32_t kPortTwiceBit = 1, kWriteCycleBit = 2, kBusBit = 4, kRangeBit = 8, kPairBit = 16;
+
+// Loader checks of one shadow table after a clear, first matching condition decides
+class Loader {
+ public:
+  explicit Loader(int lanes) : lanes_(lanes) {
+    for (auto& tag : bus_) tag = -1;
+  }
+
+  uint32_t write(int slot, uint32_t word) {
+    if (slot < 0 || slot >= 6 * lanes_) return errors_;
+    bool enable = word & 1;
+    int receiver = (word >> 2) & 15, unit = (word >> 6) & 31, copy = (word >> 11) & 3;
+    int delay = (word >> 13) & 1023;
+    bool in_range = receiver <= 9 && unit <= 17 && copy <= 2 && delay <= 1000 && (word >> 23) == 0;
+    int lane = slot / 6, cycle = slot % 6;
+
+    // Read path
+    if (written_[slot]) {
+      errors_ |= kRangeBit;
+    } else {
+      written_[slot] = true;
+      if (enable) read(lane, cycle, unit, copy, in_range);
+    }
+
+    // Tap path bus, which has no record of written slots
+    if (enable && in_range) {
+      int row = 3 * lane / lanes_, side = receiver < 5 ? 0 : 1;
+      int& tag = bus_[(row * 2 + side) * 6 + cycle];
+      if (tag < 0)
+        tag = receiver;
+      else if (tag != receiver)
+        errors_ |= kBusBit;
+    }
+    return errors_;
+  }
+
+  uint32_t errors() const { return errors_; }
+  bool unit_read(int unit) const { return unit_read_[unit]; }
+
+ private:
+  void read(int lane, int cycle, int unit, int copy, bool in_range) {
+    int port = read_port(lane, lanes_);
+    if (!in_range) {
+      errors_ |= kRangeBit;
+      return;
+    }
+    if (!copy_readable(copy, port, cycle)) {
+      errors_ |= kWriteCycleBit;
+      return;
+    }
+
+    bool& port_used = port_[((unit * 3 + copy) * 2 + port) * 6 + cycle];
+    bool& region_used = region_[(pair_leader(lane, lanes_) * 6 + cycle) * 9 + region(unit, copy)];
+    if (port_used) {
+      errors_ |= kPortTwiceBit;
+    } else if (region_used) {
+      errors_ |= kPairBit;
+    } else {
+      port_used = true;
+      region_used = true;
+      unit_read_[unit] = true;
+    }
+  }
+
+  int lanes_;
+  uint32_t errors_ = 0;
+  bool written_[156] = {};
+  bool port_[18 * 3 * 2 * 6] = {};
+  bool region_[26 * 6 * 9] = {};
+  bool unit_read_[18] = {};
+  int bus_[3 * 2 * 6];
+};
+
 }  // namespace reference

@@ -23,14 +23,15 @@ const uint32_t kPortTwice = emu::kPortTwice;
 const uint32_t kWriteCycle = emu::kWriteCycleRead;
 const uint32_t kBus = emu::kBusConflict;
 const uint32_t kRange = emu::kRange;
+const uint32_t kPair = emu::kPairRegion;
 
 }  // namespace
 
 TEST(loader_port_used_twice) {
   bench::Bench bench;
 
-  // Lanes 0 and 1 on port A, lane 12 on port B
-  EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {1, 0, bench::slot(0, 5, 0, 9)}}), kPortTwice);
+  // Lanes 0 and 2 on port A, lane 12 on port B
+  EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {2, 0, bench::slot(0, 5, 0, 9)}}), kPortTwice);
   EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {12, 0, bench::slot(0, 5, 0, 9)}}), kNone);
   EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {1, 0, bench::slot(0, 5, 1, 0)}}), kNone);
   EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {1, 0, bench::slot(0, 6, 0, 0)}}), kNone);
@@ -40,7 +41,7 @@ TEST(loader_port_used_twice) {
   // Disabled entry takes no port
   emu::SlotEntry disabled = bench::slot(0, 5, 0, 0);
   disabled.enable = false;
-  EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {1, 0, disabled}}), kNone);
+  EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {2, 0, disabled}}), kNone);
 }
 
 TEST(loader_read_in_write_cycle) {
@@ -70,9 +71,9 @@ TEST(loader_two_receivers_on_bus) {
   bench::Bench bench;
 
   // Row 0, left bus
-  EXPECT_EQ(load(bench, {{0, 2, bench::slot(1, 0, 0, 0)}, {1, 2, bench::slot(3, 1, 0, 0)}}), kBus);
-  EXPECT_EQ(load(bench, {{0, 2, bench::slot(1, 0, 0, 0)}, {1, 2, bench::slot(6, 1, 0, 0)}}), kNone);
-  EXPECT_EQ(load(bench, {{0, 2, bench::slot(1, 0, 0, 0)}, {1, 2, bench::slot(1, 1, 0, 0)}}), kNone);
+  EXPECT_EQ(load(bench, {{0, 2, bench::slot(1, 0, 0, 0)}, {1, 2, bench::slot(3, 1, 1, 0)}}), kBus);
+  EXPECT_EQ(load(bench, {{0, 2, bench::slot(1, 0, 0, 0)}, {1, 2, bench::slot(6, 1, 1, 0)}}), kNone);
+  EXPECT_EQ(load(bench, {{0, 2, bench::slot(1, 0, 0, 0)}, {1, 2, bench::slot(1, 1, 1, 0)}}), kNone);
   EXPECT_EQ(load(bench, {{0, 2, bench::slot(1, 0, 0, 0)}, {8, 2, bench::slot(3, 1, 0, 0)}}), kNone);
   EXPECT_EQ(load(bench, {{0, 2, bench::slot(1, 0, 0, 0)}, {1, 3, bench::slot(3, 1, 0, 0)}}), kNone);
   EXPECT_EQ(load(bench, {{16, 0, bench::slot(5, 0, 0, 0)}, {23, 0, bench::slot(9, 1, 1, 0)}}), kBus);
@@ -133,13 +134,14 @@ TEST(loader_errors_sticky) {
 
   // Every bit alone
   const std::vector<Entry> flagged[] = {
-      {{0, 0, bench::slot(0, 5, 0, 0)}, {1, 0, bench::slot(0, 5, 0, 9)}},
+      {{0, 0, bench::slot(0, 5, 0, 0)}, {2, 0, bench::slot(0, 5, 0, 9)}},
       {{0, 4, bench::slot(0, 3, 0, 0)}},
-      {{0, 2, bench::slot(1, 0, 0, 0)}, {1, 2, bench::slot(3, 1, 0, 0)}},
+      {{0, 2, bench::slot(1, 0, 0, 0)}, {1, 2, bench::slot(3, 1, 1, 0)}},
       {{0, 0, bench::slot(0, 5, 0, 1001)}},
+      {{0, 0, bench::slot(0, 0, 0, 0)}, {1, 0, bench::slot(0, 1, 0, 0)}},
   };
-  const uint32_t bits[] = {kPortTwice, kWriteCycle, kBus, kRange};
-  for (int k = 0; k < 4; ++k) {
+  const uint32_t bits[] = {kPortTwice, kWriteCycle, kBus, kRange, kPair};
+  for (int k = 0; k < 5; ++k) {
     std::string context = check::where("bit ", k);
     EXPECT_EQ_AT(load(bench, flagged[k]), bits[k], context);
     bench.model.clear_table_errors();
@@ -158,7 +160,7 @@ TEST(loader_flagged_entry_takes_no_port) {
 
   // Port errors still take part in the bus check
   EXPECT_EQ(load(bench, {{0, 4, bench::slot(1, 3, 0, 0)}, {1, 4, bench::slot(3, 4, 1, 0)}}), kWriteCycle | kBus);
-  EXPECT_EQ(load(bench, {{0, 0, bench::slot(1, 5, 0, 0)}, {1, 0, bench::slot(3, 5, 0, 9)}}), kPortTwice | kBus);
+  EXPECT_EQ(load(bench, {{0, 0, bench::slot(1, 5, 0, 0)}, {2, 0, bench::slot(3, 5, 0, 9)}}), kPortTwice | kBus);
 
   // Disabled entries take no bus
   emu::SlotEntry disabled = bench::slot(1, 0, 0, 0);

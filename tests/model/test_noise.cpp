@@ -185,7 +185,7 @@ TEST(noise_added_before_rounding) {
   reference::GainValue gain{-120000, 64000, 1};
   std::vector<bench::Placed> table = {{bench::slot_number(0, 0), bench::slot(0, 10, 0, 0)},
                                       {bench::slot_number(0, 1), bench::slot(0, 3, 0, 100)},
-                                      {bench::slot_number(1, 0), bench::slot(5, 11, 0, 7)}};
+                                      {bench::slot_number(1, 0), bench::slot(5, 11, 1, 7)}};
   std::vector<bench::Tap> taps;
   bench::SlotGains gains;
   for (const bench::Placed& placed : table) {

@@ -6,20 +6,17 @@ namespace {
 using reference::Complex;
 using reference::GainValue;
 
-bool readable(int copy, int port, int cycle) {
-  if (cycle == 4 && copy == 0 && port == 0) return false;
-  if (cycle == 4 && copy == 1 && port == 1) return false;
-  if (cycle == 5 && copy == 2 && port == 0) return false;
-  return true;
-}
-
-// Each lane reads its own unit within its port group, so no copy port is used twice
+// Each lane reads its own unit within its port group, so no copy port is used
+// twice. The two lanes of a crossbar pair read units of one third, so they take
+// different readable copies to stay in different regions.
 bench::Placed dense_slot(int lanes, int lane, int cycle, int receiver, int delay, bool is_new = true) {
   int half = (lanes + 1) / 2;
   int port = lane < half ? 0 : 1;
   int unit = lane < half ? lane : lane - half;
-  int copy = (lane + cycle) % 3;
-  while (!readable(copy, port, cycle)) copy = (copy + 1) % 3;
+  std::vector<int> copies;
+  for (int copy = 0; copy < 3; ++copy)
+    if (reference::copy_readable(copy, port, cycle)) copies.push_back(copy);
+  int copy = copies[(unit / 2 + unit % 2 + cycle) % copies.size()];
   return {bench::slot_number(lane, cycle), bench::slot(receiver, unit, copy, delay, is_new)};
 }
 
@@ -156,7 +153,7 @@ TEST(output_limit_edges) {
   };
   GainValue unity{65536, 0, 0}, half{32768, 0, 0};
   std::vector<bench::Placed> table = {{bench::slot_number(0, 0), bench::slot(2, 10, 0, 0)},
-                                      {bench::slot_number(1, 0), bench::slot(2, 11, 0, 0)}};
+                                      {bench::slot_number(1, 0), bench::slot(2, 11, 1, 0)}};
   std::vector<bench::Tap> taps = {{table[0].entry, unity}, {table[1].entry, half}};
   bench.commit(table, 1, 1, {{table[0].slot, unity}, {table[1].slot, half}});
 

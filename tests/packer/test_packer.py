@@ -1,3 +1,4 @@
+import functools
 import os
 import subprocess
 import sys
@@ -9,11 +10,13 @@ sys.path.insert(0, ROOT)
 
 from tools.packer import Rejection, parse_placement, place, read_table  # noqa: E402
 from tools.packer.check import check  # noqa: E402
-from tools.packer.generate import random_table  # noqa: E402
-from tools.packer.hardware import decode_entry, encode_entry  # noqa: E402
-from tools.packer.measure import run  # noqa: E402
+from tools.packer.generate import edited_table, random_table  # noqa: E402
+from tools.packer.hardware import (Geometry, decode_entry, encode_entry,  # noqa: E402
+                                   readable_copies)
+from tools.packer.measure import run, run_loads  # noqa: E402
 from tools.packer.placements import format_placement  # noqa: E402
-from tools.packer.tables import FormatError, parse_streams, parse_table  # noqa: E402
+from tools.packer.tables import (FormatError, Link, Table, format_table,  # noqa: E402
+                                 parse_streams, parse_table)
 
 CASES = os.path.join(ROOT, "tests", "cases", "packer")
 
@@ -160,6 +163,8 @@ def incremental():
 def test_incremental_keeps_untouched_links():
     current, following, result = incremental()
     assert sorted(result.fresh) == [2, 9, 30]
+    assert result.moved == []
+    assert "kept, copy" not in following
     assert check(text_of("incremental-next.table"), following, parse_streams("0-17"), current) == []
     old = {w.link: {} for w in parse_placement(current).slot_writes()}
     for write in parse_placement(current).slot_writes():
@@ -402,6 +407,54 @@ def test_measure_fails_on_a_placement_the_checker_rejects(tmp_path, monkeypatch)
     assert "none, 3" in text
 
 
+def test_edited_table_changes_four_links():
+    live = parse_streams("0-17")
+    table = random_table("uniform", 24, live, 3)
+    following = edited_table(table, "uniform", 24, live, 3)
+    assert following == edited_table(table, "uniform", 24, live, 3)
+    assert following.generation == table.generation + 1
+    before = {link.ident: link for link in table.links}
+    after = {link.ident: link for link in following.links}
+    assert len(set(before) - set(after)) == 1 and len(set(after) - set(before)) == 1
+    changed = [ident for ident in set(before) & set(after) if before[ident] != after[ident]]
+    assert len(changed) == 2
+    shifted = [ident for ident in changed if before[ident].receiver == after[ident].receiver]
+    assert [tuple((delay + 1) % 1001 for delay in before[ident].delays)
+            for ident in shifted] == [after[ident].delays for ident in shifted]
+    assert len(shifted) == 1
+
+    table = random_table("full", 24, live, 3)
+    following = edited_table(table, "full", 24, live, 3, "source")
+    changed = [(old, new) for old, new in zip(table.links, following.links) if old != new]
+    assert len(changed) == 1 and len(following.links) == len(table.links)
+    old, new = changed[0]
+    assert (old.ident, old.receiver, old.delays) == (new.ident, new.receiver, new.delays)
+    assert old.source != new.source
+    assert len(old.delays) == min(len(link.delays) for link in table.links)
+
+
+def test_measure_loads(tmp_path, monkeypatch):
+    text, failed = run_loads(["uniform"], [24], [parse_streams("0-9")], 4, 1, 1500,
+                             str(tmp_path), "test")
+    assert not failed and text.rstrip().endswith("PASS")
+    assert (tmp_path / "loads-mix-summary.txt").exists()
+
+    # A load that the checker refuses fails the run
+    import tools.packer.measure as measure
+
+    def broken(*args, **kwargs):
+        result = place(*args, **kwargs)
+        if len(args) > 3:
+            write = result.placement.slot_writes()[0]
+            write.value = with_fields(write.value, new=1 - decode_entry(write.value)["new"])
+        return result
+
+    monkeypatch.setattr(measure, "place", broken)
+    text, failed = run_loads(["uniform"], [24], [parse_streams("0-9")], 2, 1, 1500,
+                             str(tmp_path), "test")
+    assert failed and text.rstrip().endswith("FAIL")
+
+
 def test_renew_places_every_link_anew():
     current, _, _ = incremental()
     table = read_table(case("incremental-next.table"))
@@ -413,3 +466,377 @@ def test_renew_places_every_link_anew():
     assert any("marked new" in p
                for p in check(text_of("incremental-next.table"), following, live, current))
     assert all(decode_entry(w.value)["new"] for w in result.placement.slot_writes())
+
+
+# Read-crossbar pairs
+
+def region_of_entry(value):
+    entry = decode_entry(value)
+    return 3 * entry["copy"] + entry["unit"] // 6
+
+
+def pair_clashes(placement):
+    geometry = Geometry(placement.lanes)
+    regions = {slot: region_of_entry(write.value) for slot, write in placement.slots().items()}
+    return [(slot, geometry.partner[slot // 6] * 6 + slot % 6) for slot in regions
+            if geometry.partner[slot // 6] is not None
+            and regions.get(geometry.partner[slot // 6] * 6 + slot % 6) == regions[slot]]
+
+
+def test_pairs_follow_the_port_groups():
+    assert Geometry(24).partner[:4] == [1, 0, 3, 2]
+    assert Geometry(24).partner[11:14] == [10, 13, 12]
+    partner = Geometry(26).partner
+    assert (partner[8], partner[9], partner[12]) == (9, 8, None)
+    assert (partner[13], partner[17], partner[18], partner[25]) == (14, 18, 17, None)
+
+
+@pytest.mark.parametrize("lanes", [24, 26])
+def test_fresh_tables_keep_pairs_apart(lanes):
+    for family, live in (("full", "0-17"), ("full", "0-9"), ("per-stream", "0-17")):
+        streams = parse_streams(live)
+        for index in range(6):
+            table = random_table(family, lanes, streams, index)
+            try:
+                result = place(table, lanes, streams)
+            except Rejection as rejection:
+                assert rejection.cause == "reads"
+                continue
+            assert pair_clashes(result.placement) == []
+            assert check(format_table(table), format_placement(result.placement), streams) == []
+
+
+def one_tap_edits(lanes, blocked, straddling=False):
+    """Full tables, their placements and next tables that give a one-tap link a new source.
+
+    The freed slot is the only free slot, and its partner lane keeps its read.
+    With blocked set, every free copy port of the new source in that port group
+    and cycle lies in the partner's region, otherwise the lowest one does.
+    Yields (table index, table, placement, next table, slot, partner slot).
+    """
+    live = parse_streams("0-17")
+    geometry = Geometry(lanes)
+    for index in range(200):
+        table = random_table("full", lanes, live, index)
+        try:
+            placement = place(table, lanes, live).placement
+        except Rejection:
+            continue
+        slots = placement.slots()
+        reads = {}
+        for link in table.links:
+            reads[link.source] = reads.get(link.source, 0) + len(link.delays)
+        for link in table.links:
+            if len(link.delays) != 1:
+                continue
+            slot = next(s for s, write in slots.items() if write.link == link.ident)
+            lane, cycle = divmod(slot, 6)
+            other = geometry.partner[lane]
+            if other is None or straddling and geometry.row[other] == geometry.row[lane]:
+                continue
+            banned = region_of_entry(slots[other * 6 + cycle].value)
+            port = geometry.port[lane]
+            used = {(decode_entry(w.value)["unit"], decode_entry(w.value)["copy"])
+                    for s, w in slots.items()
+                    if s != slot and s % 6 == cycle and geometry.port[s // 6] == port}
+            taken = {(k.source, k.receiver) for k in table.links}
+            for source in range(18):
+                if source == link.source or (source, link.receiver) in taken:
+                    continue
+                if reads.get(source, 0) >= 33:
+                    continue
+                free = [3 * copy + source // 6 for copy in readable_copies(port, cycle)
+                        if (source, copy) not in used]
+                if not free or free[0] != banned:
+                    continue
+                if blocked != all(area == banned for area in free):
+                    continue
+                links = [Link(k.ident, source, k.receiver, k.delays) if k is link else k
+                         for k in table.links]
+                yield index, table, placement, Table(2, links), slot, other * 6 + cycle
+                break
+
+
+def one_tap_edit(lanes, blocked, straddling=False):
+    for found in one_tap_edits(lanes, blocked, straddling):
+        return found[1:]
+    raise AssertionError("no table of the wanted kind among the first 200")
+
+
+@functools.lru_cache
+def blocked_load(lanes, slot):
+    """The load of a first full table whose new read at slot has no copy port outside its
+    kept partner's region, and the packer's result for it."""
+    found = next(case for case in one_tap_edits(lanes, True) if case[0] == 0 and case[4] == slot)
+    _, _, placement, following, _, partner = found
+    return placement, following, partner, place(following, lanes, current=placement)
+
+
+@pytest.mark.parametrize("lanes,straddling", [(24, False), (26, False), (26, True)])
+def test_new_read_avoids_a_kept_partner(lanes, straddling):
+    table, placement, following, slot, partner = one_tap_edit(lanes, False, straddling)
+    result = place(following, lanes, current=placement)
+    assert len(result.fresh) == 1
+    assert result.moved == []
+    slots = result.placement.slots()
+    assert region_of_entry(slots[slot].value) != region_of_entry(slots[partner].value)
+    assert slots[partner].value == placement.slots()[partner].value & ~2
+    assert check(format_table(following), format_placement(result.placement), parse_streams("0-17"),
+                 format_placement(placement)) == []
+
+
+# The first full table of each lane count, edited at the only slot of a
+# one-tap link, can only be loaded if one kept tap reads another copy.
+@pytest.mark.parametrize("lanes,slot", [(24, 134), (26, 67)])
+def test_blocked_read_moves_one_kept_copy(lanes, slot, tmp_path):
+    placement, following, partner, result = blocked_load(lanes, slot)
+    assert sum(len(link.delays) for link in following.links) == 6 * lanes
+    assert len(result.fresh) == 1
+    assert len(result.moved) == 1
+    ident, tap, moved, old_copy, new_copy = result.moved[0]
+
+    before = placement.slots()
+    after = result.placement.slots()
+    assert sorted(before) == sorted(after)
+    for where, write in after.items():
+        if where == slot:
+            assert decode_entry(write.value)["new"] == 1
+        elif where == moved:
+            assert (write.link, write.tap) == (ident, tap)
+            assert decode_entry(before[where].value)["copy"] == old_copy
+            assert write.value == with_fields(before[where].value, copy=new_copy, new=0)
+            assert new_copy != old_copy
+        else:
+            assert write.value == before[where].value & ~2
+    assert region_of_entry(after[slot].value) != region_of_entry(after[partner].value)
+    assert pair_clashes(result.placement) == []
+    current = format_placement(placement)
+    assert check(format_table(following), format_placement(result.placement),
+                 parse_streams("0-17"), current) == []
+
+    # The summary and the placement file name the moved tap
+    (tmp_path / "current.place").write_text(current)
+    (tmp_path / "next.table").write_text(format_table(following))
+    done = cli("place", str(tmp_path / "next.table"), "--current", str(tmp_path / "current.place"),
+               "-o", str(tmp_path / "next.place"))
+    assert done.returncode == 0, done.stdout + done.stderr
+    assert (f"link {ident} tap {tap} kept in slot {moved}, moved from copy {old_copy} "
+            f"to copy {new_copy}") in done.stdout.splitlines()
+    noted = [line for line in (tmp_path / "next.place").read_text().splitlines()
+             if "kept, copy" in line]
+    assert noted == [line for line in format_placement(result.placement).splitlines()
+                     if f"SHADOW_SLOT[{moved}], kept, copy {old_copy} before" in line]
+    done = cli("check", str(tmp_path / "next.table"), str(tmp_path / "next.place"),
+               "--current", str(tmp_path / "current.place"))
+    assert done.returncode == 0, done.stdout
+
+
+def placement_text(entries, generation):
+    lines = ["lanes 24", "units " + " ".join(str(unit) for unit in range(18)),
+             "write 0x0106 0x00000000"]
+    lines += [f"write 0x{0x1000 + slot:04x} 0x{value:08x} link {ident} tap {tap}"
+              for slot, (value, ident, tap) in sorted(entries.items())]
+    lines.append(f"write 0x0104 0x{generation << 8:08x}")
+    return "\n".join(lines) + "\n"
+
+
+def two_move_load():
+    """A hand-made table whose new read can only go to lane 0 in window cycle 4.
+
+    Every other row-cycle has its left bus held by receivers 1 to 3. Port A
+    reads copies 1 and 2 in this cycle, and the new link (stream 7 to
+    receiver 0) finds copy 1 of unit 7 free, in region 4 like its partner on
+    lane 1. Moving lane 1 to copy 2 takes the port of lane 4, copy 0 is
+    being written, and moving lane 2 off copy 2 of unit 7 puts it in region 4
+    beside lane 3, so every single move breaks a rule.
+    """
+    reads = [(1, 4, 0, 8, 1), (2, 4, 5, 7, 2), (3, 4, 5, 9, 1), (4, 4, 0, 8, 2),
+             (5, 4, 5, 0, 1), (6, 4, 0, 12, 1), (7, 4, 5, 13, 2)]
+    for row, first in enumerate((0, 8, 16)):
+        for cycle in range(6):
+            if (row, cycle) != (0, 4):
+                source = ((10, 15), (11, 16), (14, 17))[row][cycle % 2]
+                reads.append((first, cycle, 1 + cycle // 2, source, 2 if cycle == 4 else 1))
+    by_link = {}
+    for lane, cycle, receiver, unit, copy in reads:
+        by_link.setdefault((unit, receiver), []).append((6 * lane + cycle, copy))
+    links = []
+    entries = {}
+    for ident, ((unit, receiver), slots) in enumerate(sorted(by_link.items())):
+        delays = tuple(10 * ident + tap for tap in range(len(slots)))
+        links.append(Link(ident, unit, receiver, delays))
+        for tap, (slot, copy) in enumerate(sorted(slots)):
+            entries[slot] = (encode_entry(receiver, unit, copy, delays[tap], True), ident, tap)
+    first = Table(1, links)
+    current = placement_text(entries, 1)
+    assert check(format_table(first), current, parse_streams("0-17")) == []
+    return entries, current, Table(2, links + [Link(99, 7, 0, (500,))])
+
+
+def test_no_single_kept_move_is_legal_so_two_are_made():
+    entries, current, following = two_move_load()
+    live = parse_streams("0-17")
+    result = place(following, 24, live, parse_placement(current))
+    assert len(result.moved) == 2
+    assert check(format_table(following), format_placement(result.placement), live, current) == []
+    assert decode_entry(result.placement.slots()[4].value)["unit"] == 7
+
+    # Every single move, with the new read on any copy of unit 7, breaks a rule,
+    # while the packer's own two moves pass the same check
+    def load(moves, new_copy):
+        edited = {slot: (with_fields(value, copy=moves.get(slot, decode_entry(value)["copy"]),
+                                     new=0), ident, tap)
+                  for slot, (value, ident, tap) in entries.items()}
+        edited[4] = (encode_entry(0, 7, new_copy, 500, True), 99, 0)
+        return check(format_table(following), placement_text(edited, 2), live, current)
+
+    made = {slot: copy for _, _, slot, _, copy in result.moved}
+    assert load(made, decode_entry(result.placement.slots()[4].value)["copy"]) == []
+    for slot, (value, _, _) in entries.items():
+        if slot % 6 != 4 or slot // 6 >= 12:
+            continue
+        for copy in range(3):
+            if copy == decode_entry(value)["copy"]:
+                continue
+            for new_copy in range(3):
+                problems = load({slot: copy}, new_copy)
+                assert problems, (slot, copy, new_copy)
+                assert not any("new" in problem or "rewritten" in problem for problem in problems)
+
+
+def kept_clash():
+    """A placement of an old packer, with two kept entries of one pair in one region."""
+    name = "random-full-24-18live.table"
+    placement = place(read_table(case(name)), 24).placement
+    geometry = Geometry(24)
+    slots = placement.slots()
+    # Turn one pair of an old placement into a clash by a copy change only,
+    # so both links still read their own streams.
+    for slot, write in sorted(slots.items()):
+        lane, cycle = divmod(slot, 6)
+        other = geometry.partner[lane] * 6 + cycle
+        if other < slot or other not in slots or slots[other].link == write.link:
+            continue
+        mine, theirs = decode_entry(write.value), decode_entry(slots[other].value)
+        if mine["unit"] // 6 == theirs["unit"] // 6 and mine["unit"] != theirs["unit"] \
+                and mine["copy"] in readable_copies(geometry.port[lane], cycle):
+            slots[other].value = with_fields(slots[other].value, copy=mine["copy"])
+            break
+    else:
+        raise AssertionError("no pair to change")
+    assert pair_clashes(placement)
+    return read_table(case(name)), placement, slot, other
+
+
+def test_kept_links_that_share_a_region_take_another_copy():
+    table, placement, slot, other = kept_clash()
+    result = place(table, 24, current=placement)
+    assert result.fresh == []
+    assert len(result.moved) == 1 and result.moved[0][2] in (slot, other)
+    assert pair_clashes(result.placement) == []
+    assert check(format_table(table), format_placement(result.placement), parse_streams("0-17"),
+                 format_placement(placement)) == []
+
+
+def test_copy_search_that_finds_nothing_names_the_pair_rule(monkeypatch):
+    import tools.packer.placer as placer
+
+    monkeypatch.setattr(placer, "_copy_moves", lambda *args, **kwargs: None)
+    table, placement, slot, other = kept_clash()
+    with pytest.raises(Rejection) as caught:
+        place(table, 24, current=placement)
+    assert caught.value.cause == "pairs"
+    assert caught.value.reasons == [(placement.slots()[other].link, caught.value.reasons[0][1])]
+    assert f"kept slot {other} reads region" in caught.value.reasons[0][1]
+    assert "--renew" in caught.value.reasons[0][1]
+    assert pair_clashes(place(table, 24, current=placement, renew=True).placement) == []
+
+    placement, following, _, _ = blocked_load(24, 134)
+    with pytest.raises(Rejection) as caught:
+        place(following, 24, current=placement, attempts=50)
+    assert caught.value.cause == "pairs"
+    assert all("broke the read-crossbar pair rule" in text and "also with kept taps on other "
+               "copies" in text for _, text in caught.value.reasons)
+    result = place(following, 24, current=placement, renew=True)
+    assert pair_clashes(result.placement) == []
+
+
+def test_checker_takes_a_kept_copy_change_as_unchanged():
+    placement, following, _, result = blocked_load(24, 134)
+    table = format_table(following)
+    current = format_placement(placement)
+    live = parse_streams("0-17")
+    geometry = Geometry(24)
+    lines = format_placement(result.placement).splitlines()
+    slots = {slot: (index, value) for index, slot, value in slot_lines(lines)
+             if decode_entry(value)["new"] == 0}
+
+    def group_of(slot):
+        return geometry.port[slot // 6], slot % 6
+
+    used = {}
+    for slot, (_, value) in slots.items():
+        entry = decode_entry(value)
+        used[group_of(slot) + (entry["unit"], entry["copy"])] = slot
+
+    def changed(slot, **fields):
+        edited = list(lines)
+        index, value = slots[slot]
+        edited[index] = replace_value(edited[index], with_fields(value, **fields))
+        return check(table, "\n".join(edited) + "\n", live, current)
+
+    outcomes = {}
+    for slot, (_, value) in sorted(slots.items()):
+        entry = decode_entry(value)
+        lane, cycle = divmod(slot, 6)
+        partner = geometry.partner[lane]
+        partner_value = slots.get(partner * 6 + cycle, (None, None))[1] if partner is not None else None
+        for copy in range(3):
+            if copy == entry["copy"]:
+                continue
+            if copy not in readable_copies(geometry.port[lane], cycle):
+                kind = "writing"
+            elif group_of(slot) + (entry["unit"], copy) in used:
+                kind = "port"
+            elif partner_value is not None and \
+                    region_of_entry(partner_value) == 3 * copy + entry["unit"] // 6:
+                kind = "pair"
+            else:
+                kind = "legal"
+            outcomes.setdefault(kind, (slot, copy))
+    assert sorted(outcomes) == ["legal", "pair", "port", "writing"]
+
+    slot, copy = outcomes["legal"]
+    assert changed(slot, copy=copy) == []
+    for kind, words in (("writing", "is writing in cycle"), ("port", "already read by slot"),
+                        ("pair", "of a read-crossbar pair")):
+        slot, copy = outcomes[kind]
+        problems = changed(slot, copy=copy)
+        assert any(words in problem for problem in problems), (kind, problems)
+        assert not any("moved or rewritten" in problem for problem in problems), (kind, problems)
+
+    # Any other field of a kept entry still counts as a change
+    slot, copy = outcomes["legal"]
+    entry = decode_entry(slots[slot][1])
+    for fields in ({"delay": (entry["delay"] + 1) % 1001}, {"receiver": entry["receiver"] ^ 1},
+                   {"unit": entry["unit"] ^ 1}):
+        problems = changed(slot, copy=copy, **fields)
+        assert any("moved or rewritten" in problem for problem in problems), (fields, problems)
+
+
+@pytest.mark.parametrize("lanes,first", [(24, 2), (26, 8), (26, 17)])
+def test_checker_pair_rule(lanes, first):
+    name = f"random-full-{lanes}-18live.table"
+    placement = place(read_table(case(name)), lanes).placement
+    text = format_placement(placement).splitlines()
+    slots = {slot: (index, value) for index, slot, value in slot_lines(text)}
+    cycle = next(j for j in range(6) if 6 * first + j in slots and 6 * first + 6 + j in slots)
+    low, high = 6 * first + cycle, 6 * first + 6 + cycle
+    entry = decode_entry(slots[low][1])
+    unit = entry["unit"] + 1 if entry["unit"] % 6 < 5 else entry["unit"] - 1
+    index = slots[high][0]
+    text[index] = replace_value(text[index], with_fields(slots[high][1], unit=unit,
+                                                         copy=entry["copy"]))
+    problems = check(text_of(name), "\n".join(text) + "\n", parse_streams("0-17"))
+    wanted = f"slots {low} and {high}: lanes {first} and {first + 1} of a read-crossbar pair"
+    assert any(problem.startswith(wanted) for problem in problems), problems

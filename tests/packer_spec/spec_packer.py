@@ -1,6 +1,7 @@
 """Running the packer through its command line, in a child process or in this one."""
 import contextlib
 import io
+import os
 import re
 import shutil
 import subprocess
@@ -9,7 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "packer_spec"
-BUILD = ROOT / "build" / "packer_spec"
+BUILD = Path(os.environ.get("PACKER_SPEC_BUILD", ROOT / "build" / "packer_spec"))
 
 if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
@@ -68,8 +69,11 @@ def place_legal(directory, table, *options, live="0-17", current=None, renew=Fal
     status, out, err = run(*arguments)
     assert status == 0, f"place {Path(table).name} {' '.join(map(str, options))}: {out}{err}"
     text = output.read_text()
+    current_text = None if current is None else Path(current).read_text()
     problems = spec_rules.check(Path(table).read_text(), text, spec_rules.parse_streams(live),
-                                None if current is None else Path(current).read_text(), renew)
+                                current_text, renew)
+    if current is not None:
+        problems += spec_rules.copy_moves(Path(table).read_text(), text, current_text, renew)[1]
     assert problems == [], problems
     placement, _ = spec_rules.parse_placement(text)
     return output, placement

@@ -30,6 +30,18 @@ def is_left(receiver):
     return receiver < 5
 
 
+def region(unit, copy):
+    return 3 * copy + unit // 6
+
+
+def pair_partner(lane, lanes):
+    """The other lane of the read-crossbar pair, or None for the last lane of an odd group."""
+    first_b = (lanes + 1) // 2
+    first, end = (0, first_b) if lane < first_b else (first_b, lanes)
+    partner = lane - 1 if (lane - first) % 2 else lane + 1
+    return partner if partner < end else None
+
+
 def parse_streams(text):
     streams = set()
     for part in text.split(","):
@@ -114,6 +126,10 @@ class Entry:
     def placement(self):
         return (self.enable, self.receiver, self.unit, self.copy, self.delay)
 
+    def kept_fields(self):
+        """Fields that a kept tap keeps, which are all but its copy."""
+        return (self.enable, self.receiver, self.unit, self.delay)
+
 
 def decode(value):
     return Entry(enable=value & 1, new=value >> 1 & 1, receiver=value >> 2 & 0xF,
@@ -129,6 +145,7 @@ def encode(entry):
 # Placement files
 
 WRITE_LINE = re.compile(r"write\s+(0x[0-9a-fA-F]+)\s+(0x[0-9a-fA-F]+)(?:\s+link\s+(-?\d+)\s+tap\s+(\d+))?$")
+KEPT_NOTE = re.compile(r"\bkept, copy (\d+) before\s*$")
 
 
 @dataclass
@@ -138,6 +155,7 @@ class Write:
     link: int = None
     tap: int = None
     line: int = 0
+    copy_before: int = None
 
 
 @dataclass
@@ -154,7 +172,8 @@ def parse_placement(text):
     writes = []
     problems = []
     for number, raw in enumerate(text.splitlines(), 1):
-        line = raw.split("#", 1)[0].strip()
+        line, _, comment = raw.partition("#")
+        line = line.strip()
         if not line:
             continue
         words = line.split()
@@ -164,9 +183,11 @@ def parse_placement(text):
             units = [int(word) for word in words[1:]]
         elif match := WRITE_LINE.match(line):
             address, value, link, tap = match.groups()
+            note = KEPT_NOTE.search(comment)
             writes.append(Write(int(address, 16), int(value, 16),
                                 None if link is None else int(link),
-                                None if tap is None else int(tap), number))
+                                None if tap is None else int(tap), number,
+                                None if note is None else int(note.group(1))))
         else:
             problems.append(f"line {number}: cannot read '{raw.strip()}'")
     if lanes not in (24, 26):
@@ -285,6 +306,7 @@ def check(table_text, placement_text, live=frozenset(range(STREAMS)), current_te
     # Slot entries and hardware rules
     ports = {}
     buses = {}
+    regions = {}
     placed = {}
     written = set()
     for write in slot_writes:
@@ -323,6 +345,12 @@ def check(table_text, placement_text, live=frozenset(range(STREAMS)), current_te
                 if WRITE_CYCLES.get((entry.copy, port)) == cycle:
                     report("write-cycle", f"{where} reads copy {entry.copy} port {port} in its "
                            f"write cycle {cycle}")
+                partner = pair_partner(lane, lanes)
+                other = None if partner is None else regions.get(6 * partner + cycle)
+                if other == region(entry.unit, entry.copy):
+                    report("pair", f"{where} and slot {6 * partner + cycle} are one read-crossbar "
+                           f"pair and both read region {other} in window cycle {cycle}")
+                regions[slot] = region(entry.unit, entry.copy)
             if entry.receiver < RECEIVERS:
                 side = "left" if is_left(entry.receiver) else "right"
                 owner = buses.setdefault((row, cycle, side), entry.receiver)
@@ -368,10 +396,47 @@ def check(table_text, placement_text, live=frozenset(range(STREAMS)), current_te
             old_slot, old_entry = previous[1][tap]
             if entry.new:
                 report("incremental", f"kept link {link.ident} tap {tap} has new set")
-            if slot != old_slot or entry.placement() != old_entry.placement():
+            if slot != old_slot or entry.kept_fields() != old_entry.kept_fields():
                 report("incremental", f"kept link {link.ident} tap {tap} moved from slot "
                        f"{old_slot} {old_entry} to slot {slot} {entry}")
     return problems
+
+
+def copy_moves(table_text, placement_text, current_text, renew=False):
+    """Kept taps that read another copy, {(link, tap): (slot, old copy, new copy)}, and the
+    problems with the notes of the slot writes."""
+    table = parse_table(table_text)
+    placement, _ = parse_placement(placement_text)
+    current, _ = parse_placement(current_text)
+    previous = placed_links(current)
+    moves = {}
+    problems = []
+    for write in placement.writes:
+        if not SHADOW_SLOT <= write.address < SHADOW_SLOT + 0x1000 or write.link is None:
+            continue
+        slot = write.address - SHADOW_SLOT
+        where = f"slot {slot} (link {write.link} tap {write.tap})"
+        link = table.links.get(write.link)
+        old = previous.get(write.link)
+        if renew or link is None or old is None or old[0] != link or write.tap not in old[1]:
+            if write.copy_before is not None:
+                problems.append(("note", f"{where} is not kept but notes copy {write.copy_before}"))
+            continue
+
+        old_copy = old[1][write.tap][1].copy
+        copy = decode(write.value).copy
+        if copy == old_copy:
+            if write.copy_before is not None:
+                problems.append(("note", f"{where} keeps copy {copy} but notes copy "
+                                 f"{write.copy_before} before"))
+            continue
+        moves[(write.link, write.tap)] = (slot, old_copy, copy)
+        if write.copy_before is None:
+            problems.append(("note", f"{where} moved from copy {old_copy} to {copy} without a note"))
+        elif write.copy_before != old_copy:
+            problems.append(("note", f"{where} moved from copy {old_copy} to {copy}, its note "
+                             f"gives {write.copy_before}"))
+    return moves, problems
 
 
 def rules(problems):

@@ -97,7 +97,9 @@ def unit_write(unit, stream):
 
 # name, edit, rules expected from our checker
 BASE_MUTATIONS = [
-    ("port-twice", change(6, copy=0), {"port"}),
+    # slots 0 and 6 are lanes 0 and 1, one pair, so their copy port is also one region
+    ("port-twice", change(6, copy=0), {"port", "pair"}),
+    ("pair-one-region", move(43, 119), {"pair"}),
     ("write-row0-port-a-cycle4", change(16, copy=0), {"write-cycle"}),
     ("write-row1-port-b-cycle4", change(76, copy=1), {"write-cycle"}),
     ("write-row2-port-a-cycle5", change(59, copy=2), {"write-cycle"}),
@@ -142,13 +144,34 @@ BASE_MUTATIONS = [
 NEXT_MUTATIONS = [
     ("incremental-kept-new-set", change(0, new=1), {"incremental"}),
     ("incremental-kept-moved", move(0, 2), {"incremental"}),
-    ("incremental-kept-copy", change(0, copy=2), {"incremental"}),
-    ("incremental-kept-delay-slot", change(59, copy=1), {"incremental"}),
+    # a kept tap on another copy is judged like any entry, and may change nothing else
+    ("incremental-kept-copy-port-taken", change(113, copy=2), {"port"}),
+    ("incremental-kept-copy-port-a-cycle4", change(16, copy=0), {"write-cycle"}),
+    ("incremental-kept-copy-port-a-cycle5", change(59, copy=2), {"write-cycle"}),
+    ("incremental-kept-copy-of-partner", change(107, copy=2), {"port", "pair"}),
+    ("incremental-kept-copy-new-set", change(0, copy=2, new=1), {"incremental"}),
+    ("incremental-kept-copy-moved", move(0, 2, copy=2), {"incremental"}),
+    # unit 15 holds stream 3 in both placements, like unit 3
+    ("incremental-kept-other-unit", change(0, unit=15), {"incremental"}),
+    ("incremental-kept-other-unit-and-copy", change(78, unit=15, copy=1), {"incremental"}),
+    ("incremental-kept-copy-and-delay", change(59, copy=1, delay=231), {"incremental", "coverage"}),
+    ("incremental-kept-copy-and-receiver", change(0, copy=2, receiver=4),
+     {"incremental", "coverage"}),
     ("incremental-new-clear", change(20, new=0), {"incremental"}),
     ("incremental-changed-clear", change(76, new=0), {"incremental"}),
     ("incremental-active-unit", steps(insert_before("write 0x1000 0x000000dd link 1 tap 0",
                                                     unit_write(15, 5)),
                                       set_unit(15, 5), change(26, unit=15, copy=0)), {"units"}),
+]
+
+# Kept taps that read another copy of their unit and break no rule
+NEXT_COPY_MOVES = [
+    ("kept-copy-lane-0", change(0, copy=2)),
+    ("kept-copy-port-a-cycle5", change(59, copy=1)),
+    ("kept-copies-rotated", steps(change(101, copy=0), change(107, copy=2), change(113, copy=1))),
+    ("kept-copies-all-links", steps(change(0, copy=1), change(16, copy=2), change(59, copy=1),
+                                    change(78, copy=2), change(101, copy=1), change(107, copy=0),
+                                    change(113, copy=2))),
 ]
 
 
@@ -195,6 +218,16 @@ def test_checker_catches_incremental(name, edit, expected):
     assert spec_rules.rules(problems) == expected, problems
 
 
+@pytest.mark.parametrize("name,edit", NEXT_COPY_MOVES, ids=[m[0] for m in NEXT_COPY_MOVES])
+def test_checker_accepts_kept_copy_moves(name, edit):
+    text = mutate("checker-next.place", edit)
+    current = case("checker-base.place").read_text()
+    table = case("checker-next.table").read_text()
+    assert spec_rules.check(table, text, spec_rules.parse_streams(LIVE), current) == []
+    moves, _ = spec_rules.copy_moves(table, text, current)
+    assert moves, "the edit moves no kept tap"
+
+
 def test_checker_catches_dead_source():
     problems = spec_rules.check(case("checker-base.table").read_text(),
                                 case("checker-base.place").read_text(),
@@ -237,6 +270,15 @@ def test_packer_check_refuses_incremental(name, edit, expected):
                                     mutate("checker-next.place", edit),
                                     "--current", case("checker-base.place"))
     assert status == 1 and (out + err).strip(), out + err
+
+
+@pytest.mark.parametrize("name,edit", NEXT_COPY_MOVES, ids=[m[0] for m in NEXT_COPY_MOVES])
+def test_packer_check_accepts_kept_copy_moves(name, edit):
+    directory = spec_packer.workdir(f"check-{name}")
+    status, out, err = packer_check(directory, "checker-next.table",
+                                    mutate("checker-next.place", edit),
+                                    "--current", case("checker-base.place"))
+    assert status == 0, out + err
 
 
 # Case files

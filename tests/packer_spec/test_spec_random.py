@@ -169,9 +169,13 @@ def load_over_random(job):
         mode = "renew" if renew else "incremental"
         if status == 0:
             outcome[f"{mode} placed"] = 1
-            problems += [f"{mode} {rule}: {message}" for rule, message in spec_rules.check(
-                second.read_text(), output.read_text(), spec_rules.parse_streams(live),
-                first_place.read_text(), renew)]
+            found = spec_rules.check(second.read_text(), output.read_text(),
+                                     spec_rules.parse_streams(live), first_place.read_text(), renew)
+            moves, notes = spec_rules.copy_moves(second.read_text(), output.read_text(),
+                                                 first_place.read_text(), renew)
+            problems += [f"{mode} {rule}: {message}" for rule, message in found + notes]
+            if moves:
+                outcome[f"{mode} placed with kept taps on other copies"] = 1
         elif status == 2 and not output.exists() and rejected_links(out):
             outcome[f"{mode} rejected"] = 1
         else:

@@ -49,6 +49,9 @@ def command_place(options):
     _write(options.output, text)
     print(f"placed {len(table.links)} links ({len(result.kept)} kept, "
           f"{len(result.fresh)} new or changed) in {result.attempts} attempts")
+    for ident, tap, slot, old_copy, new_copy in result.moved:
+        print(f"link {ident} tap {tap} kept in slot {slot}, moved from copy {old_copy} "
+              f"to copy {new_copy}")
     return 0
 
 
@@ -73,8 +76,12 @@ def command_measure(options):
     families = options.family.split(",")
     live_sets = [parse_streams(text) for text in (options.live or ["0-17", "0-9"])]
     command = "python3 -m tools.packer " + " ".join(shlex.quote(arg) for arg in sys.argv[1:])
-    text, failed = measure.run(families, lanes, live_sets, options.count, options.jobs,
-                               options.attempts, options.out, command)
+    if options.loads:
+        text, failed = measure.run_loads(families, lanes, live_sets, options.count, options.jobs,
+                                         options.attempts, options.out, command, options.loads)
+    else:
+        text, failed = measure.run(families, lanes, live_sets, options.count, options.jobs,
+                                   options.attempts, options.out, command)
     print(text, end="")
     return 1 if failed else 0
 
@@ -122,6 +129,8 @@ def main(argv=None):
     sub.add_argument("--family", default=",".join(FAMILIES))
     sub.add_argument("--attempts", type=int, default=1500)
     sub.add_argument("--out", default="build/packer/measure")
+    sub.add_argument("--loads", choices=("mix", "source"),
+                     help="load an edited copy of each placed table over its placement")
     sub.set_defaults(run=command_measure)
 
     options = parser.parse_args(argv)

@@ -161,6 +161,7 @@ def check(table_text, placement_text, live, current_text=None, renew=False):
     slots = _slot_map(writes)
     half = (lanes + 1) // 2
     port_reads = {}
+    regions = {}
     buses = {}
     placed = {}
     for slot, (value, link, tap) in sorted(slots.items()):
@@ -184,6 +185,8 @@ def check(table_text, placement_text, live, current_text=None, renew=False):
             problems.append(f"{name}: unit {key[0]} copy {copy} port {port} cycle {cycle} "
                             f"already read by slot {port_reads[key]}")
         port_reads[key] = slot
+        if entry["enable"]:
+            regions[slot] = 3 * copy + entry["unit"] // 6
         receiver = entry["receiver"]
         bus = (row, cycle, receiver < 5)
         if bus in buses and buses[bus] != receiver:
@@ -197,6 +200,16 @@ def check(table_text, placement_text, live, current_text=None, renew=False):
             problems.append(f"{name}: no link annotation")
             continue
         placed.setdefault((link, tap), []).append((slot, entry))
+
+    # Read-crossbar pairs
+    for start, end in ((0, half), (half, lanes)):
+        for first in range(start, end - 1, 2):
+            for cycle in range(6):
+                low, high = 6 * first + cycle, 6 * first + 6 + cycle
+                if low in regions and high in regions and regions[low] == regions[high]:
+                    problems.append(f"slots {low} and {high}: lanes {first} and {first + 1} "
+                                    f"of a read-crossbar pair both read region {regions[low]} "
+                                    f"in window cycle {cycle}")
 
     # Coverage of the table
     by_id = {link["id"]: link for link in links}
@@ -243,8 +256,11 @@ def check(table_text, placement_text, live, current_text=None, renew=False):
                 continue
             slot, entry = where[0]
             if unchanged:
+                # Every copy of a unit holds the same samples at the same
+                # addresses, so a kept tap may read another copy of its unit.
                 old_slot, old_value = old[tap][:2]
-                if slot != old_slot or (slots[slot][0] | 2) != (old_value | 2):
+                ignored = 2 | 3 << 11
+                if slot != old_slot or slots[slot][0] | ignored != old_value | ignored:
                     problems.append(f"link {link['id']} tap {tap} is unchanged but moved "
                                     f"or rewritten")
                 if entry["new"]:

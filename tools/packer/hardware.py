@@ -26,6 +26,10 @@ def side(receiver):
     return 0 if receiver < 5 else 1
 
 
+def region_of(unit, copy):
+    return 3 * copy + unit // 6
+
+
 _READABLE = {(port, cycle): tuple(copy for copy in range(COPIES)
                                   if (copy, port, cycle) not in WRITE_CYCLES)
              for port in (PORT_A, PORT_B) for cycle in range(CYCLES)}
@@ -44,6 +48,13 @@ class Geometry:
         half = (lanes + 1) // 2
         self.row = [(3 * lane) // lanes for lane in range(lanes)]
         self.port = [PORT_A if lane < half else PORT_B for lane in range(lanes)]
+
+        # Read-crossbar pairs, counted from the first lane of each port group
+        self.partner = [None] * lanes
+        for first, end in ((0, half), (half, lanes)):
+            for lane in range(first, end - 1, 2):
+                self.partner[lane] = lane + 1
+                self.partner[lane + 1] = lane
 
 
 def encode_entry(receiver, unit, copy, delay, new):

@@ -12,6 +12,7 @@ class Write:
     value: int
     link: int = None
     tap: int = None
+    note: str = None
 
 
 @dataclass
@@ -51,6 +52,8 @@ def format_placement(placement):
         name = register_name(write.address)
         if name:
             text = f"{text:<48}# {name}"
+            if write.note:
+                text += f", {write.note}"
         lines.append(text)
     return "\n".join(lines) + "\n"
 

@@ -2,10 +2,11 @@
 
 import random
 from collections import deque
-from dataclasses import dataclass
+from dataclasses import dataclass, field
+from itertools import combinations, product
 
 from . import hardware
-from .hardware import CYCLES, Geometry, readable_copies, side
+from .hardware import CYCLES, Geometry, readable_copies, region_of, side
 from .placements import Placement, Write
 
 
@@ -15,6 +16,7 @@ class Result:
     kept: list
     fresh: list
     attempts: int
+    moved: list = field(default_factory=list)
 
 
 class Rejection(Exception):
@@ -366,6 +368,245 @@ class _Search:
         return not any(n > capacity.get(key, 0) for key, n in count.items())
 
 
+# Lanes and copy ports within a port group
+
+def _pair_order(lanes, geometry, fixed, quota, streams, ports, rng, runs=10, budget=200):
+    """Give every free lane of one port group and window cycle a read or nothing.
+
+    The lanes are filled pair by pair, and a lane takes no read from its
+    partner's region. Returns {lane: (receiver, stream, unit, copy)}, or None
+    when no run finds an order within its budget of visited lanes.
+    """
+    rows = geometry.row
+    partner = geometry.partner
+    pairs = []
+    for lane in lanes:
+        if not pairs or partner[lane] not in pairs[-1]:
+            pairs.append([lane])
+        else:
+            pairs[-1].append(lane)
+
+    def run(order):
+        spare = {}
+        for lane in order:
+            spare[rows[lane]] = spare.get(rows[lane], 0) + 1
+        for (row, _), n in quota.items():
+            spare[row] -= n
+        left_of = dict(quota)
+        wanted = {k: dict(bucket) for k, bucket in streams.items()}
+        free = {stream: {region: list(units) for region, units in regions.items()}
+                for stream, regions in ports.items()}
+        taken = {}
+        chosen = {}
+        visits = 0
+
+        # Free copy ports of the streams still wanted, by region. Regions
+        # with the most go first, which keeps both copies of a busy third in
+        # supply for the pairs to come.
+        need = {}
+        for bucket in wanted.values():
+            for stream, left in bucket.items():
+                need[stream] = need.get(stream, 0) + left
+        supply = {}
+        for stream in (stream for stream, left in need.items() if left):
+            for region, units in free.get(stream, {}).items():
+                supply[region] = supply.get(region, 0) + len(units)
+
+        def take(stream, region):
+            unit, copy = free[stream][region].pop()
+            supply[region] -= 1
+            need[stream] -= 1
+            if need[stream] == 0:
+                for other, units in free[stream].items():
+                    supply[other] -= len(units)
+            return unit, copy
+
+        def give_back(stream, region, port):
+            free[stream][region].append(port)
+            if need[stream] == 0:
+                for other, units in free[stream].items():
+                    supply[other] += len(units)
+            else:
+                supply[region] += 1
+            need[stream] += 1
+
+        def options(lane):
+            row = rows[lane]
+            other = partner[lane]
+            banned = fixed[other] if other in fixed else taken.get(other)
+            found = []
+            for (where, k), n in left_of.items():
+                if where != row or not n:
+                    continue
+                for stream, left in wanted[k].items():
+                    if not left:
+                        continue
+                    for region, units in free.get(stream, {}).items():
+                        if units and region != banned:
+                            found.append((-supply[region], -left, region, k, stream))
+            found.sort()
+            return found
+
+        def visit(index):
+            nonlocal visits
+            if index == len(order):
+                return True
+            visits += 1
+            if visits > budget:
+                return False
+            lane = order[index]
+            row = rows[lane]
+            for _, _, region, k, stream in options(lane):
+                unit, copy = take(stream, region)
+                left_of[(row, k)] -= 1
+                wanted[k][stream] -= 1
+                taken[lane] = region
+                chosen[lane] = (k, stream, unit, copy)
+                if visit(index + 1):
+                    return True
+                del chosen[lane]
+                wanted[k][stream] += 1
+                left_of[(row, k)] += 1
+                give_back(stream, region, (unit, copy))
+            if spare[row] > 0:
+                spare[row] -= 1
+                taken[lane] = None
+                if visit(index + 1):
+                    return True
+                spare[row] += 1
+            taken.pop(lane, None)
+            return False
+
+        return chosen if visit(0) else None
+
+    # Pairs in lane order, then reversed, then shuffled
+    for turn in range(runs):
+        if turn == 1:
+            pairs.reverse()
+        elif turn > 1:
+            rng.shuffle(pairs)
+        found = run([lane for pair in pairs for lane in pair])
+        if found is not None:
+            return found
+    return None
+
+
+def _assign(solution, geometry, groups, fixed, ports, rng):
+    """Lanes, units and copies for an attempt's reads, or the port group that failed."""
+    allocation, content = solution
+    quotas = {}
+    for k, row, cycle, port, n in allocation:
+        quota = quotas.setdefault((port, cycle), {})
+        quota[(row, k)] = quota.get((row, k), 0) + n
+    reads = {}
+    for (port, cycle), quota in sorted(quotas.items()):
+        streams = {k: content[(k, port, cycle)] for _, k in quota}
+        found = _pair_order(groups[(port, cycle)], geometry, fixed.get((port, cycle), {}),
+                            quota, streams, ports[(port, cycle)], rng)
+        if found is None:
+            return None, (port, cycle)
+        for lane, read in found.items():
+            reads[lane * CYCLES + cycle] = read
+    return reads, None
+
+
+# Kept taps on other copies
+
+def _copy_moves(lanes, kept_here, geometry, port, cycle, quota, streams, units, live, rng,
+                budget=300):
+    """Fill one port group while kept lanes may read other copies of their own units.
+
+    kept_here maps each kept lane of the group to its (unit, copy). Copy
+    choices for the kept lanes are tried with no move first, then one, then
+    two and so on, so the first one that works moves the fewest kept lanes.
+    Returns ({lane: read}, {lane: new copy}), or None.
+    """
+    partner = geometry.partner
+    copies = readable_copies(port, cycle)
+    free_lanes = set(lanes)
+    wanted = {stream for bucket in streams.values() for stream, n in bucket.items() if n}
+
+    # Kept lanes whose copy can matter, and those that must then move with them
+    movable = set()
+    for lane, (unit, copy) in kept_here.items():
+        other = partner[lane]
+        clash = other in kept_here and region_of(*kept_here[other]) == region_of(unit, copy)
+        if other in free_lanes or units[unit] in wanted or clash:
+            movable.add(lane)
+    while True:
+        more = {lane for lane in kept_here if lane not in movable
+                and any(lane == partner[near] or kept_here[lane][0] == kept_here[near][0]
+                        for near in movable)}
+        if not more:
+            break
+        movable |= more
+    movable = sorted(movable)
+
+    tried = 0
+    for count in range(len(movable) + 1):
+        for chosen in combinations(movable, count):
+            others = [[copy for copy in copies if copy != kept_here[lane][1]] for lane in chosen]
+            for targets in product(*others):
+                tried += 1
+                if tried > budget:
+                    return None
+                reading = dict(kept_here)
+                for lane, copy in zip(chosen, targets):
+                    reading[lane] = (reading[lane][0], copy)
+                taken = set(reading.values())
+                if len(taken) < len(reading):
+                    continue
+                fixed = {lane: region_of(*read) for lane, read in reading.items()}
+                if any(partner[lane] in fixed and fixed[partner[lane]] == region
+                       for lane, region in fixed.items()):
+                    continue
+                pool = {}
+                for unit in range(hardware.UNITS):
+                    if units[unit] not in live:
+                        continue
+                    for copy in copies:
+                        if (unit, copy) not in taken:
+                            regions = pool.setdefault(units[unit], {})
+                            regions.setdefault(region_of(unit, copy), []).append((unit, copy))
+                found = _pair_order(lanes, geometry, fixed, quota, streams, pool, rng)
+                if found is not None:
+                    return found, dict(zip(chosen, targets))
+    return None
+
+
+def _assign_moving(solution, geometry, groups, kept_at, clashing, units, live, rng, known):
+    """Like _assign, with kept lanes free to change copy where a port group needs it.
+
+    Returns ((reads, {slot: new copy}), None) or (None, the port group that failed).
+    Port groups with kept lanes of one pair in one region are always visited.
+    """
+    allocation, content = solution
+    quotas = {}
+    for k, row, cycle, port, n in allocation:
+        quota = quotas.setdefault((port, cycle), {})
+        quota[(row, k)] = quota.get((row, k), 0) + n
+    reads = {}
+    moved = {}
+    for key in sorted(set(quotas) | clashing):
+        port, cycle = key
+        quota = quotas.get(key, {})
+        streams = {k: content[(k, port, cycle)] for _, k in quota}
+        # Attempts repeat port groups often, so results are kept per group
+        name = (key, tuple(sorted(quota.items())),
+                tuple(sorted((k, tuple(sorted(bucket.items()))) for k, bucket in streams.items())))
+        if name not in known:
+            known[name] = _copy_moves(groups.get(key, []), kept_at.get(key, {}), geometry, port,
+                                      cycle, quota, streams, units, live, rng)
+        if known[name] is None:
+            return None, key
+        found, moves = known[name]
+        for lane, read in found.items():
+            reads[lane * CYCLES + cycle] = read
+        for lane, copy in moves.items():
+            moved[lane * CYCLES + cycle] = copy
+    return (reads, moved), None
+
+
 # Bounds that name a reason before searching
 
 def _static_limits(demand, capacity):
@@ -450,6 +691,44 @@ def place(table, lanes=24, live=frozenset(range(18)), current=None, attempts=150
         old = active.get(link.ident)
         if old and old[:3] == (link.source, link.receiver, link.delays):
             kept[link.ident] = old[3]
+
+    # Two kept entries of one pair in one region come from a table placed
+    # before the pair rule. One of them has to read another copy, or the
+    # loader would refuse the later slot.
+    regions_at = {}
+    for ident, taps in kept.items():
+        for slot, value in taps.values():
+            entry = hardware.decode_entry(value)
+            regions_at[slot] = (ident, region_of(entry["unit"], entry["copy"]))
+    clashes = []
+    for slot, (ident, region) in sorted(regions_at.items()):
+        lane, cycle = divmod(slot, CYCLES)
+        other = geometry.partner[lane]
+        if other is None or other > lane:
+            continue
+        partner_slot = other * CYCLES + cycle
+        if regions_at.get(partner_slot, (None, None))[1] == region:
+            clashes.append((ident, slot, region, partner_slot, regions_at[partner_slot][0]))
+    kept_at = {}
+    for taps in kept.values():
+        for slot, value in taps.values():
+            entry = hardware.decode_entry(value)
+            lane, cycle = divmod(slot, CYCLES)
+            kept_at.setdefault((geometry.port[lane], cycle), {})[lane] = (entry["unit"],
+                                                                          entry["copy"])
+    clashing = {(geometry.port[slot // CYCLES], slot % CYCLES) for _, slot, _, _, _ in clashes}
+    stuck = {key for key in clashing
+             if _copy_moves([], kept_at[key], geometry, *key, {}, {}, current.units, live,
+                            random.Random(seed)) is None}
+    reasons = {}
+    for ident, slot, region, partner_slot, other in clashes:
+        if (geometry.port[slot // CYCLES], slot % CYCLES) in stuck:
+            reasons.setdefault(ident, f"kept slot {slot} reads region {region} like slot "
+                                      f"{partner_slot} of link {other}, its read-crossbar pair "
+                                      f"in window cycle {slot % CYCLES}, and no other copy "
+                                      f"keeps them apart, so the table needs --renew")
+    if reasons:
+        raise Rejection("pairs", sorted(reasons.items()))
     fresh = [link for link in links if link.ident not in kept]
 
     occupied = {}
@@ -572,63 +851,108 @@ def place(table, lanes=24, live=frozenset(range(18)), current=None, attempts=150
                     f"because no two receivers can fill some DSP row and cycle")
             raise Rejection("buses", [(link.ident, text) for link in fresh])
 
+    # Free lanes and copy ports of each port group and window cycle, and the
+    # regions that kept entries hold there
+    groups = {}
+    fixed = {}
+    for lane in range(lanes):
+        for cycle in range(CYCLES):
+            key = (geometry.port[lane], cycle)
+            slot = lane * CYCLES + cycle
+            if slot in occupied:
+                entry = hardware.decode_entry(occupied[slot][1])
+                fixed.setdefault(key, {})[lane] = region_of(entry["unit"], entry["copy"])
+            else:
+                groups.setdefault(key, []).append(lane)
+    ports = {}
+    for port in (0, 1):
+        for cycle in range(CYCLES):
+            by_stream = ports.setdefault((port, cycle), {})
+            for unit in range(hardware.UNITS):
+                if units[unit] not in live:
+                    continue
+                for copy in readable_copies(port, cycle):
+                    if (unit, copy, port, cycle) not in used_ports:
+                        regions = by_stream.setdefault(units[unit], {})
+                        regions.setdefault(region_of(unit, copy), []).append((unit, copy))
+
     # Search
+    # Kept taps change copy only when no attempt places the new links around
+    # them as they are. The copy search draws from its own random source, so
+    # a load that needs no move comes out as it would without it.
     rng = random.Random(seed)
     search = _Search(demand, cells, owner, capacity, rng)
-    solution = None
+    mover = random.Random(f"copies/{seed}")
+    known = {}
+    reads = None
+    moved = {}
+    best = None
     tries = 0
-    while wanted and solution is None and tries < attempts:
+    pair_misses = 0
+    missed = None
+    while (wanted or clashes) and reads is None and tries < attempts:
         tries += 1
-        solution = search.attempt(shared=tries % 3 == 1)
-    if wanted and solution is None:
+        solution = search.attempt(shared=tries % 3 == 1) if wanted else ([], {})
+        if solution is None:
+            continue
+        if not clashes:
+            reads, failed = _assign(solution, geometry, groups, fixed, ports, rng)
+            if reads is not None:
+                break
+        if kept:
+            found, failed = _assign_moving(solution, geometry, groups, kept_at, clashing, units,
+                                           live, mover, known)
+            if found is not None and (best is None or len(found[1]) < len(best[1])):
+                best = found
+            # Each pair of kept lanes in one region costs at least one move
+            if best is not None and (not wanted or len(best[1]) == len(clashes)):
+                break
+            if found is not None:
+                continue
+        pair_misses += 1
+        missed = failed
+    if reads is None and best is not None:
+        reads, moved = best
+    if reads is None and (wanted or clashes):
+        if pair_misses:
+            port, cycle = missed
+            text = (f"no placement after {attempts} attempts: {pair_misses} met the bus and "
+                    f"copy-port rules but broke the read-crossbar pair rule, the last in port "
+                    f"{'AB'[port]} window cycle {cycle}")
+            if kept:
+                text += ", also with kept taps on other copies"
+            raise Rejection("pairs", [(link.ident, text) for link in fresh])
         text = f"no placement within the bus and copy-port rules after {attempts} attempts"
         raise Rejection("search", [(link.ident, text) for link in fresh])
 
-    # Lanes, copies and taps
+    # Taps in slot order within each link
     entries = {}
     if wanted:
-        allocation, content = solution
-        free = {}
-        for lane in range(lanes):
-            for cycle in range(CYCLES):
-                if lane * CYCLES + cycle not in occupied:
-                    key = (geometry.row[lane], cycle, geometry.port[lane])
-                    free.setdefault(key, []).append(lane)
-        streams_left = {key: sorted(s for s, n in bucket.items() for _ in range(n))
-                        for key, bucket in content.items()}
-        reads_at = {}
-        for k, row, cycle, port, n in allocation:
-            cell = free[(row, cycle, port)]
-            streams = streams_left[(k, port, cycle)]
-            for _ in range(n):
-                lane = cell.pop(0)
-                stream = streams.pop(0)
-                reads_at.setdefault((port, cycle), []).append((lane, stream, k))
         by_link = {(link.source, link.receiver): link for link in fresh}
         slots_of = {}
-        for (port, cycle), wanted_reads in reads_at.items():
-            ports = {}
-            for unit in range(hardware.UNITS):
-                for copy in readable_copies(port, cycle):
-                    if (unit, copy, port, cycle) not in used_ports:
-                        ports.setdefault(units[unit], []).append((unit, copy))
-            for lane, stream, k in sorted(wanted_reads):
-                unit, copy = ports[stream].pop(0)
-                slots_of.setdefault((stream, k), []).append((lane * CYCLES + cycle, unit, copy))
+        for slot, (k, stream, unit, copy) in sorted(reads.items()):
+            slots_of.setdefault((stream, k), []).append((slot, unit, copy))
         for pair, slots in slots_of.items():
             link = by_link[pair]
-            for tap, (slot, unit, copy) in enumerate(sorted(slots)):
+            for tap, (slot, unit, copy) in enumerate(slots):
                 value = hardware.encode_entry(link.receiver, unit, copy, link.delays[tap], True)
                 entries[slot] = (link.ident, tap, value)
+    moves = []
     for ident, taps in kept.items():
         for tap, (slot, value) in taps.items():
-            entries[slot] = (ident, tap, value & ~2)
+            value &= ~2
+            if slot in moved:
+                old_copy = hardware.decode_entry(value)["copy"]
+                moves.append((ident, tap, slot, old_copy, moved[slot]))
+                value = value & ~(3 << 11) | moved[slot] << 11
+            entries[slot] = (ident, tap, value)
 
     writes = [Write(hardware.TABLE_CLEAR, 0)]
     writes += [Write(hardware.UNIT_SOURCE + unit, units[unit])
                for unit in range(hardware.UNITS) if units[unit] != baseline[unit]]
-    writes += [Write(hardware.SHADOW_SLOT + slot, value, ident, tap)
+    notes = {slot: f"kept, copy {old_copy} before" for _, _, slot, old_copy, _ in moves}
+    writes += [Write(hardware.SHADOW_SLOT + slot, value, ident, tap, notes.get(slot))
                for slot, (ident, tap, value) in sorted(entries.items())]
     writes.append(Write(hardware.GENERATION, table.generation << 8))
     placement = Placement(lanes, units, writes)
-    return Result(placement, sorted(kept), [link.ident for link in fresh], tries)
+    return Result(placement, sorted(kept), [link.ident for link in fresh], tries, sorted(moves))

@@ -19,9 +19,9 @@ for name, cell in ctx.cells:
 
 lanes = 0
 for name in cells:
-    lane = re.match(r"lane\[(\d+)\]", name)
-    if lane:
-        lanes = max(lanes, int(lane.group(1)) + 1)
+    pair = re.match(r"pair\[(\d+)\]\.read_pair\.pick\[(\d)\]", name)
+    if pair:
+        lanes = max(lanes, 2 * int(pair.group(1)) + int(pair.group(2)) + 1)
 
 for row, y in enumerate(EBR_ROWS):
     for region, (x0, x1) in enumerate(REGION_X):
@@ -36,8 +36,8 @@ if SECOND_STAGE_BAND > 0:
 
 def region_of(name, kind):
     unit = re.match(r"unit\[(\d+)\]\.(?:copy\[(\d)\]\.)?line\.", name)
-    first = re.match(r"lane\[\d+\]\.read_lane\.row\[(\d)\]\.region\[(\d)\]\.", name)
-    second = re.match(r"lane\[(\d+)\]\.read_lane\.sample", name)
+    first = re.match(r"pair\[\d+\]\.read_pair\.row\[(\d)\]\.region\[(\d)\]\.", name)
+    second = re.match(r"pair\[(\d+)\]\.read_pair\.pick\[(\d)\]\.word", name)
     if unit and (kind == "DP16KD" or ".line.read_" in name):
         row = int(unit.group(2) or 0)
         part = int(unit.group(1)) // 6
@@ -45,7 +45,7 @@ def region_of(name, kind):
     if first:
         return "first%s_%s" % (first.group(1), first.group(2))
     if second and lanes > 0 and SECOND_STAGE_BAND > 0:
-        return "second%d" % (3 * int(second.group(1)) // lanes)
+        return "second%d" % (3 * (2 * int(second.group(1)) + int(second.group(2))) // lanes)
     return None
 
 

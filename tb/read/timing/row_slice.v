@@ -1,4 +1,4 @@
-// Timing slice: EBR row 0 with the first crossbar stage of every lane
+// Timing slice: EBR row 0 with the first crossbar stage of every lane pair
 module row_slice #(
     parameter LANES = 24
 ) (
@@ -33,7 +33,7 @@ module row_slice #(
         schedule_now <= schedule_shared;
     end
 
-    genvar u, l;
+    genvar u, p;
     generate
         for (u = 0; u < 18; u = u + 1) begin : unit
             delay_copy #(.ROW(0)) line (
@@ -53,18 +53,24 @@ module row_slice #(
             );
         end
 
-        for (l = 0; l < LANES; l = l + 1) begin : lane
-            crossbar_lane read_lane (
+        for (p = 0; p < (LANES_A + 1) / 2 + (LANES - LANES_A + 1) / 2; p = p + 1) begin : pair
+            localparam PAIRS_A = (LANES_A + 1) / 2;
+            localparam GROUP_B = p >= PAIRS_A;
+            localparam FIRST = GROUP_B ? LANES_A + 2 * (p - PAIRS_A) : 2 * p;
+            localparam LEFT = GROUP_B ? LANES - FIRST : LANES_A - FIRST;
+            localparam COUNT = LEFT < 2 ? LEFT : 2;
+
+            crossbar_pair #(.COUNT(COUNT)) read_pair (
                 .clk                  (clk),
-                .row0_data            ((l < LANES_A) ? port_a : port_b),
+                .row0_data            (GROUP_B ? port_b : port_a),
                 .row1_data            ({18*24{1'b0}}),
                 .row2_data            ({18*24{1'b0}}),
                 .select_address_early (schedule_now),
-                .select_write_enable  (select_write_enable[l]),
+                .select_write_enable  (select_write_enable[FIRST +: COUNT]),
                 .select_write_address (select_write_address),
                 .select_write_data    (select_write_data),
                 .mute                 (mute),
-                .sample               (lane_sample[l*24 +: 24])
+                .sample               (lane_sample[FIRST*24 +: COUNT*24])
             );
         end
     endgenerate

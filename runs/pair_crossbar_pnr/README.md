@@ -1,0 +1,84 @@
+# Whole design with the paired read crossbar and a floorplan: placed, not routed
+
+The first full place and route (`runs/first_full_pnr`) did not route: router2
+settled at about 64,000 overused wires and then rose again. These runs test
+two changes against it, a floorplan (`flow/floorplan.py`, a `--pre-place`
+script) and a read crossbar whose first-stage channels are shared by the two
+lanes of a pair (`rtl/read/crossbar_pair.v`), which halves the largest block
+of the design. Every run is one seed of `flow/pnr.sh` (nextpnr-ecp5 0.11,
+router2), with `--router2-heatmap` to see where the router fails. The
+machine was shared with up to eight other jobs (load 10 to 40), so run times
+are long and not comparable.
+
+## Floorplan on the old crossbar
+
+The old netlist is commit 58cc12f (60,709 LUT sites, 68,448 TRELLIS_COMB
+after packing).
+
+| Run | Placer | Floorplan | Outcome |
+|---|---|---|---|
+| old_fp_heap | HeAP | regions, each tap lane's logic in a box around its DSP block | no legal placement: `tap[17].lane_unit.shifted_real_LUT4_Z` after 10,001 attempts |
+| old_fp_heap2 | HeAP | as above, boxes 17 rows high and 19 columns wide | no legal placement: `tap[17].lane_unit.ramp.0.20$DPRAM_COMB0` |
+| old_fp_static | static | regions and lane boxes | still in "Strict legalising 65818 cells" after 25 minutes, stopped |
+
+The tap-lane boxes share rows with the first-stage boxes and leave too few
+LUT RAM slices for the lanes' ramp memories, so the floorplan now keeps only
+each lane's multipliers on a fixed DSP block and its second crossbar stage
+in the box (`TAP_BOX=0`, the default).
+
+## Paired crossbar
+
+The netlist is commit 58cc12f with `crossbar_pair` in place of
+`crossbar_lane` (the loader's pair check was added later and is not in it):
+
+    LUT sites in all                 52624  62.9% of 83,640   (yosys, was 60,709)
+    TRELLIS_FF                       38585  46.1%             (was 42,041)
+    Info:         TRELLIS_COMB:   60970/  83640    72%       (nextpnr, was 68,448)
+
+| Run | Placer | Floorplan | clk_core estimate after placement (MHz) | Overused wires, router2 iterations 1 to last | Outcome |
+|---|---|---|---|---|---|
+| n1 | static | none | 67.65 | 94,261, 63,098, 46,083, 37,271, 33,029, 31,939 | stopped at iteration 6 |
+| n2 | HeAP | regions, lanes spread along DSP rows 10, 34, 58 | 50.75 | 100,843, 68,459, 52,574, 46,224, 43,801, 44,396 | rising, stopped |
+| n3 | static | as n2 | 52.15 | 92,163, 57,488, 39,152, 28,643, 23,023, 20,121, 18,423, 18,172, 17,939, 18,460 | rising from iteration 10, stopped |
+| n4 | static | regions, lanes in DSP rows 34 and 58 only | 54.00 | 95,726, 61,198, 43,157, 33,816, 30,339 | behind n3, stopped |
+
+The paired crossbar helps: with the same placer, the old design never went
+below 64,278 overused wires, and n3 reaches 17,939. The floorplan helps the
+static placer (n3 against n1) but not HeAP (n2). Putting all lanes in two DSP
+rows (n4) did worse than spreading each row bus along its own row.
+
+None of these runs routes. The heat maps of n3 show why. After ten
+iterations the general routing is nearly full everywhere, not at a few hot
+spots:
+
+    wire type   in use   overused     of all wires of the type
+    H02         135,397     3,471     71%
+    V02         131,964     4,688     69%
+    H06          61,183     3,527     64%
+    V06          52,559     1,669     55%
+
+`placement.png` is the placement of n3 (placement-only rerun, same seed and
+script): tap path red, read path green, lanes blue, the rest orange. The read
+path holds the middle of the die around the three EBR rows, the tap path the
+top, the bottom and the gaps, and every tile is in use. The overused nets are
+mostly the crossbar's (channels, their selects and the copy ports, about half
+of the overuse at iteration 9) and the tap lanes' own nets (15%).
+
+## What follows
+
+The design needs less wire, not another placement. The next steps, in order
+of their expected gain:
+
+* Share each first-stage channel between four lanes instead of two. That
+  halves the first stage again at the cost of a stronger packer rule (four
+  lanes of a group read four different regions in a cycle), whose placement
+  rate must be measured first. A trial synthesis of `read_path` alone with
+  groups of four (the same RTL with the group size changed, not committed)
+  gave 15,816 LUT4 and 10,200 FF against 20,567 and 12,144 with pairs, and it
+  halves the 2,592 long channel nets.
+* Reduce the tap path, which at about 26,000 TRELLIS_COMB is 1.6 times its
+  derived estimate.
+* Then repeat n3 on four seeds.
+
+Not checked in these runs: routed timing, hold, clock crossings, the 26-lane
+build.
