@@ -5,7 +5,7 @@ LANES ?= 24
 export TMPDIR ?= /tmp
 
 .PHONY: test sta-test lint model model-test model-check packer-test packer-measure unit-tests unit-read unit-tap unit-lane \
-        unit-control unit-io top-test synth synth26 pack constraints-check mutants pnr release clean
+        unit-control unit-io unit-capture top-test synth synth26 pack constraints-check mutants pnr release clean
 
 test:
 	$(PYTHON) tools/run_checks.py
@@ -37,7 +37,7 @@ sta-test:
 packer-measure:
 	$(PYTHON) -m tools.packer measure --count 10000 --jobs 8 --out build/packer/measure
 
-unit-tests: unit-read unit-tap unit-lane unit-control unit-io
+unit-tests: unit-read unit-tap unit-lane unit-control unit-io unit-capture
 
 unit-read:
 	$(MAKE) -C tb/read sim
@@ -52,6 +52,9 @@ unit-lane:
 
 unit-control:
 	$(MAKE) -C tb/control test planted
+
+unit-capture:
+	$(MAKE) -C tb/capture test
 
 unit-io:
 	$(MAKE) -C tb/ecp5 test

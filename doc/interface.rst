@@ -321,6 +321,111 @@ add pending events after the clear, so an event just before the clear can
 show in the cleared counter. A converter that clips at +2047 shows as a
 FLAG_COUNT that keeps rising on a lane whose far end is aligned.
 
+Capture buffer
+~~~~~~~~~~~~~~
+
+Core registers in ``clk_core``. The reset column gives the value after
+configuration and what a core reset does ("kept" means the reset leaves it as
+it was). Every other address from 0x0305 to 0x03FF reads zero and ignores
+writes, like any unmapped address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+     - Reset
+   * - 0x0300
+     - CAPTURE_SOURCE
+     - RW
+     - [4:0] source: 0 to 17 stream ``s``, 18 to 27 receiver ``source - 18``,
+       28 to 31 records zero words with the gap bit set. [8] start at
+       CAPTURE_START when set, at once when clear
+     - 0, kept
+   * - 0x0301
+     - CAPTURE_START
+     - RW
+     - sample number at which a capture with [8] of CAPTURE_SOURCE set
+       starts. Takes the number of the first recorded sample when a capture
+       starts
+     - 0, kept
+   * - 0x0302
+     - CAPTURE_LENGTH
+     - RW
+     - [13:0] samples to record, 1 to 12,287 as written, 0 and 12,288 to
+       16,383 until the buffer is full
+     - 0, kept
+   * - 0x0303
+     - CAPTURE_CONTROL
+     - RW
+     - Write [0] = 1 arms, [1] = 1 stops (and wins over [0]). Read [0] armed,
+       [1] running, [2] done, [3] gap (a stream sample recorded as zero for
+       a loss or missing data), [29:16] count of recorded samples
+     - 0, a capture in progress ends without done
+   * - 0x0304
+     - CAPTURE_POINTER
+     - RW
+     - [13:0] read pointer. A written value of 12,288 to 16,383 loads 0,
+       and bits 31 to 14 of a write are ignored. Read [29:16] depth, 12,288
+       (0x3000), read only
+     - 0, kept
+   * - 0x0400 to 0x04FF
+     - CAPTURE_DATA
+     - R
+     - [23:0] recorded word at the pointer (I in [23:12], Q in [11:0], as on
+       the lanes), then the pointer advances, from 12,287 to 0. Every
+       address of the window does the same. Writes are ignored
+     - memory kept
+
+The rules follow. They hold for accesses on the core bus, one command a
+cycle, and with the register response two cycles after the command.
+
+#. An arm (write of CAPTURE_CONTROL with [0] = 1 and [1] = 0) while not
+   armed and not running clears done, gap and the count and sets armed. While
+   armed or running it is ignored and the capture goes on.
+#. The capture records the samples of its source that are taken after the
+   cycle of the arm write, starting as given under Operation, one word a
+   sample with consecutive sample numbers. Word ``k`` of the capture is
+   sample CAPTURE_START + ``k``, with CAPTURE_START read after the start.
+#. Recording ends when the count reaches CAPTURE_LENGTH, or 12,288 if the
+   length is 0 or above 12,288. Running then clears and done sets in the
+   same cycle.
+#. A stop (write with [1] = 1) while armed or running ends the capture at
+   once and sets done. The count keeps the samples already written, and a
+   sample taken up to two cycles before the stop is not written. A stop
+   while idle or done changes nothing.
+#. Writes to CAPTURE_SOURCE, CAPTURE_START and CAPTURE_LENGTH while armed or
+   running are ignored. CAPTURE_CONTROL, CAPTURE_POINTER and CAPTURE_DATA
+   act at any time.
+#. A stream word is the word that the delay-line unit of that stream writes,
+   zero when the stream has no data or a loss in that strobe, and such a
+   zero sets the gap bit. A receiver word is ``receiver_word`` exactly and
+   never sets the gap bit.
+#. A read of CAPTURE_DATA returns the word at the pointer and advances it,
+   also in the cycle right after a pointer write. The host reads a block by
+   writing CAPTURE_POINTER once and sending READ frames at 0x0400 with a
+   count of up to 256.
+#. Reads may go on while a capture runs. Words below a count read earlier
+   are final. A word at or above the count holds what the memory held
+   before (a previous capture, or zero after configuration) until the
+   capture writes it, so the order of such a read and the write is not
+   defined.
+#. A core reset clears armed, running, done, gap and the count and ends a
+   capture in progress, which records nothing more. CAPTURE_SOURCE,
+   CAPTURE_START, CAPTURE_LENGTH, CAPTURE_POINTER and the memory are kept.
+   Because ``sample_index`` restarts at 0, a capture at an index must be
+   armed again with a new start after the reset. Core accesses wait for the
+   end of the reset, and one in the first cycle after it is handled normally.
+#. The read data of the block is zero in every cycle that does not follow a
+   read of one of its addresses.
+
+The depth is not in the CAPABILITY register (0x0001). That register is
+answered in ``clk_ctrl`` by the control registers, and adding a field there
+is a change in that block. Host software reads the depth from
+CAPTURE_POINTER instead.
+
 Tables and keyframes
 --------------------
 

@@ -21,6 +21,7 @@ rtl/tap/receiver_sum.v
 rtl/tap/row_bus.v
 rtl/tap/tap_lane.v
 rtl/tap/tap_path.v
+rtl/capture/capture_buffer.v
 rtl/control/async_fifo.v
 rtl/control/board_control.v
 rtl/control/control_regs.v

@@ -19,12 +19,13 @@ CHECKS = {
     "unit-lane": [],
     "unit-control": [],
     "unit-io": [],
+    "unit-capture": [],
     "fourstate": [],
     "top-test": ["model-test"],
     "synth": [],
     "pack": ["synth"],
-    "mutants": ["unit-read", "unit-tap", "unit-lane", "unit-control", "unit-io", "top-test",
-                "constraints-check"],
+    "mutants": ["unit-read", "unit-tap", "unit-lane", "unit-control", "unit-io", "unit-capture",
+                "top-test", "constraints-check"],
 }
 
 

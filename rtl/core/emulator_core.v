@@ -41,6 +41,7 @@ module emulator_core #(
     wire [31:0]         lanes_read_data;
     wire [31:0]         read_read_data;
     wire [31:0]         tap_read_data;
+    wire [31:0]         capture_read_data;
 
     lanes lanes (
         .clk_core              (clk_core),
@@ -117,11 +118,29 @@ module emulator_core #(
         .bus_read_data         (tap_read_data)
     );
 
+    capture_buffer capture (
+        .clk_core              (clk_core),
+        .reset                 (reset),
+        .sample_index          (sample_index),
+        .phase                 (phase),
+        .strobe                (strobe),
+        .stream_word           (stream_word),
+        .stream_data           (stream_data),
+        .stream_loss           (stream_loss),
+        .receiver_word         (receiver_word),
+        .receiver_strobe       (receiver_strobe),
+        .bus_valid             (bus_valid),
+        .bus_write             (bus_write),
+        .bus_address           (bus_address),
+        .bus_write_data        (bus_write_data),
+        .bus_read_data         (capture_read_data)
+    );
+
     // bus read data, two cycles after the command
     always @(posedge clk_core)
         if (reset)
             bus_read_data <= 32'd0;
         else
-            bus_read_data <= lanes_read_data | read_read_data | tap_read_data;
+            bus_read_data <= lanes_read_data | read_read_data | tap_read_data | capture_read_data;
 
 endmodule
