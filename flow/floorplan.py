@@ -21,6 +21,7 @@ LANE_BAND = int(os.environ.get("LANE_BAND", "6"))
 LANE_MARGIN = int(os.environ.get("LANE_MARGIN", "4"))
 TAP_BOX = os.environ.get("TAP_BOX", "0") == "1"
 X_LAST = 126
+Y_LAST = 95
 
 cells = {}
 for name, cell in ctx.cells:
@@ -56,14 +57,14 @@ for row, y in enumerate(EBR_ROWS):
     for third, (x0, x1) in enumerate(THIRDS):
         ctx.createRectangularRegion("ebr%d_%d" % (row, third), x0, y, x1, y)
         ctx.createRectangularRegion("line%d_%d" % (row, third), x0, y - LINE_BAND, x1, y + LINE_BAND)
-        ctx.createRectangularRegion("first%d_%d" % (row, third), x0, y - FIRST_STAGE_BAND,
-                                    x1, y + FIRST_STAGE_BAND)
+        ctx.createRectangularRegion("first%d_%d" % (row, third), x0, max(y - FIRST_STAGE_BAND, 1),
+                                    x1, min(y + FIRST_STAGE_BAND, Y_LAST - 1))
 
 for lane in range(lanes):
     x = lane_block[lane]
     y = lane_y[lane]
-    ctx.createRectangularRegion("lane%d" % lane, max(x - LANE_MARGIN, 1), y - LANE_BAND,
-                                min(x + 8 + LANE_MARGIN, X_LAST - 1), y + LANE_BAND)
+    ctx.createRectangularRegion("lane%d" % lane, max(x - LANE_MARGIN, 1), max(y - LANE_BAND, 1),
+                                min(x + 8 + LANE_MARGIN, X_LAST - 1), min(y + LANE_BAND, Y_LAST - 1))
 
 
 # crossbar pairs as in read_path: lanes paired in order within each port group

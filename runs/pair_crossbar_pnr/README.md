@@ -41,11 +41,15 @@ The netlist is commit 58cc12f with `crossbar_pair` in place of
 | n2 | HeAP | regions, lanes spread along DSP rows 10, 34, 58 | 50.75 | 100,843, 68,459, 52,574, 46,224, 43,801, 44,396 | rising, stopped |
 | n3 | static | as n2 | 52.15 | 92,163, 57,488, 39,152, 28,643, 23,023, 20,121, 18,423, 18,172, 17,939, 18,460 | rising from iteration 10, stopped |
 | n4 | static | regions, lanes in DSP rows 34 and 58 only | 54.00 | 95,726, 61,198, 43,157, 33,816, 30,339 | behind n3, stopped |
+| n5 | static, seed 2 | as n3 | 51.50 | 92,438, 57,198, 38,718, 29,094, 23,964, 21,026, 19,355, 18,410, 18,331, 19,191, 20,587 | rising from iteration 10, stopped |
 
 The paired crossbar helps: with the same placer, the old design never went
-below 64,278 overused wires, and n3 reaches 17,939. The floorplan helps the
+below 64,278 overused wires, and n3 reaches 17,939. A run of n3 with the
+first-stage boxes opened to the whole die (n7) did not start, because the
+script built regions outside the die; the script now clamps them. The floorplan helps the
 static placer (n3 against n1) but not HeAP (n2). Putting all lanes in two DSP
-rows (n4) did worse than spreading each row bus along its own row.
+rows (n4) did worse than spreading each row bus along its own row. A second
+seed of n3 (n5) stalled at the same level.
 
 None of these runs routes. The heat maps of n3 show why. After ten
 iterations the general routing is nearly full everywhere, not at a few hot
