@@ -41,6 +41,14 @@ group index (0 for ``I[11:8]``, 5 for ``Q[3:0]``). Groups feed mesh
 forwarding and a 20-bit shift register, so a whole word is available from
 registers in the cycle after its last group. The word is decoded there and
 the flags are registered for the word rules, which run one cycle later.
+I and ``Q[11:4]`` already sit in the shift register one cycle before that,
+so their classes (control, flagged, reserved, the training and MUTE codes)
+are registered from the bits on their way in, and only ``Q[3:0]`` is decoded
+in the cycle of the word. The training-run check uses the same trick: the
+upper 20 bits of every candidate offset are in the history a cycle early, so
+their training decode is registered and only the sequence number is compared
+in the cycle itself. Both registers hold exactly what the combined decode
+would give, so no rule moves by a cycle.
 After any change of offset the next six cycles of groups still hold old bits,
 so word ends are ignored until six cycles have passed, and the one word
 already decoded at the old offset is dropped.
@@ -139,7 +147,8 @@ Cycles are counted from cycle ``t``, where the last bit of a word is on
    * - Cycle
      - Stage
    * - t
-     - window, training-run update, group selection
+     - window, training-run update, group selection, classes of I and
+       ``Q[11:4]``
    * - t + 1
      - group register (index 5), word decode, found run registered
    * - t + 2
@@ -186,6 +195,13 @@ The first three rows apply to exports only. A node lane always has a source.
 
 The choice from the lane state is planned a cycle ahead, so at the first
 group only the source word itself decides between data and the fallback.
+The other five groups are set up in the cycle before they leave: one
+register says whether the source group passes, and a 4-bit register holds
+the group that goes out otherwise (the flags of a flagged I, the control
+type, the sequence number or zero). A SEARCH word sent at the first group is
+taken off the count of search words still due in the next cycle, so the
+count never waits for the source word. Every output bit is the same as with
+the decision taken in the cycle of each group.
 SEARCH and READY carry a 4-bit sequence number that advances with every
 training word the lane sends. A restart happens when the word phase of the
 source moves, when an export changes source, or when its source realigns.
@@ -282,9 +298,11 @@ receiver is not aligned). That way SEARCH and READY never leave their own
 lane. A forwarded word is treated like any data word of the export lane:
 its I is flagged exactly when it lies in 0 to 15 after a flagged I
 (``I[11:4] = 0x7F``) is restored, and the export's own receiver (the import
-lane with the same index) is not aligned. The classes of each group (0x0,
-0x7, 0x8 and 0xF) are registered with the group, so the word choice sees
-``I[11:4]`` through one LUT.
+lane with the same index) is not aligned. The classes of the held group
+(0x0, 0x7 and 0x8) are registered, and those of the selected group (0x0 and
+0xF) are decoded from its register, so the 14-candidate selection ends in a
+register and the word choice sees ``I[11:4]`` through one LUT. The valid
+bits of the selected and held groups are also combined a cycle early.
 
 Note that the words of a failing source are forwarded before the source lane
 has judged them, because the export cuts through. A stuck or random line at
@@ -368,6 +386,15 @@ the sweep address out of the read timing, and a read in the cycle after a
 clearing write already sees the cleared half. A valid bit per lane, cleared
 by the core reset, makes a word read as zero until it is first written,
 because the RAM itself is not reset.
+
+The sweep keeps its lane twice, as a number for the RAM address and one-hot
+for picking the pending counts with an AND-OR. It needs no valid bit of the
+lane it reads. A word that the sweep reaches for the first time after a
+reset reads as zero either way, because a clearing write before that stores
+zeros in both halves (its other half comes from a word that reads as zero).
+One flag, set when the first pass ends, therefore replaces an 18-to-1
+selection of the valid bits. When the sweep reads the lane that the bus
+wrote in the cycle before, its forward compare is taken in the bus cycle.
 
 LANE_DELAY settings are kept in a LUT RAM as well, and one stepper serves all
 lanes. A write marks its lane. The stepper takes the lowest marked lane,
@@ -618,12 +645,12 @@ LUTs). A DPR16X4 takes about four LUT sites once packed.
      - FF
    * - Receive lane: four training decoders (20 each), found run handling (20), group and word selection (20), word decode (25), counters and word rules (60), capture (8)
      - 213
-     - 246
-     - 263
+     - 252
+     - 272
    * - Transmit lane: word plan and choice (10), group multiplexers and rewrite (25), sequence (6), search word (4)
      - 45
-     - 47
-     - 17
+     - 68
+     - 29
    * - Exports: 8 x 6 bits x 14-input AND-OR (10 LUT a bit), shared one-hot decode (27), group classes (32)
      - 540
      -
@@ -650,24 +677,31 @@ LUTs). A DPR16X4 takes about four LUT sites once packed.
      -
    * - Top level together
      - 1,470 and 40 DPR16X4
-     - 2,095 and 40 DPR16X4
-     - 1,491
+     - 1,950 and 40 DPR16X4
+     - 1,490
    * - Whole block (18 of each lane)
      - 5,130 and 40 DPR16X4
-     - 7,369 and 40 DPR16X4
-     - 6,531
+     - 7,710 and 40 DPR16X4
+     - 6,908
 
-The synthesis figures in the table predate the search runs and the core
-reset rules. The block uses no EBR and no multiplier. After placement it
-takes 7,638 TRELLIS_COMB (the LUT RAM included), 138 over the requirement's
-7,500 for node lanes and mesh ports together (see ``runs/lane_ooc``). The
-search run adds about 16 LUT to each transmit lane (a 3-bit tick count and a
-4-bit search count), which is most of the growth. The top level is
-about 600 LUT over its estimate, which we have not broken down further. The savings came from the exports (one-hot
-select, one bit fewer a candidate), the counters (a LUT RAM and a sweep in
-place of 18 16-bit counters, which also let FLAG_COUNT in), the delay
-stepper (one for all lanes) and the transmit lane (word classes computed
-where the word is loaded). The receive lane is now the bulk, 4,430 LUT for
+The measured column is the RTL of run 26 in ``runs/lane_ooc``. The block
+uses no EBR and no multiplier. After placement it takes 7,815 TRELLIS_COMB
+(the LUT RAM included), 315 over the requirements' 7,500 for node lanes and
+mesh ports together. The search runs added about 16 LUT to each transmit
+lane (a 3-bit tick count and a 4-bit search count). Taking the word
+decisions a cycle ahead (runs 19 to 27) added 173 TRELLIS_COMB to the 7,642
+of run 17. With the hierarchy kept the block grew by only 48 LUT (7,662 to
+7,710). The transmit lanes gained 4 LUT each for the prepared groups and the
+delayed search count, the receive lanes 3 each, and the top level lost 78
+with the one-hot sweep and the plain read multiplexer. The rest is the price
+of shallower logic in the flattened synthesis, which maps for the depth of
+the deepest path and recovers area below it, so removing the deep word
+choices leaves it less room. The top level is about 500 LUT over its
+estimate, which we have not broken down further. The savings came from the
+exports (one-hot select, one bit fewer a candidate), the counters (a LUT RAM
+and a sweep in place of 18 16-bit counters, which also let FLAG_COUNT in),
+the delay stepper (one for all lanes) and the transmit lane (word classes
+computed where the word is loaded). The receive lane is now the bulk, 4,536 LUT for
 18 lanes, and most of it is the training decoders that watch all 24 offsets.
 
 Testbench

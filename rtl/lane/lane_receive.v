@@ -68,20 +68,30 @@ module lane_receive (
     integer     slot;
     integer     entry;
 
+    // The upper 20 bits of every candidate are already in `history`, so
+    // their training decode is registered a cycle early from the window.
+    reg  [3:0]  training_head;
+    integer     head;
+
+    always @(posedge clk) begin
+        for (head = 0; head < 4; head = head + 1)
+            training_head[head] <= is_training(window[head +: 20]);
+    end
+
     always @(*) begin
         for (slot = 0; slot < 4; slot = slot + 1) begin : candidates
-            reg [23:0] candidate;
+            reg [3:0]  word_sequence;
             reg [2:0]  run;
             reg [3:0]  last_sequence;
             reg        continues;
-            candidate = window[slot +: 24];
-            run       = run_state[0][7 * slot + 4 +: 3];
-            last_sequence  = run_state[0][7 * slot +: 4];
-            continues = is_training(candidate[23:4]) && run != 3'd0 && candidate[3:0] == last_sequence + 4'd1;
+            word_sequence = window[slot +: 4];
+            run           = run_state[0][7 * slot + 4 +: 3];
+            last_sequence = run_state[0][7 * slot +: 4];
+            continues     = training_head[slot] && run != 3'd0 && word_sequence == last_sequence + 4'd1;
             found[slot] = continues && run == 3'd7;
-            found_ready[slot] = candidate[11:8] == 4'hA;
-            run_update[7 * slot +: 4] = candidate[3:0];
-            if (!is_training(candidate[23:4]))
+            found_ready[slot] = window[slot + 8 +: 4] == 4'hA;
+            run_update[7 * slot +: 4] = word_sequence;
+            if (!training_head[slot])
                 run_update[7 * slot + 4 +: 3] = 3'd0;
             else if (!continues)
                 run_update[7 * slot + 4 +: 3] = 3'd1;
@@ -160,16 +170,38 @@ module lane_receive (
     wire [11:0] word_q = full_word[11:0];
     wire        word_end = group_index == 3'd5 && settle == 3'd0;
 
-    wire i_control  = word_i == 12'h800;
-    wire i_flagged  = word_i[11:4] == 8'h7F;
-    wire i_reserved = (word_i[11:4] == 8'h80 && word_i[3:0] != 4'h0) || word_i == 12'h810;
-    wire q_reserved = word_q[11:4] == 8'h7F || word_q[11:4] == 8'h80 || word_q == 12'h810;
-    wire q_training = word_q[7:4] == 4'h0 && (word_q[11:8] == 4'h5 || word_q[11:8] == 4'hA);
-    wire q_mute     = word_q == 12'h300;
+    // I and Q[11:4] are in word_shift by the last group, so their classes
+    // are registered a cycle early from the bits that move there, and only
+    // Q[3:0] is decoded in the cycle of the last group.
+    wire [11:0] next_i = full_word[19:8];
+    wire [7:0]  next_q = full_word[7:0];
+    reg  i_control, i_flagged, i_reserved;
+    reg  q_reserved_high, q_high_81, q_high_30, q_training, q_search, q_ready;
+
+    always @(posedge clk) begin
+        i_control       <= next_i == 12'h800;
+        i_flagged       <= next_i[11:4] == 8'h7F;
+        i_reserved      <= (next_i[11:4] == 8'h80 && next_i[3:0] != 4'h0) || next_i == 12'h810;
+        q_reserved_high <= next_q == 8'h7F || next_q == 8'h80;
+        q_high_81       <= next_q == 8'h81;
+        q_high_30       <= next_q == 8'h30;
+        q_training      <= next_q[3:0] == 4'h0 && (next_q[7:4] == 4'h5 || next_q[7:4] == 4'hA);
+        q_search        <= next_q == 8'h50;
+        q_ready         <= next_q == 8'hA0;
+    end
+
+    wire q_low_zero = group == 4'h0;
+    wire q_reserved = q_reserved_high || (q_high_81 && q_low_zero);
+    wire q_mute     = q_high_30 && q_low_zero;
     wire violation  = i_control ? !(q_training || q_mute) : (i_reserved || q_reserved);
     wire data       = !i_control && !violation;
 
     reg w_valid, w_violation, w_flagged, w_stuck, w_training, w_search, w_ready, w_mute, w_data;
+
+    reg [5:0] stuck_count;
+
+    // A violation or the 64th stuck word, which lose an aligned lane
+    reg w_loss;
 
     // Stuck words are tracked group by group, which is cheaper than two
     // 24-bit compares.
@@ -190,9 +222,10 @@ module lane_receive (
         zeros_so_far <= zeros_now;
         ones_so_far  <= ones_now;
         w_stuck     <= zeros_now || ones_now;
+        w_loss      <= violation || ((zeros_now || ones_now) && stuck_count == 6'd63);
         w_training  <= i_control && q_training;
-        w_search    <= i_control && q_training && word_q[11:8] == 4'h5;
-        w_ready     <= i_control && q_training && word_q[11:8] == 4'hA;
+        w_search    <= i_control && q_search;
+        w_ready     <= i_control && q_ready;
         w_mute      <= i_control && q_mute;
         w_data      <= data;
     end
@@ -210,7 +243,6 @@ module lane_receive (
     end
 
     // Word rules at the current offset
-    reg  [5:0]  stuck_count;
     reg  [2:0]  flag_count;
     reg         data_since_training;
 
@@ -225,15 +257,12 @@ module lane_receive (
 
     // Words are at least six cycles apart, so the counter compares can be
     // registered.
-    reg stuck_full;
     reg count_full;
 
-    always @(posedge clk) begin
-        stuck_full <= stuck_count == 6'd63;
+    always @(posedge clk)
         count_full <= word_count == 12'd4095;
-    end
 
-    wire rule_loss = aligned && word_valid && (w_violation || (w_stuck && stuck_full));
+    wire rule_loss = aligned && word_valid && w_loss;
 
     // Aligned, flag_count counts flagged and SEARCH words up to four, and a
     // request is noted at four. Unaligned, it counts flagged words only.
@@ -242,6 +271,9 @@ module lane_receive (
     wire       search_end   = !aligned && word_valid && !w_violation && count_full;
     wire       search_lock  = search_end && (flag_count[2] || (flag_count == 3'd3 && w_flagged));
     wire       search_skip  = !aligned && word_valid && (w_violation || (search_end && !search_lock));
+
+    // Every rule above that clears the counts, in one term
+    wire       counts_clear = found_new || (word_valid && (aligned ? w_loss : (w_violation || count_full)));
 
     // The partial count is dropped after 4,095 quiet words, which leaves room
     // for the one SEARCH in 2,048 words of a far end whose data carries no flags.
@@ -258,7 +290,7 @@ module lane_receive (
             training_seen    <= 1'b0;
             mute_seen        <= 1'b0;
             flag_count       <= 3'd0;
-        end else if (found_new || rule_loss || search_skip || search_lock) begin
+        end else if (counts_clear) begin
             stuck_count      <= 6'd0;
             word_count       <= 12'd0;
             flag_count       <= 3'd0;

@@ -34,13 +34,16 @@ module lane_transmit (
     localparam [1:0] MODE_MUTE   = 2'd3;
 
     reg  [1:0] mode;
-    reg        rewrite;
-    reg        flag;
     reg  [3:0] training_sequence;
     reg        flag_sent;
     reg  [3:0] search_left;
     reg  [2:0] unaligned_ticks;
-    wire       search_due = search_left != 4'd0;
+
+    // A search word sent at the first group is taken off search_left in the
+    // next cycle, which keeps the source word out of the count's update.
+    reg        search_sent;
+    wire [3:0] search_remaining = search_sent ? search_left - 4'd1 : search_left;
+    wire       search_due = search_left[3:1] != 3'd0 || (search_left[0] && !search_sent);
 
     // source_control (I[11:4] = 0x80) and source_small (I[11:4] = 0x7F or
     // 0x00) describe the word whose first group is on `group`. start is a
@@ -49,6 +52,8 @@ module lane_transmit (
     // The choice is planned a cycle ahead from the lane state, so only the
     // source word itself decides in the cycle of the first group.
     reg  [1:0] plan;
+    reg        plan_data;
+    reg        plan_search;
     reg        plan_flag;
     reg  [1:0] choice;
 
@@ -69,67 +74,71 @@ module lane_transmit (
             choice = MODE_DATA;
     end
 
-    wire [1:0] fallback    = plan_flag ? MODE_SEARCH : MODE_MUTE;
-    wire [1:0] decided     = (plan == MODE_DATA && !(source_valid && !source_control)) ? fallback : plan;
-    wire [1:0] mode_now    = start ? decided : mode;
-    wire       rewrite_now = start ? source_small : rewrite;
-    wire       flag_now    = start ? plan_flag : flag;
+    // First group
+    wire       send_data    = plan_data && source_valid && !source_control;
+    wire [1:0] fallback     = plan_flag ? MODE_SEARCH : MODE_MUTE;
+    wire [1:0] start_mode   = send_data ? MODE_DATA : plan_data ? fallback : plan;
+    wire       start_search = plan_search || (plan_data && plan_flag && !send_data);
+    wire [3:0] first_group  = !send_data ? 4'h8 : source_small ? {1'b0, {3{plan_flag}}} : group;
 
-    reg  [3:0] control_group;
-    reg  [3:0] data_group;
-
-    always @(*) begin
-        case (group_index)
-            3'd0:    control_group = 4'h8;
-            3'd3:    control_group = (mode_now == MODE_SEARCH) ? 4'h5 :
-                                     (mode_now == MODE_READY)  ? 4'hA : 4'h3;
-            3'd5:    control_group = (mode_now == MODE_MUTE) ? 4'h0 : training_sequence;
-            default: control_group = 4'h0;
-        endcase
-
-        if (rewrite_now && group_index == 3'd0)
-            data_group = {1'b0, {3{flag_now}}};
-        else if (rewrite_now && group_index == 3'd1)
-            data_group = {4{flag_now}};
-        else
-            data_group = group;
-    end
+    // The other five groups are set up a cycle ahead: either the source
+    // group passes, or the prepared control or flag group goes out. This
+    // keeps the word decision out of every cycle but the first.
+    reg        pass;
+    reg  [3:0] prepared;
 
     // The word on the line runs on through a reset and the words after it
     // are MUTE. Cutting the word short would leave the far end a stray data
     // word or a violation.
     initial begin
-        plan      = MODE_MUTE;
-        plan_flag = 1'b0;
-        mode    = MODE_MUTE;
-        rewrite = 1'b0;
-        flag    = 1'b0;
-        tx_bits = 4'h0;
+        plan        = MODE_MUTE;
+        plan_data   = 1'b0;
+        plan_search = 1'b0;
+        plan_flag   = 1'b0;
+        mode        = MODE_MUTE;
+        pass        = 1'b0;
+        prepared    = 4'h0;
+        tx_bits     = 4'h0;
     end
 
     always @(posedge clk) begin
-        mode    <= mode_now;
-        rewrite <= rewrite_now;
-        flag    <= flag_now;
-        tx_bits <= (mode_now == MODE_DATA) ? data_group : control_group;
+        tx_bits <= start ? first_group : pass ? group : prepared;
+
+        if (start) begin
+            mode     <= start_mode;
+            pass     <= send_data && !source_small;
+            prepared <= (send_data && source_small) ? {4{plan_flag}} : 4'h0;
+        end else begin
+            pass <= mode == MODE_DATA;
+            case (group_index)
+                3'd2:    prepared <= (mode == MODE_SEARCH) ? 4'h5 : (mode == MODE_READY) ? 4'hA : 4'h3;
+                3'd4:    prepared <= (mode == MODE_MUTE || reset) ? 4'h0 : training_sequence;
+                default: prepared <= 4'h0;
+            endcase
+        end
 
         if (reset) begin
             plan        <= MODE_MUTE;
+            plan_data   <= 1'b0;
+            plan_search <= 1'b0;
             plan_flag   <= 1'b0;
             training_sequence    <= 4'd0;
             flag_sent   <= 1'b0;
             search_left <= 4'd0;
+            search_sent <= 1'b0;
             unaligned_ticks <= 3'd0;
         end else begin
-            plan      <= choice;
-            plan_flag <= !receiver_aligned;
+            plan        <= choice;
+            plan_data   <= choice == MODE_DATA;
+            plan_search <= choice == MODE_SEARCH;
+            plan_flag   <= !receiver_aligned;
 
-            if (group_index == 3'd5 && (mode_now == MODE_SEARCH || mode_now == MODE_READY))
+            if (group_index == 3'd5 && (mode == MODE_SEARCH || mode == MODE_READY))
                 training_sequence <= training_sequence + 4'd1;
 
             // Search word when no flag went out for a whole period
             flag_sent <= (flag_sent && !search_tick)
-                      || (start && mode_now == MODE_DATA && rewrite_now && flag_now);
+                      || (start && send_data && source_small && plan_flag);
 
             // Two ends that are both unaligned and never flag would each
             // see one SEARCH in 2,048 words and never align, so the search
@@ -139,14 +148,17 @@ module lane_transmit (
             else if (search_tick)
                 unaligned_ticks <= (unaligned_ticks == 3'd4) ? 3'd1 : unaligned_ticks + 3'd1;
 
+            search_sent <= 1'b0;
             if (receiver_aligned)
                 search_left <= 4'd0;
             else if (search_tick && !flag_sent && unaligned_ticks == 3'd4)
                 search_left <= 4'd8;
-            else if (search_tick && !flag_sent && search_left == 4'd0)
+            else if (search_tick && !flag_sent && !search_due)
                 search_left <= 4'd1;
-            else if (start && mode_now == MODE_SEARCH && search_left != 4'd0)
-                search_left <= search_left - 4'd1;
+            else begin
+                search_left <= search_remaining;
+                search_sent <= start && start_search && search_due;
+            end
         end
     end
 

@@ -264,7 +264,7 @@ module lanes #(
         end else begin
             node_restart     <= receiver_strobe && node_index != 3'd5;
             node_ready_count <= node_ready_next;
-            node_restarting  <= node_ready_next != 5'd0;
+            node_restarting  <= node_restart || (node_ready_count != 5'd0 && !(node_index == 3'd0 && node_ready_count == 5'd1));
         end
     end
 
@@ -383,9 +383,18 @@ module lanes #(
             reg [3:0] hold_group;
             reg       hold_valid;
 
-            // Group classes are registered with the groups, so the word
-            // choice needs one LUT for I[11:4].
-            reg       select_zero, select_ones, select_eight, select_seven;
+            // hold_valid && select_valid, registered a cycle early because
+            // the word choice at the first group needs it
+            reg       source_ready;
+
+            // The classes of the held group are registered, so the word
+            // choice needs one LUT for I[11:4]. Those of the selected group
+            // are taken from its register, which keeps the compare out of
+            // the selection cycle.
+            wire      select_zero  = select_group == 4'h0;
+            wire      select_ones  = select_group == 4'hF;
+            wire      select_eight = select_group == 4'h8;
+            wire      select_seven = select_group == 4'h7;
             reg       hold_zero, hold_eight, hold_seven;
             wire      export_control = hold_eight && select_zero;
             wire      export_small   = (hold_seven && select_ones) || (hold_zero && select_zero);
@@ -393,6 +402,7 @@ module lanes #(
             reg       export_start;
             reg       restart;
             reg [4:0] ready_count;
+            reg       restarting;
             reg       phase_known;
 
             initial begin
@@ -405,10 +415,6 @@ module lanes #(
             always @(posedge clk_core) begin
                 select_group <= candidate_now[5:2];
                 select_start <= candidate_now[1];
-                select_zero  <= candidate_now[5:2] == 4'h0;
-                select_ones  <= candidate_now[5:2] == 4'hF;
-                select_eight <= candidate_now[5:2] == 4'h8;
-                select_seven <= candidate_now[5:2] == 4'h7;
                 hold_group   <= select_group;
                 hold_zero    <= select_zero;
                 hold_eight   <= select_eight;
@@ -424,18 +430,25 @@ module lanes #(
                     changed      <= 1'b0;
                     select_valid <= 1'b0;
                     hold_valid   <= 1'b0;
+                    source_ready <= 1'b0;
                     restart      <= 1'b0;
                     ready_count  <= 5'd0;
+                    restarting   <= 1'b0;
                 end else begin
                     changed      <= write_here;
                     select_valid <= candidate_now[0];
                     hold_valid   <= select_valid;
+                    source_ready <= select_valid && candidate_now[0];
                     restart      <= changed || (select_valid && !hold_valid)
                                  || (select_valid && select_start && export_index != 3'd5);
                     if (restart)
                         ready_count <= 5'd16;
                     else if (export_index == 3'd0 && ready_count != 5'd0)
                         ready_count <= ready_count - 5'd1;
+
+                    // ready_count != 0 in the next cycle, kept as a flag
+                    // for the word choice
+                    restarting <= restart || (ready_count != 5'd0 && !(export_index == 3'd0 && ready_count == 5'd1));
                 end
             end
 
@@ -447,8 +460,8 @@ module lanes #(
                 .source_small     (export_small),
                 .group_index      (export_index),
                 .start            (export_start),
-                .source_valid     (hold_valid && select_valid),
-                .restarting       (ready_count != 5'd0),
+                .source_valid     (source_ready),
+                .restarting       (restarting),
                 .phase_known      (phase_known),
                 .outputs_enabled  (outputs_enabled),
                 .receiver_aligned (rx_aligned[TX_LANE]),
@@ -471,10 +484,11 @@ module lanes #(
     // being written takes the new value. Bus reads have a read port of their
     // own, so the sweep address stays out of the bus read timing.
     reg  [31:0] count_memory [0:31];
-    reg  [31:0] count_written;
+    reg  [STREAMS-1:0] count_written;
     reg  [STREAMS-1:0] loss_pending;
     reg  [1:0]  flag_pending [0:STREAMS-1];
     reg  [4:0]  sweep_lane;
+    reg  [STREAMS-1:0] sweep_select;
 
     reg  [4:0]  held_address;
     reg  [31:0] held_value;
@@ -493,9 +507,16 @@ module lanes #(
     wire [15:0] flag_next = held_clear_flag ? 16'd0 : flag_sum[16] ? 16'hFFFF : flag_sum[15:0];
     wire [31:0] count_update = {flag_next, loss_next};
 
-    wire        count_forward = held_write && held_address == count_address;
+    // A sweep read follows the bus access that held it back, so its forward
+    // compare is taken a cycle early. The sweep needs no valid bit of its own
+    // lane: a word it reaches for the first time since the reset reads as
+    // zero either way, because a bus write before that stores zeros.
+    reg         held_on_sweep;
+    reg         sweep_wrapped;
+    wire        count_forward = held_write && (count_access ? held_address == bus_item : held_on_sweep);
+    wire        count_valid   = count_access ? count_written[bus_item] : sweep_wrapped;
     wire [31:0] count_stored  = count_forward ? count_update
-                              : count_written[count_address] ? count_memory[count_address] : 32'd0;
+                              : count_valid ? count_memory[count_address] : 32'd0;
 
     always @(posedge clk_core) begin
         if (held_write)
@@ -509,23 +530,46 @@ module lanes #(
     wire [31:0] count_read = {(read_held && held_clear_flag) ? 16'd0 : count_kept[31:16],
                               (read_held && held_clear_loss) ? 16'd0 : count_kept[15:0]};
 
+    // The sweep keeps its lane one-hot as well, so the pending counts are
+    // picked with an AND-OR instead of an 18-to-1 multiplexer.
+    reg  [1:0]  flags_swept;
+    integer     swept_lane;
+
+    initial begin
+        sweep_lane   = 5'd0;
+        sweep_select = {{(STREAMS-1){1'b0}}, 1'b1};
+    end
+
+    always @(*) begin
+        flags_swept = 2'd0;
+        for (swept_lane = 0; swept_lane < STREAMS; swept_lane = swept_lane + 1)
+            flags_swept = flags_swept | ({2{sweep_select[swept_lane]}} & flag_pending[swept_lane]);
+    end
+
     always @(posedge clk_core) begin
         held_address    <= count_address;
         held_value      <= count_stored;
-        held_loss       <= !count_access && loss_pending[sweep_lane];
-        held_flags      <= count_access ? 2'd0 : flag_pending[sweep_lane];
+        held_loss       <= !count_access && |(loss_pending & sweep_select);
+        held_flags      <= count_access ? 2'd0 : flags_swept;
         held_clear_loss <= count_access && select_loss;
         held_clear_flag <= count_access && select_flag;
+        held_on_sweep   <= count_access && bus_item == sweep_lane;
         if (reset) begin
-            count_written <= 32'd0;
+            count_written <= {STREAMS{1'b0}};
             sweep_lane    <= 5'd0;
+            sweep_select  <= {{(STREAMS-1){1'b0}}, 1'b1};
+            sweep_wrapped <= 1'b0;
             held_write    <= 1'b0;
         end else begin
             held_write <= 1'b1;
             if (held_write)
                 count_written[held_address] <= 1'b1;
-            if (!count_access)
-                sweep_lane <= (sweep_lane == 5'd17) ? 5'd0 : sweep_lane + 5'd1;
+            if (!count_access) begin
+                sweep_lane   <= (sweep_lane == 5'd17) ? 5'd0 : sweep_lane + 5'd1;
+                sweep_select <= {sweep_select[STREAMS-2:0], sweep_select[STREAMS-1]};
+                if (sweep_lane == 5'd17)
+                    sweep_wrapped <= 1'b1;
+            end
         end
     end
 
@@ -533,7 +577,7 @@ module lanes #(
         for (lane = 0; lane < STREAMS; lane = lane + 1) begin : pending
             reg       taken;
             reg [1:0] flags_left;
-            taken      = !count_access && {27'd0, sweep_lane} == lane;
+            taken      = !count_access && sweep_select[lane];
             flags_left = taken ? 2'd0 : flag_pending[lane];
             if (reset) begin
                 loss_pending[lane] <= 1'b0;
@@ -745,24 +789,17 @@ module lanes #(
     end
 
     // Register reads
-    always @(posedge clk_core) begin
-        bus_read_data <= 32'd0;
-        if (bus_valid && !bus_write) begin
-            if (select_control)
-                bus_read_data <= {30'd0, latency_automatic, outputs_enabled};
-            else if (select_imports)
-                bus_read_data <= {24'd0, latency_imports};
-            else if (select_status)
-                bus_read_data <= {17'd0, status_near[bus_item][8:6], 2'd0, status_near[bus_item]};
-            else if (select_loss)
-                bus_read_data <= {16'd0, count_read[15:0]};
-            else if (select_flag)
-                bus_read_data <= {16'd0, count_read[31:16]};
-            else if (select_export)
-                bus_read_data <= {27'd0, export_sources[5 * bus_item[2:0] +: 5]};
-            else if (select_delay)
-                bus_read_data <= {25'd0, delay_read};
-        end
-    end
+    // The selects are exclusive, so the read data is a plain AND-OR.
+    wire        read_now   = bus_valid && !bus_write;
+    wire [31:0] read_value = ({32{select_control}} & {30'd0, latency_automatic, outputs_enabled})
+                           | ({32{select_imports}} & {24'd0, latency_imports})
+                           | ({32{select_status}}  & {17'd0, status_near[bus_item][8:6], 2'd0, status_near[bus_item]})
+                           | ({32{select_loss}}    & {16'd0, count_read[15:0]})
+                           | ({32{select_flag}}    & {16'd0, count_read[31:16]})
+                           | ({32{select_export}}  & {27'd0, export_sources[5 * bus_item[2:0] +: 5]})
+                           | ({32{select_delay}}   & {25'd0, delay_read});
+
+    always @(posedge clk_core)
+        bus_read_data <= read_now ? read_value : 32'd0;
 
 endmodule

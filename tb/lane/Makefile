@@ -47,18 +47,30 @@ lint:
 clean:
 	rm -rf $(BUILD)/obj
 
-# Out-of-context synthesis, then place and route at 160 MHz with two seeds side by side
-OOC := $(BUILD)/ooc
+# Out-of-context synthesis, then place and route on seeds 1 to 4, two at a time. Seeds 1 and 2
+# must reach OOC_FREQ after routing, seeds 3 and 4 are reported.
+OOC      := $(BUILD)/ooc
+OOC_FREQ := 160
 
 ooc: $(RTL)
 	mkdir -p $(OOC)
+	rm -f $(OOC)/pnr_*.log $(OOC)/report_*.json
 	yosys -q -l $(OOC)/synth.log -p "read_verilog $(RTL); synth_ecp5 -nowidelut -top lanes -json $(OOC)/lanes.json"
-	for seed in 1 2; do \
-		nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed $$seed \
-			--json $(OOC)/lanes.json --freq 160 --report $(OOC)/report_$$seed.json -l $(OOC)/pnr_$$seed.log \
-			> /dev/null 2>&1 & \
-	done; wait
-	grep -h "TRELLIS_COMB:\|Max frequency" $(OOC)/pnr_1.log $(OOC)/pnr_2.log
+	for pair in "1 2" "3 4"; do \
+		for seed in $$pair; do \
+			nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed $$seed \
+				--json $(OOC)/lanes.json --freq $(OOC_FREQ) --report $(OOC)/report_$$seed.json -l $(OOC)/pnr_$$seed.log \
+				> /dev/null 2>&1 & \
+		done; wait; \
+	done
+	@status=0; for seed in 1 2 3 4; do \
+		grep -h "TRELLIS_COMB:" $(OOC)/pnr_$$seed.log 2>/dev/null | head -1 | sed "s/^Info:[[:space:]]*/seed $$seed /"; \
+		line=$$(awk '/Routing complete/ { routed = 1 } routed && /Max frequency for clock .clk_core./ { found = $$0 } END { print found }' \
+			$(OOC)/pnr_$$seed.log 2>/dev/null); \
+		if [ -z "$$line" ]; then echo "seed $$seed: no routed Fmax for clk_core"; status=1; continue; fi; \
+		echo "seed $$seed: $${line#*clk_core\': }"; \
+		case "$$seed $$line" in "1 "*"PASS at"*|"2 "*"PASS at"*|"3 "*|"4 "*) ;; *) status=1 ;; esac; \
+	done; exit $$status
 
 # Planted faults: each copy of the RTL carries one fault that a named case must catch.
 MUTANT_1 := lanes.v| ready_count <= 5'd16| ready_count <= 5'd0|equal_phase_reroute
@@ -71,7 +83,7 @@ MUTANT_7 := lane_receive.v|found_same && data_since_training|1'b0|equal_phase_re
 MUTANT_8 := lanes.v|&& latency_imports\[import_lane - NODES\]||latency_mask
 MUTANT_9 := lanes.v|(rx_flagged\[lane\] && flags_left|(1'b0 \&\& flags_left|clip_2047
 MUTANT_10 := lane_transmit.v|search_left <= 4'd8|search_left <= 4'd1|two_tone_relock
-MUTANT_11 := lane_transmit.v|tx_bits <= (mode_now|tx_bits <= reset ? 4'h0 : (mode_now|core_reset
+MUTANT_11 := lane_transmit.v|tx_bits <= start|tx_bits <= reset ? 4'h0 : start|core_reset
 MUTANT_12 := lanes.v|(latch_pending && !control_write|(1'b0 \&\& !control_write|core_reset
 MUTANTS  := 1 2 3 4 5 6 7 8 9 10 11 12
 
