@@ -61,6 +61,7 @@ unit-io:
 	$(PYTHON) tools/pinplan/pinplan.py --check
 
 top-test: model
+	$(PYTHON) tests/cases/top/make_tables.py --check tests/cases/top/*.txt
 	$(MAKE) -C tb/top run
 
 synth:
