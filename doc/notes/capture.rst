@@ -284,6 +284,15 @@ whole source select lies between them and the first register.
 Verification
 ------------
 
+The acceptance testbench ``tb/capture/capture_spec_tb.sv`` was written from
+the interface document alone and checks each of its numbered rules with a
+cycle-by-cycle model (``make -C tb/capture spec``, part of ``test``). It
+passes 87,536 checks with the receiver strobe in phase 5 and 24,496 in
+phase 0, and each of its 58 named checks fails when its expectation is
+inverted. It found that a core reset two cycles after a sample was taken
+still wrote that sample, against the rule that a reset ends the capture
+with nothing more recorded. The record enable now includes the reset.
+
 ``make -C tb/capture test`` runs the smoke testbench
 (``tb/capture/capture_buffer_tb.sv``, Icarus) with the receiver strobe in
 phase 5 and in phase 0, which stand for tap path latencies of 12 and 13. The

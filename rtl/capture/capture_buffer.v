@@ -138,7 +138,7 @@ module capture_buffer (
     wire        arm_command   = control_write && bus_write_data[0] && !bus_write_data[1];
     wire        stop_command  = control_write && bus_write_data[1];
     wire        start_now     = pending_write && armed && (!at_index || reached);
-    wire        record        = (start_now || (pending_write && running)) && !stop_command;
+    wire        record        = (start_now || (pending_write && running)) && !stop_command && !reset;
     wire [13:0] count_next    = count + 14'd1;
     wire        last          = count_next == length || count_next == DEPTH;
 

@@ -7,10 +7,10 @@ RTL   := $(ROOT)/rtl/capture/capture_buffer.v
 PHASES := 5 0
 BREAKS := lag gating first stop kept wrap busy depth
 
-.PHONY: test sim broken core synth ooc lint clean
+.PHONY: test sim broken spec core synth ooc lint clean
 .SECONDARY:
 
-test: sim broken
+test: sim broken spec
 
 sim: $(foreach p,$(PHASES),$(BUILD)/sim_$(p).log)
 	@for p in $(PHASES); do echo "receiver phase $$p: $$(grep '^capture:' $(BUILD)/sim_$$p.log)"; done
@@ -32,6 +32,56 @@ $(BUILD)/broken_%.log: $(BUILD)/tb_5.vvp
 	vvp -n $< +break=$* > $@.run
 	@if grep -q "^capture: [0-9]* passed, 0 failed" $@.run || ! grep -q "^capture: " $@.run; then \
 	  echo "break=$*: not caught"; tail -n 5 $@.run; exit 1; fi
+	mv $@.run $@
+
+# Acceptance testbench from the interface rules. The whole-depth captures do
+# not depend on the receiver phase, so the phase-0 run leaves them out. Each
+# break inverts one named check and runs only the group of tests where the
+# clean run first used it, which must then report that check as failing. A
+# listed miss already fails in the clean run, which stands as its evidence.
+SPEC_BREAKS := idle_zero first_access config_registers config_memory depth unmapped_read unmapped_write \
+	foreign_read foreign_write register_readback pointer_write status state_code transition finishes \
+	arm_status arm_boundary start_number words_stream words_receiver index_start index_passed index_far \
+	index_wrap length_one length_zero length_12287 length_full length_above stop_idle stop_armed \
+	stop_running stop_gap stop_done arm_and_stop locked_armed locked_running unlocked arm_while_armed \
+	arm_while_running gap_nodata gap_loss gap_clean gap_receiver gap_outside source_zero pointer_increment \
+	pointer_wrap read_after_pointer window_alias window_write read_along read_unwritten reset_clears \
+	reset_keeps reset_memory reset_in_flight reset_rearm
+
+# Checks that fail on the present RTL. They stay in, their failures are
+# listed, and a listed check that passes fails the target.
+#   reset_in_flight: a sample taken two cycles before a core reset is still
+#   written to the memory in the first reset cycle, although the reset ends
+#   the capture and it records nothing more.
+SPEC_MISSES :=
+
+spec: $(BUILD)/spec_5.log $(BUILD)/spec_0.log $(foreach b,$(SPEC_BREAKS),$(BUILD)/spec_break_$(b).log)
+	@for p in 5 0; do grep '^capture spec' $(BUILD)/spec_$$p.log; done
+	@for m in $(SPEC_MISSES); do echo "known miss: $$(grep -m 1 "^FAIL $$m " $(BUILD)/spec_5.log)"; done
+	@echo "breaks: all $(words $(SPEC_BREAKS)) checks seen failing"
+
+$(BUILD)/spec.vvp: $(RTL) capture_spec_tb.sv
+	mkdir -p $(BUILD)
+	iverilog -g2012 -Wall -Wno-timescale -o $@ -s capture_spec_tb $(RTL) capture_spec_tb.sv
+
+$(BUILD)/spec_5.log: SPEC_ARGS := +receiver_phase=5
+$(BUILD)/spec_0.log: SPEC_ARGS := +receiver_phase=0 +short
+$(BUILD)/spec_%.log: $(BUILD)/spec.vvp
+	vvp -n $< $(SPEC_ARGS) > $@.run
+	@grep -q "^capture spec .*: [0-9]* passed, [0-9]* failed$$" $@.run || { tail -n 20 $@.run; exit 1; }
+	@failing="$$(sed -n 's/^FAIL \([a-z_0-9]*\) .*/\1/p' $@.run | sort -u | xargs)"; \
+	  if [ "$$failing" != "$$(echo $(SPEC_MISSES) | tr ' ' '\n' | sort | xargs)" ]; then \
+	    grep '^FAIL' $@.run | head -n 20; echo "failing checks: '$$failing', listed misses: '$(SPEC_MISSES)'"; exit 1; fi
+	@if [ "$$(sed -n 's/^labels: //p' $@.run)" != "$(SPEC_BREAKS)" ]; then \
+	  echo "the checks of the bench and SPEC_BREAKS differ"; sed -n 's/^labels: //p' $@.run; exit 1; fi
+	mv $@.run $@
+
+$(BUILD)/spec_break_%.log: $(BUILD)/spec_5.log
+	@group=$$(awk '$$1 == "first" && $$2 == "$*" { print $$3 }' $<); \
+	  if [ -z "$$group" ]; then echo "break=$*: no group, the clean run never used this check"; exit 1; fi; \
+	  if [ -n "$(filter $*,$(SPEC_MISSES))" ]; then grep "^FAIL $* " $< > $@.run; \
+	  else vvp -n $(BUILD)/spec.vvp +receiver_phase=5 +break=$* +group=$$group > $@.run; fi
+	@grep -q "^FAIL $* " $@.run || { echo "break=$*: not caught"; tail -n 5 $@.run; exit 1; }
 	mv $@.run $@
 
 # Receiver numbering inside emulator_core against the noise model (Verilator,
