@@ -493,12 +493,13 @@ held.
        ``delays`` fail either way, and with ``delays`` the 388.0 ns and
        392.2 ns latency figures lose their run.
      - high
-     - Give ``make_tables.py`` the pair rule, or place its tables with the
-       packer, and write the tables again with ``full.txt`` still at 144
-       slots. Then measure the pin-to-pin latency again.
+     - Fixed. ``make_tables.py`` keeps the pair rule, every table was
+       written again (only copy numbers changed, ``full.txt`` still has 144
+       slots), and ``make_tables.py --check`` refuses a table that breaks
+       any rule, run before the top-level test in CI.
      - top-level cases ``random_tables``, ``full_table``, ``saturation``,
-       ``delays_edge_0`` and ``delays_edge_1`` once the tables follow the
-       rule. The top-level testbench has not run on the pair crossbar
+       ``delays_edge_0`` (388.0 ns) and ``delays_edge_1`` (392.2 ns) on the
+       pair crossbar, ``make_tables.py --check``
    * - C27
      - Random table ``full/24/0-17/0`` is placed, and the next table gives
        its one-tap link 5 (slot 134, lane 22, window cycle 2) stream 2
@@ -544,3 +545,64 @@ held.
        was run again with the rule (98.73% to 100%, unchanged).
      - ``make -C tb/read synth`` at 24 and 26 lanes, ``make
        packer-measure``
+   * - C29
+     - The host writes 0x52450005 (core and transmit) to DOMAIN_RESET, the
+       answer is lost on the line, and the host sends the request again
+       with the same sequence number every 5 us while no answer comes, as
+       the interface tells it to. The copies wait in the request FIFO while
+       the port is held for 20.3 us, the transmit reset clears the
+       response cache, and every copy then runs the write again. The core
+       and transmit domains are reset five times, one reset every 21 us,
+       instead of the two that the interface states, and three times with
+       a retry time of 10 us. 0x52450004 does the same to the transmit
+       domain alone. A control reset flushes the waiting copies, so
+       0x52450002 and 0x52450007 reset twice, and a core reset alone keeps
+       the cache and resets once.
+     - low
+     - Fixed. The response cache is kept through a transmit reset and
+       cleared only by a receive or control reset, so the waiting copies are
+       answered from it. The interface's rows on a repeated sequence number
+       and on DOMAIN_RESET and the specification's transmit reset say so.
+     - ``host_port_tb`` retry cases for the transmit, core and transmit,
+       and control resets
+   * - C30
+     - A host that does not wait for answers sends a READ of 256 core
+       registers four times, 2 us apart and with one sequence number, then
+       a one-word WRITE 16 times with another, and then 0x52450004 to
+       DOMAIN_RESET. The repeats are answered from the cache at one word a
+       cycle, faster than the line drains them, so the engine goes idle
+       with 308 words in the response FIFO, 17 of them short answers that
+       take 0.68 us each on the line, about 17.7 us in all. The transmit
+       reset starts 17.07 us after that and the answer to the reset write
+       is lost. With 0x52450002 the control reset cuts it after nine
+       bytes, and with 12 copies of the WRITE the transmit reset cuts it
+       with a bad FCS. Even with one request outstanding, a READ of 256
+       words retried six times leaves 497 words queued, and the answer
+       gets out only 0.45 us before the reset. The control notes derive
+       the 1,024 quiet cycles from a queue of 270 words, but the FIFO holds
+       512.
+     - low
+     - Not fixed yet, listed in the known issues. The fix is to count the
+       quiet cycles only while the response FIFO also reads empty in
+       ``clk_ctrl`` (its synchronized read pointer equals the write
+       pointer), start the resets after at most 8,192 cycles in any case,
+       and give the worst queue in the control notes as the full FIFO.
+     - No test covers it yet. ``host_port_tb`` sends one request at a
+       time, and the case above ran on a copy of it with ``clk_ctrl`` held
+       at 60 MHz.
+   * - C31
+     - TABLE_CLEAR is followed in the next core cycle by SHADOW_SLOT[61] =
+       0x000000DF. The first row of the specification's table-loader
+       checks, and the same row in the read notes, say that a slot written
+       while a clear is in progress sets TABLE_ERROR bit 3 and is ignored,
+       and the read notes still describe a 64-cycle walk of the records.
+       The loader takes the entry without an error, marks unit 3 read and
+       writes the lane select once the six-cycle walk has ended, as the
+       interface's table of requests that meet states. A testbench written
+       from the specification fails on the RTL.
+     - low
+     - Fixed in the specification's loader table and the read notes, which
+       now describe the one-cycle clear of the records, the six-cycle
+       rewrite of the lane selects and the queue behind it.
+     - ``slot_loader_tb`` (``make -C tb/control loader``) checks the RTL
+       against the interface's rule

@@ -563,9 +563,9 @@ Requests that meet
    * - Request frame with the sequence number of the last answered request
      - Answered from the response cache whatever its other fields, nothing
        executed, HOST_REPEATS counts it. Not after a BUSY answer, which is
-       never cached, and not after a control, receive or transmit reset,
-       which clear the cache, so a write with side effects (KEYFRAME_PUSH)
-       can then run twice. A request already in the engine when the reset
+       never cached, and not after a control or receive reset, which clear
+       the cache, so a write with side effects (KEYFRAME_PUSH) can then run
+       twice. A transmit reset keeps the cache. A request already in the engine when the reset
        comes caches its answer again, so its own retry does not run twice
    * - Two request frames back to back
      - Handled one at a time in arrival order. The second waits in the
@@ -640,10 +640,11 @@ The key in [31:16] keeps a write burst across the local registers from
 resetting anything. A write of the key with zero in [2:0] does nothing.
 Further DOMAIN_RESET writes made before the resets start add their bits. A
 read of DOMAIN_RESET through the host port always reads zero, because the
-port runs no request while one is waiting. After a control or transmit reset
-the response cache is empty, so a retry of the request that carried the
-write, sent because its answer was lost on the line, runs again and resets
-the domains a second time. A board reset or a loss of lock of the main PLL
+port runs no request while one is waiting. After a control reset the
+response cache is empty, so a retry of the request that carried the write,
+sent because its answer was lost on the line, runs again and resets the
+domains a second time. A core or transmit reset keeps the cache, so such a
+retry is answered from it and runs nothing. A board reset or a loss of lock of the main PLL
 before the resets start drops the request with the rest of the control
 domain.
 

@@ -183,10 +183,14 @@ Loader
 The loader snoops writes to SHADOW_SLOT and handles each entry in two cycles.
 In the command cycle it decodes lane and window cycle (``slot / 6`` as
 ``slot * 171 / 1024``), the lane's port, and the range and write-cycle
-conditions. In the next cycle it reads and updates its bookkeeping, which lives
-in two small LUT RAMs per bank: the port-use words (one 12-bit word per unit
-and copy, one bit per port and window cycle) and the slot-written words (16
-slots a word). A bit map per bank records which units the table reads.
+conditions, and the lane's crossbar pair and the region of the read. In the
+next cycle it reads and updates its bookkeeping, which lives in small LUT
+RAMs per bank: the port-use words (one 36-bit word per unit, one bit per
+copy, port and window cycle), the region-use words (one 54-bit word per
+pair, one bit per window cycle and region) and the slot-written words (16
+slots a word). Each word has a flag in flip-flops that says whether it was
+written since the last clear. A bit map per bank records which units the
+table reads.
 
 The checks are made in this order, and the first that applies decides:
 
@@ -195,7 +199,7 @@ The checks are made in this order, and the first that applies decides:
 
    * - Condition
      - Result
-   * - clear in progress, or slot already written since the clear
+   * - slot already written since the last clear
      - TABLE_ERROR bit 3, entry ignored
    * - enable clear
      - slot marked written, no port taken, lane select stays disabled
@@ -212,10 +216,14 @@ The checks are made in this order, and the first that applies decides:
        marked read
 
 A flagged entry takes no port and writes no lane select. TABLE_CLEAR clears
-the error bits and the shadow bank's unit map at once, then walks 64 cycles
-clearing the port-use words, the slot-written words and the lane selects of
-the shadow bank. TABLE_CLEAR reads 1 in bit 0 from the cycle after the
-command until the walk ends. It is the only way to clear the error bits. A
+the error bits, the shadow bank's unit map and the fresh flags of its
+bookkeeping words in one cycle, so the next slot write is checked against an
+empty table. The lane selects sit in the crossbar and share one write port,
+so the clear rewrites the shadow bank's six window cycles over six cycles,
+and selects taken meanwhile wait in a queue of eight and leave it in order,
+one a cycle (at most five wait, because one slot arrives a cycle). TABLE_CLEAR
+reads 1 in bit 0 while the rewrite or the queue is busy. It is the only way
+to clear the error bits. A
 write to TABLE_ERROR is ignored, so a flagged table cannot be made to look
 clean and committed.
 

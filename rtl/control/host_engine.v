@@ -301,8 +301,10 @@ module host_engine #(
                     state <= IDLE;
             endcase
 
-            // Frames in flight and the cache go with an Ethernet reset.
-            if (rx_flush || tx_flush)
+            // The cache goes with a receive or control reset. It is kept
+            // through a transmit reset, so that retries of a lost answer to
+            // a DOMAIN_RESET write are answered rather than run again.
+            if (rx_flush)
                 cache_valid <= 1'b0;
         end
     end
