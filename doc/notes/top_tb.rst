@@ -1,14 +1,17 @@
 Top-level testbench
 ===================
 
-The top-level testbench runs ``emulator_system`` with its clocking, lane
-cells and register file on the ECP5 simulation models in ``tb/ecp5/``, and
-checks every receiver word against the bit-exact model. Each of the 18 lane
-pairs has a far end that behaves like a converter board or a neighbouring
-emulator. The far ends send test streams at bit level, follow the lane
-protocol and decode what the emulator sends back. A DPI-C bridge logs every
-word sent and received, mirrors the register writes into ``emu::Model`` and
-compares the model's output with the decoded words sample for sample.
+The top-level testbench runs ``emulator_top`` with its clocking, lane cells,
+host port and register file on the ECP5 simulation models in ``tb/ecp5/``,
+and checks every receiver word against the bit-exact model. The bench sees
+the emulator the way the lab does. A host and its PHY sit on the RGMII pins
+and load every table and keyframe through request frames, and each of the
+18 lane pairs has a far end that behaves like a converter board or a
+neighbouring emulator. The far ends send test streams at bit level, follow
+the lane protocol and decode what the emulator sends back. A DPI-C bridge
+logs every word sent and received, mirrors the register writes into
+``emu::Model`` and compares the model's output with the decoded words sample
+for sample.
 
 .. list-table:: Files
    :header-rows: 1
@@ -16,7 +19,11 @@ compares the model's output with the decoded words sample for sample.
    * - File
      - Contents
    * - ``tb/top/tb_top.sv``
-     - clocks, device under test, register bus driver, bring-up and the cases
+     - clocks, device under test, host requests, register bus driver,
+       bring-up and the cases
+   * - ``tb/top/host_phy.sv``
+     - the PHY and host NIC at the RGMII pins, and the PHY's management
+       side on MDC and MDIO
    * - ``tb/top/far_end.sv``
      - far end of one lane pair (transmitter, receiver and protocol)
    * - ``tb/top/model_bridge.cpp``
@@ -25,6 +32,105 @@ compares the model's output with the decoded words sample for sample.
      - runs each case in its own simulator process and counts the results
    * - ``tests/cases/top/``
      - link tables, written by ``make_tables.py`` in the same folder
+   * - ``tests/cases/murphi/host_busy_queued_retry.txt``
+     - the host retry model's BUSY counterexample, which ``busy_retry``
+       replays step by step
+
+Host port
+---------
+
+The PHY model drives ``eth_rxc``, ``eth_rxd`` and ``eth_rx_ctl`` one byte a
+clock cycle, the low nibble with RX_DV on the rising edge and the high nibble
+with RX_DV xor RX_ER on the falling edge. The data changes 2 ns before each
+RXC edge, which is what a PHY in RGMII-ID mode gives us. RXC runs 100 ppm
+fast by default, so its phase slips against every emulator clock by a whole
+cycle every 80 us, and ``+rxc_offset_ppm`` and ``+rxc_wander_ppm`` change the
+offset and add a sinusoidal wander with a 40 us period. On the transmit side
+the model samples TXD and TX_CTL on both edges of TXC and decodes whole
+frames.
+
+While ``eth_reset_n`` is low the PHY stops RXC and drops what it was
+sending. RXC runs again 200 ns after the reset ends, and frames pass 10 us
+later. The 10 us stand in for the link-up time of a real PHY, which is far
+longer than the 6.4 us the Ethernet PLL needs to lock. A request that
+reaches the engine before the transmit domain has left reset gets its answer
+dropped with the response FIFO's flush, so a shorter link-up time in the
+model costs the first request of every run.
+
+The host builds each request from the interface: destination, its own
+address 02:00:00:00:00:AA, EtherType 0x88B5, version, opcode, sequence
+number, count, address, the data or address and data pairs, zero padding to
+60 bytes and the FCS. Sequence numbers start at 0x0100 and step by one per
+request. The host keeps one request outstanding and sends it again with the
+same sequence number when no answer comes within 30 us plus 0.5 us a word, or
+when the answer is BUSY, at most five times. Every frame from the port is
+checked before it is read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - preamble
+     - seven 0x55 bytes and 0xD5
+   * - FCS
+     - CRC-32 of the frame
+   * - length
+     - at least 64 bytes including the FCS
+   * - gap
+     - at least 12 idle bytes since the last frame
+   * - TX_ER
+     - never asserted
+   * - header
+     - addresses swapped, EtherType, version 1, opcode with bit 7 set, the
+       request's sequence number, byte 19 zero, the word count (``count``
+       for a READ with status OK, zero otherwise) and the address echoed
+       (zero for WRITE_LIST)
+
+A frame that fails any check is counted, and a case fails if it sees more of
+them than it expects. The bench also keeps the values it expects in the six
+host counters (0x0012 to 0x0017) and compares them at the end of every case.
+
+Tables and keyframes travel as a host would send them. A table load is one
+WRITE_LIST with TABLE_CLEAR, the slot entries and GENERATION, in the order of
+the packer's placement file. Staged gains go out as WRITE bursts of up to 256
+words covering the slots that changed, and a push is a WRITE_LIST of
+KEYFRAME_BOUNDARY and KEYFRAME_PUSH. Lane status, noise levels and counters
+are read in one READ each.
+
+The bridge takes each write when its answer arrives, because the pins do not
+show when the engine ran it. Gain and table writes only matter at a
+boundary's decision sample, and the cases keep them far from it. Writes that
+act at once (noise level, seed, unit source and ``H``) stop the comparison
+from the request to three samples after the answer. SAMPLE_INDEX read through
+the port is placed halfway between the end of the request and the start of
+its answer, which is less than a microsecond.
+
+Register bus and domain resets
+------------------------------
+
+``board_control`` starts a domain reset from DOMAIN_RESET only after the host
+port has been idle for 17 us, so a host cannot make one meet a frame in
+flight. To reset a domain in mid-traffic the bench forces
+``core_reset_request``, ``ctrl_reset_request`` or ``eth_tx_reset_request``
+inside ``emulator_top``. The receive reset only ever comes with the control
+reset, so to test it alone the bench forces ``reset_eth_rx``, the
+synchroniser's output, and releases it just after an RXC edge.
+``domain_reset`` uses the DOMAIN_RESET register, as a host would.
+
+The bench can also take the register bus from the host port by forcing the
+``reg_*`` nets between the host port and the register file. Two cases do so
+for a single access, because only the bus shows the exact cycle: in
+``reset_core`` a write is held on the bus through the core reset, and in
+``reset_ctrl`` a write is presented in the first cycle after the control
+reset. No case needs the bus for run time. ``+direct_bus`` runs a whole case
+on the bus, and a netlist of ``emulator_system`` (``DUT_MODULE``), which has
+no host port, is always driven there.
+
+A ``reg_ready`` seen high while ``reset_ctrl`` is high, or a core address
+taken on the bus more than six ``clk_ctrl`` cycles after ``led[0]`` shows
+the core in reset (the specification's allowance), is an error in every
+case, whichever master drives the bus.
 
 Far ends
 --------
@@ -43,8 +149,10 @@ The transmitter picks each word when its first bit is due:
 
    * - Condition
      - Word sent
-   * - not started
-     - all zeros (a dead line)
+   * - not started, or a dead line
+     - all zeros
+   * - a cut line, first word
+     - one code violation (I = 0x800, Q = 0xF00), then zeros
    * - own receiver aligned and a request seen in the last 2,048 words
      - READY with the next sequence number
    * - READY never received
@@ -78,9 +186,9 @@ clock period (4.17 ns) away from the figure the mesh far ends assume.
 Sample accounting
 -----------------
 
-The bench sees only pins and registers, so it has to work out which
-emulator sample each word belongs to. It counts chassis samples ``k`` by
-reference edges and finds three offsets, all in whole samples:
+The bench sees only pins, so it has to work out which emulator sample each
+word belongs to. It counts chassis samples ``k`` by reference edges and
+finds three offsets, all in whole samples:
 
 .. list-table::
    :header-rows: 1
@@ -106,29 +214,23 @@ receiver sends nothing but rounded noise, and a model with an empty table
 gives the same sequence. The bridge slides 51 samples of all ten receivers
 along that sequence and takes the one offset at which every word matches.
 
-Because the noise defines the numbering, a noise sequence that is shifted
-against ``sample_index`` in the RTL shows up as boundaries that look early or
-late by the same amount.
-
 The inputs are then found by running the model once for each pair of
 candidate offsets (latencies of 2 to 14 samples for the node streams, and
 the import offset within 3 samples of ``A_node - H``). After 300 samples with
 a nonzero gain the pair with the fewest mismatching words wins, and from
-then on one model runs and every word counts. With the present RTL the run
-settles on ``B = 93``, ``A_node = 87`` and ``A_mesh = 85`` with ``H = 2``.
-
-Register writes reach the model through the same mirror. A write is given
-to the model at the sample that the last SAMPLE_INDEX read predicts, one
-sample after the write is accepted. That estimate can be a sample off, so
-the cases push keyframes, write tables and arm commits far from the decision
-point 256 samples before a boundary. Writes whose effect on the output is
-immediate (noise level, seed, unit source, ``H``) stop the comparison for
-three samples around them.
+then on one model runs and every word counts. With the committed RTL the run
+settles on ``B = 94``, ``A_node = 88`` and ``A_mesh = 86`` with ``H = 2``.
 
 A core reset starts a new numbering. The bridge finishes the old one at the
 reset, finds ``B`` again from the noise, repeats the candidate search and
 fails if the input offsets moved against ``B``, because the strobe must keep
 its place against the reference after a restart.
+
+A lost stream needs one more input. The far end reports the word that
+declares the loss (the violation, or the 64th zero word of a dead line), and
+the bridge marks that word's sample as a loss for the model, which then
+writes zero and mutes the stream's units for 1,024 samples as the
+specification says.
 
 Pin-to-pin latency follows from the offsets and the measured bit times. For
 a zero-delay local tap it is the time from the first bit of the source word
@@ -139,35 +241,143 @@ of the neighbour that the mesh far end stands in for.
 Cases
 -----
 
-Every case starts the same way. The board reset is released, ID and
-CAPABILITY are read, SAMPLE_INDEX is read, every receiver gets a noise
-level (``nm = 16384 + 4096 k``, ``ns = 0``) that is read back, and the
-export lanes forward node streams 0 to 7. When all 18 lanes are aligned at
-both ends and LATENCY_MATCH reports a valid measurement, CORE_CONTROL is set
-to 3 (outputs enabled, automatic ``H``). Data flows both ways once the
-request hold of 2,048 words has run out, about 2,100 samples after reset.
-The bench then finds ``B`` and loads the first table for boundary 2
-(sample 4,000). Every table is read back slot by slot and TABLE_ERROR must
-be zero.
+Every case with traffic starts the same way. The board reset is released,
+the PHY link comes up, ID and CAPABILITY are read, SAMPLE_INDEX is read,
+every receiver gets a noise level (``nm = 16384 + 4096 k``, ``ns = 0``) that
+is read back, and the export lanes forward node streams 0 to 7. When all 18
+lanes are aligned at both ends and LATENCY_MATCH reports a valid
+measurement, CORE_CONTROL is set to 3 (outputs enabled, automatic ``H``).
+Data flows both ways once the request hold of 2,048 words has run out, about
+2,100 samples after reset. The bench then finds ``B`` and loads the first
+table, for boundary 2 unless the case says otherwise. TABLE_ERROR must read
+zero after every legal table. The host-only cases (``host_preamble``,
+``host_overflow``, ``busy_retry``, ``mdio``) skip the lanes and the model.
 
-.. list-table::
+CI runs the first group with ``make -C tb/top run``. The second group runs
+with ``make -C tb/top extended``, outside CI, because the whole set does not
+fit CI's time.
+
+.. list-table:: Cases run in CI
    :header-rows: 1
 
    * - Case
      - What it does
      - Checks besides the comparison
-   * - ``bring_up_far_first``, ``bring_up_far_last``
-     - far ends running before the board reset, or started 300 samples
-       after it. Zero-delay taps from every node stream and import, and
-       import 13 sends MUTE for 300 samples
+   * - ``bring_up_far_first``
+     - far ends running before the board reset, zero-delay taps from every
+       node stream and import, and import 13 sends MUTE for 300 samples
      - alignment at both ends, forward time and words, no losses
+   * - ``delays_edge_0``
+     - delays 0 and 1,000 from node streams and from imports of both mesh
+       ports
+     - local latency at most 400 ns, ``A_mesh = A_node - H``, one-hop
+       latency equal to local
+   * - ``reset_core``
+     - two core resets after a commit. The first has a core write held on
+       the register bus through it and follows a new seed for receiver 0.
+       The second comes while the engine writes 256 staged gains, and a core
+       write arrives during it
+     - no core register taken later than six cycles into the reset, the
+       held write lands in the first cycle the bus allows, both host
+       requests are answered after the reset, SAMPLE_INDEX restarts, the
+       active generation and the new seed are kept, lanes realign, input
+       offsets keep their place against ``B``
+   * - ``reset_ctrl``
+     - control reset while a 100-word answer is on the line, a SCRATCH write
+       in the first cycle after ``reset_ctrl`` falls, and the retry of the
+       cut request from the first RXC cycle after ``reset_eth_rx`` falls
+     - ``reg_ready`` low throughout the reset, the write lands, the answer
+       is cut with TX_ER and counted in HOST_TX_FRAMES [31:16], the retry
+       runs again (the cache was cleared) or is dropped and counted as an
+       overflow and then runs, the comparison runs on without a break
+   * - ``reset_eth_tx``
+     - transmit reset while a 100-word answer is on the line, then a
+       second one while a write arrives
+     - the cut answer is not sent again, its retry is answered from the
+       cache (a transmit reset keeps it), the write made during the reset
+       lands and its retry is answered from the cache, the first frame after
+       the reset is whole, ``clk_eth_tx`` keeps its 8 ns period, the
+       transmit counters restart
+   * - ``reset_eth_rx``
+     - receive reset alone while a 182-entry list runs in the engine, two
+       requests wait in the request FIFO and a fourth is on the line. The
+       retry of the list starts in the first receive cycle after the reset
+     - the list runs once and is answered, its retry is answered from the
+       cache (one keyframe queued), the waiting requests get no answer and
+       run when retried, the receive counters restart
+   * - ``domain_reset``
+     - DOMAIN_RESET writes with the key for the core, the transmit and the
+       control domain, each followed at once by another request, and one
+       write without the key
+     - the writes around the request land, the core reset starts about
+       17 us after the answer and lasts about 1.07 us, the next READ is
+       answered after it and within 22 us, the write without the key resets
+       nothing, no frame is cut by the transmit reset, HOST_TX_FRAMES
+       restarts, a retry of the transmit write is answered from the cache
+       and resets nothing, a request sent before the control reset is
+       dropped and its retry runs once, SCRATCH and HOST_REPEATS read zero
+       afterwards, the PHY is never reset, DOMAIN_RESET reads zero
+   * - ``host_frames_drift``
+     - with RXC 100 ppm slow and wandering by 1,000 ppm: control-domain
+       registers, frames 40 and 63 bytes long, a bad FCS, RX_ER, a
+       1,523-byte frame, another address, another EtherType, the shortest
+       and longest legal frames, broadcast, every error status, a repeated
+       push and a request reusing its sequence number, three requests back
+       to back, the largest READ, WRITE and WRITE_LIST
+     - each frame answered or dropped as the interface says, the error
+       answers change nothing, both repeats answered from the cache and the
+       push run once, answers in order, unmapped words read zero, the host
+       counters
+   * - ``host_preamble``
+     - a frame with a wrong preamble byte and one without an SFD
+     - no answers, both counted in HOST_RX_ERRORS
+   * - ``host_overflow``
+     - eight 1,036-byte writes back to back, faster than the engine runs
+       them
+     - the request FIFO fills, every frame is answered in order or dropped
+       and counted in HOST_RX_OVERFLOWS, the retries of the dropped ones run
+   * - ``busy_retry``
+     - replays ``host_busy_queued_retry.txt``: the host sends write 7
+       (a KEYFRAME_PUSH) twice while the core is held in reset
+     - the first copy is answered BUSY, the core leaves reset, the queued
+       copy runs and is answered OK, one keyframe is queued, HOST_REPEATS
+       stays zero
+   * - ``mdio``
+     - a PHY write, a read with a second command sent during it, and a read
+       of an absent PHY, against the PHY model
+     - MDC period and duty, MDIO steady around each rising MDC edge, frame
+       format, busy for about 32.5 us, the ignored command flagged, the
+       data read, 0xFFFF and the absent flag from nobody
+   * - ``lane_loss``
+     - node lane 8 gets a code violation and node lane 9 a stuck line,
+       both stay dead for 1,200 samples and then come back
+     - both lanes unaligned within 50 us, LOSS_COUNT of 1 each, both relock
+       unaided and carry data again, no other lane or far end sees a loss
+   * - ``corrupted_model_input``
+     - ``bring_up_far_first`` again with bit 10 of slot 0's real mantissa
+       flipped on its way to the model only
+     - the case must fail with more mismatching words than the clean run
+
+.. list-table:: Cases outside CI
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - Checks besides the comparison
+   * - ``bring_up_far_last``
+     - far ends started 300 samples after the board reset, first table at
+       boundary 3
+     - as ``bring_up_far_first``
    * - ``random_tables``
      - ``random_1_a`` at boundary 2, then ``random_1_b`` keeping every other
-       link in its slots at boundary 3, fresh gains each time
+       link in its slots at boundary 3
      - active generation, no losses
-   * - ``full_table``
-     - all 144 slots
+   * - ``random_tables_drift``
+     - ``random_tables`` with RXC 100 ppm slow and wandering by 1,000 ppm
      - as above
+   * - ``full_table``
+     - all 144 slots, committed at boundary 3
+     - active generation, no losses
    * - ``keyframe_ramps``
      - four keyframes with shifts 0, 3, 0 and 15, a sign change and a ramp
        to zero
@@ -177,51 +387,45 @@ be zero.
        receiver 3 with the new flag (``mr = 67109``, ``s = 10``)
      - as above
    * - ``saturation``
-     - ``(131071, 0, 0)`` on all 144 slots with full-scale inputs, then a
-       ramp to zero
+     - ``(131071, 0, 0)`` on all 144 slots with full-scale inputs from
+       boundary 3, then a ramp to zero
      - SATURATION_COUNT of each receiver equals the model's, nonzero, and a
        write clears it
-   * - ``delays_edge_0``, ``delays_edge_1``
-     - delays 0 and 1,000 from node streams and from imports of both mesh
-       ports, with the CLKDIVF started on either edge
-       (``+clkdivf_start_edge``)
-     - local latency at most 400 ns, ``A_mesh = A_node - H``, one-hop
-       latency equal to local
-   * - ``reset_core``
-     - core reset 700 samples after a commit, with a core register write
-       held on the bus through it
-     - no core register accepted while ``led[0]`` shows the core in reset,
-       the held write lands, SAMPLE_INDEX restarts, the active generation is
-       kept, lanes realign, input offsets keep their place against ``B``
-   * - ``reset_ctrl``
-     - control reset in mid-traffic, with a SCRATCH write presented in the
-       first cycle after ``reset_ctrl`` falls
-     - ``reg_ready`` low throughout the reset, the write lands, and the
-       comparison runs on without a break
-   * - ``reset_eth``
-     - Ethernet transmit reset in mid-traffic
-     - ``reset_eth_tx`` rises and falls, ``clk_eth_tx`` keeps its 8 ns
-       period, registers work, and the comparison runs on
-   * - ``corrupted_model_input``
-     - ``keyframe_ramps`` again with bit 10 of slot 0's real mantissa
-       flipped on its way to the model only
-     - the case must fail with more mismatching words than the clean run
+   * - ``delays_edge_1``
+     - ``delays_edge_0`` with the CLKDIVF started on the other edge
+     - as ``delays_edge_0``
+   * - ``registers``
+     - every register block read after bring-up, then writes that change
+       nothing or are refused, and an export source mesh A may not carry
+     - values after configuration, counters against the model, refused and
+       cleared bits, clearing writes, MUTE on the export, SEED_LOW held
+   * - ``counters``
+     - a keyframe of another generation, one boundary's keyframe twice, a
+       push to a full queue, a push right behind another, a push after its
+       decision sample and a commit of a table with a slot written twice
+     - each refusal as the model decides it, LATE_COUNT, MISMATCH_COUNT and
+       BLOCKED_COUNT equal to the model's and nonzero, clearing writes,
+       COMMIT disarmed by a write of 3
 
-A ``reg_ready`` seen high while ``reset_ctrl`` is high is an error in every
-case. The ``smoke`` case (bring-up and one table, 400 samples of
-comparison) is meant for the synthesized netlist.
+The ``smoke`` case (bring-up and one table, 400 samples of comparison) is
+meant for the synthesized netlist.
 
 Running
 -------
 
 ``make -C tb/top`` builds ``build/top/obj/Vtb_top`` with Verilator and runs
-every case, one simulator process each, printing one line per case and a
-final ``N passed, M failed`` line. It exits non-zero if any case fails, times
-out or cannot run. ``make -C tb/top long`` runs the same cases with extra
-boundaries and tables (``+long``). A netlist is run with ``make -C tb/top
-smoke DUT_SOURCES=... DUT_MODULE=... OBJECTS=...``. The instance is always
-``tb_top.dut`` and the bench reaches into it nowhere, so only the ports are
-needed.
+the CI cases, one simulator process each, printing one line per case and a
+final ``N passed, M failed`` line. It exits non-zero if any case fails,
+times out or cannot run. A case listed in ``tests/known_misses.tsv`` still
+runs. Its failure is reported as a known miss and not counted, and it fails
+the run if it passes, so the list cannot go stale. ``make -C tb/top
+extended`` runs the other cases the same way, and ``make -C tb/top long``
+runs every case with extra boundaries and tables (``+long``). ``BUILD=``
+moves the whole build, and ``COVERAGE=`` the coverage build.
+``COVERAGE_TREE=`` measures the ``rtl/`` of another checkout, whose files
+then go in ``DUT_SOURCES``. A netlist is run
+with ``make -C tb/top smoke DUT_SOURCES=... DUT_MODULE=emulator_system
+OBJECTS=...``.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -238,6 +442,13 @@ needed.
      - far-end word phases (12,000 and 85,000 ps)
    * - ``+clkdivf_start_edge=N``
      - edge on which the CLKDIVF model starts
+   * - ``+rxc_offset_ppm=R``, ``+rxc_wander_ppm=R``
+     - RXC frequency offset (100) and wander amplitude (0)
+   * - ``+direct_bus``
+     - every access on the register bus instead of the host port
+   * - ``+loss_lag=N``
+     - the model takes a lane loss N samples after the word that declared
+       it, for diagnosis only
    * - ``+corrupt_model_gain``
      - flips one gain bit sent to the model only
    * - ``+max_us=N``
@@ -245,109 +456,371 @@ needed.
    * - ``+verbose``
      - lane status of every lane, unmatched export words
 
-The Verilator build takes most of the time. Long tasks (bring-up, table
-load, keyframe push, register access) run in their own processes, and each
-generated file is compiled on its own at ``-O2``. With every task inlined
-into one case coroutine and all files concatenated, gcc 12 needed about 11
-minutes. A case then simulates 6,000 to 9,000 samples in 6 to 12 s.
+Long tasks (bring-up, table load, keyframe push, the end checks) and every
+frame-level step of the host run in their own processes, and every case
+runs in a process of its own. Verilator would otherwise inline each task at
+every call into one coroutine, and gcc takes minutes over such a function.
 
 Results
 -------
 
-The figures below come from ``make -C tb/top`` on the RTL as it stood when
-this bench was first run against it. On one core the build took under 3
-minutes and the 13 runs under 2 minutes, 4 minutes 22 seconds in all.
+The figures come from runs of this bench against the RTL of commit 20d4b38
+(with ``board_control``, the shared FIFO pointers and the paired read
+crossbar), built in ``build/top_helper/``. The machine was running several
+other builds at the same time, so the times are those of a loaded machine.
 
-.. list-table:: Measured timing, ``delays_edge_0``
+.. list-table:: CI cases, commit 20d4b38
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - ``H`` in use and measured
-     - 2
-   * - offsets ``B``, ``A_node``, ``A_mesh``
-     - 93, 87, 85 (so ``A_mesh = A_node - H``)
-   * - forward time, node pin to export pin
-     - 63.0 ns, the same for every word
-   * - zero-delay tap, local, node pin to node pin
-     - 388.0 ns
-   * - zero-delay tap, import, from our mesh pin
-     - 315.0 ns
-   * - zero-delay tap, one hop, from the neighbour's node pin
-     - 388.0 ns
-
-The local and one-hop figures are equal and within the specification's
-400 ns, with 12 ns to spare.
-
-Every case except the check on the corrupted model input failed. Each
-failure below is a difference between the RTL and the specification or the
-model, and the cases stay as they are until the RTL is fixed.
-
-.. list-table:: Known failures
-   :header-rows: 1
-
-   * - Seen in
-     - What the RTL does
-   * - every case with gains
-     - The receiver noise runs one step behind the model. The word of sample
-       ``n`` carries the seed stepped ``n`` times instead of ``n + 1``,
-       because the step of sample 0 is lost at start-up. The sample timer
-       counts sample 0 from the end of the reset and ends it early when the
-       reference first sets the phase (SAMPLE_INDEX went from 0 to 1 to 2 in
-       consecutive core cycles), and the noise only starts in window cycle 3
-       of sample 0. The bench numbers output words by the noise, so every
-       keyframe boundary and commit looks one sample early. A commit gives
-       ten wrong words, and a ramp runs one step ahead, which shows as words
-       off by 1 LSB, or up to 4 LSB on steep ramps.
-   * - every case
-     - SHADOW_SLOT reads zero after a write, although the interface lists it
-       as read-write.
-   * - ``random_tables``, ``slot_reuse``
-     - After the first commit, TABLE_CLEAR and a legal second table give
-       TABLE_ERROR ``0x8`` (out of range). The commit is then blocked, while
-       the model commits, and every later word differs.
-   * - bring-up cases, ``reset_core``
-     - Export lanes send 56 data words (chassis samples 132 to 142) that no
-       node stream sent, before their source has aligned, instead of MUTE
-       followed by 16 READY. After a core reset they do it again, and their
-       word phase moves, so the far ends realign.
-   * - ``saturation``
-     - SATURATION_COUNT differs from the model by one on six receivers, which
-       follows from the noise being one step behind.
-   * - ``delays_edge_1``
-     - With the CLKDIVF started on the other edge the receiver words match
-       the noise sequence at no offset, a legal table gives TABLE_ERROR
-       ``0x8`` and the node far ends later see stuck lines. Here the short
-       sample at start-up lasts two core cycles instead of one.
+   * - Case
+     - Result
+     - Samples compared, mismatching words
+     - Wall time
+   * - ``bring_up_far_first``
+     - pass
+     - 2,658, 0
+     - 22 s
+   * - ``delays_edge_0``
+     - pass, local and one hop 388.0 ns
+     - 2,858, 0
+     - 27 s
    * - ``reset_core``
-     - CORE_CONTROL reads 2 after a core reset, so the outputs stay disabled
-       until the host enables them again. The specification does not say
-       whether a core reset clears it.
+     - pass
+     - 1,865, 0
+     - 44 s
+   * - ``reset_ctrl``
+     - pass, the held write taken in the first cycle after the reset
+     - 4,558, 0
+     - 26 s
+   * - ``reset_eth_tx``
+     - known miss, both retries run again instead of being answered from
+       the cache
+     - 4,558, 0
+     - 28 s
+   * - ``reset_eth_rx``
+     - pass, the retry sent in the first cycle was taken and answered from
+       the cache
+     - 2,813, 0
+     - 22 s
+   * - ``domain_reset``
+     - known miss, core reset 17.17 us after the answer and 1.03 us long,
+       READ answered 21.08 us after the answer, the retry of the transmit
+       write resets the domain again
+     - 1,188, 0
+     - 37 s
+   * - ``host_frames_drift``
+     - pass
+     - 7,274, 0
+     - 28 s
+   * - ``host_preamble``
+     - known miss
+     -
+     - 2 s
+   * - ``host_overflow``
+     - pass, 2 of 8 frames dropped and counted
+     -
+     - 15 s
+   * - ``busy_retry``
+     - pass
+     -
+     - 2 s
+   * - ``mdio``
+     - pass
+     -
+     - 5 s
+   * - ``lane_loss``
+     - known miss, both lanes unaligned within 109 samples and relocked
+       46 samples after the line came back
+     - 5,258, 4
+     - 21 s
+   * - ``corrupted_model_input``
+     - pass, 1,030 mismatching words against 0
+     - 2,658, 1,030
+     - 19 s
 
-The checks that passed are worth keeping in mind while the RTL settles.
-Alignment at both ends works in either lock order. The input offsets after
-a core reset kept their place against the outputs, and SAMPLE_INDEX, the
-active generation and the write held through the reset were right. No
-transfer was accepted during a reset, and the write presented in the first
-cycle after the control reset landed. The datapath ran on through the
-control and Ethernet resets with only the differences listed above.
+.. list-table:: Cases outside CI, commit 20d4b38
+   :header-rows: 1
 
-With ``+corrupt_model_gain`` the ``keyframe_ramps`` case found 35,577
-mismatching words against 33,048 in the clean run, so the comparison sees a
-single flipped gain bit. The latency check was tried the same way. With
-``+mesh_phase_ps=135000`` the imports arrive 50 ns late, ``delays_edge_0``
-finds them latched three samples after the local words of the same source
-sample while ``H`` is 2, gives 438 ns for one hop against 388 ns local, and
-fails.
+   * - Case
+     - Result
+     - Samples compared, mismatching words
+     - Wall time
+   * - ``bring_up_far_last``
+     - pass
+     - 2,658, 0
+     - 30 s
+   * - ``random_tables``
+     - pass
+     - 4,658, 0
+     - 26 s
+   * - ``random_tables_drift``
+     - pass
+     - 4,658, 0
+     - 26 s
+   * - ``full_table``
+     - pass
+     - 2,658, 0
+     - 25 s
+   * - ``keyframe_ramps``
+     - pass
+     - 6,658, 0
+     - 27 s
+   * - ``slot_reuse``
+     - pass
+     - 2,858, 0
+     - 20 s
+   * - ``saturation``
+     - pass, SATURATION_COUNT[0] 3,890 as in the model
+     - 4,897, 0
+     - 33 s
+   * - ``delays_edge_1``
+     - pass
+     - 2,859, 0
+     - 20 s
+   * - ``registers``
+     - pass
+     - 6,364, 0
+     - 40 s
+   * - ``counters``
+     - pass, late 4, mismatch 1, blocked 1, as in the model
+     - 8,558, 0
+     - 36 s
+
+The build took 6 minutes 27 seconds (5 minutes 51 seconds of CPU) and the CI
+cases 4 minutes 57 seconds, so CI's ``top-test`` takes about 11.5 minutes on
+the loaded machine, more than the 8 minutes we aimed at. The extended cases
+took 4 minutes 43 seconds. The committed bench of 13 cases took 4 minutes 9
+seconds to build on the same machine before it was loaded, and we have not
+timed the new bench on an idle machine.
+
+The new checks were each seen to fail on a planted fault in a copy of the
+RTL outside the tree, the first three in commit 58cc12f and the MDC fault in
+the RTL that added ``board_control``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``rgmii_rx`` takes every FCS as good
+     - ``host_frames_drift``: the frame with a bad FCS is answered, and
+       HOST_RX_ERRORS is one short
+   * - ``host_engine`` never answers from the cache
+     - ``host_frames_drift``: the repeated push runs twice and HOST_REPEATS
+       stays zero. ``reset_eth_rx``: the retry runs the list again
+   * - ``rgmii_tx`` leaves a 10-byte gap after a frame
+     - ``host_frames_drift``: the answers that follow a long answer are
+       flagged for their gap
+   * - MDC at ``clk_ctrl`` divided by 28
+     - ``mdio``: MDC period, high and low time errors
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` builds the bench with ``--coverage-line`` and runs every
+case, in CI and outside it. A coverage build ends a failed case with
+``$finish``, so the known misses count too. The run on commit 20d4b38
+(``COVERAGE_TREE``, 20 minutes on the loaded machine) covered 2,205 of
+2,282 lines of ``rtl/``, 96.6% against the 90% target. The committed bench
+reached 75.1%, because the host port was never driven.
+
+.. list-table:: Line coverage by file, commit 20d4b38, every case
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Covered
+     - Percent
+   * - ``rtl/capture/capture_buffer.v``
+     - 104
+     - 75
+     - 72.1%
+   * - ``rtl/control/async_fifo.v``
+     - 12
+     - 12
+     - 100.0%
+   * - ``rtl/control/board_control.v``
+     - 70
+     - 70
+     - 100.0%
+   * - ``rtl/control/control_regs.v``
+     - 46
+     - 43
+     - 93.5%
+   * - ``rtl/control/crc32_byte.v``
+     - 6
+     - 6
+     - 100.0%
+   * - ``rtl/control/fifo_flush.v``
+     - 30
+     - 30
+     - 100.0%
+   * - ``rtl/control/fifo_pointers.v``
+     - 18
+     - 18
+     - 100.0%
+   * - ``rtl/control/host_engine.v``
+     - 157
+     - 153
+     - 97.5%
+   * - ``rtl/control/host_port.v``
+     - 9
+     - 9
+     - 100.0%
+   * - ``rtl/control/mdio_master.v``
+     - 37
+     - 37
+     - 100.0%
+   * - ``rtl/control/packet_fifo.v``
+     - 29
+     - 29
+     - 100.0%
+   * - ``rtl/control/rgmii_rx.v``
+     - 98
+     - 95
+     - 96.9%
+   * - ``rtl/control/rgmii_tx.v``
+     - 99
+     - 92
+     - 92.9%
+   * - ``rtl/core/emulator_core.v``
+     - 4
+     - 4
+     - 100.0%
+   * - ``rtl/emulator_system.v``
+     - 5
+     - 5
+     - 100.0%
+   * - ``rtl/emulator_top.v``
+     - 1
+     - 1
+     - 100.0%
+   * - ``rtl/io/clock_reset.v``
+     - 27
+     - 27
+     - 100.0%
+   * - ``rtl/io/reset_sync.v``
+     - 4
+     - 4
+     - 100.0%
+   * - ``rtl/lane/lane_receive.v``
+     - 161
+     - 156
+     - 96.9%
+   * - ``rtl/lane/lane_transmit.v``
+     - 66
+     - 63
+     - 95.5%
+   * - ``rtl/lane/lanes.v``
+     - 286
+     - 273
+     - 95.5%
+   * - ``rtl/read/crossbar_pair.v``
+     - 40
+     - 40
+     - 100.0%
+   * - ``rtl/read/delay_copy.v``
+     - 40
+     - 40
+     - 100.0%
+   * - ``rtl/read/read_path.v``
+     - 61
+     - 60
+     - 98.4%
+   * - ``rtl/read/sample_timer.v``
+     - 36
+     - 35
+     - 97.2%
+   * - ``rtl/read/slot_loader.v``
+     - 119
+     - 116
+     - 97.5%
+   * - ``rtl/read/unit_control.v``
+     - 36
+     - 32
+     - 88.9%
+   * - ``rtl/tap/keyframe_engine.v``
+     - 323
+     - 323
+     - 100.0%
+   * - ``rtl/tap/noise_generator.v``
+     - 41
+     - 41
+     - 100.0%
+   * - ``rtl/tap/receiver_sum.v``
+     - 50
+     - 50
+     - 100.0%
+   * - ``rtl/tap/row_bus.v``
+     - 3
+     - 3
+     - 100.0%
+   * - ``rtl/tap/tap_lane.v``
+     - 85
+     - 85
+     - 100.0%
+   * - ``rtl/tap/tap_path.v``
+     - 179
+     - 178
+     - 99.4%
+
+Most of the lines left are in ``capture_buffer.v``, which no case drives
+yet. The others are an underrun before a frame's first word in ``rgmii_tx``,
+a copy abandoned on a receive flush in ``host_engine``, a core read lost to
+a core reset in ``control_regs``, the source change and restart in
+``unit_control.v`` and the request-alignment paths of the lanes. On commit
+58cc12f, before the capture buffer, the same cases covered 97.8%.
+
+Known misses
+~~~~~~~~~~~~
+
+These cases fail because the RTL differs from the interface or the
+specification. They stay in CI as listed misses
+(``tests/known_misses.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the RTL does
+   * - ``host_preamble``
+     - ``rgmii_rx`` drops a frame with a wrong preamble byte, or without an
+       SFD, in its ``DROP`` state without counting it. The interface counts
+       every such frame in HOST_RX_ERRORS
+   * - ``lane_loss``
+     - A lost stream's units are muted from the sample after the word that
+       declared the loss. The specification mutes samples ``n`` to
+       ``n + 1023``, where ``n`` is that word's sample, so for one sample
+       every tap that reads the stream still plays data received before the
+       loss. With ``+loss_lag=1`` the model agrees with the RTL and the case
+       passes
+   * - ``reset_eth_tx``, ``domain_reset``
+     - ``host_engine`` clears the response cache when the response FIFO
+       flushes for a transmit reset. The interface keeps the cache through
+       a transmit reset, so a retry after it should be answered from the
+       cache. In the RTL the retry runs again, and the retry of a transmit
+       DOMAIN_RESET write resets the transmit domain a second time
+
+The bench also showed two points that the interface leaves open. A push
+copies the staged gains over ``3 * SLOTS`` core cycles, and a gain written
+in that time may or may not reach the pushed keyframe. One run of
+``random_tables`` failed that way, so the bench now waits 4 us after a push
+before it stages new gains. And a request that reaches the engine before the
+transmit domain has left reset after power-up gets no answer, because its
+answer meets the response FIFO's flush.
 
 Not covered
 -----------
 
-The far ends do not align on requests, inject line faults or lose a lane,
-so loss detection and relock are left to the lane testbench. The host port
-is not driven, so the Ethernet reset case checks only the reset and clock
-pins. No register write is left in flight when the control reset starts, so
-dropping such writes is not checked. Every far end shares the chassis
-reference, so clocks never drift against each other. No case changes
-UNIT_SOURCE, STROBE_TRIM or the written ``H``. The netlist smoke run has not
-been tried.
+The far ends do not align on requests, so a lane that never sees training
+stays down, and request alignment is left to the lane testbench. Every far
+end shares the chassis reference, so only RXC drifts against the emulator's
+clocks. The receive reset alone is made by forcing its synchroniser, because
+the image has no way to assert it without the control reset. No register
+write is left in flight on the core bus when the control reset starts, so
+dropping such writes is not checked. No case changes a unit's source to
+another stream, sets STROBE_TRIM to another offset or writes ``H`` by hand.
+The PHY's absent answer is tested at one address, and a control reset that
+cuts an MDIO frame (a PLL losing lock) is not made. No case drives the
+capture buffer. DOMAIN_RESET is tested for each domain alone, not for
+several at once. The netlist smoke run has not been tried with this bench.

@@ -6,15 +6,16 @@ CASES ?=
 TIMEOUT ?= 600
 LONG_TIMEOUT ?= 7200
 
-# A synthesized netlist replaces both (DUT_SOURCES, DUT_MODULE) and gets its own OBJECTS folder
-DUT_MODULE ?= emulator_system
-DUT_SOURCES ?= $(if $(wildcard $(ROOT)/rtl/files.f),\
-	$(addprefix $(ROOT)/,$(filter-out %/emulator_top.v,$(shell grep -v '^\#' $(ROOT)/rtl/files.f))),\
-	$(filter-out %/probe_top.v %/emulator_top.v,$(wildcard $(ROOT)/rtl/*.v $(ROOT)/rtl/*/*.v)))
+# The bench drives emulator_top through its pins. A synthesized emulator_system netlist
+# replaces both (DUT_SOURCES, DUT_MODULE), gets its own OBJECTS folder and is driven on
+# its register bus, because it has no host port.
+DUT_MODULE ?= emulator_top
+DUT_SOURCES ?= $(addprefix $(ROOT)/,$(shell grep -v '^\#' $(ROOT)/rtl/files.f))
 OBJECTS ?= $(BUILD)/obj
+DUT_DEFINES := $(if $(filter emulator_system,$(DUT_MODULE)),+define+SYSTEM_ONLY)
 
 PRIMITIVES := $(filter-out %/probe_tb.v,$(wildcard $(ROOT)/tb/ecp5/*.v))
-SOURCES := $(ROOT)/tb/top/tb_top.sv $(ROOT)/tb/top/far_end.sv
+SOURCES := $(ROOT)/tb/top/host_phy.sv $(ROOT)/tb/top/tb_top.sv $(ROOT)/tb/top/far_end.sv
 BRIDGE := $(ROOT)/tb/top/model_bridge.cpp
 SIMULATOR := $(OBJECTS)/Vtb_top
 RUN := python3 $(ROOT)/tb/top/run_cases.py --simulator $(SIMULATOR) --logs $(BUILD)/logs
@@ -23,11 +24,11 @@ RUN := python3 $(ROOT)/tb/top/run_cases.py --simulator $(SIMULATOR) --logs $(BUI
 VERILATOR_FLAGS := --binary --timing --top-module tb_top --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-ZERODLY \
 	-O3 --x-assign fast --x-initial fast -j 1 --output-groups 0 --output-split 4000 --output-split-cfuncs 400 \
-	+define+DUT_MODULE=$(DUT_MODULE) +define+CASE_DIR=\"$(ROOT)/tests/cases/top\" \
+	+define+DUT_MODULE=$(DUT_MODULE) $(DUT_DEFINES) +define+CASE_DIR=\"$(ROOT)/tests/cases/top\" \
 	-CFLAGS "-std=c++17 -I$(ROOT)/model" -LDFLAGS "$(MODEL)" \
 	-MAKEFLAGS "VM_PARALLEL_BUILDS=1 OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: all build run smoke long clean
+.PHONY: all build run extended smoke long clean
 
 all: run
 
@@ -44,20 +45,27 @@ $(SIMULATOR): $(SOURCES) $(BRIDGE) $(DUT_SOURCES) $(PRIMITIVES) $(MODEL) $(ROOT)
 run: $(SIMULATOR)
 	$(RUN) --timeout $(TIMEOUT) --known-misses $(ROOT)/tests/known_misses.tsv $(CASES)
 
+# The cases that do not fit CI's time, run with the release checks
+extended: $(SIMULATOR)
+	$(RUN) --timeout $(TIMEOUT) --known-misses $(ROOT)/tests/known_misses.tsv --extended
+
 smoke: $(SIMULATOR)
 	$(RUN) --timeout $(TIMEOUT) --smoke
 
 long: $(SIMULATOR)
-	$(RUN) --plusargs +long --plusargs +max_us=20000 --no-corrupt-check --timeout $(LONG_TIMEOUT) $(CASES)
+	$(RUN) --plusargs +long --plusargs +max_us=20000 --no-corrupt-check --timeout $(LONG_TIMEOUT) \
+		$(or $(CASES),$(CASE_NAMES))
 
 clean:
 	rm -rf $(BUILD)
 
-# Line coverage of the RTL over every case, in its own build
+# Line coverage of the RTL over every case, in its own build. COVERAGE_TREE is the
+# checkout whose rtl/ is measured, and DUT_SOURCES must then come from it too.
 COVERAGE ?= $(ROOT)/build/coverage
+COVERAGE_TREE ?= $(ROOT)
 COVERAGE_SIMULATOR := $(COVERAGE)/obj/Vtb_top
 COVERAGE_TARGET ?= 90
-CASE_NAMES = $(shell cd $(ROOT)/tb/top && python3 -c "from run_cases import CASES, SMOKE; print(*[c[0] for c in CASES + SMOKE])")
+CASE_NAMES = $(shell cd $(ROOT)/tb/top && python3 -c "from run_cases import CASES, EXTENDED, SMOKE; print(*[c[0] for c in CASES + EXTENDED + SMOKE])")
 
 .PHONY: coverage
 
@@ -112,7 +120,7 @@ export COVERAGE_SUMMARY
 
 $(COVERAGE_SIMULATOR): $(SOURCES) $(BRIDGE) $(DUT_SOURCES) $(PRIMITIVES) $(MODEL) $(ROOT)/tb/top/Makefile
 	mkdir -p $(COVERAGE)/obj
-	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(COVERAGE)/obj $(SOURCES) $(BRIDGE) $(PRIMITIVES) \
+	verilator $(VERILATOR_FLAGS) --coverage-line +define+COVERAGE_RUN --Mdir $(COVERAGE)/obj $(SOURCES) $(BRIDGE) $(PRIMITIVES) \
 		$(DUT_SOURCES) > $(COVERAGE)/obj/verilator.log 2>&1 || { tail -40 $(COVERAGE)/obj/verilator.log; exit 1; }
 
 # Each case writes its own data file. Case failures are listed but do not
@@ -120,8 +128,8 @@ $(COVERAGE_SIMULATOR): $(SOURCES) $(BRIDGE) $(DUT_SOURCES) $(PRIMITIVES) $(MODEL
 coverage: $(COVERAGE_SIMULATOR)
 	rm -rf $(COVERAGE)/data $(COVERAGE)/annotated $(COVERAGE)/whole
 	mkdir -p $(COVERAGE)/data $(COVERAGE)/whole
-	cd $(ROOT) && verilator --cc --timing --coverage-line -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-		--top-module emulator_top -y tb/ecp5 --Mdir $(COVERAGE)/whole $$(grep -v '^#' rtl/files.f) \
+	cd $(COVERAGE_TREE) && verilator --cc --timing --coverage-line -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+		--top-module emulator_top -y $(ROOT)/tb/ecp5 --Mdir $(COVERAGE)/whole $$(grep -v '^#' rtl/files.f) \
 		> $(COVERAGE)/whole/verilator.log 2>&1 || { tail -20 $(COVERAGE)/whole/verilator.log; exit 1; }
 	cat $(COVERAGE)/whole/*.cpp | sed -nE \
 		's/.*__vlCoverInsert\(.*, first, "([^"]+)", [0-9]+, [0-9]+, "[^"]*", "[^"]*", "[^"]*", "([^"]*)"\);/\1 \2/p' \
@@ -138,5 +146,5 @@ coverage: $(COVERAGE_SIMULATOR)
 	verilator_coverage --write $(COVERAGE)/merged.dat $(COVERAGE)/data/*.dat
 	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/merged.dat
 	verilator_coverage --annotate $(COVERAGE)/annotated --annotate-min 1 $(COVERAGE)/merged.dat > /dev/null
-	awk -v root=$(ROOT)/ -v target=$(COVERAGE_TARGET) "$$COVERAGE_SUMMARY" $(COVERAGE)/rtl_lines.txt \
+	awk -v root=$(COVERAGE_TREE)/ -v target=$(COVERAGE_TARGET) "$$COVERAGE_SUMMARY" $(COVERAGE)/rtl_lines.txt \
 		$(COVERAGE)/merged.info > $(COVERAGE)/summary.txt; status=$$?; cat $(COVERAGE)/summary.txt; exit $$status

@@ -14,6 +14,9 @@ module far_end #(
     input  int          data_seed,
     input  logic [23:0] constant_word,
     input  logic        send_mute,
+    // 1 a dead line, 2 one code violation and then a dead line
+    input  int          fault,
+    output int          fault_chassis,
 
     output logic        rx_aligned,
     output int          rx_realigns,
@@ -104,6 +107,7 @@ module far_end #(
         last_request_chassis = -1_000_000;
         stuck_words = 0;
         rx_words = 0;
+        fault_chassis = -1;
         for (int o = 0; o < 24; o++) begin
             run_length[o] = 0;
             last_sequence[o] = 4'h0;
@@ -112,10 +116,22 @@ module far_end #(
 
     // Transmit
     logic [3:0] tx_sequence = 4'h0;
+    logic fault_started = 1'b0;
 
     task automatic choose_word(input int chassis, output logic [23:0] word);
         logic [23:0] data;
-        if (!started) begin
+        if (fault == 0)
+            fault_started = 1'b0;
+        else if (!fault_started) begin
+            fault_started = 1'b1;
+            fault_chassis = chassis;
+            if (fault == 2) begin
+                word = {CONTROL_I, 12'hF00};
+                bridge_sent(LANE, chassis, int'(word), 0);
+                return;
+            end
+        end
+        if (!started || fault != 0) begin
             word = 24'h000000;
         end else if (rx_aligned && chassis - last_request_chassis < REQUEST_HOLD) begin
             word = {CONTROL_I, TYPE_READY, 4'h0, tx_sequence};

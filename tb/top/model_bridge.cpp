@@ -3,7 +3,9 @@
 #include <cstdint>
 #include <cstdio>
 #include <memory>
+#include <set>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "emulator_model.h"
@@ -20,8 +22,16 @@ enum Kind { kData = 0, kSearch = 1, kReady = 2, kMute = 3, kViolation = 4, kNone
 struct Sent { uint32_t word = 0; bool data = false; };
 struct Received { uint32_t word = 0; int kind = kNone; int64_t start_ps = 0; };
 
-// Register write as the model sees it, applied before the step of its sample
-struct Event { size_t epoch; int64_t sample; int address; uint32_t data; };
+// Register write as the model sees it, applied before the step of its sample. A push
+// carries the staged gains and boundary as they were when it was written.
+struct Event {
+  size_t epoch;
+  int64_t sample;
+  int address;
+  uint32_t data;
+  std::vector<emu::Gain> gains;
+  uint32_t boundary = 0;
+};
 
 struct Candidate {
   int node_offset, mesh_offset;
@@ -46,6 +56,7 @@ struct Bridge {
 
   std::vector<std::vector<Sent>> sent = std::vector<std::vector<Sent>>(kLanes);
   std::vector<std::vector<Received>> received = std::vector<std::vector<Received>>(kLanes);
+  std::set<std::pair<int, int64_t>> losses;   // (stream, chassis) of words that declared a loss
   int64_t phase_ps[kLanes] = {};
 
   // register mirror for the model
@@ -68,6 +79,7 @@ struct Bridge {
 
   // comparison
   bool compare = false;
+  bool hold = false;                     // a host request with immediate effects is in flight
   int64_t quiet_until = -1;              // sample before which outputs are not compared
   int64_t compared = 0, informative = 0, mismatches = 0, missing = 0;
   int printed = 0;
@@ -112,7 +124,7 @@ StreamSampleArray make_inputs(Bridge& b, int64_t sample, int64_t node_offset, in
     int64_t chassis = sample + (s < kNodes ? node_offset : mesh_offset);
     emu::StreamSample& x = in[s];
     x.data = false;
-    x.loss = false;
+    x.loss = b.losses.count({s, chassis}) > 0;
     if (chassis >= 0 && chassis < static_cast<int64_t>(b.sent[s].size()) && b.sent[s][chassis].data) {
       uint32_t word = b.sent[s][chassis].word;
       x.data = true;
@@ -150,9 +162,8 @@ void apply(Bridge& b, emu::Model& m, const Event& e) {
   } else if (a == 0x010C) {
     emu::Keyframe k;
     k.generation = static_cast<uint8_t>(d);
-    k.boundary = b.keyframe_boundary;
-    int count = static_cast<int>((d >> 8) & 0xFF);
-    for (int s = 0; s < count; ++s) k.gains.push_back(s < emu::kMaxSlots ? b.staged[s] : emu::Gain{});
+    k.boundary = e.boundary;
+    k.gains = e.gains;
     m.push_keyframe(k);
   } else if (a >= 0x0110 && a < 0x0122) {
     m.set_unit_source(a - 0x0110, static_cast<int>(d & 31));
@@ -384,8 +395,41 @@ void bridge_write(int chassis, int address, int data) {
   Bridge& b = get();
   mirror(b, address, static_cast<uint32_t>(data));
   int64_t sample = b.tag(chassis);
-  b.events.push_back(Event{b.epochs.size() - 1, sample, address, static_cast<uint32_t>(data)});
+  Event e{b.epochs.size() - 1, sample, address, static_cast<uint32_t>(data), {}, 0};
+  if (address == 0x010C) {
+    int count = static_cast<int>((static_cast<uint32_t>(data) >> 8) & 0xFF);
+    for (int s = 0; s < count; ++s) e.gains.push_back(s < emu::kMaxSlots ? b.staged[s] : emu::Gain{});
+    e.boundary = b.keyframe_boundary;
+  }
+  b.events.push_back(e);
   if (sensitive(address)) b.quiet_until = std::max(b.quiet_until, sample + 3);
+}
+
+// Through the host port a write takes effect somewhere between its request and its answer,
+// so the samples in between are not compared when the write acts at once
+int bridge_sensitive(int address) { return sensitive(address) ? 1 : 0; }
+
+void bridge_hold(int on) { get().hold = on != 0; }
+
+// The word of this stream sent in this chassis sample declared a loss
+void bridge_stream_loss(int stream, int chassis) { get().losses.insert({stream, chassis}); }
+
+int bridge_count_kind(int lane, int kind, int chassis_from, int chassis_to) {
+  Bridge& b = get();
+  int count = 0;
+  const auto& log = b.received.at(lane);
+  for (int c = std::max(0, chassis_from); c <= chassis_to && c < static_cast<int>(log.size()); ++c)
+    if (log[c].kind == kind) ++count;
+  return count;
+}
+
+int bridge_count_sent(int stream, int chassis_from, int chassis_to) {
+  Bridge& b = get();
+  int count = 0;
+  const auto& log = b.sent.at(stream);
+  for (int c = std::max(0, chassis_from); c <= chassis_to && c < static_cast<int>(log.size()); ++c)
+    if (log[c].data) ++count;
+  return count;
 }
 
 void bridge_set_latency_match(int chassis, int h) {
@@ -496,10 +540,10 @@ void bridge_tick(int chassis_now) {
         cursor = own;
         auto out = c.model.step(make_inputs(b, n, c.node_offset, c.mesh_offset));
         if (any_gain(c.model)) informative = true;
-        if (b.compare && n >= b.quiet_until) c.mismatches += compare_step(b, e, out, n, false, &c.first);
+        if (b.compare && !b.hold && n >= b.quiet_until) c.mismatches += compare_step(b, e, out, n, false, &c.first);
       }
       b.next_event = cursor;
-      if (b.compare && n >= b.quiet_until && informative) ++b.informative;
+      if (b.compare && !b.hold && n >= b.quiet_until && informative) ++b.informative;
       if (b.informative >= 300) decide(b);
       continue;
     }
@@ -520,7 +564,7 @@ void bridge_tick(int chassis_now) {
     apply_due(b, m, b.next_event, b.model_epoch, n);
     auto out = m.step(make_inputs(b, n, e.node_offset, e.mesh_offset));
     bool live = b.model_epoch + 1 == b.epochs.size();
-    if (live && b.compare && n >= b.quiet_until) {
+    if (live && b.compare && !b.hold && n >= b.quiet_until) {
       ++b.compared;
       compare_step(b, e, out, n, true);
       if (b.local_latency_ns < 0 && any_gain(m)) measure_latency(b, n);
@@ -555,6 +599,9 @@ int bridge_model_counter(int which) {
     case 2: return static_cast<int>(b.model->blocked_count());
     case 3: return b.model->active_generation();
     case 4: return b.model->latency_match();
+    case 5: return b.model->commit_armed();
+    case 6: return b.model->keyframes_queued();
+    case 7: return b.model->push_refused();
     default: return -1;
   }
 }

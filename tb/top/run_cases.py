@@ -2,29 +2,49 @@
 """Run the top-level testbench cases one simulator process each and count the results."""
 import argparse
 import re
+import resource
 import subprocess
 import sys
 import time
 from pathlib import Path
 
-# name, case, plusargs
+# name, case, plusargs. CASES run in CI, EXTENDED with the release checks.
 CASES = [
     ("bring_up_far_first", "bring_up_far_first", []),
+    ("delays_edge_0", "delays", ["+clkdivf_start_edge=0"]),
+    ("reset_core", "reset_core", []),
+    ("reset_ctrl", "reset_ctrl", []),
+    ("reset_eth_tx", "reset_eth_tx", []),
+    ("reset_eth_rx", "reset_eth_rx", []),
+    ("domain_reset", "domain_reset", []),
+    ("host_frames_drift", "host_frames", ["+rxc_offset_ppm=-100", "+rxc_wander_ppm=1000"]),
+    ("host_preamble", "host_preamble", []),
+    ("host_overflow", "host_overflow", []),
+    ("busy_retry", "busy_retry", []),
+    ("mdio", "mdio", []),
+    ("lane_loss", "lane_loss", []),
+]
+EXTENDED = [
     ("bring_up_far_last", "bring_up_far_last", []),
     ("random_tables", "random_tables", []),
+    ("random_tables_drift", "random_tables", ["+rxc_offset_ppm=-100", "+rxc_wander_ppm=1000"]),
     ("full_table", "full_table", []),
     ("keyframe_ramps", "keyframe_ramps", []),
     ("slot_reuse", "slot_reuse", []),
     ("saturation", "saturation", []),
-    ("delays_edge_0", "delays", ["+clkdivf_start_edge=0"]),
     ("delays_edge_1", "delays", ["+clkdivf_start_edge=1"]),
-    ("reset_core", "reset_core", []),
-    ("reset_ctrl", "reset_ctrl", []),
-    ("reset_eth", "reset_eth", []),
+    ("registers", "registers", []),
+    ("counters", "counters", []),
 ]
 SMOKE = [("smoke", "smoke", [])]
 # one gain bit is flipped on its way to the model only, so this case must fail
-CORRUPT_CASE = "keyframe_ramps"
+CORRUPT_CASE = "bring_up_far_first"
+
+
+def raise_stack_limit():
+    # The coverage build overflows the default 8 MB stack at start-up
+    _, hard = resource.getrlimit(resource.RLIMIT_STACK)
+    resource.setrlimit(resource.RLIMIT_STACK, (hard, hard))
 
 
 def run_case(simulator, logs, name, case, plusargs, timeout):
@@ -33,7 +53,8 @@ def run_case(simulator, logs, name, case, plusargs, timeout):
     started = time.time()
     try:
         with log.open("w") as handle:
-            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
+            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,
+                                  preexec_fn=raise_stack_limit).returncode
         text = log.read_text(errors="replace")
         passed = code == 0 and f"CASE {case} PASS" in text
         reason = "" if passed else next((line for line in text.splitlines() if line.startswith("CASE ")),
@@ -53,7 +74,7 @@ def mismatches(log):
 
 def corrupt_check(simulator, logs, clean_log, plusargs, timeout):
     """The corrupted run must fail and show more mismatching words than the clean run."""
-    name, case, case_plusargs = next(e for e in CASES if e[0] == CORRUPT_CASE)
+    name, case, case_plusargs = next(e for e in CASES + EXTENDED if e[0] == CORRUPT_CASE)
     ok, _, seconds, bad_log = run_case(simulator, logs, f"{name}_corrupt", case,
                                        case_plusargs + plusargs + ["+corrupt_model_gain"], timeout)
     clean, corrupt = mismatches(clean_log), mismatches(bad_log)
@@ -70,14 +91,15 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--plusargs", action="append", default=[])
     parser.add_argument("--smoke", action="store_true")
+    parser.add_argument("--extended", action="store_true")
     parser.add_argument("--no-corrupt-check", action="store_true")
     parser.add_argument("--known-misses", help="tab-separated case names and reasons")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
-    table = SMOKE if args.smoke else CASES
+    table = SMOKE if args.smoke else EXTENDED if args.extended else CASES
     if args.cases:
-        known = {name: entry for entry in CASES + SMOKE for name in [entry[0]]}
+        known = {name: entry for entry in CASES + EXTENDED + SMOKE for name in [entry[0]]}
         unknown = [c for c in args.cases if c not in known]
         if unknown:
             sys.exit(f"unknown cases: {unknown}")
