@@ -25,10 +25,14 @@ next ramp into the lanes before the boundary arrives.
      - slot state in LUT RAM, gain select, four multipliers, combine, shift,
        bus select
    * - ``registered_multiplier`` (in ``tap_lane.v``)
-     - MULT18X18D with its output register, and its input registers in the
-       lanes
+     - MULT18X18D at a fixed site with its output register, and its input
+       registers in the lanes
+   * - ``register_copy`` (in ``tap_lane.v``)
+     - register copy that synthesis keeps, for LUT RAM read addresses, the
+       copies per DSP row and the receivers' restart
    * - ``row_bus``
-     - pipelined adder tree, one level a cycle, rounding bits as carries
+     - pipelined adder tree, one level a cycle, rounding bits as carries, a
+       ninth input in the top adder
    * - ``receiver_sum``
      - bus selection, accumulation, rounding, saturation and its counter
    * - ``select_adder`` (in ``receiver_sum.v``)
@@ -41,12 +45,13 @@ next ramp into the lanes before the boundary arrives.
 Slot state
 ----------
 
-A lane keeps two LUT RAMs. The accumulator RAM holds ``acc`` (2 x 34 bits)
-for each slot and is read and written back once a sample. The ramp RAM has
-two banks of six entries, each holding the ramp start ``a`` (2 x 18 bits),
-the slope (2 x 25 bits) and the shift (4 bits). One bank plays the current
-ramp while the keyframe engine writes the other. In the boundary window the
-lane reads the new bank, uses the start as the gain and writes
+A lane keeps its slot state in LUT RAM. The accumulator RAM holds ``acc``
+(2 x 34 bits) for each slot and is read and written back once a sample. The
+ramp has two banks of six entries, each holding the ramp start ``a``
+(2 x 18 bits), the slope (2 x 25 bits) and the shift (4 bits), in three RAMs
+of their own. One bank plays the current ramp while the keyframe engine
+writes the other. In the boundary window the lane reads the new bank, uses
+the start as the gain and writes
 ``start << 16 + slope`` back as the accumulator, so the boundary sample gets
 ``acc(0) >> 16`` and the next one ``acc(1) >> 16``, exactly as the
 specification's ramp. Every boundary stages every slot, whether it applies a
@@ -54,8 +59,16 @@ keyframe, holds or commits, so the banks simply alternate.
 
 The gain stage registers the accumulator (or the staged start in a boundary
 window) for the write-back, and the input registers of the multipliers take
-its top 18 bits in parallel. Before the first boundary after a core reset the
-gains are zero. The LUT RAMs are not cleared, and ``window_live`` resets both
+its top 18 bits in parallel. The path from the read address through a LUT
+RAM and the sample pre-shift into a multiplier input is the longest of the
+lane, so every RAM has its own copy of the window cycle as read address, and
+the shift and start RAMs their own bank bit. Each copy is a
+``register_copy``, a module whose hierarchy is kept. Yosys otherwise moves
+a plain address register into the LUT RAM's read port, builds it anew
+behind the port and merges the new registers of all lanes. Before this, one
+flip-flop per address bit drove 431 LUT RAMs in all 24 lanes.
+
+Before the first boundary after a core reset the gains are zero. The LUT RAMs are not cleared, and ``window_live`` resets both
 registers until the first boundary window, which also keeps the accumulator
 from being written back.
 
@@ -85,8 +98,19 @@ Every adder of a row bus adds its first operand's rounding bit as carry in
 and passes the second operand's bit up beside its sum, so the top of each bus
 carries one bit that is still owed. The receiver adds the three bits of its
 rows as the carries of its own three adders. No product is rounded twice and
-no rounding adder is left in the lanes. A product fits 21 bits (below 2^19 in
-magnitude), a 9-lane bus 25 bits, and the receiver accumulator is 28 bits.
+no rounding adder is left in the lanes. A product fits 21 bits (at most 2^19
+in magnitude), an 8-lane and a 9-lane bus 24 bits (9 x 2^19 is below 2^23),
+and the receiver accumulator is 28 bits.
+
+A row of nine lanes (rows 0 and 1 at 26 lanes) has one input more than the
+three-level tree has leaves. The ninth product is delayed by two registers
+and added in the top adder, so the bus still has three levels and the tap
+path takes as many cycles as with 24 lanes. The top adder first forms the
+parity and majority words of its three operands, then adds them in one carry
+chain. The free lowest place of the shifted majority word takes the first
+operand's rounding bit and the chain's carry in takes the ninth product's,
+so that adder absorbs two bits and passes the second operand's bit up as
+usual.
 
 The noise generator adds the output rounding constant in its own rounding
 step, ``((zn >> (9 + ns)) + 65) >> 1``, which equals the noise plus 32. The
@@ -105,8 +129,12 @@ path's own pipeline, from the window of sample 0 on, so noise for sample
 cycle of the request and the step follows one cycle later. The load and the
 reset then share one multiplexer behind the XOR network instead of one in
 front of it and one behind it. The one multiplier scales I in one cycle and
-Q in the next, and the shifted value is registered before the rounding
-adder.
+Q in the next. Its input register loads every cycle, the I sum after a step
+and the Q sum otherwise, because an enable from the control did not reach
+the fixed multiplier site in time. The shift by ``ns`` is split around the
+register behind the product: whole nibbles before it, the rest in front of
+the rounding adder. The level loads only with a step, so it cannot change
+between the two.
 
 ``z`` is the sum of the four int8 bytes plus 2, and the 2 goes in as 1 in
 each half of the byte-sum tree. Each generator's level in use, the NOISE_LEVEL
@@ -116,11 +144,10 @@ rms) and are kept over a core reset. For example, after a reload of receiver
 ``z = (-6, 30)``, the byte sums ``(-8, 28)`` of the first state plus 2.
 
 The noise word is held from the cycle after its rounding until the next
-sample's rounding. With 24 lanes Q is ready in exactly the cycle in which
-the receiver starts its accumulator with it (``T2 + 8``, where ``T2`` is
-window cycle 2), and with 26 lanes one cycle earlier. A request in window
-cycle 3 fails the testbench with 24 lanes, so a stage added to the noise
-path must move the request earlier still.
+sample's rounding. Q is ready in exactly the cycle in which the receiver
+starts its accumulator with it (``T2 + 8``, where ``T2`` is window cycle 2),
+with 24 and with 26 lanes. A request in window cycle 3 fails the testbench,
+so a stage added to the noise path must move the request earlier still.
 
 Register timing
 ---------------
@@ -134,7 +161,12 @@ read path latency below eight samples.
 A SHADOW_SLOT write reaches the bus tags and TABLE_ERROR bit 2 four cycles
 after the write. A read of TABLE_ERROR or COMMIT issued in the three cycles
 after a SHADOW_SLOT write does not see that write yet. The lanes take the
-slot's bus and new flag one cycle after the tags.
+slot's bus and new flag one cycle after the tags, from one register copy of
+the entry per DSP row.
+
+A saturation event reaches SATURATION_COUNT one cycle after the word that
+saturated. The event is registered beside the word, and a count clear in
+the cycle of the event drops it, as it did before the register.
 
 Keyframes
 ---------
@@ -162,7 +194,9 @@ while a write after push 3 sets 1 and makes the copy skip the slot.
 A push is refused (and KEYFRAME_STATUS bit 8 set) when four keyframes are
 queued or while the copy of the previous push is still running, which is
 ``3 x SLOTS`` cycles (3.6 us for 144 slots). The model has no such window,
-so the host must leave 4 us between pushes.
+so the host must leave 4 us between pushes. The queue length counts an
+accepted push at once, and the entry itself is written one cycle later, so
+the 200 queue flip-flops do not hang on the acceptance.
 
 Decision
 ~~~~~~~~
@@ -171,16 +205,25 @@ The decision for boundary ``B = 2000 b`` is taken from a snapshot at the
 strobe of sample ``B - 256``. The snapshot holds the queue length, the armed
 flag, both generations and the commit condition (``shadow_filled``, not
 ``shadow_error`` and TABLE_ERROR bit 2 of the shadow bank clear). A write
-landing in that cycle or later counts for the next boundary. In the next
-cycle the engine compares every queue entry with the boundary and the
-snapshot, and then it walks the queue: stale entries are skipped, and the
-first entry numbered ``b`` commits (armed, shadow generation, condition
-met), is blocked (armed, shadow generation, condition not met), applies
-(active generation) or is a mismatch. The ramp precompute starts right after and takes ``SLOTS + 8``
+landing in that cycle or later counts for the next boundary. The compare of
+``sample_index`` with the decision sample is registered, so the snapshot is
+loaded one cycle after the strobe, from copies of those values that every
+cycle takes. It holds exactly what it held in the strobe cycle.
+
+The walk over the queue then runs as a pipeline of five cycles. The first
+two compare every queue place with the boundary and the snapshot, with the
+boundary equality split into bytes, the third puts the places in queue
+order from the head, marking those beyond the snapshot's length as the end,
+and the fourth picks the first entry that is not stale. The fifth registers
+the outcome: the entry numbered ``b`` commits (armed, shadow generation,
+condition met), is blocked (armed, shadow generation, condition not met),
+applies (active generation) or is a mismatch, and any other stop of the
+walk is a hold. The outcome is registered in the sixth cycle after the
+strobe. The ramp precompute starts right after and takes ``SLOTS + 10``
 cycles. Removal from the queue and all counting wait for the boundary
-itself, and a commit then swaps the banks, copies the shadow generation into
-the active one and disarms. ``commit_next`` is set with the decision and
-cleared one cycle after ``boundary_ahead``.
+itself, and a commit then swaps the banks, copies the shadow generation
+into the active one and disarms. ``commit_next`` is set with the decision
+and cleared one cycle after ``boundary_ahead``.
 
 Boundary 0 has no decision. The first boundary after a core reset is
 boundary 1 at sample 2,000.
@@ -188,12 +231,15 @@ boundary 1 at sample 2,000.
 Ramp precompute
 ~~~~~~~~~~~~~~~
 
-One slot a cycle goes through seven stages: read the target and the keyframe
-gain, register them (the block RAM outputs arrive late in their cycle),
-shared shift ``sr = min(s0, s1)``, both ends at ``sr``, difference,
-``|d| * 33554`` as ``(|d| << 15) + (|d| << 9)`` plus
-``(|d| << 8) + (|d| << 4) + (|d| << 1)``, and the slope with its sign. The result goes to the lane's idle ramp
-bank as (start, slope, shift), through one register copy per DSP row:
+One slot a cycle goes through ten stages: read the target and the keyframe
+gain, register them (the block RAM outputs arrive late in their cycle), mask
+them, drops to the shared shift ``sr = min(s0, s1)``, both ends at ``sr``,
+difference and choice of the start, magnitude, ``|d| * 33554`` as
+``(|d| << 15) + (|d| << 9)`` plus ``(|d| << 8) + (|d| << 4) + (|d| << 1)``,
+their sum, and the slope with its sign. The precompute has hundreds of
+samples to spare, so every stage is kept short. The result goes to the
+lane's idle ramp bank as (start, slope, shift), through one register copy
+per DSP row:
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +258,9 @@ bank as (start, slope, shift), through one register copy per DSP row:
      - keyframe gain
 
 Slots at or beyond the keyframe's count get the gain (0, 0, 0). The new flag
-is taken from the shadow bank even on a disabled slot.
+is taken from the shadow bank even on a disabled slot. Its query takes three
+cycles: the window cycle in every lane, the lane within its group of eight,
+then the group.
 
 Tables and bus tags
 -------------------
@@ -224,13 +272,22 @@ tag. An entry takes a bus only when it is enabled and every field is in
 range. An entry whose receiver differs from the tag already on its bus sets
 TABLE_ERROR bit 2 of the shadow bank.
 
-The slot's lane, window cycle and row come from a table in LUTs. The tag's
-receiver number sits in LUT RAM, one 16-entry RAM per row and side read at
-``{bank, window cycle}`` (a second copy serves the receivers' masks). Its
-valid bit is a flip-flop, so that TABLE_CLEAR still takes one cycle. The
-lookup takes the place within each group in one cycle and the group in the
-next. An entry that follows its predecessor directly has read the tags one
-cycle too early, so a tag written or cleared by the predecessor is forwarded.
+The slot's window cycle comes from a table in LUTs, its row from two
+compares of the slot number a cycle later, and its lane from a second table
+in that cycle. The tag's receiver number sits in LUT RAM, one 16-entry RAM
+per row and side read at ``{bank, window cycle}`` (a second copy serves the
+receivers' masks). Its valid bit is a flip-flop, so that TABLE_CLEAR still
+takes one cycle. In its first cycle the lookup compares the entry's receiver
+with the tag of its place in all six groups, reading the valid bits of the
+shadow bank from a register copy that is one cycle behind. In the second it
+decodes the tag write of each group from that group's compare and writes the
+tag, and the pick among the groups only sets the error bit. An entry that
+follows its predecessor directly has read the tags one cycle too early, so a
+tag written or cleared by the predecessor is forwarded from compares made
+while the predecessor was in its second cycle. A write or clear two entries
+back is already in the copy. The copy also lags a commit by one cycle, which
+the rule that the host must not write the shadow table around a commit
+covers.
 TABLE_ERROR bit 2 is cleared only by TABLE_CLEAR, and a TABLE_ERROR write
 leaves it as it is. It swaps with its bank at a commit. The bank pointer,
 slot bits and tags are kept over a core reset, like the read path's banks.
@@ -259,7 +316,7 @@ Pipeline
 Cycle ``T`` is the one in which the read path presents window cycle ``j``
 (``lane_cycle``) of sample ``n``. The read path puts window cycle ``j`` at
 its copy ports in phase ``(j + 2) mod 6`` and adds its own latency before
-``T``. ``L`` is the number of bus levels, 3 for 24 lanes and 4 for 26.
+``T``. ``L`` is the number of bus levels, 3 for 24 and for 26 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -290,20 +347,22 @@ its copy ports in phase ``(j + 2) mod 6`` and adds its own latency before
      - word and ``receiver_strobe``, for ``j = 5``
 
 The receiver word of sample ``n`` is therefore ready 12 cycles after window
-cycle 5 reaches the tap path with 24 lanes, and 13 with 26. The boundary
-window is recognised in window cycle 5 of the sample before it, and the noise
-step in window cycle 2, so ``lane_sample_index`` must hold its sample at
-least in window cycles 2 and 5.
+cycle 5 reaches the tap path, with 24 and with 26 lanes. The boundary window
+is recognised in window cycle 5 of the sample before it, from a sample
+compare made in window cycle 2, and the noise steps in window cycle 2, so
+``lane_sample_index`` must hold its sample at least in window cycles 2 and
+5.
 
 Resources
 ---------
 
-Per lane, from the widths: the two LUT RAMs need 17 + 23 DPR16X4 (68 and 90
-bits wide), the carry chains (accumulator 2 x 34, combine 2 x 34) 68 CCU2C,
-the two 22-bit shifters 2 x 22 x 2 = 88 LUT4, the sample pre-shift
-2 x 15 x 2 = 60, the gain select 36 and the bus bits and their decode about
-30. That is about 350 LUT4 equivalents (a CCU2C counted as two) besides the
-LUT RAM, 4 MULT18X18D and 350 flip-flops.
+Per lane, from the widths: the LUT RAMs need 17 + 9 + 13 + 1 DPR16X4
+(accumulator 68 bits, start 36, slope 50 and shift 4 bits wide), the carry
+chains (accumulator 2 x 34, combine 2 x 34) 68 CCU2C, the two 22-bit
+shifters 2 x 22 x 2 = 88 LUT4, the sample pre-shift 2 x 15 x 2 = 60, the
+gain select 36 and the bus bits and their decode about 30. That is about
+350 LUT4 equivalents (a CCU2C counted as two) besides the LUT RAM,
+4 MULT18X18D and about 360 flip-flops, 12 of them the address copies.
 Note that nextpnr counts a DPR16X4 as six TRELLIS_COMB (four RAM LUTs and
 the two of its write slice), so the 40 of a lane cost as much as its logic.
 
@@ -313,6 +372,13 @@ and the 32-bit counter. The row masks are synchronous resets of the picked
 rows, and the restart is folded into the accumulator's carry cells. The
 counter keeps a full flag, so that its enable does not wait for a 32-bit
 all-ones decode.
+
+A row bus (one part of one side) of eight lanes has seven adders, 80 CCU2C
+and 165 flip-flops. With nine lanes the top adder takes three operands,
+which costs 46 LUT4 for the parity and majority words, so such a bus needs
+80 CCU2C, 46 LUT4 and 209 flip-flops against 93 CCU2C and 257 flip-flops
+for the four-level tree it replaces (yosys counts). The 26-lane design has
+eight such buses.
 
 The table below compares yosys counts per unit (``synth_ecp5 -nowidelut``,
 LUT4 plus two per CCU2C) before and after the area work, with 24 lanes.
@@ -410,13 +476,27 @@ The out-of-context runs are recorded in
      - 106
      - 7
      - 117.7 (fail)
-   * - ``tap_path``, 24 lanes, now (v7)
-     - 26,245
-     - 18,263
+   * - ``tap_path``, 24 lanes, v7, seeds 1 and 2
+     - 26,190
+     - 18,260
      - 1,015
      - 106
      - 7
-     - not routed yet
+     - 109.1 and 118.9 (fail)
+   * - ``tap_path``, 24 lanes, now (v14), seeds 1 and 2
+     - 26,144
+     - 19,004
+     - 1,015
+     - 106
+     - 7
+     - 174.8 and 168.9
+   * - ``tap_path``, 26 lanes, now (v14), seed 1
+     - 27,804
+     - 20,077
+     - 1,097
+     - 114
+     - 7
+     - 169.1
 
 Decisions and open points
 -------------------------
@@ -438,6 +518,20 @@ with these additions of the tap path's own:
 * A commit that lands between the two lookup cycles of a table entry writes
   that entry into the bank it was looked up in. The host must not write the
   shadow table around a commit in any case.
+* The multipliers have fixed sites, a BEL attribute on each MULT18X18D.
+  Each DSP row of the device (Y 10, 34 and 58) has 13 groups of four sites,
+  starting at columns 4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105 and 114.
+  A group starting at column X has MULT18_0 at X, MULT18_1 at X + 1,
+  MULT18_4 at X + 4 and MULT18_5 at X + 5. Lane ``l`` takes group ``2 + k``
+  of the DSP row that the specification gives it, where ``k`` is its place
+  in that row, with ``rr`` and ``ii`` on the first two sites and ``ri`` and
+  ``ir`` on the other two. The noise multipliers of receivers 0 to 3 take
+  group 0 of the middle row and receiver 4 the first site of group 1, and
+  receivers 5 to 8 take group 12 and receiver 9 the first site of group 11.
+  Left to the placer, the four multipliers of one lane ended up as much as
+  50 columns apart, and in the first routed run of the whole tap path the
+  paths into them failed by up to 2.9 ns. The sites hold for the whole
+  design too, whose synthesis reads the same RTL.
 
 Verification
 ------------
@@ -465,6 +559,13 @@ only if each run fails.
 ``LANES=26`` runs the same test with 26 lanes. ``make -C tb/tap equiv`` runs
 the ``select_adder`` proof and checks that a copy with one wrong LUT value
 fails it.
+
+The testbench checks the order of the receiver words but not their cycle,
+so the 12 cycles at 24 and at 26 lanes were counted in a separate
+simulation of the tap path alone. It never meets a boundary with an empty
+queue, so the decision pipeline was also
+compared with the previous keyframe engine in a random co-simulation outside
+the project (``runs/tap_ooc/README.md``).
 
 The testbench does not yet link ``libemulator_model.a``, because that model
 takes stream samples through delay lines while this test drives

@@ -33,7 +33,7 @@ module keyframe_engine #(
     output wire        boundary_commit,
     input  wire        boundary_taken,
 
-    // new flags of the shadow bank, two cycles after the query
+    // new flags of the shadow bank, three cycles after the query
     output wire [4:0]  query_lane,
     output wire [2:0]  query_cycle,
     input  wire        query_new,
@@ -190,6 +190,8 @@ module keyframe_engine #(
 
     // Copy every slot, three cycles each. The copy keeps running through a
     // core reset because the staging buffer is host state that the reset keeps.
+    // The slot counter returns to zero at the end of a copy, so that a push
+    // does not have to clear it.
     always @(posedge clk_core) begin
         if (push_accepted)
             epoch <= !epoch;
@@ -202,7 +204,6 @@ module keyframe_engine #(
             COPY_IDLE:
                 if (push_accepted) begin
                     copy_state <= COPY_READ;
-                    copy_slot <= 8'd0;
                     copy_source <= staging_buffer;
                     staging_buffer <= staging_buffer + 3'd1;
                 end
@@ -216,7 +217,7 @@ module keyframe_engine #(
             end
             default:
                 if (copy_write) begin
-                    copy_slot <= copy_slot + 8'd1;
+                    copy_slot <= copy_slot == LAST_SLOT ? 8'd0 : copy_slot + 8'd1;
                     copy_state <= copy_slot == LAST_SLOT ? COPY_IDLE : COPY_READ;
                 end
         endcase
@@ -226,35 +227,98 @@ module keyframe_engine #(
     // a snapshot at the strobe of sample B - 256, so a write in that cycle or
     // later counts for the next boundary. Removal and counting wait for the
     // boundary itself.
-    reg [2:0] scan_count;
     reg       decided_armed, decided_allowed;
     reg [7:0] decided_shadow, decided_active;
     reg [2:0] pop_count, late_add;
     reg       mismatch_add, blocked_add;
 
-    // Every queue entry is compared with the boundary and the snapshot in
-    // the cycle before the scan reads it, so the scan waits one cycle after
-    // the snapshot. Entries pushed later lie beyond the eligible ones.
-    reg  [3:0] entry_stale, entry_due, entry_commits, entry_applies;
-    reg        scan_ready;
-    integer    place;
+    // The sample compare is registered, so the snapshot is taken one cycle
+    // after the strobe, from copies of the values that held in the strobe
+    // cycle. The decision sees exactly what it saw without the register.
+    reg       decide_match;
+    reg       armed_seen, allowed_seen;
+    reg [7:0] shadow_seen, active_seen;
+    reg [2:0] length_seen;
+
+    wire commit_allowed = shadow_filled && !shadow_error && !shadow_conflict;
+
+    always @(posedge clk_core) begin
+        decide_match <= !reset && sample_index == decide_sample;
+        armed_seen <= armed;
+        allowed_seen <= commit_allowed;
+        shadow_seen <= shadow_generation;
+        active_seen <= active_generation;
+        length_seen <= queue_length;
+    end
+
+    wire snapshot = state == IDLE && decide_match;
+
+    // The walk over the queue is a pipeline of five steps after the snapshot:
+    // compare every place (two cycles), put the places in queue order, pick
+    // the first entry that is not stale, then register the outcome. Entries
+    // pushed meanwhile lie beyond the eligible ones, and nothing is removed
+    // before the boundary.
+    reg [5:1] decide_step;
+    reg [3:0] entry_stale, entry_due, entry_commits, entry_applies, entry_open;
+
+    // The boundary compares get a cycle more. Yosys builds the equality from
+    // the carry chain of the less-than compare unless it is split into bytes.
+    genvar place;
+    generate
+        for (place = 0; place < 4; place = place + 1) begin : compare
+            localparam [1:0] PLACE = place;
+            wire [1:0] position = PLACE - queue_head;
+            reg        stale, commits, applies, open;
+            reg  [3:0] due_bytes;
+            integer    part;
+
+            always @(posedge clk_core) begin
+                stale <= queue_boundary[place] < boundary_number;
+                for (part = 0; part < 4; part = part + 1)
+                    due_bytes[part] <= queue_boundary[place][8*part +: 8] == boundary_number[8*part +: 8];
+                commits <= decided_armed && queue_generation[place] == decided_shadow;
+                applies <= queue_generation[place] == decided_active;
+                open <= {1'b0, position} < eligible;
+
+                entry_stale[place] <= stale;
+                entry_due[place] <= due_bytes == 4'hF;
+                entry_commits[place] <= commits;
+                entry_applies[place] <= applies;
+                entry_open[place] <= open;
+            end
+        end
+    endgenerate
+
+    // queue order, the walk stops at the first entry that is not stale or at
+    // the end of the eligible ones
+    reg [3:0] order_stop, order_due, order_commits, order_applies;
+    integer   order;
 
     always @(posedge clk_core)
-        for (place = 0; place < 4; place = place + 1) begin
-            entry_stale[place] <= queue_boundary[place] < boundary_number;
-            entry_due[place] <= queue_boundary[place] == boundary_number;
-            entry_commits[place] <= decided_armed && queue_generation[place] == decided_shadow;
-            entry_applies[place] <= queue_generation[place] == decided_active;
+        for (order = 0; order < 4; order = order + 1) begin
+            order_stop[order] <= !entry_open[queue_head + order[1:0]] || !entry_stale[queue_head + order[1:0]];
+            order_due[order] <= entry_open[queue_head + order[1:0]] && entry_due[queue_head + order[1:0]];
+            order_commits[order] <= entry_commits[queue_head + order[1:0]];
+            order_applies[order] <= entry_applies[queue_head + order[1:0]];
         end
 
-    wire [1:0] scan_entry = queue_head + scan_count[1:0];
-    wire scan_open = scan_count != eligible;
-    wire scan_stale = scan_open && entry_stale[scan_entry];
-    wire scan_due = scan_open && entry_due[scan_entry];
-    wire scan_commits = entry_commits[scan_entry];
-    wire scan_applies = entry_applies[scan_entry];
-    wire scan_done = state == SCAN && scan_ready && !scan_stale;
-    wire commit_allowed = shadow_filled && !shadow_error && !shadow_conflict;
+    // first stop, 4 when every eligible entry of a full queue is stale
+    reg [2:0] chosen;
+    reg [1:0] chosen_place;
+    reg       chosen_due, chosen_commits, chosen_applies;
+
+    always @(posedge clk_core) begin
+        chosen <= order_stop[0] ? 3'd0 : order_stop[1] ? 3'd1 : order_stop[2] ? 3'd2 : order_stop[3] ? 3'd3 : 3'd4;
+        chosen_place <= queue_head + (order_stop[0] ? 2'd0 : order_stop[1] ? 2'd1 : order_stop[2] ? 2'd2 : 2'd3);
+        chosen_due <= order_stop[0] ? order_due[0] : order_stop[1] ? order_due[1]
+                    : order_stop[2] ? order_due[2] : order_stop[3] && order_due[3];
+        chosen_commits <= order_stop[0] ? order_commits[0] : order_stop[1] ? order_commits[1]
+                        : order_stop[2] ? order_commits[2] : order_commits[3];
+        chosen_applies <= order_stop[0] ? order_applies[0] : order_stop[1] ? order_applies[1]
+                        : order_stop[2] ? order_applies[2] : order_applies[3];
+    end
+
+    wire scan_done = decide_step[5];
 
     wire boundary_done = state == READY && boundary_taken;
     wire [2:0] pop = boundary_done ? pop_count : 3'd0;
@@ -262,12 +326,26 @@ module keyframe_engine #(
     reg precompute_done;
     reg boundary_ahead_delayed;
 
+    // The entry is written one cycle after the push, which keeps the 200
+    // queue flip-flops off the acceptance. The length counts the push at
+    // once, and nothing reads the new entry before the next decision.
+    reg        entry_write;
+    reg [1:0]  entry_place;
+    reg [15:0] entry_data;
+    reg [31:0] entry_boundary;
+    reg [2:0]  entry_buffer;
+
     always @(posedge clk_core) begin
-        if (push_accepted) begin
-            queue_generation[queue_tail] <= bus_write_data[7:0];
-            queue_slots[queue_tail] <= bus_write_data[15:8];
-            queue_boundary[queue_tail] <= keyframe_boundary;
-            queue_buffer[queue_tail] <= staging_buffer;
+        entry_write <= push_accepted;
+        entry_place <= queue_tail;
+        entry_data <= bus_write_data[15:0];
+        entry_boundary <= keyframe_boundary;
+        entry_buffer <= staging_buffer;
+        if (entry_write) begin
+            queue_generation[entry_place] <= entry_data[7:0];
+            queue_slots[entry_place] <= entry_data[15:8];
+            queue_boundary[entry_place] <= entry_boundary;
+            queue_buffer[entry_place] <= entry_buffer;
         end
     end
 
@@ -292,8 +370,7 @@ module keyframe_engine #(
             boundary_sample <= 32'd2000;
             decide_sample <= 32'd2000 - 32'd256;
             eligible <= 3'd0;
-            scan_count <= 3'd0;
-            scan_ready <= 1'b0;
+            decide_step <= 5'd0;
             decided_armed <= 1'b0;
             decided_allowed <= 1'b0;
             decided_shadow <= 8'd0;
@@ -323,36 +400,32 @@ module keyframe_engine #(
             if (boundary_ahead_delayed)
                 commit_next <= 1'b0;
 
+            decide_step <= {decide_step[4:1], snapshot};
+
             case (state)
                 IDLE:
-                    if (sample_index == decide_sample) begin
+                    if (snapshot) begin
                         state <= SCAN;
-                        eligible <= queue_length;
-                        scan_count <= 3'd0;
-                        scan_ready <= 1'b0;
-                        decided_armed <= armed;
-                        decided_allowed <= commit_allowed;
-                        decided_shadow <= shadow_generation;
-                        decided_active <= active_generation;
+                        eligible <= length_seen;
+                        decided_armed <= armed_seen;
+                        decided_allowed <= allowed_seen;
+                        decided_shadow <= shadow_seen;
+                        decided_active <= active_seen;
                     end
                 SCAN:
-                    if (!scan_ready) begin
-                        scan_ready <= 1'b1;
-                    end else if (scan_stale) begin
-                        scan_count <= scan_count + 3'd1;
-                    end else begin
+                    if (scan_done) begin
                         state <= PRECOMPUTE;
                         outcome <= HOLD;
-                        key_slots <= queue_slots[scan_entry];
-                        key_buffer <= queue_buffer[scan_entry];
-                        pop_count <= scan_count + {2'd0, scan_due};
-                        late_add <= scan_count + {2'd0, !scan_due};
-                        mismatch_add <= scan_due && !scan_commits && !scan_applies;
-                        blocked_add <= scan_due && scan_commits && !decided_allowed;
-                        if (scan_due && scan_commits && decided_allowed) begin
+                        key_slots <= queue_slots[chosen_place];
+                        key_buffer <= queue_buffer[chosen_place];
+                        pop_count <= chosen + {2'd0, chosen_due};
+                        late_add <= chosen + {2'd0, !chosen_due};
+                        mismatch_add <= chosen_due && !chosen_commits && !chosen_applies;
+                        blocked_add <= chosen_due && chosen_commits && !decided_allowed;
+                        if (chosen_due && chosen_commits && decided_allowed) begin
                             outcome <= COMMIT;
                             commit_next <= 1'b1;
-                        end else if (scan_due && !scan_commits && scan_applies) begin
+                        end else if (chosen_due && !chosen_commits && chosen_applies) begin
                             outcome <= APPLY;
                         end
                     end
@@ -433,19 +506,23 @@ module keyframe_engine #(
         end
     end
 
-    // ramp pipeline
-    //   0: memory data registered
-    //   1: shared shift
-    //   2: both ends at the shared shift
-    //   3: difference
-    //   4: partial products of |b - a| * 33554
-    //   5: sum
-    //   6: slope, staged into the lanes
-    reg [6:1] valid;
+    // Ramp pipeline, one slot a cycle. A signal numbered k belongs to the
+    // slot whose valid[k] is set, and the memory data arrive with valid[1].
+    //   2: keyframe gain and target masked
+    //   3: shift drops to the shared shift
+    //   4: both ends at the shared shift
+    //   5: difference, and the start chosen
+    //   6: magnitude of the difference
+    //   7: partial products of |b - a| * 33554
+    //   8: sum
+    //   then the slope, staged into the lanes
+    // The precompute has hundreds of samples of slack, so every stage is kept
+    // short.
+    reg [8:1] valid;
     reg [7:0] slot1;
     reg       used1;
-    reg [4:0] lane1, lane2, lane3, lane4, lane5;
-    reg [2:0] cycle1, cycle2, cycle3, cycle4, cycle5;
+    reg [4:0] lane1, lane2, lane3, lane4, lane5, lane6, lane7, lane8;
+    reg [2:0] cycle1, cycle2, cycle3, cycle4, cycle5, cycle6, cycle7, cycle8;
 
     // The block RAM outputs come late in their cycle, so they get a register
     // of their own before any logic.
@@ -455,7 +532,6 @@ module keyframe_engine #(
     reg [2:0]  read_cycle;
     reg [21:0] key_read_real, now_read_real;
     reg [17:0] key_read_imag, now_read_imag;
-    reg        query_held;
 
     always @(posedge clk_core) begin
         read_valid <= issue_active && !reset;
@@ -467,171 +543,189 @@ module keyframe_engine #(
         key_read_imag <= ring_imag_out;
         now_read_real <= target_real_out;
         now_read_imag <= target_imag_out;
-        query_held <= query_new;
     end
 
     always @(posedge clk_core) begin
         if (reset)
-            valid <= 6'd0;
+            valid <= 8'd0;
         else
-            valid <= {valid[5:1], read_valid};
+            valid <= {valid[7:1], read_valid};
         slot1 <= read_slot;
         used1 <= read_used;
-        lane1 <= read_lane;
-        cycle1 <= read_cycle;
-        lane2 <= lane1;
-        cycle2 <= cycle1;
-        lane3 <= lane2;
-        cycle3 <= cycle2;
-        lane4 <= lane3;
-        cycle4 <= cycle3;
-        lane5 <= lane4;
-        cycle5 <= cycle4;
+        {lane1, cycle1} <= {read_lane, read_cycle};
+        {lane2, cycle2} <= {lane1, cycle1};
+        {lane3, cycle3} <= {lane2, cycle2};
+        {lane4, cycle4} <= {lane3, cycle3};
+        {lane5, cycle5} <= {lane4, cycle4};
+        {lane6, cycle6} <= {lane5, cycle5};
+        {lane7, cycle7} <= {lane6, cycle6};
+        {lane8, cycle8} <= {lane7, cycle7};
     end
 
-    // stage 1
-    wire [21:0] key_real = used1 ? key_read_real : 22'd0;
-    wire [17:0] key_imag = used1 ? key_read_imag : 18'd0;
-    wire [21:0] now_real = targets_zero ? 22'd0 : now_read_real;
-    wire [17:0] now_imag = targets_zero ? 18'd0 : now_read_imag;
-    wire [3:0]  now_shift = now_real[21:18];
-    wire [3:0]  key_shift = key_real[21:18];
-    wire [3:0]  shared_shift = now_shift < key_shift ? now_shift : key_shift;
+    // stage 2, and the target write: the target becomes the keyframe gain
+    // whenever the outcome is not a hold
+    wire [21:0] key_real1 = used1 ? key_read_real : 22'd0;
+    wire [17:0] key_imag1 = used1 ? key_read_imag : 18'd0;
 
-    reg signed [17:0] now_real2, now_imag2, key_real2, key_imag2;
-    reg [3:0] now_drop2, key_drop2, now_shift2, key_shift2, shared_shift2;
+    reg [21:0] key_real2, now_real2;
+    reg [17:0] key_imag2, now_imag2;
 
     always @(posedge clk_core) begin
+        key_real2 <= key_real1;
+        key_imag2 <= key_imag1;
+        now_real2 <= targets_zero ? 22'd0 : now_read_real;
+        now_imag2 <= targets_zero ? 18'd0 : now_read_imag;
+
         target_write <= valid[1] && outcome != HOLD;
         target_address <= slot1;
-        target_write_real <= key_real;
-        target_write_imag <= key_imag;
-
-        now_real2 <= now_real[17:0];
-        now_imag2 <= now_imag;
-        key_real2 <= key_real[17:0];
-        key_imag2 <= key_imag;
-        now_drop2 <= now_shift - shared_shift;
-        key_drop2 <= key_shift - shared_shift;
-        now_shift2 <= now_shift;
-        key_shift2 <= key_shift;
-        shared_shift2 <= shared_shift;
-    end
-
-    // stage 2
-    wire fresh2 = outcome == COMMIT && query_held;
-
-    reg signed [17:0] start_real3, start_imag3, end_real3, end_imag3;
-    reg signed [17:0] begin_real3, begin_imag3;
-    reg [3:0] shift3;
-    reg       flat3;
-
-    always @(posedge clk_core) begin
-        begin_real3 <= now_real2 >>> now_drop2;
-        begin_imag3 <= now_imag2 >>> now_drop2;
-        end_real3 <= key_real2 >>> key_drop2;
-        end_imag3 <= key_imag2 >>> key_drop2;
-        if (outcome == HOLD) begin
-            start_real3 <= now_real2;
-            start_imag3 <= now_imag2;
-            shift3 <= now_shift2;
-        end else if (fresh2) begin
-            start_real3 <= key_real2;
-            start_imag3 <= key_imag2;
-            shift3 <= key_shift2;
-        end else begin
-            start_real3 <= now_real2 >>> now_drop2;
-            start_imag3 <= now_imag2 >>> now_drop2;
-            shift3 <= shared_shift2;
-        end
-        flat3 <= outcome == HOLD || fresh2;
+        target_write_real <= key_real1;
+        target_write_imag <= key_imag1;
     end
 
     // stage 3
-    wire signed [18:0] difference_real = end_real3 - begin_real3;
-    wire signed [18:0] difference_imag = end_imag3 - begin_imag3;
-    wire [17:0] magnitude_real = difference_real[18] ? -difference_real[17:0] : difference_real[17:0];
-    wire [17:0] magnitude_imag = difference_imag[18] ? -difference_imag[17:0] : difference_imag[17:0];
+    wire [3:0] now_shift2 = now_real2[21:18];
+    wire [3:0] key_shift2 = key_real2[21:18];
+    wire       now_lower2 = now_shift2 < key_shift2;
 
-    reg [17:0] magnitude_real4, magnitude_imag4;
-    reg        negative_real4, negative_imag4;
-    reg [17:0] start_real4, start_imag4;
-    reg [3:0]  shift4;
-    reg        flat4;
+    reg signed [17:0] now_real3, now_imag3, key_real3, key_imag3;
+    reg [3:0] now_drop3, key_drop3, now_shift3, key_shift3, shared_shift3;
+    reg       fresh3;
 
     always @(posedge clk_core) begin
-        magnitude_real4 <= magnitude_real;
-        magnitude_imag4 <= magnitude_imag;
-        negative_real4 <= difference_real[18];
-        negative_imag4 <= difference_imag[18];
-        start_real4 <= start_real3;
-        start_imag4 <= start_imag3;
-        shift4 <= shift3;
-        flat4 <= flat3;
+        now_real3 <= now_real2[17:0];
+        now_imag3 <= now_imag2;
+        key_real3 <= key_real2[17:0];
+        key_imag3 <= key_imag2;
+        now_drop3 <= now_lower2 ? 4'd0 : now_shift2 - key_shift2;
+        key_drop3 <= now_lower2 ? key_shift2 - now_shift2 : 4'd0;
+        now_shift3 <= now_shift2;
+        key_shift3 <= key_shift2;
+        shared_shift3 <= now_lower2 ? now_shift2 : key_shift2;
+        fresh3 <= outcome == COMMIT && query_new;
     end
 
-    // stage 4, 33554 = 2^15 + 2^9 + 2^8 + 2^4 + 2^1
-    reg [33:0] upper_real5, lower_real5, upper_imag5, lower_imag5;
-    reg        negative_real5, negative_imag5;
-    reg [17:0] start_real5, start_imag5;
-    reg [3:0]  shift5;
-    reg        flat5;
+    // stage 4
+    reg signed [17:0] begin_real4, begin_imag4, end_real4, end_imag4;
+    reg signed [17:0] now_real4, now_imag4, key_real4, key_imag4;
+    reg [3:0] now_shift4, key_shift4, shared_shift4;
+    reg       fresh4;
 
     always @(posedge clk_core) begin
-        upper_real5 <= ({16'd0, magnitude_real4} << 15) + ({16'd0, magnitude_real4} << 9);
-        lower_real5 <= ({16'd0, magnitude_real4} << 8) + ({16'd0, magnitude_real4} << 4)
-                     + ({16'd0, magnitude_real4} << 1);
-        upper_imag5 <= ({16'd0, magnitude_imag4} << 15) + ({16'd0, magnitude_imag4} << 9);
-        lower_imag5 <= ({16'd0, magnitude_imag4} << 8) + ({16'd0, magnitude_imag4} << 4)
-                     + ({16'd0, magnitude_imag4} << 1);
-        negative_real5 <= negative_real4;
-        negative_imag5 <= negative_imag4;
-        start_real5 <= start_real4;
-        start_imag5 <= start_imag4;
-        shift5 <= shift4;
-        flat5 <= flat4;
+        begin_real4 <= now_real3 >>> now_drop3;
+        begin_imag4 <= now_imag3 >>> now_drop3;
+        end_real4 <= key_real3 >>> key_drop3;
+        end_imag4 <= key_imag3 >>> key_drop3;
+        now_real4 <= now_real3;
+        now_imag4 <= now_imag3;
+        key_real4 <= key_real3;
+        key_imag4 <= key_imag3;
+        now_shift4 <= now_shift3;
+        key_shift4 <= key_shift3;
+        shared_shift4 <= shared_shift3;
+        fresh4 <= fresh3;
     end
 
     // stage 5
-    // The ten bits below the slope's LSB are dropped.
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [33:0] scaled_real6, scaled_imag6;
-    /* verilator lint_on UNUSEDSIGNAL */
+    reg signed [18:0] difference_real5, difference_imag5;
+    reg signed [17:0] start_real5, start_imag5;
+    reg [3:0] shift5;
+    reg       flat5;
+
+    always @(posedge clk_core) begin
+        difference_real5 <= end_real4 - begin_real4;
+        difference_imag5 <= end_imag4 - begin_imag4;
+        if (outcome == HOLD) begin
+            start_real5 <= now_real4;
+            start_imag5 <= now_imag4;
+            shift5 <= now_shift4;
+        end else if (fresh4) begin
+            start_real5 <= key_real4;
+            start_imag5 <= key_imag4;
+            shift5 <= key_shift4;
+        end else begin
+            start_real5 <= begin_real4;
+            start_imag5 <= begin_imag4;
+            shift5 <= shared_shift4;
+        end
+        flat5 <= outcome == HOLD || fresh4;
+    end
+
+    // stage 6
+    reg [17:0] magnitude_real6, magnitude_imag6;
     reg        negative_real6, negative_imag6;
     reg [17:0] start_real6, start_imag6;
     reg [3:0]  shift6;
     reg        flat6;
-    reg [4:0]  lane6;
-    reg [2:0]  cycle6;
 
     always @(posedge clk_core) begin
-        scaled_real6 <= upper_real5 + lower_real5;
-        scaled_imag6 <= upper_imag5 + lower_imag5;
-        negative_real6 <= negative_real5;
-        negative_imag6 <= negative_imag5;
+        magnitude_real6 <= difference_real5[18] ? -difference_real5[17:0] : difference_real5[17:0];
+        magnitude_imag6 <= difference_imag5[18] ? -difference_imag5[17:0] : difference_imag5[17:0];
+        negative_real6 <= difference_real5[18];
+        negative_imag6 <= difference_imag5[18];
         start_real6 <= start_real5;
         start_imag6 <= start_imag5;
         shift6 <= shift5;
         flat6 <= flat5;
-        lane6 <= lane5;
-        cycle6 <= cycle5;
     end
 
-    // stage 6, truncate towards zero
-    wire [24:0] slope_real = negative_real6 ? -{1'b0, scaled_real6[33:10]} : {1'b0, scaled_real6[33:10]};
-    wire [24:0] slope_imag = negative_imag6 ? -{1'b0, scaled_imag6[33:10]} : {1'b0, scaled_imag6[33:10]};
+    // stage 7, 33554 = 2^15 + 2^9 + 2^8 + 2^4 + 2^1
+    reg [33:0] upper_real7, lower_real7, upper_imag7, lower_imag7;
+    reg        negative_real7, negative_imag7;
+    reg [17:0] start_real7, start_imag7;
+    reg [3:0]  shift7;
+    reg        flat7;
 
     always @(posedge clk_core) begin
-        stage_valid <= valid[6] && !reset;
-        stage_lane <= lane6;
-        stage_cycle <= cycle6;
+        upper_real7 <= ({16'd0, magnitude_real6} << 15) + ({16'd0, magnitude_real6} << 9);
+        lower_real7 <= ({16'd0, magnitude_real6} << 8) + ({16'd0, magnitude_real6} << 4)
+                     + ({16'd0, magnitude_real6} << 1);
+        upper_imag7 <= ({16'd0, magnitude_imag6} << 15) + ({16'd0, magnitude_imag6} << 9);
+        lower_imag7 <= ({16'd0, magnitude_imag6} << 8) + ({16'd0, magnitude_imag6} << 4)
+                     + ({16'd0, magnitude_imag6} << 1);
+        negative_real7 <= negative_real6;
+        negative_imag7 <= negative_imag6;
+        start_real7 <= start_real6;
+        start_imag7 <= start_imag6;
+        shift7 <= shift6;
+        flat7 <= flat6;
+    end
+
+    // stage 8
+    // The ten bits below the slope's LSB are dropped.
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [33:0] scaled_real8, scaled_imag8;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg        negative_real8, negative_imag8;
+    reg [17:0] start_real8, start_imag8;
+    reg [3:0]  shift8;
+    reg        flat8;
+
+    always @(posedge clk_core) begin
+        scaled_real8 <= upper_real7 + lower_real7;
+        scaled_imag8 <= upper_imag7 + lower_imag7;
+        negative_real8 <= negative_real7;
+        negative_imag8 <= negative_imag7;
+        start_real8 <= start_real7;
+        start_imag8 <= start_imag7;
+        shift8 <= shift7;
+        flat8 <= flat7;
+    end
+
+    // slope, truncated towards zero
+    wire [24:0] slope_real = negative_real8 ? -{1'b0, scaled_real8[33:10]} : {1'b0, scaled_real8[33:10]};
+    wire [24:0] slope_imag = negative_imag8 ? -{1'b0, scaled_imag8[33:10]} : {1'b0, scaled_imag8[33:10]};
+
+    always @(posedge clk_core) begin
+        stage_valid <= valid[8] && !reset;
+        stage_lane <= lane8;
+        stage_cycle <= cycle8;
         stage_bank <= !ramp_bank;
-        stage_start_real <= start_real6;
-        stage_start_imag <= start_imag6;
-        stage_slope_real <= flat6 ? 25'd0 : slope_real;
-        stage_slope_imag <= flat6 ? 25'd0 : slope_imag;
-        stage_shift <= shift6;
-        precompute_done <= valid[6] && !valid[5] && !read_valid && !issue_active && !reset;
+        stage_start_real <= start_real8;
+        stage_start_imag <= start_imag8;
+        stage_slope_real <= flat8 ? 25'd0 : slope_real;
+        stage_slope_imag <= flat8 ? 25'd0 : slope_imag;
+        stage_shift <= shift8;
+        precompute_done <= valid[8] && !valid[7] && !read_valid && !issue_active && !reset;
     end
 
     // register reads, registered in the tap path

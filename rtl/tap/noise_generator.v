@@ -2,7 +2,12 @@
 // The noise word carries the receiver's rounding constant 32.
 // The level in use is kept over a core reset and starts at 1.0 LSB rms.
 /* verilator lint_off PROCASSINIT */
-module noise_generator (
+module noise_generator #(
+    // multiplier site
+    parameter DSP_COLUMN = 4,
+    parameter DSP_ROW = 34,
+    parameter DSP_SLOT = 0
+) (
     input  wire        clk_core,
     input  wire        reset,
 
@@ -60,19 +65,18 @@ module noise_generator (
         if (level_load)
             level_used <= level;
 
-    // byte sums, the real one going straight to the multiplier
+    // Byte sums, the real one going straight to the multiplier and the
+    // imaginary one a cycle later. Both registers load every cycle, because
+    // the state holds still between steps, so the multiplier input needs no
+    // enable from the control.
     reg        summed;
     reg [9:0]  factor, sum_imag;
     reg        multiply_real, multiply_imag, round_imag;
 
     always @(posedge clk_core) begin
         summed <= stepping && !reset;
-        if (summed) begin
-            factor <= byte_sum(state[31:0]);
-            sum_imag <= byte_sum(state[63:32]);
-        end else if (multiply_real) begin
-            factor <= sum_imag;
-        end
+        sum_imag <= byte_sum(state[63:32]);
+        factor <= summed ? byte_sum(state[31:0]) : sum_imag;
     end
 
     // Scale, real part in the first cycle and imaginary in the second. The
@@ -82,7 +86,7 @@ module noise_generator (
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [29:0] scaled;
 
-    registered_multiplier scale (
+    registered_multiplier #(.SITE_COLUMN(DSP_COLUMN), .SITE_ROW(DSP_ROW), .SITE_SLOT(DSP_SLOT)) scale (
         .clk_core(clk_core),
         .sample({{2{factor[9]}}, factor}),
         .gain(level_used[17:0]),
@@ -97,15 +101,19 @@ module noise_generator (
     end
 
     // (z * nm + 2^(9+ns)) >> (10+ns) as in the tap lanes, plus the output
-    // rounding constant 32, which the receiver would otherwise add
+    // rounding constant 32, which the receiver would otherwise add. The shift
+    // is split around the register behind the product, whole nibbles before
+    // it and the rest in front of the rounding adder. The level cannot change
+    // between the two, because it loads only with a step.
     wire signed [19:0] coarse = {scaled[27], scaled[27:9]};
-    reg  signed [19:0] shifted;
+    reg  signed [19:0] shifted_nibbles;
+    wire signed [19:0] shifted = shifted_nibbles >>> level_used[19:18];
     reg                round_last;
     wire        [19:0] rounded = shifted + 20'd65;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk_core) begin
-        shifted <= coarse >>> level_used[21:18];
+        shifted_nibbles <= coarse >>> {level_used[21:20], 2'd0};
         round_last <= round_imag;
         if (round_imag)
             noise_real <= rounded[19:1];

@@ -68,16 +68,22 @@ module receiver_sum #(
 
     reg [ROWS_WIDTH-1:0] rows_real, rows_imag;
     reg                  rows_carry_real, rows_carry_imag;
-    reg                  rows_first, rows_last;
+    reg                  rows_last;
 
     always @(posedge clk_core) begin
         rows_real <= rows_sum(picked_real, picked_carry_real[1:0]);
         rows_imag <= rows_sum(picked_imag, picked_carry_imag[1:0]);
         rows_carry_real <= picked_carry_real[2];
         rows_carry_imag <= picked_carry_imag[2];
-        rows_first <= picked_first;
         rows_last <= picked_last;
     end
+
+    // The restart goes into every carry cell of an accumulator, so each
+    // accumulator of each receiver has a register of its own for it.
+    wire restart_real, restart_imag;
+
+    register_copy restart_real_copy (.clk_core(clk_core), .value(picked_first), .held(restart_real));
+    register_copy restart_imag_copy (.clk_core(clk_core), .value(picked_first), .held(restart_imag));
 
     // The accumulator starts from the noise, which already holds the rounding
     // constant, so the last window cycle leaves (sum + noise + 32) for the shift.
@@ -91,7 +97,7 @@ module receiver_sum #(
     reg                  total_done;
 
     select_adder #(.WIDTH(SUM_WIDTH)) accumulate_real (
-        .restart(rows_first),
+        .restart(restart_real),
         .start(start_real),
         .total(total_real),
         .addend(add_real),
@@ -100,7 +106,7 @@ module receiver_sum #(
     );
 
     select_adder #(.WIDTH(SUM_WIDTH)) accumulate_imag (
-        .restart(rows_first),
+        .restart(restart_imag),
         .start(start_imag),
         .total(total_imag),
         .addend(add_imag),
@@ -139,10 +145,15 @@ module receiver_sum #(
             word[11:0] <= high_imag ? 12'd2031 : low_imag ? -12'sd2031 : output_imag[11:0];
         end
 
-    // Saturation events. The full flag keeps the 32-bit all-ones decode out
-    // of the counter's enable.
-    wire saturated = total_done && (high_real || low_real || high_imag || low_imag);
-    reg  count_full;
+    // Saturation events. The event is registered beside the word, so the
+    // limit decode does not reach the counter's enable, and the count follows
+    // one cycle later. A clear in the cycle of the event drops the event, as
+    // it would without the register. The full flag keeps the 32-bit all-ones
+    // decode out of the enable too.
+    reg saturated, count_full;
+
+    always @(posedge clk_core)
+        saturated <= total_done && !reset && !count_clear && (high_real || low_real || high_imag || low_imag);
 
     always @(posedge clk_core)
         if (reset || count_clear) begin

@@ -1,7 +1,9 @@
 // Pipelined adder tree over the products of one DSP row, one level a cycle.
 // Every product brings its rounding bit in its lowest place. An adder takes
 // its first operand's bit as carry in and passes the second operand's bit up,
-// so the bit of the last product leaves beside the sum.
+// so the bit of the last product leaves beside the sum. A row with one input
+// more than the tree has leaves (nine lanes at 26 lanes) delays that input
+// and adds it in the top adder, so it needs no extra level.
 module row_bus #(
     parameter INPUTS = 8,
     parameter LEVELS = 3,
@@ -16,6 +18,7 @@ module row_bus #(
     localparam SUM_WIDTH = WIDTH + LEVELS;
     localparam LEAVES = 1 << LEVELS;
     localparam NODES = 2 * LEAVES - 1;
+    localparam EXTRA = INPUTS > LEAVES;
 
     // nodes of level k start at index 2 * LEAVES - 2^(LEVELS - k + 1)
     // The sign extension of the lower levels is never read.
@@ -50,7 +53,40 @@ module row_bus #(
                 wire [NODE_WIDTH-1:0] total;
                 wire                  total_carry;
 
-                if (SECOND_USED) begin : both
+                if (level == LEVELS && EXTRA) begin : three
+                    // Carry-save step first, so that the three operands and
+                    // two rounding bits take one carry chain. The free lowest
+                    // place of the shifted majority word holds one bit and the
+                    // chain's carry in the other.
+                    reg  [WIDTH:0] delayed [1:LEVELS-1];
+                    integer step;
+
+                    always @(posedge clk_core) begin
+                        delayed[1] <= products[LEAVES*(WIDTH+1) +: WIDTH+1];
+                        for (step = 2; step < LEVELS; step = step + 1)
+                            delayed[step] <= delayed[step-1];
+                    end
+
+                    wire [WIDTH:0]        extra = delayed[LEVELS-1];
+                    wire [NODE_WIDTH-1:0] first = tree[BELOW*SUM_WIDTH +: NODE_WIDTH];
+                    wire [NODE_WIDTH-1:0] second = tree[(BELOW+1)*SUM_WIDTH +: NODE_WIDTH];
+                    wire [NODE_WIDTH-1:0] third = {{LEVELS{extra[WIDTH]}}, extra[WIDTH:1]};
+                    wire [NODE_WIDTH-1:0] parity = first ^ second ^ third;
+                    wire [NODE_WIDTH-2:0] majority = (first[NODE_WIDTH-2:0] & second[NODE_WIDTH-2:0])
+                                                   | (first[NODE_WIDTH-2:0] & third[NODE_WIDTH-2:0])
+                                                   | (second[NODE_WIDTH-2:0] & third[NODE_WIDTH-2:0]);
+                    reg  [NODE_WIDTH-1:0] value;
+                    reg                   value_carry;
+
+                    always @(posedge clk_core) begin
+                        value <= parity + {majority, tree_carry[BELOW]}
+                                 + {{(NODE_WIDTH-1){1'b0}}, extra[0]};
+                        value_carry <= tree_carry[BELOW+1];
+                    end
+
+                    assign total = value;
+                    assign total_carry = value_carry;
+                end else if (SECOND_USED) begin : both
                     wire [NODE_WIDTH-1:0] first = tree[BELOW*SUM_WIDTH +: NODE_WIDTH];
                     wire [NODE_WIDTH-1:0] second = tree[(BELOW+1)*SUM_WIDTH +: NODE_WIDTH];
                     reg  [NODE_WIDTH-1:0] value;

@@ -8,7 +8,10 @@
 // staging) take their value at configuration instead.
 /* verilator lint_off PROCASSINIT */
 module tap_lane #(
-    parameter LANE = 0
+    parameter LANE = 0,
+    // first column and the row of the lane's four multiplier sites
+    parameter DSP_COLUMN = 22,
+    parameter DSP_ROW = 10
 ) (
     input  wire        clk_core,
     input  wire        reset,
@@ -38,7 +41,6 @@ module tap_lane #(
     input  wire        entry_left,
     input  wire        entry_right,
     input  wire        entry_new,
-    input  wire        flag_bank,
     output wire [5:0]  new_flags,
 
     // products in the sum format with one more bit below, the rounding bit
@@ -83,14 +85,11 @@ module tap_lane #(
         end
     endgenerate
 
-    assign new_flags = flag_bank ? slot_new[11:6] : slot_new[5:0];
-
-    // Window state. Every lane keeps its own copy so that the memory read
-    // addresses are not one net spread over three DSP rows, and keep stops
-    // synthesis from merging the copies again.
+    // Window state. Every lane keeps its own copy so that no register drives
+    // all three DSP rows, and keep stops synthesis from merging the copies.
     reg [23:0] sample;
     reg [2:0]  window_cycle;
-    reg        window_boundary, window_live, ramp_bank;
+    reg        window_boundary, window_live, ramp_bank, shift_bank, start_bank;
     reg        table_bank = 1'b0;
 
     (* keep *)
@@ -101,10 +100,14 @@ module tap_lane #(
             window_boundary <= 1'b0;
             window_live <= 1'b0;
             ramp_bank <= 1'b0;
+            shift_bank <= 1'b0;
+            start_bank <= 1'b0;
         end else if (boundary_start) begin
             window_boundary <= 1'b1;
             window_live <= 1'b1;
             ramp_bank <= !ramp_bank;
+            shift_bank <= !shift_bank;
+            start_bank <= !start_bank;
         end else if (lane_cycle == 3'd0) begin
             window_boundary <= 1'b0;
         end
@@ -112,19 +115,42 @@ module tap_lane #(
             table_bank <= !table_bank;
     end
 
-    // slot state memories
+    // new flags of the shadow bank, the one the table bank does not point to
+    assign new_flags = table_bank ? slot_new[5:0] : slot_new[11:6];
+
+    // Slot state memories. The ramp is kept as three RAMs, start, slope and
+    // shift, so that each has its own read address.
     reg [67:0] accumulator [0:7];
-    reg [89:0] ramp [0:15];
+    reg [35:0] ramp_start [0:15];
+    reg [49:0] ramp_slope [0:15];
+    reg [3:0]  ramp_shift [0:15];
 
     always @(posedge clk_core)
-        if (stage_valid && stage_lane == LANE_INDEX)
-            ramp[{stage_bank, stage_cycle}] <= {stage_start_real, stage_start_imag,
-                                                stage_slope_real, stage_slope_imag, stage_shift};
+        if (stage_valid && stage_lane == LANE_INDEX) begin
+            ramp_start[{stage_bank, stage_cycle}] <= {stage_start_real, stage_start_imag};
+            ramp_slope[{stage_bank, stage_cycle}] <= {stage_slope_real, stage_slope_imag};
+            ramp_shift[{stage_bank, stage_cycle}] <= stage_shift;
+        end
 
-    wire [67:0] accumulator_read = accumulator[window_cycle];
-    wire [89:0] ramp_read = ramp[{ramp_bank, window_cycle}];
-    wire [17:0] start_real = ramp_read[89:72];
-    wire [17:0] start_imag = ramp_read[71:54];
+    // Each RAM gets its own copy of the window cycle as read address, because
+    // one register cannot reach 40 LUT RAMs and the multiplier inputs behind
+    // them within a cycle. The shift and start RAMs also have their own bank
+    // bit. A plain register here would be folded into the RAM's read port and
+    // rebuilt behind it, and the rebuilt registers of all lanes merged into
+    // one, so the copies are register_copy instances.
+    wire [2:0] accumulator_cycle, start_cycle, slope_cycle, shift_cycle;
+
+    register_copy #(.WIDTH(3)) accumulator_address (.clk_core(clk_core), .value(lane_cycle), .held(accumulator_cycle));
+    register_copy #(.WIDTH(3)) start_address (.clk_core(clk_core), .value(lane_cycle), .held(start_cycle));
+    register_copy #(.WIDTH(3)) slope_address (.clk_core(clk_core), .value(lane_cycle), .held(slope_cycle));
+    register_copy #(.WIDTH(3)) shift_address (.clk_core(clk_core), .value(lane_cycle), .held(shift_cycle));
+
+    wire [67:0] accumulator_read = accumulator[accumulator_cycle];
+    wire [35:0] start_read = ramp_start[{start_bank, start_cycle}];
+    wire [49:0] slope_read = ramp_slope[{ramp_bank, slope_cycle}];
+    wire [3:0]  shift_read = ramp_shift[{shift_bank, shift_cycle}];
+    wire [17:0] start_real = start_read[35:18];
+    wire [17:0] start_imag = start_read[17:0];
 
     // Gain select. The accumulator register is zero until the first boundary
     // window and is not written back then, and so is the gain register in
@@ -152,9 +178,9 @@ module tap_lane #(
             gain_accumulator_real <= accumulator_read[67:34];
             gain_accumulator_imag <= accumulator_read[33:0];
         end
-        gain_slope_real <= ramp_read[53:29];
-        gain_slope_imag <= ramp_read[28:4];
-        gain_shift <= ramp_read[3:2];
+        gain_slope_real <= slope_read[49:25];
+        gain_slope_imag <= slope_read[24:0];
+        gain_shift <= shift_read[3:2];
         gain_left <= left_now[window_cycle];
         gain_right <= right_now[window_cycle];
     end
@@ -170,7 +196,7 @@ module tap_lane #(
     // Multiply. The multipliers take the sample times 2^(3 - s mod 4), so
     // that the shift after them moves by whole multiples of four. Their input
     // registers sit in parallel with the gain registers above.
-    wire [1:0]         fine_shift = ramp_read[1:0];
+    wire [1:0]         fine_shift = shift_read[1:0];
     wire signed [14:0] sample_real = $signed({sample[23:12], 3'd0}) >>> fine_shift;
     wire signed [14:0] sample_imag = $signed({sample[11:0], 3'd0}) >>> fine_shift;
     wire signed [17:0] mantissa_real = window_boundary ? start_real : accumulator_read[67:50];
@@ -180,13 +206,18 @@ module tap_lane #(
     reg  [1:0] product_shift;
     reg        product_left, product_right;
 
-    registered_multiplier #(.SAMPLE_WIDTH(15), .INPUT_REGISTERS(1)) multiply_rr (
+    // The two products of each combined part sit side by side.
+    registered_multiplier #(.SAMPLE_WIDTH(15), .INPUT_REGISTERS(1),
+                            .SITE_COLUMN(DSP_COLUMN), .SITE_ROW(DSP_ROW), .SITE_SLOT(0)) multiply_rr (
         .clk_core(clk_core), .sample(sample_real), .gain(mantissa_real), .clear(!window_live), .product(product_rr));
-    registered_multiplier #(.SAMPLE_WIDTH(15), .INPUT_REGISTERS(1)) multiply_ii (
+    registered_multiplier #(.SAMPLE_WIDTH(15), .INPUT_REGISTERS(1),
+                            .SITE_COLUMN(DSP_COLUMN + 1), .SITE_ROW(DSP_ROW), .SITE_SLOT(1)) multiply_ii (
         .clk_core(clk_core), .sample(sample_imag), .gain(mantissa_imag), .clear(!window_live), .product(product_ii));
-    registered_multiplier #(.SAMPLE_WIDTH(15), .INPUT_REGISTERS(1)) multiply_ri (
+    registered_multiplier #(.SAMPLE_WIDTH(15), .INPUT_REGISTERS(1),
+                            .SITE_COLUMN(DSP_COLUMN + 4), .SITE_ROW(DSP_ROW), .SITE_SLOT(4)) multiply_ri (
         .clk_core(clk_core), .sample(sample_real), .gain(mantissa_imag), .clear(!window_live), .product(product_ri));
-    registered_multiplier #(.SAMPLE_WIDTH(15), .INPUT_REGISTERS(1)) multiply_ir (
+    registered_multiplier #(.SAMPLE_WIDTH(15), .INPUT_REGISTERS(1),
+                            .SITE_COLUMN(DSP_COLUMN + 5), .SITE_ROW(DSP_ROW), .SITE_SLOT(5)) multiply_ir (
         .clk_core(clk_core), .sample(sample_imag), .gain(mantissa_real), .clear(!window_live), .product(product_ir));
 
     always @(posedge clk_core) begin
@@ -233,7 +264,13 @@ endmodule
 /* verilator lint_off DECLFILENAME */
 module registered_multiplier #(
     parameter SAMPLE_WIDTH = 12,
-    parameter INPUT_REGISTERS = 0
+    parameter INPUT_REGISTERS = 0,
+    // MULT18X18D site, X column, Y row and slot within the tile
+    /* verilator lint_off UNUSEDPARAM */
+    parameter SITE_COLUMN = 4,
+    parameter SITE_ROW = 10,
+    parameter SITE_SLOT = 0
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire                            clk_core,
     input  wire signed [SAMPLE_WIDTH-1:0]  sample,
@@ -254,6 +291,9 @@ module registered_multiplier #(
     wire [17:0] sample_wide = {{(18-SAMPLE_WIDTH){sample[SAMPLE_WIDTH-1]}}, sample};
     wire [35:0] result;
 
+    // Fixed site. Left to the placer, the four multipliers of one lane end
+    // up tens of columns apart, and the routes to them fail timing.
+    (* BEL = $sformatf("X%0d/Y%0d/MULT18_%0d", SITE_COLUMN, SITE_ROW, SITE_SLOT) *)
     MULT18X18D #(
         .REG_INPUTA_CLK(INPUT_CLOCK),
         .REG_INPUTA_CE("CE0"),
@@ -312,5 +352,22 @@ module registered_multiplier #(
 
     assign product = held;
 `endif
+
+endmodule
+
+// Register copy that synthesis keeps. Yosys still merged equal registers
+// that had a keep attribute, and it folds a plain register into a LUT RAM
+// read port, but it does neither across a module whose hierarchy is kept.
+(* keep_hierarchy *)
+module register_copy #(
+    parameter WIDTH = 1
+) (
+    input  wire             clk_core,
+    input  wire [WIDTH-1:0] value,
+    output reg  [WIDTH-1:0] held
+);
+
+    always @(posedge clk_core)
+        held <= value;
 
 endmodule

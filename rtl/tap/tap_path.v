@@ -45,7 +45,9 @@ module tap_path #(
     localparam ROW0_LANES = ROW1_START;
     localparam ROW1_LANES = ROW2_START - ROW1_START;
     localparam ROW2_LANES = LANES - ROW2_START;
-    localparam LEVELS = ROW0_LANES > 8 ? 4 : ROW0_LANES > 4 ? 3 : 2;
+    // A bus takes one input beyond its tree's leaves in the top adder, so nine
+    // lanes a row need no more levels than eight.
+    localparam LEVELS = ROW0_LANES > 9 ? 4 : ROW0_LANES > 5 ? 3 : 2;
     localparam PRODUCT_WIDTH = 21;
     localparam BUS_WIDTH = PRODUCT_WIDTH + LEVELS;
 
@@ -75,12 +77,15 @@ module tap_path #(
 
     // The boundary window is announced by the last cycle of the window before
     // it, so that every lane gets boundary_start straight from a register.
-    reg        boundary_start;
+    // The sample compare is made in window cycle 2 of that window.
+    reg        boundary_start, boundary_due;
     reg [31:0] boundary_previous;
-    wire       boundary_next = lane_cycle == 3'd5 && boundary_ready && lane_sample_index == boundary_previous;
+    wire       boundary_next = lane_cycle == 3'd5 && boundary_ready && boundary_due;
 
     always @(posedge clk_core) begin
         boundary_previous <= boundary_sample - 32'd1;
+        if (lane_cycle == 3'd2)
+            boundary_due <= lane_sample_index == boundary_previous;
         if (reset)
             boundary_start <= 1'b0;
         else
@@ -156,28 +161,31 @@ module tap_path #(
         entry1_data <= bus_write_data[5:0];
     end
 
-    // Lane, window cycle and DSP row of every slot, as a table in LUTs
-    wire [9:0] slot_places [0:255];
+    // Window cycle of every slot (also one-hot) and its lane, as tables in
+    // LUTs. The lane is only needed a cycle later, so it gets a table of its
+    // own there. A slot beyond the table is never written.
+    wire [8:0] slot_cycles [0:255];
+    wire [4:0] slot_lanes [0:255];
 
     genvar slot;
     generate
         for (slot = 0; slot < 256; slot = slot + 1) begin : place_table
             localparam integer LANE_OF = slot < SLOTS ? slot / 6 : 0;
-            localparam integer CYCLE_OF = slot < SLOTS ? slot % 6 : 0;
-            localparam integer ROW_OF = LANE_OF >= ROW2_START ? 2 : LANE_OF >= ROW1_START ? 1 : 0;
+            localparam integer CYCLE_OF = slot % 6;
             localparam [4:0] LANE_BITS = LANE_OF[4:0];
             localparam [2:0] CYCLE_BITS = CYCLE_OF[2:0];
-            localparam [1:0] ROW_BITS = ROW_OF[1:0];
+            localparam [5:0] CYCLE_HOT = 6'd1 << CYCLE_OF;
 
-            assign slot_places[slot] = {ROW_BITS, LANE_BITS, CYCLE_BITS};
+            assign slot_cycles[slot] = {CYCLE_HOT, CYCLE_BITS};
+            assign slot_lanes[slot] = LANE_BITS;
         end
     endgenerate
 
     reg        entry2_valid, entry2_clear, entry2_tagged;
     reg        entry2_enable, entry2_right, entry2_new, entry2_bank;
-    reg [1:0]  entry2_row;
-    reg [4:0]  entry2_lane;
+    reg [7:0]  entry2_slot;
     reg [2:0]  entry2_cycle, entry2_tag;
+    reg [5:0]  entry2_hot;
 
     wire [3:0] entry1_receiver = entry1_data[5:2];
     wire       entry1_right = entry1_receiver >= 4'd5;
@@ -191,25 +199,40 @@ module tap_path #(
         entry2_right <= entry1_right;
         entry2_new <= entry1_data[1];
         entry2_bank <= shadow_bank;
-        {entry2_row, entry2_lane, entry2_cycle} <= slot_places[entry1_slot];
+        entry2_slot <= entry1_slot;
+        {entry2_hot, entry2_cycle} <= slot_cycles[entry1_slot];
         entry2_tag <= entry1_right ? entry1_receiver[2:0] - 3'd5 : entry1_receiver[2:0];
     end
 
-    // Bus tags, one group of 16 entries (valid, receiver) per row and side,
-    // indexed by {bank, window cycle}. The lookup takes the place within
-    // each group in one cycle and the group in the next.
+    // Bus tags, one group per row and side. The receiver numbers of a group
+    // are 16 entries indexed by {bank, window cycle}, and its valid bits are
+    // 12, bank times 6 plus window cycle. The lookup compares the entry with
+    // its place in every group in one cycle and picks the group in the next.
+    localparam integer ROW1_SLOT_VALUE = 6 * ROW1_START;
+    localparam integer ROW2_SLOT_VALUE = 6 * ROW2_START;
+    localparam [7:0] ROW1_SLOT = ROW1_SLOT_VALUE[7:0];
+    localparam [7:0] ROW2_SLOT = ROW2_SLOT_VALUE[7:0];
+
+    wire [1:0]   entry2_row = entry2_slot >= ROW2_SLOT ? 2'd2 : entry2_slot >= ROW1_SLOT ? 2'd1 : 2'd0;
     wire [2:0]   entry2_group = {entry2_row, entry2_right};
     wire [23:0]  tags;
     wire [2:0]   mask_cycle, early_cycle;
     wire         early_bank;
-    reg  [23:0]  group_current;
+    reg  [5:0]   group_clash;
     reg  [1:0]   table_error_bus = 2'd0;
 
     reg        entry3_valid, entry3_clear, entry3_tagged;
     reg        entry3_enable, entry3_right, entry3_new, entry3_bank;
     reg [4:0]  entry3_lane;
     reg [2:0]  entry3_cycle, entry3_tag, entry3_group;
+    reg [5:0]  entry3_hit, entry3_candidate;
     reg [11:0] entry3_select;
+
+    // An entry that follows its predecessor directly has read the tags one
+    // cycle too early, so a tag written or cleared by the predecessor is
+    // taken from the write itself. The place and tag compares with the
+    // predecessor are made while it is still in this stage.
+    reg        written, wiped, repeat_place, repeat_bank, repeat_differs;
 
     always @(posedge clk_core) begin
         entry3_valid <= entry2_valid;
@@ -219,64 +242,62 @@ module tap_path #(
         entry3_right <= entry2_right;
         entry3_new <= entry2_new;
         entry3_bank <= entry2_bank;
-        entry3_lane <= entry2_lane;
+        entry3_lane <= slot_lanes[entry2_slot];
         entry3_cycle <= entry2_cycle;
         entry3_tag <= entry2_tag;
         entry3_group <= entry2_group;
+        entry3_hit <= 6'd1 << entry2_group;
+        entry3_candidate <= entry2_tagged ? 6'd1 << entry2_group : 6'd0;
         entry3_select <= entry2_bank ? {6'd1 << entry2_cycle, 6'd0} : {6'd0, 6'd1 << entry2_cycle};
+        repeat_place <= entry2_group == entry3_group && entry2_bank == entry3_bank && entry2_cycle == entry3_cycle;
+        repeat_bank <= entry2_bank == entry3_bank;
+        repeat_differs <= entry2_tag != entry3_tag;
     end
 
-    // A tag written or cleared by the entry just before was read too early,
-    // so its new value is taken from the write itself.
-    reg        written, wiped, written_bank;
-    reg [2:0]  written_tag, written_group, written_cycle;
-
-    wire [3:0] looked_up = group_current[entry3_group*4 +: 4];
-    wire       same_place = written && written_group == entry3_group && written_bank == entry3_bank
-                            && written_cycle == entry3_cycle;
-    wire       same_bank = wiped && written_bank == entry3_bank;
-    wire [3:0] entry3_current = same_place ? {1'b1, written_tag} : same_bank ? 4'd0 : looked_up;
-    wire       entry3_clash = entry3_current[3] && entry3_current[2:0] != entry3_tag;
-    wire       tag_write = entry3_tagged && !entry3_clash;
+    // The tag write is decoded per group from the group's own compare, so
+    // that it does not wait for the pick among the six groups.
+    wire       forwarded = written && repeat_place;
+    wire       cleared = wiped && repeat_bank;
+    wire       entry3_clash = forwarded ? repeat_differs : !cleared && (group_clash & entry3_hit) != 6'd0;
+    wire [5:0] write_group = entry3_candidate & (forwarded ? {6{!repeat_differs}} : {6{cleared}} | ~group_clash);
+    wire       tag_write = write_group != 6'd0;
 
     always @(posedge clk_core) begin
         written <= tag_write;
         wiped <= entry3_clear;
-        written_bank <= entry3_bank;
-        written_tag <= entry3_tag;
-        written_group <= entry3_group;
-        written_cycle <= entry3_cycle;
     end
 
     // The receiver numbers sit in LUT RAM, which gives both reads their
     // multiplexer. The valid bits stay in flip-flops so that a table clear
-    // takes one cycle.
+    // takes one cycle. The lookup reads the valid bits of the shadow bank
+    // from a register copy, one cycle behind, and a write or clear that the
+    // copy misses is the predecessor's, which the forwarding covers.
     genvar group;
     generate
         for (group = 0; group < 6; group = group + 1) begin : tag_group
-            localparam [2:0] GROUP = group;
-
-            reg [15:0] tag_valid = 16'd0;
+            reg [11:0] tag_valid = 12'd0;
+            reg [5:0]  shadow_valid = 6'd0;
             reg [2:0]  tag_receiver [0:15];
-            wire       write_here = tag_write && entry3_group == GROUP;
+            wire       write_here = write_group[group];
+            wire [5:0] early_valid = early_bank ? tag_valid[11:6] : tag_valid[5:0];
 
             always @(posedge clk_core) begin
                 if (entry3_clear && entry3_bank)
-                    tag_valid[15:8] <= 8'd0;
+                    tag_valid[11:6] <= 6'd0;
                 else if (entry3_clear)
-                    tag_valid[7:0] <= 8'd0;
+                    tag_valid[5:0] <= 6'd0;
                 else if (write_here)
-                    tag_valid[{entry3_bank, entry3_cycle}] <= 1'b1;
+                    tag_valid <= tag_valid | entry3_select;
                 if (write_here)
                     tag_receiver[{entry3_bank, entry3_cycle}] <= entry3_tag;
+                shadow_valid <= shadow_bank ? tag_valid[11:6] : tag_valid[5:0];
             end
 
             always @(posedge clk_core)
-                group_current[group*4 +: 4] <= {tag_valid[{entry2_bank, entry2_cycle}],
-                                                tag_receiver[{entry2_bank, entry2_cycle}]};
+                group_clash[group] <= (shadow_valid & entry2_hot) != 6'd0
+                                      && tag_receiver[{entry2_bank, entry2_cycle}] != entry2_tag;
 
-            assign tags[group*4 +: 4] = {tag_valid[{early_bank, early_cycle}],
-                                         tag_receiver[{early_bank, early_cycle}]};
+            assign tags[group*4 +: 4] = {early_valid[early_cycle], tag_receiver[{early_bank, early_cycle}]};
         end
     endgenerate
 
@@ -290,46 +311,50 @@ module tap_path #(
 
     assign shadow_conflict = table_error_bus[shadow_bank];
 
-    reg        entry_valid, entry_left, entry_right, entry_new;
-    reg [1:0]  entry_clear;
-    reg [11:0] entry_select;
-    reg [4:0]  entry_lane;
-
-    always @(posedge clk_core) begin
-        entry_valid <= entry3_valid;
-        entry_clear <= entry3_clear ? {entry3_bank, !entry3_bank} : 2'b00;
-        entry_select <= entry3_select;
-        entry_lane <= entry3_lane;
-        entry_left <= entry3_enable && !entry3_right;
-        entry_right <= entry3_enable && entry3_right;
-        entry_new <= entry3_new;
-    end
-
-    // One copy of the boundary and the staging per DSP row, so that no
-    // register drives all three rows. The staging copy is one cycle late,
-    // which the boundary never sees because the ramps are ready long before.
+    // One copy of the boundary, the staging and the slot entry per DSP row,
+    // so that no register drives all three rows. The staging copy is one
+    // cycle late, which the boundary never sees because the ramps are ready
+    // long before.
     localparam STAGE_WIDTH = 100;
+    localparam ENTRY_WIDTH = 23;
+
+    wire [ENTRY_WIDTH-1:0] entry_bundle = {entry3_valid, entry3_clear && entry3_bank, entry3_clear && !entry3_bank,
+                                           entry3_select, entry3_lane, entry3_enable && !entry3_right,
+                                           entry3_enable && entry3_right, entry3_new};
+    wire [3*ENTRY_WIDTH-1:0] row_entry;
 
     wire [STAGE_WIDTH-1:0] stage_bundle = {stage_valid, stage_lane, stage_cycle, stage_bank,
                                            stage_start_real, stage_start_imag,
                                            stage_slope_real, stage_slope_imag, stage_shift};
-    reg  [3*STAGE_WIDTH-1:0] row_stage;
-    reg  [2:0]               row_boundary_start, row_boundary_commit;
+    wire [3*STAGE_WIDTH-1:0] row_stage;
+    wire [2:0]               row_boundary_start, row_boundary_commit;
 
     genvar copy;
     generate
         for (copy = 0; copy < 3; copy = copy + 1) begin : row_copy
-            (* keep *)
-            always @(posedge clk_core) begin
-                row_stage[copy*STAGE_WIDTH +: STAGE_WIDTH] <= stage_bundle;
-                row_boundary_commit[copy] <= boundary_commit;
-                if (reset)
-                    row_boundary_start[copy] <= 1'b0;
-                else
-                    row_boundary_start[copy] <= boundary_next && !boundary_start;
-            end
+            register_copy #(.WIDTH(STAGE_WIDTH + ENTRY_WIDTH + 2)) row_register (
+                .clk_core(clk_core),
+                .value({stage_bundle, entry_bundle, boundary_commit, boundary_next && !boundary_start && !reset}),
+                .held({row_stage[copy*STAGE_WIDTH +: STAGE_WIDTH], row_entry[copy*ENTRY_WIDTH +: ENTRY_WIDTH],
+                       row_boundary_commit[copy], row_boundary_start[copy]})
+            );
         end
     endgenerate
+
+    // Multiplier floorplan. Each DSP row of the device has 13 groups of four
+    // MULT18X18D sites. A lane takes one group in its own row, from group 2
+    // on, and the noise multipliers take the outer groups of the middle row,
+    // receivers 0 to 4 on the left and 5 to 9 on the right, next to their
+    // node ports.
+    function integer dsp_column;
+        input integer group_index;
+        dsp_column = 4 + 9 * group_index + (group_index >= 7 ? 2 : 0);
+    endfunction
+
+    function integer dsp_row;
+        input integer row_index;
+        dsp_row = 10 + 24 * row_index;
+    endfunction
 
     // lanes
     localparam LANE_WIDTH = PRODUCT_WIDTH + 1;
@@ -341,9 +366,11 @@ module tap_path #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : tap
             localparam ROW = lane >= ROW2_START ? 2 : lane >= ROW1_START ? 1 : 0;
+            localparam PLACE = lane - (ROW == 2 ? ROW2_START : ROW == 1 ? ROW1_START : 0);
             wire [STAGE_WIDTH-1:0] staged = row_stage[ROW*STAGE_WIDTH +: STAGE_WIDTH];
+            wire [ENTRY_WIDTH-1:0] entry = row_entry[ROW*ENTRY_WIDTH +: ENTRY_WIDTH];
 
-            tap_lane #(.LANE(lane)) lane_unit (
+            tap_lane #(.LANE(lane), .DSP_COLUMN(dsp_column(2 + PLACE)), .DSP_ROW(dsp_row(ROW))) lane_unit (
                 .clk_core(clk_core),
                 .reset(reset),
                 .lane_sample(lane_sample[lane*24 +: 24]),
@@ -359,14 +386,13 @@ module tap_path #(
                 .stage_slope_real(staged[53:29]),
                 .stage_slope_imag(staged[28:4]),
                 .stage_shift(staged[3:0]),
-                .entry_valid(entry_valid),
-                .entry_lane(entry_lane),
-                .entry_select(entry_select),
-                .entry_clear(entry_clear),
-                .entry_left(entry_left),
-                .entry_right(entry_right),
-                .entry_new(entry_new),
-                .flag_bank(shadow_bank),
+                .entry_valid(entry[22]),
+                .entry_clear(entry[21:20]),
+                .entry_select(entry[19:8]),
+                .entry_lane(entry[7:3]),
+                .entry_left(entry[2]),
+                .entry_right(entry[1]),
+                .entry_new(entry[0]),
                 .new_flags(new_flags[lane*6 +: 6]),
                 .left_real(left_real[lane*LANE_WIDTH +: LANE_WIDTH]),
                 .left_imag(left_imag[lane*LANE_WIDTH +: LANE_WIDTH]),
@@ -376,9 +402,12 @@ module tap_path #(
         end
     endgenerate
 
-    // new flag query, window cycle in the lanes' own rows first, then the lane
+    // New flag query: the window cycle in the lanes' own rows first, then the
+    // lane within its group of eight, then the group.
     reg [LANES-1:0] query_flags;
-    reg [4:0]       query_lane_held;
+    reg [3:0]  query_group;
+    reg [4:0]  query_lane_held;
+    reg [1:0]  query_group_held;
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : query
@@ -389,9 +418,15 @@ module tap_path #(
         end
     endgenerate
 
+    wire [31:0] query_padded = {{(32-LANES){1'b0}}, query_flags};
+    integer     group_index;
+
     always @(posedge clk_core) begin
         query_lane_held <= query_lane;
-        query_new <= query_flags[query_lane_held];
+        for (group_index = 0; group_index < 4; group_index = group_index + 1)
+            query_group[group_index] <= query_padded[{group_index[1:0], query_lane_held[2:0]}];
+        query_group_held <= query_lane_held[4:3];
+        query_new <= query_group[query_group_held];
     end
 
     // row buses, row 0 first in each vector
@@ -571,7 +606,12 @@ module tap_path #(
 
             wire [18:0] noise_real, noise_imag;
 
-            noise_generator noise (
+            localparam NOISE_PLACE = receiver % 5;
+            localparam NOISE_GROUP = receiver < 5 ? (NOISE_PLACE == 4 ? 1 : 0) : (NOISE_PLACE == 4 ? 11 : 12);
+            localparam NOISE_SLOT = NOISE_PLACE == 4 ? 0 : NOISE_PLACE < 2 ? NOISE_PLACE : NOISE_PLACE + 2;
+
+            noise_generator #(.DSP_COLUMN(dsp_column(NOISE_GROUP) + NOISE_SLOT), .DSP_ROW(dsp_row(1)),
+                              .DSP_SLOT(NOISE_SLOT)) noise (
                 .clk_core(clk_core),
                 .reset(reset),
                 .step(noise_step),

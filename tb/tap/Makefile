@@ -5,7 +5,7 @@ RTL := $(addprefix $(ROOT)/rtl/tap/,tap_lane.v row_bus.v receiver_sum.v noise_ge
 LANES ?= 24
 FAULTS := round noise offset level slope late newflag saturate hand clearerror
 
-.PHONY: test faults equiv lint synth clean
+.PHONY: test faults equiv lint synth clean ooc
 
 test: $(BUILD)/obj_$(LANES)/Vtap_path
 	$<
@@ -56,10 +56,13 @@ clean:
 	rm -rf $(BUILD)
 
 # Out-of-context place and route of one module at 160 MHz, for example
-#   make ooc TOP=row_bus PARAMS="-set INPUTS 9 -set LEVELS 4" NAME=row_bus9
+#   make ooc TOP=row_bus PARAMS="-set INPUTS 9 -set LEVELS 3" NAME=row_bus9
+# Seeds can run side by side, each in its own folder:
+#   make ooc SEED=1 & make ooc SEED=2
 TOP ?= tap_path
 PARAMS ?= -set LANES $(LANES)
-NAME ?= $(TOP)_$(LANES)
+SEED ?= 1
+NAME ?= $(TOP)_$(LANES)_seed$(SEED)
 OOC := $(BUILD)/ooc_$(NAME)
 
 ooc:
@@ -67,6 +70,7 @@ ooc:
 	yosys -q -l $(OOC)/yosys.log -p "read_verilog $(RTL); chparam $(PARAMS) $(TOP); \
 	  synth_ecp5 -top $(TOP) -nowidelut -json $(OOC)/netlist.json; tee -o $(OOC)/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 160 \
-	  --placer static --json $(OOC)/netlist.json --report $(OOC)/report.json \
+	  --placer static --seed $(SEED) --json $(OOC)/netlist.json --report $(OOC)/report.json \
+	  --sdf $(OOC)/routed.sdf --write $(OOC)/routed.json \
 	  --log $(OOC)/nextpnr.log > /dev/null 2>&1
 	grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|MULT18|DP16KD|TRELLIS_RAMW" $(OOC)/nextpnr.log | tail -8

@@ -5,6 +5,8 @@ routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8
 --out-of-context --freq 160 --placer static` (target 160 MHz for the 120 MHz
 clk_core). The commands are the `ooc` target of `tb/tap/Makefile`, for
 example `make -C tb/tap ooc TOP=tap_lane PARAMS="-set LANE 3" NAME=tap_lane`.
+Runs from v8 on set the seed explicitly (`SEED=1`, `SEED=2`, two runs side by
+side), and the target also writes the routed netlist and SDF.
 
 ## One tap lane and one row bus
 
@@ -170,25 +172,146 @@ cycle (-1.6 ns), the lane gain into the MULT18X18D (-1.3 ns, removed in v7
 by the input registers), the noise product into its shifter (-1.0 ns) and
 the lane shifter (-0.9 ns, two levels shorter in v7).
 
+## Floorplan, read addresses and retiming (v8 to v14)
+
+The RTL at the start of this work (v7) routed for the first time at 109.1
+and 118.9 MHz on seeds 1 and 2. Grouping the failing endpoints from the
+routed SDF (with a script outside the project, built on `tools/sta`) showed
+two causes that no register retiming could fix.
+
+```
+v7 seed 1  TRELLIS_COMB 26190  TRELLIS_FF 18260  TRELLIS_RAMW 1015  MULT18X18D 106  DP16KD 7
+ERROR: Max frequency for clock 'clk_core': 109.08 MHz (FAIL at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source tap[6].lane_unit.window_cycle_TRELLIS_FF_Q.Q
+Info:      logic  0.18  4.28 Source tap[18].lane_unit.accumulator.0.8$DPRAM_COMB0.F
+Info:      logic  0.18  4.99 Source tap[18].lane_unit.multiply_ii.gain_LUT4_Z_9.F
+Info:      setup  0.04  9.17 Source tap[18].lane_unit.multiply_ii.multiplier.B16
+Info: 0.80 ns logic, 8.37 ns routing
+```
+
+The window cycle of lane 6 addresses the accumulator RAM of lane 18. Yosys
+had folded each lane's address register into the LUT RAM read ports,
+rebuilt it behind them and merged the rebuilt registers of all lanes, so
+three flip-flops drove the read addresses of 431 LUT RAMs each, across the
+device, in spite of the keep attribute on the lanes' window registers. The
+lanes' read addresses are now `register_copy` instances, a module whose
+hierarchy is kept, one per RAM. The same module now holds the copies per
+DSP row and the receivers' restart, which yosys had also merged (one
+`rows_first` flip-flop fed the carry cells of all ten receivers).
+
+The placer also put the four multipliers of a lane up to 50 columns apart
+along a DSP row, and in seed 2 lanes 1 to 3 in another row than lane 0.
+Every MULT18X18D now has a fixed site from the lane's DSP row and place in
+it (`doc/notes/tap.rst` gives the rule). That also cut the wire length after
+placement on seed 1 from 260,554 (v7) to 161,336 (v8).
+
+The remaining groups were fixed with registers that leave every result bit
+and the cycle of every output word unchanged:
+
+- Decision: the `sample_index` compare is registered and the snapshot taken
+  a cycle later from copies of the values in the strobe cycle. The queue
+  walk is a pipeline of five fixed steps instead of a loop over the queue
+  head plus the scan count.
+- Queue: the entry of an accepted push is written one cycle later, and the
+  copy's slot counter returns to zero at the end of a copy instead of on the
+  push.
+- Tag lookup: the first cycle compares the entry with its place in all six
+  groups, against a one-cycle-old copy of the shadow bank's valid bits, and
+  the second decodes each group's write from its own compare. The slot's
+  row and lane come a cycle later than its window cycle.
+- New-flag query: three cycles instead of two, the lane within its group of
+  eight and then the group.
+- Ramp precompute: ten stages instead of seven, and the boundary compares
+  of the queue places over two cycles, split into bytes (yosys otherwise
+  derives the equality from the carry chain of the less-than compare).
+- Noise: the shift by `ns` is split around the register behind the product,
+  and the multiplier input loads every cycle instead of through an enable.
+- Receiver: the saturation event is registered, so the count follows the
+  word by one cycle.
+- Lanes: the ramp RAM is split into start, slope and shift RAMs, each with
+  its own read address. The boundary window's sample compare is made in
+  window cycle 2.
+
+| Run | COMB | FF | Seed 1 (MHz) | Seed 2 (MHz) | Worst group left |
+|---|---|---|---|---|---|
+| v7, start | 26,190 | 18,260 | 109.1 | 118.9 | lane read address into the multipliers, saturation counter enable, queue scan |
+| v8, multiplier sites, decision, tag lookup, precompute stages, noise shift, saturation | 26,238 | 18,483 | 129.8 | 121.2 | lane read address into the multipliers |
+| v9, queue entry after the push, entry copies per row, ramp RAM split with plain address copies | 26,272 | 18,848 | 148.0 | 142.3 | the same, the copies were merged again |
+| v10, address copies kept, query in three cycles | 26,226 | 18,922 | 159.5 | 155.3 | tag valid bits into the lookup compare |
+| v11, valid bit copy, boundary compare, noise input | 26,287 | 18,941 | 158.1 | 159.0 | slot table, tag write |
+| v13, slot table split, tag write per group, kept copies | 26,152 | 18,971 | 174.1 | 159.0 | queue boundary equality |
+| v14, equality in bytes | 26,144 | 19,004 | 174.8 | 168.9 | block RAM output of the gain ring into the copy register |
+
+Every run has RAMW 1,015, 106 MULT18X18D and 7 DP16KD. v12 was stopped in
+synthesis, because the copy counter change came after its start. v14 is the
+RTL as it stands, and passes 160 MHz on both seeds:
+
+```
+v14 seed 1  TRELLIS_COMB 26144  TRELLIS_FF 19004  TRELLIS_RAMW 1015  MULT18X18D 106  DP16KD 7
+Info: Max frequency for clock 'clk_core': 174.83 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source engine.ring_imag.0.1.DOB8
+Info:      setup  0.00  5.72 Source engine.copy_imag_TRELLIS_FF_Q_17.M
+Info: 4.44 ns logic, 1.28 ns routing
+
+v14 seed 2
+Info: Max frequency for clock 'clk_core': 168.92 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source engine.ring_real.0.0.DOB2
+Info:      setup  0.00  5.92 Source engine.copy_real_TRELLIS_FF_Q_2.M
+Info: 4.44 ns logic, 1.48 ns routing
+```
+
+TRELLIS_COMB went from 26,190 to 26,144 (46 fewer) and TRELLIS_FF from
+18,260 to 19,004 (744 more, mostly pipeline registers of the precompute and
+the decision and the copies). The worst path is now the DP16KD output of
+the gain ring without its output register. In v14 the groups within 0.55 ns
+of the period are that path and the copy state machine.
+
+## 26 lanes
+
+The 26-lane tap path now takes as many cycles as the 24-lane one: a row of
+nine lanes adds the ninth product in the top adder of its bus, after a
+carry-save step, instead of in a fourth level. A simulation of the tap path
+alone counts 12 cycles from window cycle 5 to `receiver_strobe` for both lane
+counts, where the previous RTL took 13 at 26 lanes.
+
+The 26-lane build of v14 was placed and routed once, on seed 1, and also
+passes:
+
+```
+v14, 26 lanes, seed 1  TRELLIS_COMB 27804  TRELLIS_FF 20077  TRELLIS_RAMW 1097  MULT18X18D 114  DP16KD 7
+Info: Max frequency for clock 'clk_core': 169.09 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source engine.copy_state_TRELLIS_FF_Q.Q
+Info:      logic  0.18  3.33 Source engine.push_accepted_LUT4_Z.F
+Info:      logic  0.18  5.57 Source engine.copy_state_TRELLIS_FF_Q_CE_LUT4_Z.F
+```
+
+The 26-lane tap path had not been placed before, so there is no routed
+figure to compare with. In yosys counts (`synth_ecp5 -nowidelut`) it went
+from 10,572 LUT4 and 4,566 CCU2C to 10,882 LUT4 and 4,445 CCU2C, 68 LUT4
+equivalents more, because the carry-save step of the eight nine-lane buses
+costs more LUTs than the fourth adder level it replaces saves in carry
+cells. At 24 lanes the counts went from 10,094 LUT4 and 4,300 CCU2C to
+10,058 and 4,297, 42 fewer.
+
 ## Not met or unchecked
 
-- The whole tap path does not close at 160 MHz out of context. The latest
-  routed figure is 117.7 MHz (v6). The next causes are in the keyframe
-  engine: the 32-bit compare of `sample_index` with the decision sample
-  should be registered one cycle ahead (using `phase` to know when the index
-  steps), and the scan position should come from a register rather than
-  `queue_head + scan_count`. Neither change has been made.
-- The routed result of v7, which is the RTL as it stands, was not available
-  when this was written.
-- Paths that start at the core bus inputs are not timed out of context. In
-  the v6 SDF the bus write decode reaches the noise seed and level
-  registers about 9.4 ns after the input pins, which the whole design will
-  see behind its bus register.
-- One seed, and only 24 lanes. The 26-lane build was simulated and
-  synthesized (11,182 LUT4, 4,366 CCU2C, 1,097 DPR16X4, 114 MULT18X18D) but
-  not placed.
-- The MULT18X18D register settings of `registered_multiplier` are not
-  simulated, because no model of the block is in the project.
+- The top-level testbench runs at 24 lanes only, so the 26-lane pin-to-pin
+  latency (388.0 and 392.2 ns expected, as at 24 lanes) is derived from the
+  cycle count, not measured.
+- Paths that start at the core bus inputs and at `lane_sample_index` are not
+  timed out of context. The whole design will see them behind their source
+  registers.
+- The multiplier sites are chosen for the tap path alone. The whole design
+  has not been placed with them.
+- The MULT18X18D register settings and sites of `registered_multiplier` are
+  not simulated, because no model of the block is in the project.
+- The decision pipeline, the queue and the ramp precompute of v14 were also
+  compared with the v7 keyframe engine in a random co-simulation outside the
+  project (Icarus, four seeds of 100,000 samples with commits, applies,
+  stale and late entries, empty queues and core resets). Every staged ramp
+  and every register read was equal, apart from the ramps still in flight
+  when a run stopped. The tap testbench never meets a boundary with an empty
+  queue, so that case rests on this comparison.
 
 ## Noise generator with the offset of 2
 
