@@ -472,9 +472,24 @@ reads a sample, so a table that needs more reads of one stream than 33 times
 its number of units is rejected by the packer.
 
 The read crossbar lets any lane read any copy of any unit through its own
-port: a 54-to-1 choice per lane and window cycle, built as a registered
-first stage beside each EBR row and a registered second stage beside the
-lane. A read of a muted unit or a disabled slot gives zero.
+port, a 54-to-1 choice per lane and window cycle. A read of a muted unit or a
+disabled slot gives zero. The copies are grouped into nine regions, one for
+each EBR row and third of the units (units 0 to 5, 6 to 11 and 12 to 17), so
+region ``3c + floor(u / 6)`` holds copy ``c`` of unit ``u``. The lanes of
+each port group are paired in order: with ``F`` the first lane of the group,
+lanes ``F + 2m`` and ``F + 2m + 1`` form pair ``m``, and with an odd number
+of lanes in the group its last lane has no partner. The rule is:
+
+* In each window cycle, the two lanes of a pair read from different regions.
+
+The first stage has one registered 6-to-1 channel per region and pair, which
+carries the read of whichever lane of the pair reads that region, and the
+second stage beside each lane picks its region's channel, registered. This
+halves the first stage against a channel per lane, which is the largest
+block of the design (the derivation is in the resources section). The rule
+costs the packer little, because two reads of one unit by one port group in
+one cycle already need two copies, so only reads of two different units of
+one third in one row and cycle meet it.
 
 Changing a unit's source
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,8 +544,8 @@ The latency of a zero-delay tap is counted from the first bit of the input
 word at our pin to the first bit of the output word at our output pin. The
 table gives the stages in core cycles (8.33 ns). ``W`` is the wait for the
 strobe, ``T`` the tap path from window cycle 5 to the receiver word (12
-cycles with 24 lanes, 13 with 26 because of one more bus level), and the
-one-hop column starts at the neighbour's node pin.
+cycles with 24 or 26 lanes), and the one-hop column starts at the
+neighbour's node pin.
 
 .. list-table::
    :header-rows: 1
@@ -591,23 +606,26 @@ specification's limit is 400 ns (48 cycles).
      - 26 lanes, cycles (ns)
    * - 0
      - 44.25 (368.8)
-     - 45.25 (377.1)
+     - 44.25 (368.8)
    * - 2
      - 46.25 (385.4)
-     - 47.25 (393.8)
+     - 46.25 (385.4)
    * - 3
      - 47.25 (393.8)
-     - 48.25 (402.1), over the limit
+     - 47.25 (393.8)
    * - 4
      - 48.25 (402.1), over the limit
-     - 49.25 (410.4), over the limit
+     - 48.25 (402.1), over the limit
 
 The top-level testbench measured 388.0 ns pin to pin, local and one hop
 alike, with ``H = 2`` and the CLKDIVF started on one edge, and 392.2 ns with
-it started on the other. One more cycle for the 26-lane tap path would give
-about 396.3 and 400.5 ns, so the upgrade has no margin on the second edge
-unless the trim is set from the measured arrival cycles after installation.
-Every cycle added to the read or tap path comes out of this margin.
+it started on the other. The 26-lane tap path takes the same 12 cycles as
+the 24-lane one, because a row of nine lanes adds its ninth product in the
+top adder of its bus instead of in a fourth bus level. The upgrade should
+therefore give the same two figures, which follows from the tap path's
+cycle count and was not measured, because the top-level testbench runs at
+24 lanes only. Every cycle added to the read or tap path comes out of the
+7.8 ns left on the second edge.
 
 Tap lanes, gain and sums
 ------------------------
@@ -840,8 +858,11 @@ cleared before the next load.
 
 Slots that carry the same link in both tables keep their gain state, slope,
 delay and destination, so their contribution to every output is
-bit-identical across the commit. The packer sets the new flag on every slot
-whose link is new or changed. Without that rule a slot reused by another
+bit-identical across the commit. Such a slot may read another copy of the
+same unit in the new table, because every copy holds the same samples at
+the same addresses, and the packer moves a kept tap to another copy only
+when the new links cannot be placed otherwise. The packer sets the new flag
+on every slot whose link is new or changed. Without that rule a slot reused by another
 link would start its ramp from the old link's gain, which can be 60 dB off.
 
 Table loader
@@ -858,7 +879,7 @@ applies decides:
 
    * - Condition
      - Result
-   * - clear in progress, or slot already written since the clear
+   * - slot already written since the last clear
      - TABLE_ERROR bit 3, entry ignored
    * - enable bit clear
      - slot marked written, takes no port and no bus
@@ -869,6 +890,8 @@ applies decides:
      - bit 1
    * - copy port already used in that window cycle
      - bit 0
+   * - the other lane of the pair reads the same region in that window cycle
+     - bit 4
    * - none of the above
      - port taken, unit marked as read by the table
 
@@ -902,10 +925,17 @@ Reset plan
 ----------
 
 The domain resets are asserted asynchronously and released through a
-three-flop synchronizer in their own clock. In this image the request inputs
-of the domain resets are tied low at ``emulator_top``, so a domain reset
-comes from the board reset or a PLL losing lock. The testbenches drive the
-requests of ``emulator_system`` to reset one domain alone.
+three-flop synchronizer in their own clock. Besides the board reset and a
+PLL losing lock, the host can reset the core, control or Ethernet transmit
+domain alone by writing DOMAIN_RESET. ``board_control`` in ``emulator_top``
+turns the write into the request inputs of ``emulator_system``, but only
+once the host port and the MDIO master have been idle for 1,024
+``clk_ctrl`` cycles, so the answer to the write has left the line and no
+management frame is cut. The core and transmit requests are then high
+together for 64 ``clk_ctrl`` cycles, and the control request comes last,
+because it resets ``board_control`` as well. The interface gives the
+sequence as the host sees it. Testbenches of ``emulator_system`` drive the
+request inputs directly.
 
 .. list-table::
    :header-rows: 1
@@ -913,19 +943,27 @@ requests of ``emulator_system`` to reset one domain alone.
    * - Reset
      - Asserted by
    * - ``reset_core``
-     - gearing not ready, ``core_reset_request``
+     - gearing not ready, ``core_reset_request`` (DOMAIN_RESET bit 0)
    * - ``reset_ctrl``
-     - board reset, main PLL unlocked, ``ctrl_reset_request``
+     - board reset, main PLL unlocked, ``ctrl_reset_request`` (DOMAIN_RESET
+       bit 1)
    * - ``reset_eth_rx``
      - ``reset_ctrl``, synchronized to ``clk_eth_rx``
    * - ``reset_eth_tx``
      - board reset, Ethernet PLL unlocked, ``eth_tx_reset_request``
+       (DOMAIN_RESET bit 2)
+   * - PHY reset (``eth_reset_n``)
+     - board reset only
    * - gear reset (both sides), edge clock stop
      - board reset, main PLL unlocked, released by the start sequencer
 
 A control reset does not restart the sequencer, so the lanes keep running.
 A request input must come from a register, because it reaches the
-asynchronous reset of the synchronizer directly.
+asynchronous reset of the synchronizer directly. The control request flop
+is itself cleared by the control reset, so a control reset that the host
+asks for lasts one ``clk_ctrl`` cycle plus the synchronizer's release,
+about four cycles. The core and transmit resets that the host asks for
+last 64 ``clk_ctrl`` cycles plus two or three cycles of their own clock.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -980,16 +1018,18 @@ Other resets alone
        accesses once both register FIFOs have flushed (under 20 ``clk_ctrl``
        cycles). The host request being run stops without an answer, both
        host FIFOs flush, and the response cache and HOST_REPEATS are
-       cleared. It also resets the receive side of the host port and holds
-       the PHY in reset (``eth_reset_n``).
+       cleared. It also resets the receive side of the host port,
+       DOMAIN_RESET and the MDIO master, whose frame in progress is cut. The
+       PHY stays out of reset, so its link stays up.
    * - ``reset_eth_rx``
      - The frame being received and every frame waiting in the request FIFO
        are dropped and the response cache is cleared. A request already in
        the engine still runs and is answered. The receive counters restart.
    * - ``reset_eth_tx``
      - The frame on the line is cut short (the PHY sees TX_EN fall, so the
-       far end sees a bad FCS), the rest of the response is dropped and the
-       response cache is cleared. The transmit counters restart.
+       far end sees a bad FCS) and the rest of the response is dropped. The
+       response cache is kept, so a retry of the cut answer is answered
+       from it. The transmit counters restart.
 
 No port accepts a transfer while the logic behind it is in reset. A reset on
 either side of a dual-clock FIFO flushes it: the side in reset raises a
@@ -1012,8 +1052,11 @@ source flop to first synchronizer flop, must stay below the period of the
 faster of the two clocks. The delay from a memory write to the output
 register on the read side must stay below one read clock period, since the
 pointer that releases an entry passes two flops. ``tools/sta/check.py``
-checks both against the crossing list ``doc/crossings.tsv`` on the routed
-netlist and SDF.
+checks the pointer skew and every other listed crossing against the
+crossing list ``doc/crossings.tsv`` on the routed netlist and SDF. The
+memory path cannot be checked that way, because nextpnr's LUT RAM and
+DP16KD models have no arc from the write clock to the read data, so it
+rests on the two synchronizer flops of the pointer that releases the entry.
 
 .. list-table::
    :header-rows: 1
@@ -1071,7 +1114,9 @@ netlist and SDF.
    * - MAC counters (6 x 16 bits)
      - ``clk_eth_rx``, ``clk_eth_tx`` to ``clk_ctrl``
      - 96
-     - two flops, gray, one step per frame at most
+     - two flops, gray, one step per frame at most; a reset clears a
+       counter in one step, so a reset of its source domain alone can
+       show a torn value for about two ``clk_ctrl`` cycles
      - 8.0 skew
    * - gearing ready, domain reset requests
      - ``clk_ctrl`` to ``clk_core`` and the other domains
@@ -1094,10 +1139,11 @@ netlist and SDF.
      - three flops, edges 2.08 ns from every core edge
      - not timed by any tool
    * - RGMII transmit clock
-     - ``clk_eth_tx`` to ``clk_eth_tx_90``
-     - 1
-     - none, related clocks of one PLL
-     - 2.0
+     - ``clk_eth_tx_90`` drives only the TXC output cell, whose data are
+       constants, so no data path crosses
+     - 0
+     - none
+     - none
    * - lane gearing
      - ``clk_edge`` and ``clk_core`` inside IDDRX2F and ODDRX2F
      - 4 per lane
@@ -1224,7 +1270,7 @@ Read path to tap path
    * - ``shadow_error``
      - 1, to the tap path
      - the read path's loader flagged the shadow table (TABLE_ERROR bits
-       0, 1 or 3)
+       0, 1, 3 or 4)
 
 Both paths swap banks for the boundary sample, each at its own pipeline
 stage. The read path does so at the end of the strobe cycle of the boundary
@@ -1642,9 +1688,11 @@ Table packer
 ------------
 
 The packer (``tools/packer``) places a link table into slots or rejects it
-and names every link it cannot place with the reason. Its file formats are
-in the interface and its method in its notes. The requirement is that it
-places at least 95% of random tables that fit the slot count.
+and names every link it cannot place with the reason. Every placement keeps
+the bus rule, the copy-port rules and the read-crossbar pair rule, and the
+packer's own checker tests all three before a file is written. Its file
+formats are in the interface and its method in its notes. The requirement is
+that it places at least 95% of random tables that fit the slot count.
 
 Random tables
 ~~~~~~~~~~~~~
@@ -1672,8 +1720,9 @@ Measured placement rate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``python3 -m tools.packer measure --count 10000
---jobs 4``, which placed 120,000 tables in 431 s on four cores. Every
-placed table passed the packer's independent checker.
+--jobs 6`` with the pair rule in the packer (``runs/packer_measure``), which
+placed 120,000 tables in 1,151 s on six cores of a shared machine. Every
+placed table passed the packer's independent checker, pair rule included.
 
 .. list-table:: Placed tables out of 10,000 in each case
    :header-rows: 1
@@ -1734,7 +1783,8 @@ more than 33 times, for which no placement exists. The seven search
 failures can be placed with a larger attempt budget, and the one loss with
 ten live streams (``full/24/0-9/8305``) has no placement, because its left
 receivers need at least 19 row and cycle pairs of eight lanes and only 18
-exist.
+exist. No table was lost to the pair rule, and every figure is the same as
+before it.
 
 Resources
 ---------
@@ -1759,18 +1809,18 @@ LUT RAM (a DPR16X4 takes about four of them).
      - 7,638 TRELLIS_COMB
      - ``runs/lane_ooc``, run 17
    * - Read path
-     - first stage 24 lanes x 9 regions x 24 bits x 4, decode and second
-       stage 3,310, delay-line addresses 2,160, write selects 2,350,
+     - first stage 12 pairs x 9 regions x 24 bits x 4, decode and second
+       stage 4,390, delay-line addresses 2,160, write selects 2,350,
        loader and timer 900
-     - 29,460 and 404 DPR16X4
-     - 31,692 TRELLIS_COMB
-     - ``runs/read_ooc``, run 8
+     - 20,170 and 404 DPR16X4
+     - 20,567 LUT4, 885 CCU2C, 449 DPR16X4
+     - ``make -C tb/read synth``
    * - Tap path
      - 24 lanes of 350, 10 receivers of 264, 10 noise generators of 323,
        12 row buses of 160, keyframe engine and top level 3,030
      - 19,200 and 1,025 DPR16X4
-     - 26,980 TRELLIS_COMB after the area work
-     - ``runs/tap_ooc``, v6
+     - 26,144 TRELLIS_COMB
+     - ``runs/tap_ooc``, v14
    * - Control registers and host port
      - register file and FIFOs 250, the host port was not estimated
      - 250
@@ -1788,5 +1838,6 @@ out-of-context figures. The 120 DP16KD are the 108 of the delay lines, 7
 of the tap path and 5 of the host port, and the 106 MULT18X18D are
 the 96 tap multipliers and the 10 noise multipliers. The requirements'
 table gives 49,600 LUT (59%). Our design is larger, mainly because the read
-crossbar alone is over 24,000 LUT, and the table is not padded or cut to
-meet it. The 26-lane build has not been synthesized as a whole.
+crossbar is about 15,000 LUT even with its channels shared by lane pairs
+(it was about 23,000 with a channel per lane), and the table is not padded
+or cut to meet it. The 26-lane build has not been synthesized as a whole.

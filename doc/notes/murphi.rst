@@ -246,8 +246,8 @@ a step list that the block testbench can replay:
      - The host sends write 7 twice while the core is held in reset. The
        first copy is answered BUSY, the core comes out of reset, and the
        second copy runs and is answered OK
-     - none yet in ``host_port_tb``, whose ``busy`` case retries only after
-       the BUSY answer
+     - top-level case ``busy_retry``, which replays the steps through the
+       RGMII pins and passes
 
 The first version of the lane model also stopped with "SEARCH from an end
 whose receiver is aligned". Both receivers had been updated before the check
