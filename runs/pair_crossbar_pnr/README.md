@@ -68,21 +68,38 @@ top, the bottom and the gaps, and every tile is in use. The overused nets are
 mostly the crossbar's (channels, their selects and the copy ports, about half
 of the overuse at iteration 9) and the tap lanes' own nets (15%).
 
+## Groups of four (trial, not committed)
+
+A trial shared each channel between four lanes instead of two (the same RTL
+with the group size changed in `read_path.v` and the floorplan script, on
+commit 20d4b38, which also has the capture buffer). It synthesized to 49,596
+LUT sites (59.3%) and 58,155 TRELLIS_COMB after packing, but routed no
+better:
+
+| Run | Placer | Floorplan | clk_core estimate (MHz) | Overused wires, iterations 1 to last | Outcome |
+|---|---|---|---|---|---|
+| q1 | static | as n3 | 54.00 | 85,327, 54,198, 37,298, 29,269, 25,045, 22,673, 21,137, 21,179, 21,361, 22,111 | rising from iteration 8, stopped |
+
+The crossbar's channel and pick nets still carried a quarter of the overuse
+at iteration 10, the tap lanes 13%, the delay-line copies 11%, the receiver
+sums and noise 9% and the stream words to the write side 7%. Halving the
+channels again moved little, so the crossbar's channel count is not what
+holds the router back now.
+
 ## What follows
 
-The design needs less wire, not another placement. The next steps, in order
-of their expected gain:
+The design needs less wire or a placement that keeps each net short, not a
+narrower crossbar alone. The next steps:
 
-* Share each first-stage channel between four lanes instead of two. That
-  halves the first stage again at the cost of a stronger packer rule (four
-  lanes of a group read four different regions in a cycle), whose placement
-  rate must be measured first. A trial synthesis of `read_path` alone with
-  groups of four (the same RTL with the group size changed, not committed)
-  gave 15,816 LUT4 and 10,200 FF against 20,567 and 12,144 with pairs, and it
-  halves the 2,592 long channel nets.
-* Reduce the tap path, which at about 26,000 TRELLIS_COMB is 1.6 times its
-  derived estimate.
+* Place the lanes of a channel group next to each other and next to the
+  centre of their regions, so a channel net does not span a DSP row. The
+  present floorplan spreads a row bus's lanes along the whole row, which
+  puts the two lanes of a pair up to 18 columns apart and the lanes of a
+  group of four up to 45.
+* Reduce the tap path, which at about 26,000 TRELLIS_COMB is 1.4 times its
+  derived estimate, and the write-side fan-out of the stream words to all
+  54 copies.
 * Then repeat n3 on four seeds.
 
-Not checked in these runs: routed timing, hold, clock crossings, the 26-lane
-build.
+Not checked in these runs: routed timing, hold, clock crossings on routed
+delays, the 26-lane build.
