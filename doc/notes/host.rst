@@ -102,8 +102,11 @@ MDIO timing at the pins and flags contention. The sequence adds an MDIO
 write and read back, a command while busy, a read of an absent PHY, a write
 burst across the local registers (which must reset nothing), a core, a
 transmit and a control reset requested through DOMAIN_RESET (each with a
-request sent as soon as the answer arrives), all three at once, and a
-control reset requested while an MDIO frame runs.
+request sent as soon as the answer arrives), all three at once, a control
+reset requested while an MDIO frame runs, and retries of a DOMAIN_RESET
+write sent every 5 us as if its answer were lost (transmit, core and
+transmit, and control: each requested domain is reset once, twice for the
+control reset, which clears the cache).
 
 .. list-table:: Results
    :header-rows: 1
@@ -111,7 +114,7 @@ control reset requested while an MDIO frame runs.
    * - Run
      - Result
    * - ``host_port_tb``, three receive clock periods
-     - 713 checks each, 0 failed
+     - 777 checks each, 0 failed
    * - Reset from the host, after the end of the answer on the line
      - core reset 16.4 to 16.5 us later and 1,042 to 1,046 ns long, the
        next request answered 20.8 us after the answer, with ``clk_ctrl``
@@ -121,7 +124,8 @@ control reset requested while an MDIO frame runs.
    * - Planted faults (FCS check forced good, cache disabled, padding
        broken, pause ignored, quiet time of 4 cycles, control reset
        skipped, DOMAIN_RESET key ignored, MDIO bits shifted, MDC high after
-       3 cycles)
+       3 cycles, cache cleared by a transmit or core reset, cache kept by a
+       control reset, request FIFO flushed by a transmit reset)
      - each caught
 
 Resources

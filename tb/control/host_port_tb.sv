@@ -6,6 +6,7 @@ module host_port_tb;
     localparam [47:0] HOST_MAC = 48'h02_00_00_00_00_AA;
     localparam [15:0] ETHER_TYPE = 16'h88B5;
     localparam [15:0] PUSH_ADDRESS = 16'h010C;
+    localparam [15:0] HOST_REPEATS = 16'h0016;
     localparam [15:0] DOMAIN_RESET = 16'h0020;
     localparam [31:0] RESET_KEY = 32'h52450000;
     localparam [15:0] MDIO_COMMAND = 16'h0021;
@@ -153,7 +154,7 @@ module host_port_tb;
     integer passed = 0;
     integer failed = 0;
 
-    task automatic check(input condition, input [8*64-1:0] what);
+    task automatic check(input condition, input [8*96-1:0] what);
         if (condition)
             passed = passed + 1;
         else begin
@@ -464,8 +465,14 @@ module host_port_tb;
             gap = 0;
     end
 
+    // header, framing and arrival of every response, by arrival number
+    reg [191:0] answer_header [0:255];
+    reg         answer_bad [0:255];
+    realtime    answer_time [0:255];
+
     task automatic take_response;
-        reg [31:0] crc;
+        reg [31:0]  crc;
+        reg [191:0] header;
         integer i;
         begin
             response_bad = line_error;
@@ -482,6 +489,12 @@ module host_port_tb;
             response_length = line_length - 12;
             for (i = 0; i < response_length; i = i + 1)
                 response[i] = line[i + 8];
+            header = 192'd0;
+            for (i = 0; i < 24; i = i + 1)
+                header = {header[183:0], response[i]};
+            answer_header[responses_seen % 256] = header;
+            answer_bad[responses_seen % 256] = response_bad;
+            answer_time[responses_seen % 256] = $realtime;
             responses_seen = responses_seen + 1;
             response_end = $realtime;
         end
@@ -511,7 +524,7 @@ module host_port_tb;
 
     // Checks the response header against the request.
     task automatic check_header(input [7:0] opcode, input [15:0] sequence_number, input [7:0] status,
-                                input [15:0] count, input [15:0] address, input [8*40-1:0] what);
+                                input [15:0] count, input [15:0] address, input [8*64-1:0] what);
         begin
             check(got_response, {what, ": response"});
             if (got_response) begin
@@ -591,7 +604,7 @@ module host_port_tb;
     // one register through its own request
     reg [31:0] read_value;
 
-    task automatic read_one(input [15:0] address, input [8*40-1:0] what);
+    task automatic read_one(input [15:0] address, input [8*64-1:0] what);
         begin
             sequence_number = sequence_number + 1;
             start_request(DUT_MAC, ETHER_TYPE, 1, READ, sequence_number, 1, address);
@@ -658,6 +671,202 @@ module host_port_tb;
     integer  tx_before;
     realtime answer_end;
 
+    // DOMAIN_RESET writes taken by board_control
+    integer reset_writes = 0;
+    always @(posedge clk_ctrl)
+        if (reg_valid && reg_ready && reg_write && reg_address == DOMAIN_RESET)
+            reset_writes = reset_writes + 1;
+
+    function automatic [191:0] expected_header(input [7:0] opcode, input [15:0] sequence_number,
+                                               input [7:0] status, input [15:0] count, input [15:0] address);
+        expected_header = {HOST_MAC, DUT_MAC, ETHER_TYPE, 8'd1, opcode | 8'h80, sequence_number, status, 8'd0,
+                           count, address};
+    endfunction
+
+    // responses from a given arrival number on with this header and good framing
+    function automatic integer good_answers(input integer first, input [191:0] header);
+        integer index;
+        begin
+            good_answers = 0;
+            for (index = first; index < responses_seen; index = index + 1)
+                if (answer_header[index % 256] == header && !answer_bad[index % 256])
+                    good_answers = good_answers + 1;
+        end
+    endfunction
+
+    // Copies of the frame built last, one every 5 us, as a host sends them
+    // when the answers do not come back.
+    localparam real RETRY_INTERVAL = 5000.0;
+    realtime copy_start [0:31];
+    realtime copy_end [0:31];
+    integer  copies_sent;
+
+    task automatic next_copy_time;
+        if (copy_start[copies_sent - 1] + RETRY_INTERVAL > $realtime)
+            #(copy_start[copies_sent - 1] + RETRY_INTERVAL - $realtime);
+    endtask
+
+    task automatic send_copy;
+        begin
+            copy_start[copies_sent] = $realtime;
+            send_frame;
+            copy_end[copies_sent] = $realtime;
+            copies_sent = copies_sent + 1;
+        end
+    endtask
+
+    // The answer to a core or transmit reset request is lost, and the host
+    // sends the same frame every 5 us until well after the reset. Every copy
+    // must be answered, all but the first from the cache, and the write must
+    // run once.
+    task automatic retried_reset(input [2:0] domains, input [8*32-1:0] what);
+        reg [191:0] header;
+        reg [15:0]  repeats_before;
+        reg [15:0]  repeats_expected;
+        integer     first_answer;
+        integer     writes_before;
+        integer     answered;
+        integer     waited;
+        integer     copy;
+        integer     before_reset;
+        integer     after_reset;
+        realtime    reset_rise;
+        realtime    reset_fall;
+        begin
+            read_one(HOST_REPEATS, {what, ": HOST_REPEATS before"});
+            repeats_before = read_value[15:0];
+            core_before = core_resets;
+            ctrl_before = ctrl_resets;
+            tx_before = tx_resets;
+            writes_before = reset_writes;
+
+            sequence_number = sequence_number + 1;
+            start_request(DUT_MAC, ETHER_TYPE, 1, WRITE, sequence_number, 1, DOMAIN_RESET);
+            put_word(RESET_KEY | domains);
+            finish_frame(0, 1);
+            header = expected_header(WRITE, sequence_number, OK, 0, DOMAIN_RESET);
+            first_answer = responses_seen;
+            copies_sent = 0;
+            send_copy;
+            repeat (9) begin
+                next_copy_time;
+                send_copy;
+            end
+
+            waited = 0;
+            while (responses_seen < first_answer + copies_sent && waited < 40000) begin
+                #100;
+                waited = waited + 100;
+            end
+            answered = responses_seen - first_answer;
+
+            // A copy that ran the write again would raise a second reset
+            // about 17 us after its answer.
+            #25000;
+
+            reset_rise = domains[2] ? tx_reset_rise : core_reset_rise;
+            reset_fall = domains[2] ? tx_reset_fall : core_reset_fall;
+            before_reset = 0;
+            after_reset = 0;
+            for (copy = 1; copy < copies_sent; copy = copy + 1) begin
+                if (copy_end[copy] < reset_rise)
+                    before_reset = before_reset + 1;
+                if (copy_start[copy] > reset_fall)
+                    after_reset = after_reset + 1;
+            end
+            check(before_reset > 0 && after_reset > 0, {what, ": copies sent before and after the reset"});
+            check(answered == copies_sent && responses_seen == answered + first_answer
+                  && good_answers(first_answer, header) == copies_sent,
+                  {what, ": every copy answered"});
+            check(reset_writes == writes_before + 1, {what, ": write ran once"});
+            if (domains[2])
+                check(tx_resets == tx_before + 1, {what, ": transmit domain reset once"});
+            if (domains[0])
+                check(core_resets == core_before + 1, {what, ": core domain reset once"});
+            check((domains[0] || core_resets == core_before) && ctrl_resets == ctrl_before
+                  && (domains[2] || tx_resets == tx_before), {what, ": no other domain reset"});
+
+            read_one(HOST_REPEATS, {what, ": HOST_REPEATS after"});
+            repeats_expected = repeats_before + copies_sent - 1;
+            check(read_value[15:0] == repeats_expected, {what, ": HOST_REPEATS counts the copies"});
+            $display("%0s: %0d copies, %0d answered, %0d sent before the reset and %0d after it,",
+                     what, copies_sent, answered, before_reset, after_reset,
+                     " reset %0.0f ns after the first answer", reset_rise - answer_time[first_answer % 256]);
+        end
+    endtask
+
+    // Lost answer to a control reset request. The copies that arrive before
+    // the reset ends are flushed with the request FIFO, and the first one
+    // after it finds the cache empty and runs the write again. Its answer
+    // reaches the host, which stops, so the control domain is reset twice.
+    task automatic retried_control_reset;
+        reg [191:0] header;
+        integer     first_answer;
+        integer     writes_before;
+        integer     writes_after;
+        integer     repeats_after;
+        integer     copy;
+        integer     before_reset;
+        integer     after_reset;
+        realtime    first_rise;
+        realtime    first_fall;
+        begin
+            core_before = core_resets;
+            ctrl_before = ctrl_resets;
+            tx_before = tx_resets;
+            writes_before = reset_writes;
+
+            sequence_number = sequence_number + 1;
+            start_request(DUT_MAC, ETHER_TYPE, 1, WRITE, sequence_number, 1, DOMAIN_RESET);
+            put_word(RESET_KEY | 32'd2);
+            finish_frame(0, 1);
+            header = expected_header(WRITE, sequence_number, OK, 0, DOMAIN_RESET);
+            first_answer = responses_seen;
+            copies_sent = 0;
+            send_copy;
+            next_copy_time;
+            check(responses_seen == first_answer + 1 && good_answers(first_answer, header) == 1,
+                  "retried control reset: first answer");
+
+            while (responses_seen <= first_answer + 1 && copies_sent < 12) begin
+                send_copy;
+                next_copy_time;
+            end
+            first_rise = ctrl_reset_rise;
+            first_fall = ctrl_reset_fall;
+            writes_after = reset_writes;
+            repeats_after = status_word(6);
+
+            before_reset = 0;
+            after_reset = 0;
+            for (copy = 1; copy < copies_sent; copy = copy + 1) begin
+                if (copy_end[copy] < first_rise)
+                    before_reset = before_reset + 1;
+                if (copy_start[copy] > first_fall)
+                    after_reset = after_reset + 1;
+            end
+            check(ctrl_resets == ctrl_before + 1 && before_reset > 0,
+                  "retried control reset: copies sent before the reset");
+            check(ctrl_resets > ctrl_before && responses_seen == first_answer + 2
+                  && answer_time[(first_answer + 1) % 256] > first_fall,
+                  "retried control reset: copies before the reset dropped");
+            check(good_answers(first_answer + 1, header) == 1,
+                  "retried control reset: copy after the reset answered");
+            check(writes_after == writes_before + 2 && repeats_after == 0,
+                  "retried control reset: copy after the reset ran again");
+
+            wait_control_resets(ctrl_before + 2, 40000);
+            #25000;
+            check(ctrl_resets == ctrl_before + 2, "retried control reset: control domain reset twice");
+            check(core_resets == core_before && tx_resets == tx_before,
+                  "retried control reset: no other domain reset");
+            read_one(HOST_REPEATS, "retried control reset: HOST_REPEATS");
+            check(read_value == 32'd0, "retried control reset: HOST_REPEATS cleared");
+            $display("retried control reset: %0d copies, %0d sent before the first reset and %0d after it",
+                     copies_sent, before_reset, after_reset);
+        end
+    endtask
+
     // planted faults
     initial begin
         #1;
@@ -670,6 +879,28 @@ module host_port_tb;
         if (break_mode == "pause")
             force board.host_pause = 1'b0;
     end
+
+    // A core reset that clears the response cache, and a control reset that
+    // keeps it. The cache is put back once the request FIFO flush has ended,
+    // because the flush clears it too.
+    always @(posedge core_domain_reset)
+        if (break_mode == "core_cache")
+            dut.engine.cache_valid = 1'b0;
+
+    reg [15:0] kept_sequence;
+    reg        kept_valid = 0;
+    always @(posedge ctrl_domain_reset) begin
+        kept_sequence = dut.engine.last_sequence;
+        kept_valid = dut.engine.cache_valid === 1'b1;
+    end
+    always @(negedge ctrl_domain_reset)
+        if (break_mode == "control_cache" && kept_valid) begin
+            @(posedge clk_ctrl);
+            wait (!dut.request_flush);
+            @(posedge clk_ctrl);
+            dut.engine.last_sequence = kept_sequence;
+            dut.engine.cache_valid = 1'b1;
+        end
 
     // limit
     initial begin
@@ -1035,6 +1266,12 @@ module host_port_tb;
         check(phy_registers[9] == 16'h0BAD && mdio_frame_end < ctrl_reset_rise,
               "control reset waited for the MDIO frame");
         read_request(16'h0000, 1, "read after the control reset");
+
+        // lost answers to reset requests, retried across the reset
+        retried_reset(3'b100, "retried transmit reset");
+        retried_reset(3'b101, "retried core and transmit reset");
+        retried_control_reset;
+        read_request(16'h0000, 1, "read after the retried resets");
 
         check(min_period >= 400.0, "MDC period");
         check(min_high >= 160.0, "MDC high time");

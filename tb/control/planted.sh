@@ -35,9 +35,15 @@ regs_fault() {
     judge "regs $1" "$2" "$build/regs_$1.log" $?
 }
 
+# one run, then every message that follows the fault's name
 host_fault() {
-    vvp -n "$binaries/host_port_tb" "+break=$1" > "$build/host_$1.log" 2>&1
-    judge "host $1" "$2" "$build/host_$1.log" $?
+    fault=$1
+    shift
+    vvp -n "$binaries/host_port_tb" "+break=$fault" > "$build/host_$fault.log" 2>&1
+    result=$?
+    for expected in "$@"; do
+        judge "host $fault" "$expected" "$build/host_$fault.log" $result
+    done
 }
 
 regs_mutant() {
@@ -57,13 +63,17 @@ loader_fault() {
     judge "loader $1" "$2" "$build/loader_$1.log" $?
 }
 
-# A copy of one host-side file with one change, run in the host port testbench
+# A copy of one host-side file with one change, run in the host port
+# testbench, then every message that follows the sed script
 host_mutant() {
+    fault=$1
     file=$2
+    script=$3
+    shift 3
     base=$(basename "$file")
-    sed -e "$3" "$file" > "$build/$1_$base"
-    if cmp -s "$file" "$build/$1_$base"; then
-        echo "planted host $1: MISSED (the mutation matched nothing)"
+    sed -e "$script" "$file" > "$build/${fault}_$base"
+    if cmp -s "$file" "$build/${fault}_$base"; then
+        echo "planted host $fault: MISSED (the mutation matched nothing)"
         missed=$((missed + 1))
         return
     fi
@@ -71,9 +81,12 @@ host_mutant() {
     for source in $host_rtl rtl/control/board_control.v rtl/control/mdio_master.v; do
         [ "$source" = "$file" ] || sources="$sources $source"
     done
-    iverilog -g2012 -o "$build/host_$1" tb/control/host_port_tb.sv "$build/$1_$base" $sources
-    vvp -n "$build/host_$1" > "$build/host_$1.log" 2>&1
-    judge "host $1" "$4" "$build/host_$1.log" $?
+    iverilog -g2012 -o "$build/host_$fault" tb/control/host_port_tb.sv "$build/${fault}_$base" $sources
+    vvp -n "$build/host_$fault" > "$build/host_$fault.log" 2>&1
+    result=$?
+    for expected in "$@"; do
+        judge "host $fault" "$expected" "$build/host_$fault.log" $result
+    done
 }
 
 fifo_fault full         "more entries accepted than the FIFO holds"
@@ -107,7 +120,15 @@ regs_mutant first_read  's/(local_access || (command_ready/(local_access \&\& !r
 host_fault crc          "bad CRC not answered"
 host_fault repeat       "repeated push ran once"
 host_fault pad          "framing and FCS"
-host_fault pause        "request after a domain reset answered before it"
+host_fault pause        "request after a domain reset answered before it" \
+                        "retried transmit reset: copies sent before and after the reset" \
+                        "retried control reset: copies sent before the reset" \
+                        "retried control reset: copies before the reset dropped"
+host_fault core_cache   "retried core and transmit reset: core domain reset once" \
+                        "retried core and transmit reset: HOST_REPEATS counts the copies"
+host_fault control_cache "retried control reset: copy after the reset ran again" \
+                        "retried control reset: control domain reset twice" \
+                        "retried control reset: HOST_REPEATS cleared"
 
 host_mutant quiet  rtl/control/board_control.v 's/QUIET_CYCLES = 1024/QUIET_CYCLES = 4/' \
                    "reset before the answer left the line"
@@ -119,6 +140,19 @@ host_mutant mdio   rtl/control/mdio_master.v 's/in_preamble || frame\[31\]/in_pr
                    "MDIO write reached the PHY register"
 host_mutant mdc    rtl/control/mdio_master.v 's/tick == HALF_PERIOD\[5:0\] \&\& bit_index/tick == 6'"'"'d3 \&\& bit_index/' \
                    "MDC low time"
+
+# A transmit reset that clears the response cache, and one that also flushes
+# the request FIFO. The first sed script joins the next line, so that only the
+# cache's own clear is changed and not the abort of a frame copy.
+host_mutant tx_cache rtl/control/host_engine.v \
+                   '/if (rx_flush)$/{N;s/if (rx_flush)\n\( *\)cache_valid <= 1'"'"'b0;/if (rx_flush || tx_flush)\n\1cache_valid <= 1'"'"'b0;/}' \
+                   "retried transmit reset: transmit domain reset once" \
+                   "retried transmit reset: write ran once" \
+                   "retried transmit reset: HOST_REPEATS counts the copies" \
+                   "retried core and transmit reset: transmit domain reset once"
+host_mutant retry_lost rtl/control/host_port.v \
+                   's/\.read_reset    (ctrl_reset),/.read_reset    (ctrl_reset | eth_tx_reset),/' \
+                   "retried transmit reset: every copy answered"
 
 loader_fault queue      "lane select differs from the model"
 loader_fault fresh      "unit maps differ from the model"
