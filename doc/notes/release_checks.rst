@@ -28,7 +28,7 @@ in ``doc/notes/sta.rst``.
    * - ``make coverage``
      - ``coverage`` target of ``tb/top/Makefile``
      - ``build/coverage/``
-     - about 6 minutes
+     - about 20 minutes
    * - ``make sta``
      - ``tools/sta/``, ``doc/crossings.tsv``
      - the routed seed's folder
@@ -299,99 +299,20 @@ corrupted-model check. Each case writes its own data file
 source in ``build/coverage/annotated/``. A case that fails still counts, and
 a case that writes no data fails the target.
 
-The top-level testbench drives ``emulator_system``, so the host port
-(``host_port`` and below) and ``emulator_top`` are never elaborated. To
-count their lines as well, the target also translates ``emulator_top`` with
-``--coverage-line`` and lists every line of ``rtl/`` that carries a
-coverage point. A line is covered when any point on it was hit, and the
-figure is covered lines over listed lines. Lines in ``tb/`` are left out.
-The target prints a table per file and per block to
-``build/coverage/summary.txt`` and fails below 90%.
+The top-level testbench drives ``emulator_top`` through its pins, so the
+host port is covered with the rest. The target prints a table per file and
+per block to ``build/coverage/summary.txt`` and fails below 90%.
+``COVERAGE_TREE=`` measures another checkout, and the runner raises the
+stack limit for the coverage binary, which overflows the default 8 MB.
 
 Result
 ~~~~~~
 
-All 13 runs passed. With the coverage build, each case took 8 to 19 s.
-
-.. list-table:: Lines of ``rtl/`` covered by the top-level testbench
-   :header-rows: 1
-
-   * - Block
-     - Lines
-     - Covered
-     - Percent
-   * - ``control``
-     - 520
-     - 103
-     - 19.8
-   * - ``core``
-     - 4
-     - 4
-     - 100.0
-   * - ``io``
-     - 31
-     - 31
-     - 100.0
-   * - ``lane``
-     - 513
-     - 471
-     - 91.8
-   * - ``read``
-     - 274
-     - 256
-     - 93.4
-   * - ``tap``
-     - 681
-     - 654
-     - 96.0
-   * - ``emulator_system.v``
-     - 5
-     - 5
-     - 100.0
-   * - all of ``rtl/``
-     - 2,028
-     - 1,524
-     - 75.1
-
-The release target of 90% is not met. Without the host port, the lines of
-``emulator_system`` are 94.4% covered (1,524 of 1,614). The uncovered lines,
-largest first:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Area
-     - Lines
-     - Reason
-   * - host port: ``host_engine``, ``rgmii_rx``, ``rgmii_tx``,
-       ``packet_fifo``, ``host_port``, ``crc32_byte``
-     - 414
-     - not instantiated in ``emulator_system``. The host port has its own
-       unit testbench, whose coverage is not merged here
-   * - ``lanes.v`` reads of lane status, loss and flag counts, export
-       sources and delay settings, and the import match table
-     - 25
-     - no case reads these registers
-   * - ``keyframe_engine.v`` clears of the late, mismatch and blocked
-       counters, and late or blocked keyframes
-     - 16
-     - no case writes the counters or pushes a late keyframe
-   * - ``tap_path.v`` noise seed writes and reads of level and seed
-     - 11
-     - seeds are never written and noise settings never read back
-   * - ``lane_receive.v``, ``lane_transmit.v`` loss and bit-slip search
-     - 17
-     - far ends never lose a lane or align on requests
-   * - ``unit_control.v`` refused or changed UNIT_SOURCE, mute after loss
-     - 8
-     - no case writes UNIT_SOURCE or loses a lane
-   * - ``read_path.v``, ``sample_timer.v`` STROBE_TRIM, unit status reads,
-       phase mismatch
-     - 10
-     - no case writes STROBE_TRIM or reads unit status
-   * - ``control_regs.v`` read ended by a core reset
-     - 3
-     - no read is in flight when ``reset_core`` case starts
+At commit 20d4b38 the top-level testbench covers 2,205 of the 2,282 lines
+of ``rtl/`` that carry a coverage point (96.6%), in about 20 minutes on a
+loaded machine. The per-file table and the uncovered lines are in
+``doc/notes/top_tb.rst``. Before the capture buffer (commit 58cc12f) the
+figure was 97.8%.
 
 The figure is reproduced with ``make coverage`` from the top of the
 checkout.
