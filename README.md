@@ -43,11 +43,11 @@ count (`tools/run_checks.py`, logs in `build/checks/`):
 | `lint` | Verilator `-Wall` on the whole RTL at 24 and 26 lanes |
 | `model-test` | the model's unit tests |
 | `packer-test` | packer tests, independent packer tests, pin plan tests, 2,000 random tables per case |
-| `sta-test` | tests of the hold and crossing checker, including two routed trial designs |
+| `sta-test` | tests of the hold and crossing checker and of the crossing list, on routed trial designs |
 | `constraints-check` | every port's ball, bank, pair and I/O standard, and every clock's frequency |
-| `unit-read`, `unit-tap`, `unit-lane`, `unit-control`, `unit-io` | block testbenches, each with its planted faults |
+| `unit-read`, `unit-tap`, `unit-lane`, `unit-control`, `unit-io`, `unit-capture` | block testbenches, each with its planted faults |
 | `fourstate` | Icarus four-state run of `emulator_system`: no unknown control output after reset |
-| `top-test` | the top-level testbench against the model |
+| `top-test` | the test tables' rule check, then the top-level testbench against the model, driven through the RGMII pins |
 | `synth`, `pack` | Yosys `synth_ecp5` of the 24-lane design and nextpnr packing for the device |
 | `mutants` | the faults of `tests/mutants.tsv`, each planted in a copy of the tree |
 
@@ -58,63 +58,74 @@ an FPGA tool is missing.
 
 Full-size runs stay outside CI:
 
-    make release    # place and route on four seeds, 26-lane synthesis, full packer measurement
+    make release                # place and route on four seeds, 26-lane synthesis, full packer measurement
+    make -C tb/top extended     # the ten long top-level cases
+    make coverage               # line coverage of rtl/ by the top-level testbench
+    make netlist-smoke          # the top-level smoke case on the synthesized netlist
+    make sta SEED=1             # hold and crossings on a routed seed of flow/pnr.sh
 
 `build/` holds every result and can be a link to a cache folder.
 
 ## Status
 
 Figures come from the runs named with them. The test figures are from the
-CI run (`.ci/run` on a clean clone with an empty HOME) of commit 40ad32b,
-which passed in 20 minutes: `checks: 15 passed, 0 failed`. Later commits
-change only documents and the Murphi models, which CI does not run.
+CI run (`.ci/run` on a clean clone with an empty HOME) of commit 7ed6d12,
+which passed in 22 minutes: `checks: 16 passed, 0 failed`. Later commits
+add the host-port bench's retry cases (`unit-control` and `lint` run again
+on a clean clone of 2f527f4: `checks: 2 passed, 0 failed`) and change
+documents and run records.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| Top-level testbench against the bit-exact model | 13 of 13 cases: bring-up in both lock orders, random tables with a second commit, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays 0 and 1,000 on both CLKDIVF edges, core, control and Ethernet resets alone; a corrupted model input is caught | CI `top-test` |
-| Zero-delay tap, pin to pin | 388.0 ns local and one hop, 392.2 ns with the CLKDIVF on the other edge (limit 400 ns) | top-level testbench `delays_edge_0`, `delays_edge_1` |
-| Loss of a random-toggling line | mean 82 words (4.1 us), not muted within 50 us with probability 4.8 x 10^-6 | `tb/lane/loss_chain.py` (exact chain and simulation) |
+| Top-level testbench against the bit-exact model, through the RGMII host port | 11 CI cases pass (bring-up, delays on one CLKDIVF edge, core, control, Ethernet receive and transmit resets in mid-traffic with an access right after each, DOMAIN_RESET, host frames with a drifting receive clock, overflow, the Murphi BUSY counterexample, MDIO), 3 listed known misses; the ten long cases (both bring-up orders, random tables with a second commit and a drifting clock, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays on the second CLKDIVF edge, register reads, counters) 10 of 10 at commit 20d4b38; a corrupted model input is caught | CI `top-test`, `make -C tb/top extended` |
+| Zero-delay tap, pin to pin | 388.0 ns local and one hop, 392.2 ns with the CLKDIVF on the other edge (limit 400 ns); 26 lanes take the same cycles (tap path simulation), not measured at the top level | `delays_edge_0` (CI), `delays_edge_1` (extended) |
+| Line coverage of `rtl/` by the top-level testbench | 96.6% (2,205 of 2,282 lines) at commit 20d4b38, per file in `doc/notes/top_tb.rst` | `make coverage` |
+| Loss of a random-toggling line | mean 82 words (4.1 us), not muted within 50 us with probability 4.8 x 10^-6 | `tb/lane/loss_chain.py` |
 | Gain steps and range | 0.1 dB or finer from +6 dB to -147.8 dB in the gain, -63.5 dB for one full-scale tap at the output (at least 57 dB required) | derivation in `doc/specification.rst` |
 | Noise statistics | 20 components within 0.01 dB of their power target, mean at most 0.002 standard deviations, chi-square p at least 0.115 | `make -C model statistics` |
-| Packer on random tables that fit (2,000 a case in CI) | 98.8% to 100% placed in every case, every placement legal | CI `packer-test` |
-| Packer, full measurement (10,000 a case) | 98.73% to 100% placed over 120,000 tables (full, uniform and per-stream families, 24 and 26 lanes, 18 and 10 live streams); 232 rejected for reading one stream more than 33 times, 7 for the search budget, 1 for the bus rule | `runs/packer_measure` |
-| Block testbenches | read path 145 checks at 24 and 26 lanes, tap path 24,139 at 24 and 26 lanes, lanes 51 cases, control 199 to 6,898 checks a run, lane-cell loopback 3 | CI `unit-*` |
-| Model and packer tests | model 57 tests, packer 188 tests, hold and crossing checker 51 tests | CI |
+| Packer, full measurement (10,000 a case), with the read-crossbar pair rule | 98.73% to 100% placed over 120,000 tables, the same tables as without the rule; 232 rejected for reading one stream more than 33 times, 7 for the search budget, 1 for the bus rule | `runs/packer_measure` |
+| Packer in CI (2,000 a case) | 98.8% to 100% placed in every case, every placement legal | CI `packer-test` |
+| Incremental loads that the pair rule would block | placed by moving a kept tap to another copy of its unit (32 of 32 such loads in the side measurement) | `runs/packer_measure` |
+| Block testbenches | read path 237 checks at 24 and 26 lanes, tap path 24,139 at 24 and 26 lanes, lanes 51 cases, control up to 34,979 checks a run, capture 98 (smoke) and 87,536 (acceptance, from the interface), lane-cell loopback 3 | CI `unit-*` |
+| Model, packer and checker tests | model 70, packer and independent packer tests 271, hold and crossing checker 56 | CI |
 | Planted faults | 4 of 4 caught (two in the control RTL, one in the clock constraints, one in the packer), plus each block's own planted faults | CI `mutants`, `unit-*` |
 | Four-state run after reset | 20 checks, no unknown control output; a planted unknown is caught | CI `fourstate` |
-| Pins | 57 ports with ball, bank, pair and I/O standard, every clock constrained by name | CI `constraints-check`, `tools/pinplan` |
-| Synthesis and packing | 24 lanes: 60,709 LUT sites (72.6%), 42,041 FF, 120 DP16KD, 106 MULT18X18D, packed for the LFE5U-85F CABGA554 | CI `synth`, `pack` |
-| 26-lane upgrade fits the resources | 63,879 LUT sites (76.4%), 114 MULT18X18D, from commit 547022e | `runs/synthesis_fit` |
+| Pins | 57 ports with ball, bank, pair and I/O standard, every clock constrained by name | CI `constraints-check` |
+| Synthesis and packing, 24 lanes | 54,398 LUT sites (65.0%), 40,060 FF, 138 DP16KD, 106 MULT18X18D; packed 62,949 TRELLIS_COMB (75%) for the LFE5U-85F CABGA554 | CI `synth`, `pack` |
+| 26-lane upgrade fits the resources | 57,883 LUT sites (69.2%), 41,886 FF, 138 DP16KD, 114 MULT18X18D | `make synth26` at commit c81ba08 (the RTL of 7ed6d12) |
+| Out of context at 160 MHz | tap path 174.8 and 168.9 MHz (26 lanes 169.1), lanes 177.7, 191.8, 180.4 and 173.2 MHz, capture buffer 172.3 and 172.0 MHz | `runs/tap_ooc` v14, `runs/lane_ooc` run 27, `doc/notes/capture.rst` |
+| Clock-crossing list | 23 rows; on a routed trial of `emulator_top` with a stub core every one of 218 crossing paths matches a row, and deleting a row fails the check | CI `sta-test` |
+| Netlist smoke test | passes on the synthesized netlist of commit 58cc12f, 388.0 ns, 0 of 4,140 words wrong, 52 minutes | `make netlist-smoke` |
 | Bridged edge clock | one 240 MHz edge clock on both sides with one CLKDIVF, clk_core 169 to 190 MHz on four seeds in the probe | `runs/r9_edge_bridge` |
+| Host port completion | DOMAIN_RESET and MDIO (clause 22, 2 MHz) registers, capture buffer of 12,288 samples | `domain_reset`, `mdio` (CI), `unit-capture` |
 
 ### Open
 
 Timing is not closed: the whole design places but does not route
-(`runs/first_full_pnr`), so there is no routed Fmax, hold figure, crossing
-bound or bitstream of the full design yet. The release items that depend on
-it (four seeds, hold, crossings on routed delays, floorplan) are open, and
-so are the items in the list below.
+(`runs/pair_crossbar_pnr`), so there is no routed Fmax, hold figure, crossing
+bound on routed delays or bitstream of the full design yet. The release
+items that depend on it (four seeds, hold, crossings, strobe margin) are
+open, and so are the items in the list below.
 
 ## Known issues
 
 | Issue | Reason |
 | --- | --- |
-| The full design does not route. Placement estimates clk_core at 58.5 and 63.4 MHz (seeds 1 and 2, target 120 MHz), and router2's overuse grew again after ten iterations | the read crossbar's wire demand: every lane bit gathers 18 copy ports along each EBR row, and the placer put the first stage far from two of the three EBR rows (`runs/first_full_pnr`). A floorplan and a crossbar with less wire demand are the next steps |
-| Out of context, no block meets the 160 MHz aim: read path does not route (one EBR row routes at 143 MHz), tap path 117.7 MHz, lanes 155.6 and 167.2 MHz on two seeds | read: wire demand as above; tap: keyframe decision compare and tag lookup; lanes: word choice at the first group of a transmit lane (`runs/*_ooc`) |
-| Utilization 72.6% LUT sites (82% COMB after packing) against the requirements' 59% estimate | the read crossbar alone takes about 24,600 LUT sites, at the 4-input LUT floor of about 40 LUTs a lane bit |
-| Hold and clock crossings are not checked on routed delays, and `doc/crossings.tsv` is not written | no routed full design; the checker (`tools/sta`) works on two routed trial designs |
-| The 26-lane upgrade is synthesized but not placed, and its pin-to-pin latency is about 400.5 ns with the CLKDIVF on its slower edge | the tap path takes one more cycle at 26 lanes; one cycle must come out of the path before the upgrade |
-| Line coverage of `rtl/` by the top-level testbench is 75.1% against the 90% release target (94.4% of `emulator_system`) | the testbench drives the register bus directly, so the host port's 414 lines are not reached; register reads, loss and relock, and some counter paths are not exercised at the top (`make coverage`, `doc/notes/release_checks.rst`) |
-| The smoke test on the synthesized netlist has not run | Verilator turns the netlist into 1,081 C++ files, about 2.5 hours to compile on one core (`make netlist-smoke`) |
-| Full-length Verilator runs at the stated rates are not done | release item |
-| MDIO is not driven and the PHY's management is left to its strapping; the domain reset requests are tied low in `emulator_top` | not in this step's scope |
-| The capture buffer (20 EBR) is not built | not in this step's scope |
+| The full design does not route. With the paired crossbar and the floorplan, router2 gets down to 17,939 overused wires and then rises again (two seeds); placement estimates clk_core at 51.5 to 54.0 MHz against 120 MHz | the general routing is about 70% used over the whole die; channel nets of the crossbar, the tap lanes and the copies carry most of the overuse. Channels shared by four lanes did no better (trial in `runs/pair_crossbar_pnr`). Next: keep each channel group's lanes together, reduce the tap path and the stream-word fan-out |
+| The loader runs at 101.6 MHz out of context (120 MHz needed), and the paired read path has not been timed out of context | the loader's checks grew with the clear queue and the pair rule; the read path's slice runs predate the pairs |
+| Hold and clock crossings are not checked on routed delays of the full design, nor the strobe sampler's 2.08 ns margin | no routed full design; the crossing list is checked on a routed trial only |
+| Utilization 65.0% LUT sites (75% TRELLIS_COMB after packing) against the requirements' 59% estimate | the read crossbar (about 15,000 LUT with pairs) and the tap path (26,144 TRELLIS_COMB against 19,200 derived) are over the plan's figures; nothing is padded or cut to meet the estimate |
+| Top-level known misses: `host_preamble`, `lane_loss`, `reset_eth_tx` | `rgmii_rx` does not count a frame with a bad preamble; a lost stream is muted one sample after the word that declared the loss; the `reset_eth_tx` case reads a counter through the port before its retry, which takes the cache (`tests/known_misses.tsv`) |
+| The quiet time before a host-requested reset is sized for the wrong queue, so an answer can be lost when many answers are queued (review C30) | not fixed yet; the fix waits for the response FIFO to drain, with a cap |
+| A reset of the Ethernet receive or transmit domain can show a torn MAC counter value for about two `clk_ctrl` cycles | the counters cross in gray code but are cleared in one step |
+| The 26-lane latency is derived from the tap path's cycle count, and the 26-lane design is synthesized but not placed | the top-level testbench runs 24 lanes only |
+| The netlist smoke test has not run on this commit, and the full-length Verilator runs at the stated rates are not done | the smoke build takes about 50 minutes; release items |
+| The fixed multiplier sites in the tap RTL and the kept `register_copy` hierarchy, and the loader's clear queue and the reset sequence, have no independent design review or Murphi model | added late in this step |
 | Incremental packer loads into a full table are mostly rejected ("no room for receiver N") | untouched links keep their slots, and the freed slots sit on buses other receivers own; `--renew` places 59 or 60 of 60 |
-| The lane protocol and the host-frame retry rules were model-checked only after their RTL was written, and the BUSY counterexample is not yet replayed in the control testbench | the models came late in the work; both pass (`make model-check`, 3 min 20 s, 17,956,377 states for the lane model) and their four planted faults are caught |
-| The strobe sampler's 2.08 ns margin against CLKOS3 is not checked in routed delays | nextpnr models zero clock-tree delay; it needs the routed full design |
-| Lanes block 7,638 COMB against the requirements' 7,500 estimate | the training-run send logic added about 16 LUT a transmit lane |
-| If only our direction is down and our data never has I in 0 to 15, the far end loses one sample in 2,048 and mutes our stream for 1,024 samples every 8,192 words | the line has no spare capacity for a request that carries no data change; forced SEARCH words are the cost |
-| The gray-pointer synchronisation and flush logic is written twice, in `rtl/control/async_fifo.v` and `rtl/control/packet_fifo.v` (about 35 lines) | found late; one shared pointer module should serve both, with the control testbench rerun |
-| DSP register settings of the hand-instantiated multipliers are only simulated in their behavioural branch | no MULT18X18D model with its registers in the project; the netlist smoke test is the check |
+| The top-level check `top-test` takes about 11 minutes | the RGMII host model runs every load through the port |
+| If only our direction is down and our data never has I in 0 to 15, the far end loses one sample in 2,048 and mutes our stream for 1,024 samples every 8,192 words | the line has no spare capacity for a request that carries no data change |
+| Lanes block 7,815 TRELLIS_COMB against the requirements' 7,500 estimate | training-run send logic and the early decisions for 160 MHz |
+| The capture depth is not in the CAPABILITY register; host software reads it from CAPTURE_POINTER | CAPABILITY is answered in the control domain |
+| The tap testbench never reaches a boundary with an empty keyframe queue, and does not check a tag after a forwarded clash | found when the tap path was retimed; the new decision logic was compared with the old one in a co-simulation kept outside the project |
