@@ -49,8 +49,6 @@ module slot_loader #(
     localparam integer PORT_A_LANES = (LANES + 1) / 2;
     localparam [7:0] SLOTS = SLOT_COUNT[7:0];
     localparam [7:0] LANES_A = PORT_A_LANES[7:0];
-    localparam integer PORT_A_PAIRS = (PORT_A_LANES + 1) / 2;
-    localparam [7:0] PAIRS_A = PORT_A_PAIRS[7:0];
 
     // field decode, straight from the bus
     wire [7:0]  slot = bus_address[7:0];
@@ -74,9 +72,9 @@ module slot_loader #(
     wire        port_b = (lane >= LANES_A);
     wire [5:0]  use_index = {unit, 1'b0} + {1'b0, unit} + {4'd0, copy};
 
-    // crossbar pair and region of the read
-    wire [3:0]  group_pair = port_b ? lane[4:1] - PAIRS_A[3:0] + {3'd0, lane[0] & LANES_A[0]} : lane[4:1];
-    wire [3:0]  pair = port_b ? PAIRS_A[3:0] + group_pair : group_pair;
+    // Crossbar pair and region of the read. Pairs count on from group A, so
+    // a pair is lane / 2, plus one in group B when group A has an odd lane.
+    wire [3:0]  pair = lane[4:1] + {3'd0, port_b && lane[0] && LANES_A[0]};
     wire [1:0]  third = unit < 5'd6 ? 2'd0 : unit < 5'd12 ? 2'd1 : 2'd2;
     wire [3:0]  region = {copy, 1'b0} + {2'd0, copy} + {2'd0, third};
 
@@ -170,12 +168,12 @@ module slot_loader #(
         if (check_slot)
             slot_written[written_address] <= (written_word_fresh ? slot_written[written_address] : 16'd0)
                                              | written_mask;
-        if (use_write)
+        if (use_write) begin
             port_use[use_address] <= (use_word_fresh ? port_use[use_address] : 36'd0)
                                      | (take ? use_mask : 36'd0);
-        if (use_write)
             region_use[region_address] <= (region_word_fresh ? region_use[region_address] : 54'd0)
                                           | (take ? region_mask : 54'd0);
+        end
     end
 
     always @(posedge clk) begin
@@ -186,10 +184,10 @@ module slot_loader #(
         end else begin
             if (check_slot)
                 written_fresh[shadow_bank][check_number[7:4]] <= 1'b1;
-            if (use_write)
+            if (use_write) begin
                 use_fresh[shadow_bank][check_unit] <= 1'b1;
-            if (use_write)
                 region_fresh[shadow_bank][check_pair] <= 1'b1;
+            end
         end
     end
 
