@@ -473,23 +473,49 @@ its number of units is rejected by the packer.
 
 The read crossbar lets any lane read any copy of any unit through its own
 port, a 54-to-1 choice per lane and window cycle. A read of a muted unit or a
-disabled slot gives zero. The copies are grouped into nine regions, one for
-each EBR row and third of the units (units 0 to 5, 6 to 11 and 12 to 17), so
-region ``3c + floor(u / 6)`` holds copy ``c`` of unit ``u``. The lanes of
-each port group are paired in order: with ``F`` the first lane of the group,
-lanes ``F + 2m`` and ``F + 2m + 1`` form pair ``m``, and with an odd number
-of lanes in the group its last lane has no partner. The rule is:
+disabled slot gives zero. The lanes of each port group are paired in order:
+with ``F`` the first lane of the group, lanes ``F + 2m`` and ``F + 2m + 1``
+form pair ``m``, and with an odd number of lanes in the group its last lane
+has no partner. The rule is:
 
-* In each window cycle, the two lanes of a pair read from different regions.
+* In each window cycle, the two lanes of a pair read different copies (EBR
+  rows).
 
-The first stage has one registered 6-to-1 channel per region and pair, which
-carries the read of whichever lane of the pair reads that region, and the
-second stage beside each lane picks its region's channel, registered. This
-halves the first stage against a channel per lane, which is the largest
-block of the design (the derivation is in the resources section). The rule
-costs the packer little, because two reads of one unit by one port group in
-one cycle already need two copies, so only reads of two different units of
-one third in one row and cycle meet it.
+The crossbar has three registered stages after the EBR, and each stage
+covers one leg of the way from a copy to a lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - What it does
+   * - region
+     - beside the EBR, one per pair and region
+     - 6-to-1 choice among the six copies of one EBR row and third of the
+       units (units 0 to 5, 6 to 11, 12 to 17), taken straight from the
+       EBR's unregistered output
+   * - row
+     - in the EBR row's band, at the pair's columns
+     - OR of the pair's three region registers of that row
+   * - pick
+     - beside each lane
+     - 3-to-1 choice of the pair's row registers, by the lane's copy
+
+The EBR's data output has a clock-to-output time of about 4.1 ns without its
+output register, which leaves room for a local 6-to-1 before the first
+fabric register. Its output register would add a cycle, and the latency has
+no cycle to spare (see Latency). The region stage keeps the fan-out of each
+copy port inside its third, the row stage carries data along the EBR row
+only, and the pick stage carries one bus per pair and row to the DSP row.
+The rule makes the row stage an OR, because at most one region of a row
+carries a read for the pair in a window cycle. Sharing the stages by two
+lanes halves the first stage against a channel per lane, which is the
+largest block of the design (the derivation is in the resources section).
+
+The rule costs the packer little. Each lane can read any of the three copies
+of its unit through its group's port, so a pair needs only two of the three
+rows to have that port free for its two units in that window cycle.
 
 Changing a unit's source
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +598,7 @@ neighbour's node pin.
    * - latency match
      - ``6 H``
      - 0
-   * - delay-line write and read window, both crossbar stages
+   * - delay-line write and read window, the three crossbar stages
      - 11
      - 11
    * - multiply, row bus, receiver sum, noise, rounding and saturation
@@ -890,7 +916,7 @@ applies decides:
      - bit 1
    * - copy port already used in that window cycle
      - bit 0
-   * - the other lane of the pair reads the same region in that window cycle
+   * - the other lane of the pair reads the same copy in that window cycle
      - bit 4
    * - none of the above
      - port taken, unit marked as read by the table
@@ -1234,7 +1260,10 @@ Stream capture to read path
 In the strobe cycle (``phase = 0``) the lanes present, for each of the 18
 streams, ``stream_word`` (24 bits, I in [23:12]), ``stream_data`` (the word
 is data, otherwise the unit writes zero) and ``stream_loss`` (a loss or a
-restart was declared since the last strobe).
+restart was declared since the last strobe). The read path also reads
+``stream_loss`` in phase 2, where it holds the losses declared in phases 0
+and 1. Those belong to the sample just latched, because the word that
+declared the loss arrived before the strobe, so its window is muted too.
 
 Read path to tap path
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1720,9 +1749,11 @@ Measured placement rate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``python3 -m tools.packer measure --count 10000
---jobs 6`` with the pair rule in the packer (``runs/packer_measure``), which
-placed 120,000 tables in 1,151 s on six cores of a shared machine. Every
+--jobs 6`` with the pair rule on copies in the packer (``runs/packer_measure``),
+which placed 120,000 tables in 499 s on six cores of a shared machine. Every
 placed table passed the packer's independent checker, pair rule included.
+The same command with the earlier rule on regions gave the same figure in
+every case.
 
 .. list-table:: Placed tables out of 10,000 in each case
    :header-rows: 1
@@ -1784,7 +1815,7 @@ failures can be placed with a larger attempt budget, and the one loss with
 ten live streams (``full/24/0-9/8305``) has no placement, because its left
 receivers need at least 19 row and cycle pairs of eight lanes and only 18
 exist. No table was lost to the pair rule, and every figure is the same as
-before it.
+with no pair rule at all.
 
 Resources
 ---------
@@ -1809,11 +1840,12 @@ LUT RAM (a DPR16X4 takes about four of them).
      - 7,638 TRELLIS_COMB
      - ``runs/lane_ooc``, run 17
    * - Read path
-     - first stage 12 pairs x 9 regions x 24 bits x 4, decode and second
-       stage 4,390, delay-line addresses 2,160, write selects 2,350,
-       loader and timer 900
-     - 20,170 and 404 DPR16X4
-     - 20,567 LUT4, 885 CCU2C, 449 DPR16X4
+     - region stage 12 pairs x 9 regions x 24 bits x 4 (10,368), row stage
+       12 pairs x 3 rows x 24 bits (864), pick stage 24 lanes x 24 bits x
+       2 (1,152), decode 1,500, delay-line addresses 2,160, write selects
+       2,350, loader and timer 900
+     - 19,294 and 404 DPR16X4
+     - 18,679 LUT4, 878 CCU2C, 431 DPR16X4, 10,312 FF
      - ``make -C tb/read synth``
    * - Tap path
      - 24 lanes of 350, 10 receivers of 264, 10 noise generators of 323,

@@ -85,8 +85,6 @@ int lane_pair(int lane, int lanes) {
   return lane < group_a ? lane / 2 : (group_a + 1) / 2 + (lane - group_a) / 2;
 }
 
-int copy_region(int unit, int copy) { return 3 * copy + unit / 6; }
-
 bool copy_readable(int copy, int port, int cycle) {
   // Row 0 writes on port A and row 1 on port B in phase 0 (window cycle 4),
   // row 2 writes on port A in phase 1 (window cycle 5).
@@ -149,7 +147,7 @@ void Model::Bank::clear() {
   written.fill(false);
   port_used.fill(false);
   bus_receiver.fill(-1);
-  region_used.fill(false);
+  pair_copy_used.fill(false);
   unit_read.fill(false);
   errors = 0;
 }
@@ -255,15 +253,15 @@ void Model::write_shadow_slot(int slot, uint32_t word) {
       bank.errors |= kWriteCycleRead;
     } else if (entry.enable) {
       bool& used = bank.port_used[port_key(entry.unit, entry.copy, port, cycle)];
-      bool& region = bank.region_used[(lane_pair(lane, config_.lanes) * kWindowCycles + cycle) * 9 +
-                                      copy_region(entry.unit, entry.copy)];
+      bool& pair_copy = bank.pair_copy_used[(lane_pair(lane, config_.lanes) * kWindowCycles + cycle) * kCopies +
+                                            entry.copy];
       if (used) {
         bank.errors |= kPortTwice;
-      } else if (region) {
-        bank.errors |= kPairRegion;
+      } else if (pair_copy) {
+        bank.errors |= kPairCopy;
       } else {
         used = true;
-        region = true;
+        pair_copy = true;
         bank.unit_read[entry.unit] = true;
       }
     }

@@ -27,7 +27,7 @@ struct Gain { int32_t mr = 0, mi = 0; int shift = 0; };
 struct Keyframe { uint8_t generation = 0; uint32_t boundary = 0; std::vector<Gain> gains; };  // gains.size() = slot count
 struct StreamSample { Iq word; bool data = true; bool loss = false; };  // as latched at the strobe
 
-enum TableError : uint32_t { kPortTwice = 1, kWriteCycleRead = 2, kBusConflict = 4, kRange = 8, kPairRegion = 16 };
+enum TableError : uint32_t { kPortTwice = 1, kWriteCycleRead = 2, kBusConflict = 4, kRange = 8, kPairCopy = 16 };
 
 struct Config { int lanes = 24; };
 
@@ -36,7 +36,6 @@ int32_t sign_extend(uint32_t value, int bits);
 int lane_row(int lane, int lanes);                    // DSP row 0 to 2
 int lane_port(int lane, int lanes);                   // 0 = port A, 1 = port B
 int lane_pair(int lane, int lanes);                   // read-crossbar pair
-int copy_region(int unit, int copy);                  // read-crossbar region 0 to 8
 bool copy_readable(int copy, int port, int cycle);    // false in the copy port's write cycle
 uint32_t check_slot_fields(uint32_t entry);           // kRange or 0
 
@@ -113,7 +112,7 @@ class Model {
     std::array<bool, kMaxSlots> written{};
     std::array<bool, kUnits * kCopies * 2 * kWindowCycles> port_used{};
     std::array<int8_t, 3 * 2 * kWindowCycles> bus_receiver{};
-    std::array<bool, 16 * kWindowCycles * 9> region_used{};  // crossbar pair, window cycle, region
+    std::array<bool, 16 * kWindowCycles * kCopies> pair_copy_used{};  // crossbar pair, window cycle, copy
     std::array<bool, kUnits> unit_read{};        // set by entries that took a port
     uint32_t errors = 0;
     void clear();

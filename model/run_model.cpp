@@ -275,7 +275,7 @@ std::vector<SlotEntry> full_table(int lanes) {
       entry.unit = port == 0 ? lane : emu::kUnits - 1 - (lane - group_a);
       entry.copy = 0;
       while (!emu::copy_readable(entry.copy, port, cycle)) ++entry.copy;
-      if ((port == 0 ? lane : lane - group_a) % 2 == 1) {
+      if (lane > 0 && emu::lane_pair(lane - 1, lanes) == emu::lane_pair(lane, lanes)) {
         ++entry.copy;
         while (!emu::copy_readable(entry.copy, port, cycle)) ++entry.copy;
       }
@@ -349,7 +349,7 @@ class TablePlacer {
     int port = emu::lane_port(lane, lanes_);
     if (!emu::copy_readable(entry.copy, port, cycle)) return false;
     if (ports_.count(port_key(entry, port, cycle))) return false;
-    if (regions_.count(region_key(lane, cycle, entry))) return false;
+    if (pair_copies_.count(pair_copy_key(lane, cycle, entry))) return false;
     auto bus = buses_.find(bus_key(lane, cycle, entry.receiver));
     return bus == buses_.end() || bus->second == entry.receiver;
   }
@@ -357,7 +357,7 @@ class TablePlacer {
   void take(int slot, const SlotEntry& entry) {
     int lane = slot / emu::kWindowCycles, cycle = slot % emu::kWindowCycles;
     ports_.insert(port_key(entry, emu::lane_port(lane, lanes_), cycle));
-    regions_.insert(region_key(lane, cycle, entry));
+    pair_copies_.insert(pair_copy_key(lane, cycle, entry));
     buses_[bus_key(lane, cycle, entry.receiver)] = entry.receiver;
   }
 
@@ -365,8 +365,8 @@ class TablePlacer {
   static int port_key(const SlotEntry& entry, int port, int cycle) {
     return ((entry.unit * emu::kCopies + entry.copy) * 2 + port) * emu::kWindowCycles + cycle;
   }
-  int region_key(int lane, int cycle, const SlotEntry& entry) const {
-    return (emu::lane_pair(lane, lanes_) * emu::kWindowCycles + cycle) * 9 + emu::copy_region(entry.unit, entry.copy);
+  int pair_copy_key(int lane, int cycle, const SlotEntry& entry) const {
+    return (emu::lane_pair(lane, lanes_) * emu::kWindowCycles + cycle) * emu::kCopies + entry.copy;
   }
   int bus_key(int lane, int cycle, int receiver) const {
     int side = receiver < emu::kLeftReceivers ? 0 : 1;
@@ -375,7 +375,7 @@ class TablePlacer {
 
   int lanes_;
   std::set<int> ports_;
-  std::set<int> regions_;
+  std::set<int> pair_copies_;
   std::map<int, int> buses_;
 };
 

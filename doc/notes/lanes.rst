@@ -472,8 +472,9 @@ The mean time to loss is 1 / 0.012172 = 82.2 words (4.1 us). Note that
 ``(1 - 0.012172)^1000`` is 4.80 x 10^-6 (its natural logarithm is -12.246), so the
 specification's 4.9 x 10^-6 is slightly high. The earlier rule of two
 violations within 256 words gave 4.55 x 10^-4 and a mean of 168 words. The
-loss pulse reaches ``stream_loss`` three cycles after the word and the read
-path mutes at the next strobe, which adds less than one word.
+loss pulse reaches ``stream_loss`` three cycles after the word is decoded,
+and the read path mutes from the window of that word's own sample, which
+adds less than one word.
 
 Data within plus or minus 2031 at the aligned offset never gives a violation,
 because every reserved code has a magnitude of 2,032 or more. It never counts

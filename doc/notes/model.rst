@@ -68,17 +68,20 @@ The model takes I and Q as 12-bit two's complement and ignores higher bits.
 Table loader
 ~~~~~~~~~~~~
 
-The loader follows the RTL, which checks each SHADOW_SLOT write in the
-order given by the specification. A second write to a slot after a clear
-sets bit 3 and is otherwise ignored, so the first entry, its port and its
-unit use stay as they were. A read in its copy port's write cycle sets bit 1
-and takes no port, so it cannot also set bit 0. A unit counts as read by a
-table only through an entry that took a port, which is what the RTL keeps
-for the filled check and for UNIT_SOURCE refusals. The bus check is the tap
-path's and runs on every enabled entry with all fields in range, a second
-write to a slot included, because the tap path keeps no record of written
-slots. Out of range also covers nonzero bits 31 to 23. Writes to slot
-numbers at or above ``slots()`` are ignored.
+The loader follows the RTL, which checks each SHADOW_SLOT write in the order
+given by the specification. A second write to a slot after a clear sets bit
+3 and is otherwise ignored, so the first entry, its port and its unit use
+stay as they were. A read in its copy port's write cycle sets bit 1 and
+takes no port, so it cannot also set bit 0. For the pair check the loader
+keeps, for every crossbar pair and window cycle, the copies read by entries
+that took a port. An entry whose partner already reads its copy sets bit 4
+whatever units the two lanes read, and a flagged partner never causes bit 4.
+A unit counts as read by a table only through an entry that took a port,
+which is what the RTL keeps for the filled check and for UNIT_SOURCE
+refusals. The bus check is the tap path's and runs on every enabled entry
+with all fields in range, a second write to a slot included, because the tap
+path keeps no record of written slots. Out of range also covers nonzero bits
+31 to 23. Writes to slot numbers at or above ``slots()`` are ignored.
 
 The error bits are cleared only by ``clear_shadow()`` (TABLE_CLEAR). A
 TABLE_ERROR write changes nothing, and ``clear_table_errors()`` is kept as
@@ -235,9 +238,13 @@ missing, late or wrong-generation one. The runner fails if the loader flags
 a table that the placer accepted, and prints the counters and a hash of all
 output words. ``--dump FILE`` writes every output word for comparison. The
 placer keeps the copy-port, bus and crossbar pair rules. Seed 1 over
-200,000 samples with 24 lanes gives 109 enabled slots, late 6, mismatch 5,
-blocked 0 and output hash ``a142a0382f35d21c`` (``make -C model
-statistics``).
+200,000 samples with 24 lanes gives 99 enabled slots, late 7, mismatch 1,
+blocked 0 and output hash ``eef32b583433dc57`` (``make -C model
+statistics``). The placer draws its tables under the pair rule, so these
+figures change with the rule. Under the earlier rule, which only kept apart
+two units of one third on one copy, the same seed gave 109 enabled slots and
+hash ``a142a0382f35d21c``. A runner whose placer still keeps that rule fails
+at once, because the loader flags its table.
 
 Checks on altered models
 ~~~~~~~~~~~~~~~~~~~~~~~~

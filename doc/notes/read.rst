@@ -20,11 +20,10 @@ fill counters (``rtl/read/``). The top module is ``read_path`` with parameter
      - ``phase``, ``sample_index``, boundary counter, strobe lock
    * - ``delay_copy``
      - one copy (row) of one unit: two DP16KD, two delay tables, two port
-       addresses, output registers
+       addresses
    * - ``crossbar_pair``
      - two lanes (one at the end of an odd port group): slot select tables,
-       one-hot decode with mute, one first-stage channel per region, second
-       stage per lane
+       one-hot decode, region, row and pick stages, mute on the pick
    * - ``slot_loader``
      - SHADOW_SLOT decode, port and slot bookkeeping, error flags, clear walk
    * - ``unit_control``
@@ -92,50 +91,84 @@ nothing selects the result.
 Read crossbar
 ~~~~~~~~~~~~~
 
-Each lane has a 16 x 8 slot table ``{enable, copy, unit}`` in LUT RAM, read at
-the same ``{bank, window cycle}`` two cycles after the delay tables. The entry
-is decoded into an 18-bit one-hot unit select, zero for a muted unit, and a
-9-bit one-hot region, zero for a disabled slot.
+Each lane has a 16 x 8 slot table ``{enable, copy, unit}`` in LUT RAM. Every
+pair registers its own copy of the schedule address and reads the tables of
+its lanes one cycle after the delay tables, so the entry is ready in the
+cycle in which the EBR sees its address. The entry is decoded into an
+18-bit one-hot unit select and a one-hot row (the copy), which is zero for
+a disabled slot.
 
-The crossbar is built per pair of lanes (``crossbar_pair``). Each EBR row is
-cut into three regions of six units (units 0 to 5, 6 to 11 and 12 to 17), and
-for every pair each region has one channel, a registered 6-to-1 AND-OR of the
-copy ports on the pair's port (A for lanes below ``ceil(LANES / 2)``, B for
-the rest). The channel's six select bits are the OR of both lanes' unit
-selects, each gated by that lane's region, and are registered twice in the
-region, one copy for each twelve data bits. The loader never lets both lanes
-of a pair read one region in one window cycle, so at most one lane drives a
-channel's select. Beside each lane, the second stage picks the channel of
-the lane's own region with a registered 9-to-1 AND-OR, and that register is
-``lane_sample``. The region select is delayed by one register so that it
-meets the channel it picks. For example, with lane 2 reading unit 8, copy 1
-(region 4) and lane 3 reading unit 9, copy 2 (region 7) in one cycle,
-channel 4 of pair 1 carries lane 2's read, channel 7 carries lane 3's read,
-and the other seven channels hold zero.
+The crossbar is built per pair of lanes (``crossbar_pair``) on the pair's
+port (A for lanes below ``ceil(LANES / 2)``, B for the rest). A read passes
+three registered stages on its way from the copy port to the lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Instance
+     - Registers per pair
+     - Logic
+   * - region
+     - ``row[r].region[g]``
+     - 9 x 24 data, 9 x 2 x 6 select
+     - 6-to-1 AND-OR of the copy ports of EBR row ``r`` and third ``g`` of
+       the units, taken straight from the DP16KD read data
+   * - row
+     - ``row[r].merge``
+     - 3 x 24
+     - OR of the row's three region registers
+   * - pick
+     - ``pick[i].word``
+     - 24 per lane
+     - 3-to-1 AND-OR of the pair's three row registers by the lane's copy,
+       which is ``lane_sample``
+
+The six select bits of a region are the OR of both lanes' unit selects for
+that third, each gated by that lane's row. They are registered twice in the
+region, one copy for each twelve data bits, and the copies carry a keep
+attribute so that synthesis does not merge them. The loader never lets both
+lanes of a pair read one copy in one window cycle, so a row carries at most
+one lane's read. At most one of its three regions is then non-zero, and the
+row stage can be a plain OR. For example, with lane 2 reading unit 8, copy 1
+and lane 3 reading unit 9, copy 2 in one cycle, region 1 of row 1 in pair 1
+carries lane 2's read and region 1 of row 2 carries lane 3's read. Lane 2
+picks row 1 and lane 3 picks row 2. Had lane 3 asked for unit 14, copy 1,
+both reads would need row 1, so the loader flags that entry.
+
+Each stage covers one leg of the way. The region stage keeps the fan-out of
+a copy port inside its third of the EBR row, the row stage moves data only
+along the row, and the pick stage brings three buses per pair (one per row)
+to the lanes. That is 12 x 3 x 24 = 864 nets from the EBR rows to the DSP
+rows at 24 lanes, against 2,592 regional channels with the 9-to-1 pick
+before, and 5,184 with a channel per lane.
+
+There is no fabric register between the DP16KD and the region stage. The
+EBR's clock-to-output time without its output register is about 4.1 ns,
+which leaves room for a local 6-to-1 in the 8.33 ns cycle, and the output
+register would add a cycle that the latency cannot give. The three fabric
+stages take the places of the copy output register, the channel and the
+pick of the paired crossbar, so ``lane_sample`` comes out in the same cycle
+as before.
 
 The first crossbar gave every lane its own channel in every region, which
 made its first stage 24 x 9 x 24 registered AND-ORs, about 23,000
-TRELLIS_COMB and 5,184 nets between the regions and the lanes. It did not
-route in the whole design (``runs/first_full_pnr``). Sharing a channel
-between the two lanes of a pair halves both, and the second stage grows from
-a 9-input OR to a 9-to-1 AND-OR. Synthesis of the whole 24-lane design went
-from 60,709 to 52,624 LUT sites (``runs/pair_crossbar_pnr``). The rule that this needs costs the packer
-little (``runs/packer_measure``): two reads of one unit by one port group in
-one cycle already need two copies, so only reads of two different units of
-one third, in one row and cycle, can meet it.
+TRELLIS_COMB, and it did not route in the whole design
+(``runs/first_full_pnr``). Sharing each channel between the two lanes of a
+pair halved the first stage (``runs/pair_crossbar_pnr``), but the nine
+regional channels of every pair still crossed the die to the lanes, and the
+whole read path did not route either. The pair rule then changed from
+regions to copies, which is what allows the row stage. It costs the packer
+little, because each lane can read any of the three copies of its unit
+through its port, so a pair needs only two of the three rows to have that
+port free in that window cycle.
 
-The regions let the placer keep a region's copies, their output registers
-and the first stage of all pairs in one box beside a third of the EBR row,
-so the wide data nets stay local and only one register per channel bit
-crosses the die. An 18-to-1 select per row did not route at full density
-(``runs/read_ooc/README.md``). Every version has the same number of register
-stages, so the pipeline timing below did not change with them.
-
-We carry the mute in the select path rather than in the data. The mute of a
-unit is known before its window starts, so folding it into the one-hot
-decode costs one LUT input per select bit and no crossbar width. Using the
-DP16KD output register reset instead would need a reset per port and cycle,
-and yosys places the data register in the fabric anyway.
+We carry the mute in the pick rather than in the data. The mute vector of
+a window is loaded at the end of phase 2, which is one cycle too late for
+the region select of window cycle 0. So each lane keeps its entry for one
+more cycle, looks up the mute of its unit there, and zeroes its pick. A
+muted read still passes the region and row stages, but no other lane picks
+that row, because the partner reads another copy.
 
 Mute and fill
 ~~~~~~~~~~~~~
@@ -147,6 +180,28 @@ that time reloads the counter. A core reset mutes every unit for the windows
 of samples 0 to 1023 (the counter resets to 1025 because the strobe of
 sample 0 counts it down once). The per-window mute vector is loaded at the
 end of phase 2, just before the first decode of that window.
+
+A loss can also reach us after the strobe of its own sample. A word reaches
+``stream_word`` in the cycle after its decode, but its loss reaches
+``stream_loss`` two cycles later still. A word that arrives in cycle 3 or 4
+is therefore latched as sample ``n`` while its loss shows up only in phase 1
+or 2 of period ``n``. So we look at ``stream_loss`` again in phase 2. A loss
+seen there joins the mute vector loaded in the same cycle and loads 1024,
+which mutes the same windows ``n`` to ``n + 1023``, because the pick of window
+cycle 0 reads the vector only in phase 3. For example, with node words
+arriving in cycle 4, the word is decoded in phase 5 of period ``n - 1``,
+latched at the strobe of sample ``n``, and its loss is in ``stream_loss`` in
+phase 2 of period ``n``.
+
+The lanes show that loss again at the next strobe, where it must not reload
+the counter, so each unit keeps a flag from phase 2 to that strobe and skips
+one loss there. Losses and restarts of one stream come from its decoded
+words and training runs and are at least six cycles apart, so the flag never
+hides a second loss. The load in phase 2 leaves a count of 1024 or 1025
+alone, so a loss before sample 0 does not shorten the reset mute. The delay
+line still writes a late word as it came (only the 64th word of a stuck line
+can be data), which no read sees, because every window that could read it
+before it is overwritten is muted.
 
 The fill counter of a unit restarts when UNIT_SOURCE changes its source and
 on a core reset, counts the strobes that follow, and sets the filled bit at
@@ -183,13 +238,13 @@ Loader
 The loader snoops writes to SHADOW_SLOT and handles each entry in two cycles.
 In the command cycle it decodes lane and window cycle (``slot / 6`` as
 ``slot * 171 / 1024``), the lane's port, and the range and write-cycle
-conditions, and the lane's crossbar pair and the region of the read. In the
-next cycle it reads and updates its bookkeeping, which lives in small LUT
-RAMs per bank: the port-use words (one 36-bit word per unit, one bit per
-copy, port and window cycle), the region-use words (one 54-bit word per
-pair, one bit per window cycle and region) and the slot-written words (16
-slots a word). Each word has a flag in flip-flops that says whether it was
-written since the last clear. A bit map per bank records which units the
+conditions, and the lane's crossbar pair. In the next cycle it reads and
+updates its bookkeeping, which lives in small LUT RAMs per bank: the
+port-use words (one 36-bit word per unit, one bit per copy, port and window
+cycle), the copy-use words (one 18-bit word per pair, one bit per window
+cycle and copy) and the slot-written words (16 slots a word). Each word has
+a flag in flip-flops that says whether it was written since the last
+clear. A bit map per bank records which units the
 table reads.
 
 The checks are made in this order, and the first that applies decides:
@@ -209,11 +264,11 @@ The checks are made in this order, and the first that applies decides:
      - bit 1
    * - port already used in that window cycle
      - bit 0
-   * - the other lane of the pair reads the same region in that window cycle
+   * - the other lane of the pair reads the same copy in that window cycle
      - bit 4
    * - none of the above
-     - port taken, region taken, delay table and lane select written, unit
-       marked read
+     - port taken, copy taken for the pair, delay table and lane select
+       written, unit marked read
 
 A flagged entry takes no port and writes no lane select. TABLE_CLEAR clears
 the error bits, the shadow bank's unit map and the fresh flags of its
@@ -251,16 +306,17 @@ phase ``c mod 6``.
    * - j
      - delay tables read at ``{bank, j}``
    * - 1 + j
-     - delay registered, port address computed
+     - delay registered, port address computed, lane slot table read
    * - 2 + j
-     - address at the EBR (the specification's window cycle), lane slot
-       table read
+     - address at the EBR (the specification's window cycle), region
+       selects decoded
    * - 3 + j
-     - EBR output latch valid, one-hot decode with the window's mute
+     - EBR read data valid, region stage computed, pick decoded with the
+       window's mute
    * - 4 + j
-     - fabric output register valid, regional first stage computed
+     - region registers valid, row OR computed
    * - 5 + j
-     - regional registers valid, nine-way OR computed
+     - row registers valid, 3-to-1 pick computed
    * - 6 + j
      - ``lane_sample`` valid, ``lane_cycle = j``, ``lane_sample_index = n``
 
@@ -295,7 +351,8 @@ Ports
    * - ``stream_word``, ``stream_data``, ``stream_loss``
      - 18 x 24, 18, 18
      - in
-     - stream capture, valid in the strobe cycle
+     - stream capture, valid in the strobe cycle, and ``stream_loss`` read
+       again in phase 2
    * - ``latency_measured``, ``latency_measured_valid``, ``latency_auto``,
        ``latency_latch``
      - 2, 1, 1, 1
@@ -412,8 +469,8 @@ Resources
 
 The estimate follows from the widths. A LUT4 can AND two inputs with their
 own one-hot selects and OR the results, so a channel's 6-to-1 AND-OR takes 3
-LUTs plus one to combine the three partial results, and the 9-to-1 AND-OR of
-the second stage takes 6.
+LUTs plus one to combine the three partial results, and the 3-to-1 AND-OR of
+the pick takes 2.
 
 .. list-table::
    :header-rows: 1
@@ -424,24 +481,30 @@ the second stage takes 6.
      - FF
      - LUT RAM (16 x 4)
      - EBR
-   * - First stage
+   * - Region stage
      - 12 pairs x 9 regions x 24 bits x 4 LUT
      - 10,370
      - 2,590
      - 0
      - 0
-   * - Decode and second stage
-     - 24 lanes x (18 select + 9 region + 12 predecode + 144 pick), pair
-       selects registered twice per region
-     - 4,390
-     - 2,400
+   * - Row stage
+     - 12 pairs x 3 rows x 24 bits x 1 LUT
+     - 860
+     - 860
+     - 0
+     - 0
+   * - Decode, selects and pick
+     - 24 lanes x (18 select + 3 row + 12 predecode + 27 mute + 48 pick),
+       12 pairs x 9 regions x 12 selects
+     - 3,890
+     - 2,450
      - 48
      - 0
    * - Delay lines and addresses
      - 54 copies x (2 x 10-bit subtract + 10-bit base + 10 write mux),
        both delays registered
      - 2,160 (carry)
-     - 5,510
+     - 2,920
      - 324
      - 108
    * - Write select
@@ -458,14 +521,15 @@ the second stage takes 6.
      - 0
    * - Total (24 lanes)
      - 
-     - 20,170
-     - 11,630
+     - 20,530
+     - 9,950
      - 404
      - 108
 
 The synthesized figures (``make -C tb/read synth``) agree with the estimate.
 CCU2C cells hold two LUTs each, and the DPR16X4 count is the LUT RAM. The
-loader's bookkeeping for the pair rule adds 45 DPR16X4.
+loader's bookkeeping for the pair rule adds 27 DPR16X4 (45 with the region
+rule, whose words were three times wider).
 
 .. list-table::
    :header-rows: 1
@@ -492,35 +556,54 @@ loader's bookkeeping for the pair rule adds 45 DPR16X4.
      - 108
      - 0
    * - 24 lanes, pairs
-     - 20,567
+     - 20,539
      - 885
      - 449
-     - 12,144
+     - 12,141
      - 108
      - 0
    * - 26 lanes, pairs
-     - 22,763
-     - 889
+     - 22,773
+     - 883
      - 453
      - 12,897
+     - 108
+     - 0
+   * - 24 lanes, pairs in three stages
+     - 18,679
+     - 878
+     - 431
+     - 10,312
+     - 108
+     - 0
+   * - 26 lanes, pairs in three stages
+     - 20,847
+     - 888
+     - 435
+     - 11,204
      - 108
      - 0
 
 With a channel per lane, the 24-lane read path filled 32,945 of the 83,640
 LUT sites after packing (39%), against 6,000 LUTs in the requirements' table
 for the delay lines and 17,300 for the crossbar in the plan. Pairs take
-7,520 LUT4 and 3,355 registers off the 24-lane build. At 26 lanes a port
+7,548 LUT4 and 3,358 registers off the 24-lane build. At 26 lanes a port
 group of 13 lanes has seven channels per region, so the saving there is
-7,331 LUT4. The regional first stage costs about
+7,321 LUT4. The regional first stage costs about
 1,250 LUT4 and 1,500 registers more than the 18-to-1 version (26,841 LUT4,
 12,946 FF), and reading the delay tables a cycle earlier another 1,030
-registers.
+registers. The three stages take 1,860 LUT4 and 1,829 registers off the
+paired 24-lane build (1,926 and 1,693 at 26 lanes). The 9-to-1 pick
+becomes a 3-to-1 and the 2,592 copy output registers go, against 864 row
+registers with their ORs and one more entry register per lane for the
+mute.
 
 The first stage dominates. With a channel per lane its floor with LUT4 was
 about 40 LUT per lane bit (54 copy ports need 27 AND-OR LUTs, 9 to combine
 them within the regions and 3 for the nine-way OR), against the 30 that the
-plan assumed. With pairs it is about 24 (18 for half a channel in each of
-nine regions and 6 for the pick). Wide-function muxes (PFUMX and L6MUX21) would bring an 18-to-1
+plan assumed. With pairs in three stages it is about 21 (18 for half a
+region channel in each of nine regions, 1.5 for half of three row ORs and
+2 for the pick). Wide-function muxes (PFUMX and L6MUX21) would bring an 18-to-1
 select down to about 11 LUT per bit, but the flow synthesizes with
 ``-nowidelut``, and in a test yosys mapped the same select worse with wide
 muxes enabled (24 LUT per bit) than without (15).
@@ -534,43 +617,81 @@ third of the crossbar) did not finish routing with either router, with or
 without row bands, because each of the 576 lane bits of a row spanned all
 36 EBRs of the row.
 
-The regional first stage and a region floorplan made that slice route, and
-reading the delay table a cycle earlier took the address path out of the
-critical set. The slice then reaches 143.4 MHz against the 160 MHz target.
-Its worst paths are copy output nets that cross most of a region (22
+With a fabric register behind each copy, the regional first stage and a
+region floorplan made that slice route, and reading the delay table a cycle
+earlier took the address path out of the critical set. The slice then
+reached 143.4 MHz against the 160 MHz target.
+Its worst paths were copy output nets that crossed most of a region (22
 columns, 4.9 ns of routing) to a lane placed at the far edge, and a second
 placement of the same RTL reached only 100.3 MHz because of one such net.
 
-The whole read path does not route yet. It is placed legally, but router2
-settles at about 45,000 overused wires, as it did with the 18-to-1 first
-stage. Besides the local wiring of three rows, every lane bit brings nine
-regional registers to its lane, which is 5,184 nets across the die. The
-crossbar therefore still needs a change that cuts wire demand rather than
-path length, such as fewer lanes per port group on each row, and that is an
-architecture decision for the specification.
+The paired crossbar did not route as a whole read path. It was placed
+legally, but router2 settled at about 45,000 overused wires, because every
+lane bit brought nine regional registers to its lane.
+
+The three-stage crossbar was run at 24 lanes with the same script. Neither
+run meets timing yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - After placement
+     - Outcome
+   * - slice, ``--freq 160``
+     - 119.55 MHz
+     - routed in 876 iterations, 70.19 MHz
+   * - slice, ``--freq 120``
+     - 119.55 MHz
+     - the same placement and result as at 160 MHz
+   * - slice, ``--freq 120 --seed 2``
+     - 118.67 MHz
+     - 73 overused wires after 751 iterations (14 minutes), stopped
+   * - full read path, ``--freq 160``
+     - 66.16 MHz
+     - 42,457 overused wires at iteration 1, 12,199 at 9, then rising
+       again (13,328 at 13), stopped after 40 minutes
+
+The full read path settles at about 12,200 overused wires, a quarter of
+the paired version's 45,000, but it still does not route. The slice's worst path is the new first leg, from the
+DP16KD's unregistered output (4.26 ns clock to output) to the region AND-OR
+three columns away, which took a detour of 8.65 ns of routing::
+
+   clk-to-q  4.26  unit[14].line.samples.0.0.DOB8
+   routing   8.65  port_b[344] (82,22) -> (79,24)
+   logic     0.18  row[0].region[2] AND-OR of pair 7
+   routing   0.94  -> (82,24)
+   logic     0.18  -> row[0].region[2].word
+   4.62 ns logic, 9.62 ns routing
+
+At 120 MHz this leaves 3.7 ns of routing for the two hops, so every copy
+output net must reach the region stages of six pairs without a detour.
+Each of the 288 port bits of a region drives the region AND-ORs of six or
+seven pairs, and both slices needed hundreds of router iterations to clear
+the last few overused wires.
 
 The floorplan (``tb/read/timing/floorplan.py``, a ``--pre-place`` script)
 has these parts:
 
 * Each region's EBRs on its part of its EBR row (tile row 22, 46 or 70,
-  columns 0 to 42, 43 to 81 or 82 to 126), and the copies' output registers
-  within six rows of it. The address logic is left free.
-* The regional registers, select copies and AND-OR trees of every lane
+  columns 0 to 42, 43 to 81 or 82 to 126). The address logic is left free.
+* The region registers, select copies and AND-OR trees of every pair
   (``row[r].region[g]``) in a box 23 rows high around the region's part of
   the EBR row, so the boxes of the three rows do not overlap.
 * The LUT in front of each pinned register in the same box, because nextpnr
   packs the two into one slice. A LUT that feeds registers in two regions
   frees them all.
-* Optionally the second stage (``sample``) of lane ``l`` beside DSP row
+* Optionally the pick (``pick[i].word``) of lane ``l`` beside DSP row
   ``(3 * l) / LANES`` (tile row 10, 34 or 58), where the tap lane sits
   (``SECOND_STAGE_BAND``, 0 to leave it free).
 
-The next steps for the slice's remaining margin are to register each copy
-output twice (one register for each six lanes of a port group), which
-halves the span of the worst nets, to give each region its own copy of the
-schedule address (in the whole read path the timer's phase register and the
-bank bit drive the 324 LUT RAMs of all delay tables), and to move the output register into the DP16KD
-(output register mode) if the EBR clock-to-output becomes critical.
+The script does not yet pin the row stage (``row[r].merge``), which belongs
+in the EBR row's band at the columns of the pair's region registers. It
+still has a rule for the copies' output registers, which no longer exist.
+Two more steps remain open: each region could get its own copy of the
+schedule address (in the whole read path the timer's phase register and
+the bank bit drive the 324 LUT RAMs of all delay tables), and the region
+boxes could be made narrower so that the copy output nets stay short.
 
 Verification
 ------------
@@ -603,12 +724,14 @@ steps drive the register side:
 * each loader error, with back-to-back slot writes for the port conflict,
   a TABLE_ERROR read in the cycle after a slot write, a TABLE_ERROR write
   that must leave the bits set, and TABLE_CLEAR between the errors,
-* the pair rule: partners in one region (bit 4, no port taken, the lane
-  reads zero after the commit), one unit on two copies, two units of one
-  third, neighbouring thirds, the group boundary, the unpaired lane at 26
-  lanes and the order against bits 0, 1 and 3, with random tables that use
-  pairs heavily (``pair-use`` requires both lanes of a pair to read in at
-  least 80% of pair cycles),
+* the pair rule: partners on one copy with units of one third and of two
+  thirds, in both groups and on every copy (bit 4, no port taken, the lane
+  reads zero after the commit), units of one third on two copies, one unit
+  on two copies, lanes of two pairs on one copy, the group boundary, the
+  unpaired lane at 26 lanes and the order against bits 0, 1 and 3, all in
+  both banks, with random tables that use pairs heavily (``pair-use``
+  requires both lanes of a pair to read in at least 80% of pair cycles) and
+  never accept a pair on one copy,
 * losses on a node stream (twice, 400 samples apart) and an import, and a
   stream without data for ten samples,
 * a reference pulse that moves by one cycle, which must set STROBE_TRIM
@@ -620,14 +743,19 @@ steps drive the register side:
    * - Run
      - Result
    * - ``make sim`` (24 lanes)
-     - 237 passed, 0 failed, 693,936 lane samples compared
+     - 376 passed, 0 failed, 693,936 lane samples compared
    * - ``make sim26``
-     - 237 passed, 0 failed, 751,764 lane samples compared, and the eleven
+     - 376 passed, 0 failed, 751,764 lane samples compared, and the eleven
        pair breaks fail
    * - ``make lint`` (24 and 26 lanes)
      - clean
    * - ``make broken``
-     - every check fails when its expectation is corrupted
+     - every check fails when its expectation is corrupted (last run with
+       the region rule)
+
+A read path with the mute looked up one cycle late fails 7 lane samples at
+the mute edges (window cycle 0), so the lane comparison covers the mute
+timing of the pick.
 
 ``make broken`` runs the testbench once per check with ``+break=<check>`` and
 stops at the first failure.
@@ -651,10 +779,11 @@ expects ``lane_sample_index`` to read 0 before the window of sample 0, which
 is what would start the tap path's noise early. The other checks have their
 verdict inverted.
 
-The top-level testbench (``make -C tb/top run``) was also run against this
-read path, with ``latency_latch`` wired from the lanes block into a copy of
-``emulator_core``. All 13 runs passed, ``delays_edge_1`` included, with no
-mismatching receiver word.
+The top-level testbench (``make -C tb/top run``) was run against the
+paired read path, with ``latency_latch`` wired from the lanes block into a
+copy of ``emulator_core``. All 13 runs passed, ``delays_edge_1`` included,
+with no mismatching receiver word. It has not been run against the
+three-stage crossbar.
 
 The testbench does not cover a core reset in the middle of a clear or a
 commit, a table swap while slot writes are in flight, or the wrap of

@@ -1,13 +1,13 @@
 // One pair of lanes of the read crossbar
 //
 // Each lane's slot table gives (enable, copy, unit) for each {bank, window
-// cycle}. The nine regions (EBR row and third of the units) each have one
-// registered 6-to-1 channel for the pair, selected by whichever lane of the
-// pair reads that region; the loader never lets both lanes read one region
-// in the same cycle. Beside each lane a registered 9-to-1 pick of its own
-// region's channel gives the sample. Disabled slots and muted units select
-// nothing, so they read as zero. A pair at the end of an odd port group has
-// one lane.
+// cycle}. A read reaches its lane through three registered stages: a 6-to-1
+// per region (EBR row and third of the units) right behind the EBR, an OR of
+// each row's three regions, and beside each lane a 3-to-1 of the rows by the
+// lane's copy. The loader never lets both lanes of a pair read one copy in
+// the same window cycle, so a row carries at most one lane's read. Disabled
+// slots and muted units read as zero. A pair at the end of an odd port group
+// has one lane.
 module crossbar_pair #(
     parameter COUNT = 2
 ) (
@@ -31,9 +31,10 @@ module crossbar_pair #(
     always @(posedge clk)
         select_address <= select_address_early;
 
-    // per lane: slot table, one-hot unit select and region
+    // per lane: slot table, unit select, row, and the pick a cycle later
     wire [COUNT*18-1:0] lane_hot;
-    wire [COUNT*9-1:0]  lane_region;
+    wire [COUNT*3-1:0]  lane_row;
+    wire [COUNT*3-1:0]  lane_pick;
 
     genvar i, u, r, g;
     generate
@@ -41,6 +42,7 @@ module crossbar_pair #(
             // slot table, {enable, copy[1:0], unit[4:0]}
             reg [7:0] select_table [0:15];
             reg [7:0] entry;
+            reg [7:0] entry_late;
 
             integer k;
             initial
@@ -51,9 +53,12 @@ module crossbar_pair #(
                 if (select_write_enable[i])
                     select_table[select_write_address] <= select_write_data;
 
-            always @(posedge clk)
+            always @(posedge clk) begin
                 entry <= select_table[select_address];
+                entry_late <= entry;
+            end
 
+            // region select
             wire [4:0] unit = entry[4:0];
             wire [1:0] copy = entry[6:5];
             wire       enable = entry[7];
@@ -68,85 +73,99 @@ module crossbar_pair #(
             end
 
             for (u = 0; u < 18; u = u + 1) begin : unit_decode
-                assign lane_hot[i*18 + u] = unit_high[u / 4] && unit_low[u % 4] && !mute[u];
+                assign lane_hot[i*18 + u] = unit_high[u / 4] && unit_low[u % 4];
             end
 
-            wire [2:0] third = {unit >= 5'd12 && unit < 5'd18, unit >= 5'd6 && unit < 5'd12, unit < 5'd6};
-
             for (r = 0; r < 3; r = r + 1) begin : row_decode
-                assign lane_region[i*9 + r*3 +: 3] = (enable && copy == r) ? third : 3'd0;
+                assign lane_row[i*3 + r] = enable && copy == r;
+            end
+
+            // The mute is looked up a cycle after the region select, because
+            // the window's mute vector is loaded only just before that cycle.
+            wire [17:0] late_hot;
+
+            for (u = 0; u < 18; u = u + 1) begin : late_decode
+                assign late_hot[u] = (entry_late[4:0] == u);
+            end
+
+            wire live = entry_late[7] && !(|(late_hot & mute));
+
+            for (r = 0; r < 3; r = r + 1) begin : pick_decode
+                assign lane_pick[i*3 + r] = live && entry_late[6:5] == r;
             end
         end
     endgenerate
 
-    // first stage, one channel per region
-    function [23:0] select_region(input [6*24-1:0] data, input [5:0] hot_low, input [5:0] hot_high);
+    // region stage, beside the EBR
+    function [23:0] select_six(input [6*24-1:0] data, input [5:0] hot_low, input [5:0] hot_high);
         integer n;
         begin
-            select_region = 24'd0;
+            select_six = 24'd0;
             for (n = 0; n < 6; n = n + 1)
-                select_region = select_region | (data[n*24 +: 24] & {{12{hot_high[n]}}, {12{hot_low[n]}}});
+                select_six = select_six | (data[n*24 +: 24] & {{12{hot_high[n]}}, {12{hot_low[n]}}});
         end
     endfunction
 
-    function [5:0] pair_select(input [COUNT*18-1:0] hot, input [COUNT*9-1:0] region, input integer index,
-                               input integer part);
+    function [5:0] region_select(input [COUNT*18-1:0] hot, input [COUNT*3-1:0] rows,
+                                 input integer row_index, input integer third);
         integer n;
         begin
-            pair_select = 6'd0;
+            region_select = 6'd0;
             for (n = 0; n < COUNT; n = n + 1)
-                if (region[n*9 + index])
-                    pair_select = pair_select | hot[n*18 + part*6 +: 6];
+                if (rows[n*3 + row_index])
+                    region_select = region_select | hot[n*18 + third*6 +: 6];
         end
     endfunction
 
-    wire [9*24-1:0] channels;
+    wire [3*24-1:0] row_words;
 
     generate
         for (r = 0; r < 3; r = r + 1) begin : row
             wire [18*24-1:0] data = (r == 0) ? row0_data : (r == 1) ? row1_data : row2_data;
+            wire [3*24-1:0]  regions;
 
             for (g = 0; g < 3; g = g + 1) begin : region
                 reg [5:0]  hot_low;
                 reg [5:0]  hot_high;
-                reg [23:0] channel;
+                reg [23:0] word;
 
                 // Two copies of the select, one per twelve data bits. The
                 // keep stops synthesis from merging them back into one.
                 (* keep *)
                 always @(posedge clk) begin
-                    hot_low <= pair_select(lane_hot, lane_region, r*3 + g, g);
-                    hot_high <= pair_select(lane_hot, lane_region, r*3 + g, g);
+                    hot_low <= region_select(lane_hot, lane_row, r, g);
+                    hot_high <= region_select(lane_hot, lane_row, r, g);
                 end
 
                 always @(posedge clk)
-                    channel <= select_region(data[g*6*24 +: 6*24], hot_low, hot_high);
+                    word <= select_six(data[g*6*24 +: 6*24], hot_low, hot_high);
 
-                assign channels[(r*3 + g)*24 +: 24] = channel;
+                assign regions[g*24 +: 24] = word;
             end
+
+            // row stage
+            reg [23:0] merge;
+
+            always @(posedge clk)
+                merge <= regions[0 +: 24] | regions[24 +: 24] | regions[48 +: 24];
+
+            assign row_words[r*24 +: 24] = merge;
         end
     endgenerate
 
-    // second stage, beside each lane
+    // pick stage, beside each lane
     generate
         for (i = 0; i < COUNT; i = i + 1) begin : pick
-            reg [8:0]  region_now;
-            reg [8:0]  region_next;
+            reg [2:0]  choice_next;
+            reg [2:0]  choice;
             reg [23:0] word;
 
-            integer p;
-            reg [23:0] picked;
-
-            always @* begin
-                picked = 24'd0;
-                for (p = 0; p < 9; p = p + 1)
-                    picked = picked | (channels[p*24 +: 24] & {24{region_now[p]}});
-            end
-
             always @(posedge clk) begin
-                region_next <= lane_region[i*9 +: 9];
-                region_now <= region_next;
-                word <= picked;
+                choice_next <= lane_pick[i*3 +: 3];
+                choice <= choice_next;
+                word <= (row_words[0 +: 24] & {24{choice[0]}})
+                      | (row_words[24 +: 24] & {24{choice[1]}})
+                      | (row_words[48 +: 24] & {24{choice[2]}});
             end
 
             assign sample[i*24 +: 24] = word;

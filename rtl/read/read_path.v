@@ -109,12 +109,8 @@ module read_path #(
         active_bank <= active_next;
 
     // schedule address: {bank, phase} reads the delay tables at once, and
-    // the lane select tables read it two cycles later
+    // the lane select tables read it a cycle later
     wire [3:0] schedule_early = {active_next, phase};
-    reg  [3:0] schedule_now;
-
-    always @(posedge clk_core)
-        schedule_now <= schedule_early;
 
     // loader
     wire [18*6-1:0]  table_write_enable;
@@ -250,7 +246,7 @@ module read_path #(
                 .row0_data            (rows[0 +: 18*24]),
                 .row1_data            (rows[18*24 +: 18*24]),
                 .row2_data            (rows[2*18*24 +: 18*24]),
-                .select_address_early (schedule_now),
+                .select_address_early (schedule_early),
                 .select_write_enable  (select_write_enable[FIRST +: COUNT]),
                 .select_write_address (select_write_address),
                 .select_write_data    (select_write_data),
@@ -264,15 +260,16 @@ module read_path #(
     // index reads all ones until the window of sample 0 arrives, because the
     // tap path starts its noise on the first window with index 0.
     reg [31:0] window_index;
-    reg [2:0]  cycle_delay0, cycle_delay1, cycle_delay2, cycle_delay3;
+    reg [2:0]  cycle_delay0, cycle_delay1, cycle_delay2, cycle_delay3, cycle_delay4;
     reg [31:0] index_delay0, index_delay1, index_delay2, index_delay3;
 
     always @(posedge clk_core) begin
-        cycle_delay0 <= schedule_now[2:0];
+        cycle_delay0 <= phase;
         cycle_delay1 <= cycle_delay0;
         cycle_delay2 <= cycle_delay1;
         cycle_delay3 <= cycle_delay2;
-        lane_cycle <= cycle_delay3;
+        cycle_delay4 <= cycle_delay3;
+        lane_cycle <= cycle_delay4;
     end
 
     always @(posedge clk_core) begin

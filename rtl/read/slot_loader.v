@@ -2,10 +2,10 @@
 //
 // Snoops SHADOW_SLOT writes and turns each slot entry into a delay-table
 // entry for one copy port and a lane select, both written into the shadow
-// bank. Port use, region use and written slots are tracked per bank so that
-// a port used twice, a read in a write cycle, both lanes of a crossbar pair
-// in one region, a field out of range or a second write to a slot is
-// flagged. TABLE_CLEAR empties the shadow bank's bookkeeping at
+// bank. Port use, copy use per pair and written slots are tracked per bank
+// so that a port used twice, a read in a write cycle, both lanes of a
+// crossbar pair on one copy, a field out of range or a second write to a
+// slot is flagged. TABLE_CLEAR empties the shadow bank's bookkeeping at
 // once and writes its lane selects back to zero over six cycles, while slot
 // writes that follow at once queue their lane selects behind it.
 //
@@ -72,11 +72,9 @@ module slot_loader #(
     wire        port_b = (lane >= LANES_A);
     wire [5:0]  use_index = {unit, 1'b0} + {1'b0, unit} + {4'd0, copy};
 
-    // Crossbar pair and region of the read. Pairs count on from group A, so
-    // a pair is lane / 2, plus one in group B when group A has an odd lane.
+    // Crossbar pair of the read. Pairs count on from group A, so a pair is
+    // lane / 2, plus one in group B when group A has an odd lane.
     wire [3:0]  pair = lane[4:1] + {3'd0, port_b && lane[0] && LANES_A[0]};
-    wire [1:0]  third = unit < 5'd6 ? 2'd0 : unit < 5'd12 ? 2'd1 : 2'd2;
-    wire [3:0]  region = {copy, 1'b0} + {2'd0, copy} + {2'd0, third};
 
     wire range = receiver > 4'd9 || unit > 5'd17 || copy > 2'd2 || delay > 10'd1000
                  || bus_write_data[31:23] != 9'd0;
@@ -98,7 +96,6 @@ module slot_loader #(
     reg        check_range;
     reg        check_write_cycle;
     reg [3:0]  check_pair;
-    reg [3:0]  check_region;
 
     always @(posedge clk) begin
         check_slot <= slot_command;
@@ -115,7 +112,6 @@ module slot_loader #(
         check_range <= enable && range;
         check_write_cycle <= enable && write_cycle;
         check_pair <= pair;
-        check_region <= region;
     end
 
     // Bookkeeping, per bank: ports used (one word per unit, 12 bits for each
@@ -145,18 +141,18 @@ module slot_loader #(
                             check_copy == 2'd0 ? port_mask : 12'd0};
     wire [15:0] written_mask = 16'd1 << check_number[3:0];
 
-    // Regions used by each crossbar pair, one word per pair and bank, bit
-    // window cycle * 9 + region, with the same fresh flags as above.
-    reg [53:0] region_use [0:31];
-    reg [15:0] region_fresh [0:1];
+    // Copies read by each crossbar pair, one word per pair and bank, bit
+    // window cycle * 3 + copy, with the same fresh flags as above.
+    reg [17:0] copy_use [0:31];
+    reg [15:0] copy_fresh [0:1];
 
-    wire [4:0]  region_address = {shadow_bank, check_pair};
-    wire        region_word_fresh = region_fresh[shadow_bank][check_pair];
-    wire [53:0] region_mask = 54'd1 << ({2'd0, check_cycle, 3'd0} + {5'd0, check_cycle} + {4'd0, check_region});
+    wire [4:0]  copy_address = {shadow_bank, check_pair};
+    wire        copy_word_fresh = copy_fresh[shadow_bank][check_pair];
+    wire [17:0] copy_mask = 18'd1 << ({1'd0, check_cycle, 1'd0} + {2'd0, check_cycle} + {3'd0, check_copy});
 
     wire already = written_word_fresh && |(slot_written[written_address] & written_mask);
     wire conflict = use_word_fresh && |(port_use[use_address] & use_mask);
-    wire clash = region_word_fresh && |(region_use[region_address] & region_mask);
+    wire clash = copy_word_fresh && |(copy_use[copy_address] & copy_mask);
     wire accept = check_slot && !already;
     wire take = accept && check_enable && !check_range && !check_write_cycle && !conflict && !clash;
 
@@ -171,8 +167,8 @@ module slot_loader #(
         if (use_write) begin
             port_use[use_address] <= (use_word_fresh ? port_use[use_address] : 36'd0)
                                      | (take ? use_mask : 36'd0);
-            region_use[region_address] <= (region_word_fresh ? region_use[region_address] : 54'd0)
-                                          | (take ? region_mask : 54'd0);
+            copy_use[copy_address] <= (copy_word_fresh ? copy_use[copy_address] : 18'd0)
+                                      | (take ? copy_mask : 18'd0);
         end
     end
 
@@ -180,13 +176,13 @@ module slot_loader #(
         if (check_clear) begin
             use_fresh[shadow_bank] <= 18'd0;
             written_fresh[shadow_bank] <= {WRITTEN_WORDS{1'b0}};
-            region_fresh[shadow_bank] <= 16'd0;
+            copy_fresh[shadow_bank] <= 16'd0;
         end else begin
             if (check_slot)
                 written_fresh[shadow_bank][check_number[7:4]] <= 1'b1;
             if (use_write) begin
                 use_fresh[shadow_bank][check_unit] <= 1'b1;
-                region_fresh[shadow_bank][check_pair] <= 1'b1;
+                copy_fresh[shadow_bank][check_pair] <= 1'b1;
             end
         end
     end
@@ -297,8 +293,8 @@ module slot_loader #(
         use_fresh[1] = 18'd0;
         written_fresh[0] = {WRITTEN_WORDS{1'b0}};
         written_fresh[1] = {WRITTEN_WORDS{1'b0}};
-        region_fresh[0] = 16'd0;
-        region_fresh[1] = 16'd0;
+        copy_fresh[0] = 16'd0;
+        copy_fresh[1] = 16'd0;
         walking = 1'b0;
         queue_head = 3'd0;
         queue_tail = 3'd0;
@@ -307,7 +303,7 @@ module slot_loader #(
             port_use[k] = 36'd0;
         for (k = 0; k < 32; k = k + 1) begin
             slot_written[k] = 16'd0;
-            region_use[k] = 54'd0;
+            copy_use[k] = 18'd0;
         end
     end
 

@@ -82,15 +82,21 @@ module unit_control (
     // fill and mute counters
     reg  [17:0] loss;
     reg  [17:0] mute_active;
+    wire        late_check = (phase == 3'd2);
 
     generate
         for (u = 0; u < 18; u = u + 1) begin : counters
             reg [10:0] fill_count;
             reg [10:0] mute_count;
+            reg        late_taken;
 
+            // A word that reaches stream_word one or two cycles before its
+            // strobe has its loss in stream_loss only after that strobe. We
+            // take it in phase 2, in time for the word's own window, and skip
+            // it once at the next strobe, where the lanes present it again.
             always @* begin
                 loss[u] = stream_loss[unit_source[u*5 +: 5]];
-                mute_active[u] = (mute_count != 11'd0);
+                mute_active[u] = (mute_count != 11'd0) || (late_check && loss[u]);
             end
 
             assign filled[u] = fill_count[10];
@@ -101,6 +107,7 @@ module unit_control (
                 if (reset) begin
                     fill_count <= 11'd0;
                     mute_count <= 11'd1025;
+                    late_taken <= 1'b0;
                 end else begin
                     if (restart[u])
                         fill_count <= 11'd0;
@@ -108,10 +115,15 @@ module unit_control (
                         fill_count <= fill_count + 11'd1;
 
                     if (strobe) begin
-                        if (loss[u])
+                        if (loss[u] && !late_taken)
                             mute_count <= 11'd1024;
                         else if (mute_count != 11'd0)
                             mute_count <= mute_count - 11'd1;
+                        late_taken <= 1'b0;
+                    end else if (late_check && loss[u]) begin
+                        if (!mute_count[10])
+                            mute_count <= 11'd1024;
+                        late_taken <= 1'b1;
                     end
                 end
             end

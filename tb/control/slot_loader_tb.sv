@@ -106,7 +106,7 @@ module slot_loader_tb;
     reg        model_used [0:1][0:17][0:2][0:1][0:5];
     reg [17:0] model_units [0:1];
     reg [22:0] model_entry [0:1][0:255];
-    reg        model_region [0:1][0:15][0:5][0:8];
+    reg        model_pair_copy [0:1][0:15][0:5][0:2];
     reg [3:0]  model_errors = 4'd0;
 
     function automatic bit write_cycle_read(input integer lane, input integer cycle, input integer copy);
@@ -131,8 +131,8 @@ module slot_loader_tb;
         begin
             for (s = 0; s < 16; s = s + 1)
                 for (j = 0; j < 6; j = j + 1)
-                    for (r = 0; r < 9; r = r + 1)
-                        model_region[bank][s][j][r] = 0;
+                    for (r = 0; r < 3; r = r + 1)
+                        model_pair_copy[bank][s][j][r] = 0;
             for (s = 0; s < 256; s = s + 1) begin
                 model_written[bank][s] = 0;
                 model_entry[bank][s] = 23'd0;
@@ -153,7 +153,6 @@ module slot_loader_tb;
         integer unit;
         integer copy;
         integer port;
-        integer region;
         bit range;
         begin
             lane = slot / 6;
@@ -161,7 +160,6 @@ module slot_loader_tb;
             unit = entry[10:6];
             copy = entry[12:11];
             port = lane >= LANES_A;
-            region = 3 * copy + unit / 6;
             range = entry[5:2] > 9 || unit > 17 || copy > 2 || entry[22:13] > 1000 || entry[31:23] != 0;
             if (model_written[bank][slot])
                 model_errors[2] = 1;
@@ -174,11 +172,11 @@ module slot_loader_tb;
                         model_errors[1] = 1;
                     else if (model_used[bank][unit][copy][port][cycle])
                         model_errors[0] = 1;
-                    else if (model_region[bank][pair_of(lane)][cycle][region])
+                    else if (model_pair_copy[bank][pair_of(lane)][cycle][copy])
                         model_errors[3] = 1;
                     else begin
                         model_used[bank][unit][copy][port][cycle] = 1;
-                        model_region[bank][pair_of(lane)][cycle][region] = 1;
+                        model_pair_copy[bank][pair_of(lane)][cycle][copy] = 1;
                         model_units[bank][unit] = 1;
                         model_entry[bank][slot] = entry[22:0];
                     end

@@ -417,16 +417,18 @@ module read_path_tb;
         end
     endfunction
 
-    function automatic integer region(input integer unit, input integer copy);
+    // what the two lanes of a pair must not share: the copy, or under a
+    // break the third of the units, or the older region of copy and third
+    function automatic integer pair_key(input integer unit, input integer copy);
         if (broken == "pair-copies")
-            region = unit / 6;
+            pair_key = unit / 6;
         else if (broken == "pair-thirds")
-            region = 3 * copy + unit / 9;
+            pair_key = 3 * copy + unit / 6;
         else
-            region = 3 * copy + unit / 6;
+            pair_key = copy;
     endfunction
 
-    // the partner lane already reads the same region in this window cycle
+    // the partner lane already reads the same copy in this window cycle
     function automatic bit pair_conflict(input integer bank, input integer slot, input integer unit,
                                          input integer copy);
         integer partner;
@@ -436,7 +438,7 @@ module read_path_tb;
             pair_conflict = 0;
             if (partner >= 0 && broken != "pair-flag") begin
                 other = table_entry[bank][6 * partner + slot % 6];
-                pair_conflict = other[0] && region(other[10:6], other[12:11]) == region(unit, copy);
+                pair_conflict = other[0] && pair_key(other[10:6], other[12:11]) == pair_key(unit, copy);
             end
         end
     endfunction
@@ -555,8 +557,9 @@ module read_path_tb;
     endfunction
 
     // A unit for a random read beside the partner's read of (unit, copy),
-    // mostly one that shares the partner's unit, row or third. Units 15 and
-    // 16 are left to the fixed part because of the source tests.
+    // mostly on another copy of the partner's unit, of a unit of its third or
+    // of another third. Units 15 and 16 are left to the fixed part because of
+    // the source tests.
     task automatic near_read(input integer partner_unit, input integer partner_copy, input bit near,
                              output integer unit, output integer copy);
         integer kind;
@@ -568,7 +571,7 @@ module read_path_tb;
             end
             1: begin
                 unit = 6 * ((partner_unit / 6 + 1 + next_random() % 2) % 3) + next_random() % 6;
-                copy = partner_copy;
+                copy = (partner_copy + 1 + next_random() % 2) % 3;
             end
             2: begin
                 unit = 6 * (partner_unit / 6) + (partner_unit % 6 + 1 + next_random() % 5) % 6;
@@ -588,8 +591,9 @@ module read_path_tb;
     integer pair_cycles;
     integer pair_both;
     integer pair_same_unit;
-    integer pair_same_row;
     integer pair_same_third;
+    integer pair_two_thirds;
+    integer pair_same_copy;
 
     task automatic count_pairs(input integer bank);
         integer lane;
@@ -599,8 +603,9 @@ module read_path_tb;
         pair_cycles = 0;
         pair_both = 0;
         pair_same_unit = 0;
-        pair_same_row = 0;
         pair_same_third = 0;
+        pair_two_thirds = 0;
+        pair_same_copy = 0;
         for (lane = 5; lane < LANES; lane = lane + 1)
             if (pair_partner(lane) > lane)
                 for (cycle = 0; cycle < 6; cycle = cycle + 1) begin
@@ -609,12 +614,14 @@ module read_path_tb;
                     pair_cycles = pair_cycles + 1;
                     if (first[0] && second[0]) begin
                         pair_both = pair_both + 1;
+                        if (first[12:11] == second[12:11])
+                            pair_same_copy = pair_same_copy + 1;
                         if (first[10:6] == second[10:6])
                             pair_same_unit = pair_same_unit + 1;
-                        else if (first[12:11] == second[12:11])
-                            pair_same_row = pair_same_row + 1;
                         else if (first[10:6] / 6 == second[10:6] / 6)
                             pair_same_third = pair_same_third + 1;
+                        else
+                            pair_two_thirds = pair_two_thirds + 1;
                     end
                 end
     endtask
@@ -622,14 +629,16 @@ module read_path_tb;
     // Pair cases inside table one, so that their lanes are compared after
     // the commit. Lanes 3 and LANES_A + 3 are flagged and must read zero,
     // lanes 5 and LANES_A + 4 then take the ports that those entries left.
+    // Lanes 2 and 3 read units of two thirds, the lanes of group B units of
+    // one third.
     task automatic load_pair_cases();
         integer bank;
         integer flags;
         bank = !ref_bank;
         flags = pair_flags;
         load_slot(6 * 2 + 0, slot_entry(6, 1, 3, 0));
-        load_slot(6 * 3 + 0, slot_entry(11, 1, 4, 0));
-        load_slot(6 * 5 + 0, slot_entry(11, 1, 7, 0));
+        load_slot(6 * 3 + 0, slot_entry(1, 1, 4, 0));
+        load_slot(6 * 5 + 0, slot_entry(1, 1, 7, 0));
         load_slot(6 * (LANES_A + 2) + 3, slot_entry(12, 2, 13, 9));
         load_slot(6 * (LANES_A + 3) + 3, slot_entry(17, 2, 14, 9));
         load_slot(6 * (LANES_A + 4) + 3, slot_entry(17, 2, 15, 9));
@@ -642,19 +651,20 @@ module read_path_tb;
         check("pairs", pair_flags == flags + 2, "flagged pair entries in table one");
 
         // allowed: across the group boundary, one unit on two copies,
-        // one row in two thirds
+        // one third on two copies
         load_slot(6 * (LANES_A - 1) + 1, slot_entry(8, 2, 100, 1));
         load_slot(6 * LANES_A + 1, slot_entry(8, 2, 101, 6));
         load_slot(6 * 2 + 2, slot_entry(7, 0, 8, 2));
         load_slot(6 * 3 + 2, slot_entry(7, 2, 9, 2));
         load_slot(6 * 2 + 3, slot_entry(3, 1, 10, 2));
         load_slot(6 * 3 + 3, slot_entry(3, 0, 11, 2));
-        load_slot(6 * 2 + 5, slot_entry(5, 1, 12, 3));
-        load_slot(6 * 2 + 4, slot_entry(12, 1, 13, 3));
+        load_slot(6 * 2 + 5, slot_entry(8, 0, 12, 3));
+        load_slot(6 * 2 + 4, slot_entry(6, 2, 13, 3));
 
-        // allowed: the unpaired last lane of each odd group
+        // allowed: the unpaired last lane of each odd group, on the copy of
+        // the lane before it
         if (LANES_A % 2 == 1) begin
-            load_slot(6 * (LANES_A - 2) + 2, slot_entry(13, 0, 5, 1));
+            load_slot(6 * (LANES_A - 2) + 2, slot_entry(1, 0, 5, 1));
             load_slot(6 * (LANES_A - 1) + 2, slot_entry(14, 0, 6, 1));
             load_slot(6 * (LANES - 2) + 0, slot_entry(12, 2, 998, 5));
         end
@@ -680,7 +690,7 @@ module read_path_tb;
         load_slot(6 * 0 + 0, slot_entry(0, 0, 0, 1));
         load_slot(6 * 0 + 1, slot_entry(0, 1, 1, 1));
         load_slot(6 * 0 + 2, slot_entry(0, 2, 1000, 1));
-        load_slot(6 * 1 + 0, slot_entry(10, 0, 0, 2));
+        load_slot(6 * 1 + 0, slot_entry(10, 1, 0, 2));
         load_slot(6 * 1 + 3, slot_entry(10, 1, 1000, 2));
         load_slot(6 * 2 + 1, slot_entry(12, 2, 1, 3));
         load_slot(6 * LANES_A + 4, slot_entry(5, 0, 0, 4));
@@ -722,11 +732,12 @@ module read_path_tb;
             end
 
         count_pairs(bank);
-        $display("table %0d: both lanes read in %0d of %0d pair cycles (%0d one unit, %0d one row, %0d one third)",
-                 second + 1, pair_both, pair_cycles, pair_same_unit, pair_same_row, pair_same_third);
+        $display("table %0d: both lanes read in %0d of %0d pair cycles (%0d one unit, %0d one third, %0d two thirds)",
+                 second + 1, pair_both, pair_cycles, pair_same_unit, pair_same_third, pair_two_thirds);
         check("pair-use", pair_both * 10 >= pair_cycles * 8 && pair_same_unit >= PAIR_KIND_MIN
-              && pair_same_row >= PAIR_KIND_MIN && pair_same_third >= PAIR_KIND_MIN,
+              && pair_same_third >= PAIR_KIND_MIN && pair_two_thirds >= PAIR_KIND_MIN,
               "random table does not use the pairs enough");
+        check("pairs", pair_same_copy == 0, "both lanes of a pair on one copy in an accepted table");
     endtask
 
     // TABLE_ERROR and shadow_error after a pair case, then the reference
@@ -758,11 +769,15 @@ module read_path_tb;
         load_slot(6 * 7 + 0, slot_entry(11, 1, 0, 0));
         pair_case("pairs", 5'b10001);
 
-        // group B, odd lane first
+        // group B, odd lane first, so the even lane is the one flagged
         clear_table();
         load_slot(6 * (first_b + 1) + 1, slot_entry(0, 2, 0, 0));
-        load_slot(6 * first_b + 1, slot_entry(5, 2, 0, 0));
+        load_slot(6 * first_b + 1, slot_entry(17, 2, 0, 0));
         pair_case("pairs", 5'b10000);
+        load_slot(6 * (first_b + 2) + 1, slot_entry(17, 2, 0, 0));
+        pair_case("pairs", 5'b10000);
+        load_slot(6 * (first_b + 4) + 1, slot_entry(0, 2, 0, 0));
+        pair_case("pairs", 5'b10001);
 
         // the clear forgets the partner's read
         clear_table();
@@ -773,7 +788,7 @@ module read_path_tb;
         clear_table();
         back_to_back = 1'b1;
         load_slot(6 * 8 + 5, slot_entry(6, 1, 0, 0));
-        load_slot(6 * 9 + 5, slot_entry(11, 1, 0, 0));
+        load_slot(6 * 9 + 5, slot_entry(2, 1, 0, 0));
         back_to_back = 1'b0;
         @(negedge clk);
         pair_case("pairs", 5'b10000);
@@ -783,18 +798,26 @@ module read_path_tb;
         load_slot(6 * (first_b - 1) + 2, slot_entry(8, 2, 0, 0));
         load_slot(6 * first_b + 2, slot_entry(8, 2, 0, 0));
         load_slot(6 * (first_b - 1) + 3, slot_entry(0, 0, 0, 0));
-        load_slot(6 * first_b + 3, slot_entry(1, 0, 0, 0));
+        load_slot(6 * first_b + 3, slot_entry(13, 0, 0, 0));
         pair_case("pairs", 5'b00000);
 
         // last two lanes of each group, a pair only in an even group
         clear_table();
         load_slot(6 * (first_b - 2) + 4, slot_entry(7, 2, 0, 0));
-        load_slot(6 * (first_b - 1) + 4, slot_entry(6, 2, 0, 0));
+        load_slot(6 * (first_b - 1) + 4, slot_entry(0, 2, 0, 0));
         pair_case("pairs", (LANES_A % 2 == 1) ? 5'b00000 : 5'b10000);
         clear_table();
         load_slot(6 * (LANES - 2) + 3, slot_entry(13, 1, 0, 0));
-        load_slot(6 * (LANES - 1) + 3, slot_entry(12, 1, 0, 0));
+        load_slot(6 * (LANES - 1) + 3, slot_entry(4, 1, 0, 0));
         pair_case("pairs", ((LANES - LANES_A) % 2 == 1) ? 5'b00000 : 5'b10000);
+
+        // lanes of two pairs on one copy
+        clear_table();
+        load_slot(6 * 3 + 2, slot_entry(1, 0, 0, 0));
+        load_slot(6 * 4 + 2, slot_entry(14, 0, 0, 0));
+        load_slot(6 * (first_b + 1) + 2, slot_entry(1, 0, 0, 0));
+        load_slot(6 * (first_b + 2) + 2, slot_entry(2, 0, 0, 0));
+        pair_case("pairs", 5'b00000);
 
         // one unit on two copies
         clear_table();
@@ -804,7 +827,17 @@ module read_path_tb;
         load_slot(6 * (first_b + 3) + 2, slot_entry(14, 2, 0, 0));
         pair_case("pairs", 5'b00000);
 
-        // two units of one third in one row
+        // units of one third on two copies
+        clear_table();
+        load_slot(6 * 2 + 1, slot_entry(0, 1, 0, 0));
+        load_slot(6 * 3 + 1, slot_entry(5, 2, 0, 0));
+        load_slot(6 * first_b + 0, slot_entry(12, 0, 0, 0));
+        load_slot(6 * (first_b + 1) + 0, slot_entry(17, 1, 0, 0));
+        load_slot(6 * 6 + 5, slot_entry(6, 0, 0, 0));
+        load_slot(6 * 7 + 5, slot_entry(11, 1, 0, 0));
+        pair_case("pairs", 5'b00000);
+
+        // units of one third on one copy
         clear_table();
         load_slot(6 * 2 + 1, slot_entry(0, 1, 0, 0));
         load_slot(6 * 3 + 1, slot_entry(5, 1, 0, 0));
@@ -818,13 +851,23 @@ module read_path_tb;
         load_slot(6 * 7 + 2, slot_entry(11, 2, 0, 0));
         pair_case("pairs", 5'b10000);
 
-        // one row, neighbouring units of two thirds
+        // units of two thirds on one copy, in each group and on each copy
         clear_table();
         load_slot(6 * 2 + 1, slot_entry(5, 1, 0, 0));
         load_slot(6 * 3 + 1, slot_entry(6, 1, 0, 0));
+        pair_case("pairs", 5'b10000);
+        clear_table();
         load_slot(6 * 8 + 1, slot_entry(11, 0, 0, 0));
         load_slot(6 * 9 + 1, slot_entry(12, 0, 0, 0));
-        pair_case("pairs", 5'b00000);
+        pair_case("pairs", 5'b10000);
+        clear_table();
+        load_slot(6 * (first_b + 2) + 5, slot_entry(17, 2, 0, 0));
+        load_slot(6 * (first_b + 3) + 5, slot_entry(0, 2, 0, 0));
+        pair_case("pairs", 5'b10000);
+        clear_table();
+        load_slot(6 * (first_b + 5) + 3, slot_entry(9, 1, 0, 0));
+        load_slot(6 * (first_b + 4) + 3, slot_entry(16, 1, 0, 0));
+        pair_case("pairs", 5'b10000);
 
         // bit 0 decides before the pair rule
         clear_table();
@@ -833,13 +876,13 @@ module read_path_tb;
         pair_case("pair-order", 5'b00001);
 
         // an entry flagged for its port reads nothing, so its partner may
-        // read the region
+        // read that copy
         clear_table();
         load_slot(6 * 4 + 0, slot_entry(0, 0, 0, 0));
         load_slot(6 * 2 + 0, slot_entry(0, 0, 0, 0));
-        load_slot(6 * 3 + 0, slot_entry(1, 0, 0, 0));
+        load_slot(6 * 3 + 0, slot_entry(13, 0, 0, 0));
         pair_case("pair-order", 5'b00001);
-        load_slot(6 * 5 + 0, slot_entry(2, 0, 0, 0));
+        load_slot(6 * 5 + 0, slot_entry(8, 0, 0, 0));
         pair_case("pair-order", 5'b10001);
 
         // bit 1 decides, and an entry flagged for the write cycle reads nothing
@@ -857,15 +900,15 @@ module read_path_tb;
         pair_case("pair-order", 5'b01000);
         clear_table();
         load_slot(6 * 2 + 0, slot_entry(0, 0, 0, 0));
-        load_slot(6 * 3 + 0, slot_entry(6, 0, 0, 0));
+        load_slot(6 * 3 + 0, slot_entry(6, 1, 0, 0));
         pair_case("pair-order", 5'b00000);
         load_slot(6 * 3 + 0, slot_entry(1, 0, 0, 0));
         pair_case("pair-order", 5'b01000);
 
-        // a disabled entry takes no region
+        // a disabled entry takes no copy
         clear_table();
         load_slot(6 * 2 + 0, slot_entry(0, 0, 0, 0));
-        load_slot(6 * 3 + 0, disabled(slot_entry(1, 0, 0, 0)));
+        load_slot(6 * 3 + 0, disabled(slot_entry(13, 0, 0, 0)));
         pair_case("pair-order", 5'b00000);
     endtask
 
@@ -993,6 +1036,10 @@ module read_path_tb;
         write_source(15, 15, 1);
         write_source(15, 3, 0);
         write_source(16, 4, 0);
+
+        // the pair cases again, now in bank 0
+        pair_loader_cases();
+        check("pairs", ref_sample < 2300, "pair cases in bank 0 ran into the latency steps");
 
         // latency match 0, 2, then the measured 1 latched, which holds
         // when the measurement drops

@@ -153,8 +153,6 @@ inline bool copy_readable(int copy, int port, int cycle) {
   return true;
 }
 
-inline int region(int unit, int copy) { return 3 * copy + unit / 6; }
-
 // First lane of the lane's pair, the lane itself when it has no partner
 inline int pair_leader(int lane, int lanes) {
   int first = read_port(lane, lanes) == 0 ? 0 : (lanes + 1) / 2;
@@ -223,14 +221,14 @@ class Loader {
     }
 
     bool& port_used = port_[((unit * 3 + copy) * 2 + port) * 6 + cycle];
-    bool& region_used = region_[(pair_leader(lane, lanes_) * 6 + cycle) * 9 + region(unit, copy)];
+    bool& copy_used = pair_copy_[(pair_leader(lane, lanes_) * 6 + cycle) * 3 + copy];
     if (port_used) {
       errors_ |= kPortTwiceBit;
-    } else if (region_used) {
+    } else if (copy_used) {
       errors_ |= kPairBit;
     } else {
       port_used = true;
-      region_used = true;
+      copy_used = true;
       unit_read_[unit] = true;
     }
   }
@@ -239,7 +237,7 @@ class Loader {
   uint32_t errors_ = 0;
   bool written_[156] = {};
   bool port_[18 * 3 * 2 * 6] = {};
-  bool region_[26 * 6 * 9] = {};
+  bool pair_copy_[26 * 6 * 3] = {};
   bool unit_read_[18] = {};
   int bus_[3 * 2 * 6];
 };

@@ -81,7 +81,7 @@ TEST(delay_node_stream_in_import_unit) {
     EXPECT_EQ(bench.model.unit_source(12), 5);
     check_delays(bench,
                  {{bench::slot_number(0, 0), 0, 12, 0, 10},
-                  {bench::slot_number(1, 0), 5, 5, 0, 10},
+                  {bench::slot_number(1, 0), 5, 5, 1, 10},
                   {bench::slot_number(2, 1), 1, 12, 2, 1000}},
                  latency, 2500);
   }

@@ -23,7 +23,7 @@ const uint32_t kPortTwice = emu::kPortTwice;
 const uint32_t kWriteCycle = emu::kWriteCycleRead;
 const uint32_t kBus = emu::kBusConflict;
 const uint32_t kRange = emu::kRange;
-const uint32_t kPair = emu::kPairRegion;
+const uint32_t kPair = emu::kPairCopy;
 
 }  // namespace
 
@@ -34,7 +34,7 @@ TEST(loader_port_used_twice) {
   EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {2, 0, bench::slot(0, 5, 0, 9)}}), kPortTwice);
   EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {12, 0, bench::slot(0, 5, 0, 9)}}), kNone);
   EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {1, 0, bench::slot(0, 5, 1, 0)}}), kNone);
-  EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {1, 0, bench::slot(0, 6, 0, 0)}}), kNone);
+  EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {2, 0, bench::slot(0, 6, 0, 0)}}), kNone);
   EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 5, 0, 0)}, {1, 1, bench::slot(0, 5, 0, 0)}}), kNone);
   EXPECT_EQ(load(bench, {{13, 3, bench::slot(7, 17, 2, 0)}, {23, 3, bench::slot(7, 17, 2, 1000)}}), kPortTwice);
 

@@ -156,7 +156,7 @@ TEST(noise_level_zero) {
 
   reference::GainValue gain{70000, -30000, 0};
   std::vector<bench::Placed> table = {{bench::slot_number(0, 0), bench::slot(0, 10, 0, 3)},
-                                      {bench::slot_number(1, 0), bench::slot(6, 2, 0, 0)}};
+                                      {bench::slot_number(1, 0), bench::slot(6, 2, 1, 0)}};
   std::vector<bench::Tap> taps = {{table[0].entry, gain}, {table[1].entry, gain}};
   bench.commit(table, 1, 1, {{table[0].slot, gain}, {table[1].slot, gain}});
 

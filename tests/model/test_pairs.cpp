@@ -26,12 +26,101 @@ constexpr uint32_t kPair = reference::kPairBit;
 
 constexpr int kLaneCounts[] = {24, 26};
 
-// Read number k (0 to 5) of a region, which is unit 6t + k of copy c for region 3c + t
-emu::SlotEntry region_read(int region, int k, int receiver = 0, int delay = 0) {
-  return bench::slot(receiver, 6 * (region % 3) + k, region / 3, delay);
+// Read k (0 to 5) of a third of the units
+emu::SlotEntry third_read(int third, int k, int copy, int receiver = 0, int delay = 0) {
+  return bench::slot(receiver, 6 * third + k, copy, delay);
 }
 
 int first_lane_b(int lanes) { return (lanes + 1) / 2; }
+
+// Readable copies of one port group and window cycle, 16 on port A and 17 on port B over the six cycles
+int readable_copies(int port) {
+  int count = 0;
+  for (int cycle = 0; cycle < 6; ++cycle)
+    for (int copy = 0; copy < 3; ++copy) count += reference::copy_readable(copy, port, cycle);
+  return count;
+}
+
+// Loader checks of the specification with the pair rule on copies. The
+// first matching condition decides, and a flagged entry takes nothing.
+class PairLoader {
+ public:
+  explicit PairLoader(int lanes) : lanes_(lanes) {
+    for (auto& tag : bus_) tag = -1;
+    for (auto& read : reads_) read = {-1, -1};
+  }
+
+  uint32_t write(int slot, uint32_t word) {
+    if (slot < 0 || slot >= 6 * lanes_) return errors_;
+    bool enable = word & 1;
+    int receiver = (word >> 2) & 15, unit = (word >> 6) & 31, copy = (word >> 11) & 3;
+    int delay = (word >> 13) & 1023;
+    bool in_range = receiver <= 9 && unit <= 17 && copy <= 2 && delay <= 1000 && (word >> 23) == 0;
+    int lane = slot / 6, cycle = slot % 6;
+
+    // Read path
+    if (written_[slot]) {
+      errors_ |= kRange;
+    } else {
+      written_[slot] = true;
+      if (enable) read(lane, cycle, unit, copy, in_range);
+    }
+
+    // Tap path bus
+    if (enable && in_range) {
+      int row = 3 * lane / lanes_, side = receiver < 5 ? 0 : 1;
+      int& tag = bus_[(row * 2 + side) * 6 + cycle];
+      if (tag < 0)
+        tag = receiver;
+      else if (tag != receiver)
+        errors_ |= kBus;
+    }
+    return errors_;
+  }
+
+  uint32_t errors() const { return errors_; }
+  bool unit_read(int unit) const { return unit_read_[unit]; }
+  int flags_across_thirds() const { return flags_across_thirds_; }
+
+ private:
+  struct Taken {
+    int unit, copy;
+  };
+
+  void read(int lane, int cycle, int unit, int copy, bool in_range) {
+    int port = reference::read_port(lane, lanes_);
+    int partner = reference::partner(lane, lanes_);
+    if (!in_range) {
+      errors_ |= kRange;
+      return;
+    }
+    if (!reference::copy_readable(copy, port, cycle)) {
+      errors_ |= kWriteCycle;
+      return;
+    }
+    bool& port_used = port_[((unit * 3 + copy) * 2 + port) * 6 + cycle];
+    const Taken* other = partner >= 0 ? &reads_[partner * 6 + cycle] : nullptr;
+    if (port_used) {
+      errors_ |= kPortTwice;
+    } else if (other && other->copy == copy) {
+      errors_ |= kPair;
+      if (other->unit / 6 != unit / 6) ++flags_across_thirds_;
+    } else {
+      port_used = true;
+      reads_[lane * 6 + cycle] = {unit, copy};
+      unit_read_[unit] = true;
+    }
+  }
+
+  int lanes_;
+  uint32_t errors_ = 0;
+  bool written_[156] = {};
+  bool port_[18 * 3 * 2 * 6] = {};
+  Taken reads_[156];
+  bool unit_read_[18] = {};
+  int bus_[3 * 2 * 6];
+  int flags_across_thirds_ = 0;
+};
 
 const GainValue kStart{40000, -20000, 3};
 
@@ -42,10 +131,13 @@ TEST(pair_error_bits_match_interface) {
   EXPECT_EQ(static_cast<uint32_t>(emu::kWriteCycleRead), kWriteCycle);
   EXPECT_EQ(static_cast<uint32_t>(emu::kBusConflict), kBus);
   EXPECT_EQ(static_cast<uint32_t>(emu::kRange), kRange);
-  EXPECT_EQ(static_cast<uint32_t>(emu::kPairRegion), kPair);
+
+  // Bit 4 alone for a pair clash
+  bench::Bench bench;
+  EXPECT_EQ(load(bench, {{0, 0, bench::slot(0, 0, 0, 0)}, {1, 0, bench::slot(0, 1, 0, 0)}}), 16u);
 }
 
-TEST(pair_partners_in_one_region_flagged) {
+TEST(pair_partners_on_one_copy_flagged) {
   for (int lanes : kLaneCounts) {
     bench::Bench bench(lanes);
     int cases = 0;
@@ -54,21 +146,26 @@ TEST(pair_partners_in_one_region_flagged) {
       if (other < lane) continue;
       int port = reference::read_port(lane, lanes);
       for (int cycle = 0; cycle < 6; ++cycle) {
-        for (int region = 0; region < 9; ++region) {
-          if (!reference::copy_readable(region / 3, port, cycle)) continue;
-          std::string context = check::where(lanes, " lanes, lanes ", lane, " and ", other, " cycle ", cycle,
-                                             " region ", region);
-          EXPECT_EQ_AT(load(bench, {{lane, cycle, region_read(region, 0)}, {other, cycle, region_read(region, 3)}}),
-                       kPair, context);
-          EXPECT_EQ_AT(load(bench, {{other, cycle, region_read(region, 3)}, {lane, cycle, region_read(region, 0)}}),
-                       kPair, context);
-          ++cases;
+        for (int copy = 0; copy < 3; ++copy) {
+          if (!reference::copy_readable(copy, port, cycle)) continue;
+
+          // Units of one third and of every other third, either lane written first
+          for (int third = 0; third < 3; ++third) {
+            for (int other_third = 0; other_third < 3; ++other_third) {
+              std::string context = check::where(lanes, " lanes, lanes ", lane, " and ", other, " cycle ", cycle,
+                                                 " copy ", copy, " thirds ", third, " and ", other_third);
+              emu::SlotEntry first = third_read(third, 0, copy), second = third_read(other_third, 3, copy);
+              EXPECT_EQ_AT(load(bench, {{lane, cycle, first}, {other, cycle, second}}), kPair, context);
+              EXPECT_EQ_AT(load(bench, {{other, cycle, second}, {lane, cycle, first}}), kPair, context);
+              ++cases;
+            }
+          }
         }
       }
     }
 
-    // Six pairs a group, 48 readable regions a pair on port A and 51 on port B
-    EXPECT_EQ_AT(cases, 6 * 48 + 6 * 51, check::where(lanes, " lanes"));
+    // Six pairs a group, nine pairs of thirds on each readable copy
+    EXPECT_EQ_AT(cases, 6 * 9 * readable_copies(0) + 6 * 9 * readable_copies(1), check::where(lanes, " lanes"));
   }
 }
 
@@ -98,7 +195,7 @@ TEST(pair_same_unit_on_two_copies_allowed) {
   }
 }
 
-TEST(pair_units_of_one_third_flagged) {
+TEST(pair_units_of_one_third_on_one_copy_flagged) {
   for (int lanes : kLaneCounts) {
     bench::Bench bench(lanes);
     for (int lane : {0, first_lane_b(lanes)}) {
@@ -120,24 +217,52 @@ TEST(pair_units_of_one_third_flagged) {
   }
 }
 
-TEST(pair_neighbouring_thirds_allowed) {
-  const std::pair<int, int> units[] = {{5, 6}, {6, 5}, {11, 12}, {12, 11}, {0, 17}, {0, 6}, {6, 12}};
+TEST(pair_units_of_two_thirds_on_one_copy_flagged) {
+  const std::pair<int, int> units[] = {{5, 6}, {6, 5}, {11, 12}, {12, 11}, {0, 17}, {0, 6}, {6, 12}, {17, 3}};
   for (int lanes : kLaneCounts) {
     bench::Bench bench(lanes);
-    for (int lane : {0, first_lane_b(lanes)}) {
+    for (int lane : {0, 4, first_lane_b(lanes), first_lane_b(lanes) + 8}) {
       for (int copy = 0; copy < 3; ++copy) {
         for (const auto& [unit, other] : units) {
           std::string context =
               check::where(lanes, " lanes, lane ", lane, " copy ", copy, " units ", unit, " and ", other);
           EXPECT_EQ_AT(load(bench, {{lane, 2, bench::slot(0, unit, copy, 0)},
                                     {lane + 1, 2, bench::slot(0, other, copy, 0)}}),
-                       kNone, context);
+                       kPair, context);
+        }
+      }
+    }
+  }
+}
+
+TEST(pair_one_third_on_two_copies_allowed) {
+  for (int lanes : kLaneCounts) {
+    bench::Bench bench(lanes);
+    for (int lane : {0, 6, first_lane_b(lanes), first_lane_b(lanes) + 10}) {
+      int port = reference::read_port(lane, lanes);
+      for (int cycle = 0; cycle < 6; ++cycle) {
+        for (int copy = 0; copy < 3; ++copy) {
+          for (int other_copy = 0; other_copy < 3; ++other_copy) {
+            if (copy == other_copy || !reference::copy_readable(copy, port, cycle) ||
+                !reference::copy_readable(other_copy, port, cycle))
+              continue;
+            for (int unit = 0; unit < emu::kUnits; ++unit) {
+              for (int other = 6 * (unit / 6); other < 6 * (unit / 6) + 6; ++other) {
+                if (other == unit) continue;
+                std::string context = check::where(lanes, " lanes, lane ", lane, " cycle ", cycle, " units ", unit,
+                                                   " and ", other, " copies ", copy, " and ", other_copy);
+                EXPECT_EQ_AT(load(bench, {{lane, cycle, bench::slot(0, unit, copy, 0)},
+                                          {lane + 1, cycle, bench::slot(0, other, other_copy, 0)}}),
+                             kNone, context);
+              }
+            }
+          }
         }
       }
 
-      // One third on two copies
-      EXPECT_EQ(load(bench, {{lane, 2, bench::slot(0, 0, 0, 0)}, {lane + 1, 2, bench::slot(0, 5, 1, 0)}}), kNone);
-      EXPECT_EQ(load(bench, {{lane, 2, bench::slot(0, 17, 2, 0)}, {lane + 1, 2, bench::slot(0, 12, 0, 0)}}), kNone);
+      // Two thirds on two copies
+      EXPECT_EQ(load(bench, {{lane, 2, bench::slot(0, 5, 0, 0)}, {lane + 1, 2, bench::slot(0, 6, 1, 0)}}), kNone);
+      EXPECT_EQ(load(bench, {{lane, 2, bench::slot(0, 17, 2, 0)}, {lane + 1, 2, bench::slot(0, 0, 1, 0)}}), kNone);
     }
   }
 }
@@ -154,11 +279,17 @@ TEST(pair_group_boundary) {
   };
   for (const Boundary& item : cases) {
     bench::Bench bench(item.lanes);
-    for (int region = 0; region < 9; ++region) {
-      std::string context =
-          check::where(item.lanes, " lanes, lanes ", item.lane, " and ", item.other, " region ", region);
-      EXPECT_EQ_AT(load(bench, {{item.lane, 0, region_read(region, 1)}, {item.other, 0, region_read(region, 2)}}),
-                   item.errors, context);
+    for (int copy = 0; copy < 3; ++copy) {
+      for (int third = 0; third < 3; ++third) {
+        std::string context = check::where(item.lanes, " lanes, lanes ", item.lane, " and ", item.other, " copy ",
+                                           copy, " thirds ", third, " and ", (third + 1) % 3);
+        EXPECT_EQ_AT(load(bench, {{item.lane, 0, third_read(third, 1, copy)},
+                                  {item.other, 0, third_read((third + 1) % 3, 2, copy)}}),
+                     item.errors, context);
+        EXPECT_EQ_AT(load(bench, {{item.lane, 0, third_read(third, 1, copy)},
+                                  {item.other, 0, third_read(third, 2, copy)}}),
+                     item.errors, context);
+      }
     }
   }
 }
@@ -166,23 +297,71 @@ TEST(pair_group_boundary) {
 TEST(pair_unpaired_lane) {
   bench::Bench bench(26);
 
-  // Lanes 12 and 25 end their groups and may share a region with any lane
+  // Lanes 12 and 25 end their groups and may read a copy with any lane
   for (int lane : {12, 25}) {
     for (int other = 0; other < 26; ++other) {
       if (other == lane) continue;
-      for (int region = 0; region < 9; ++region) {
-        std::string context = check::where("lane ", lane, " with ", other, " region ", region);
-        EXPECT_EQ_AT(load(bench, {{other, 3, region_read(region, 0)}, {lane, 3, region_read(region, 4)}}), kNone,
-                     context);
+      for (int copy = 0; copy < 3; ++copy) {
+        for (int third = 0; third < 3; ++third) {
+          std::string context = check::where("lane ", lane, " with ", other, " copy ", copy, " third ", third);
+          EXPECT_EQ_AT(load(bench, {{other, 3, third_read(third, 0, copy)}, {lane, 3, third_read(2 - third, 4, copy)}}),
+                       kNone, context);
+        }
       }
     }
   }
 
-  // Lane 12 on region 0 beside five pairs that read it too
+  // Lane 12 on copy 0 beside five pairs that read copies 0 and 1
   std::vector<Read> reads;
-  for (int lane = 0; lane < 10; ++lane) reads.push_back({lane, 0, bench::slot(0, lane / 2, lane % 2, 0)});
-  reads.push_back({12, 0, bench::slot(0, 5, 0, 0)});
+  for (int lane = 0; lane < 10; ++lane) reads.push_back({lane, 0, bench::slot(0, 3 * lane % 17, lane % 2, 0)});
+  reads.push_back({12, 0, bench::slot(0, 17, 0, 0)});
   EXPECT_EQ(load(bench, reads), kNone);
+}
+
+TEST(pair_lanes_of_two_pairs_allowed) {
+  for (int lanes : kLaneCounts) {
+    bench::Bench bench(lanes);
+    for (int lane = 0; lane + 1 < lanes; ++lane) {
+      if (reference::partner(lane, lanes) == lane + 1) continue;
+      for (int copy = 0; copy < 3; ++copy) {
+        std::string context = check::where(lanes, " lanes, lanes ", lane, " and ", lane + 1, " copy ", copy);
+        EXPECT_EQ_AT(load(bench, {{lane, 1, bench::slot(0, 2, copy, 0)}, {lane + 1, 1, bench::slot(0, 3, copy, 0)}}),
+                     kNone, context);
+        EXPECT_EQ_AT(load(bench, {{lane, 1, bench::slot(0, 2, copy, 0)}, {lane + 1, 1, bench::slot(0, 14, copy, 0)}}),
+                     kNone, context);
+      }
+    }
+  }
+}
+
+TEST(pair_later_write_flagged) {
+  for (int lanes : kLaneCounts) {
+    bench::Bench bench(lanes);
+    for (int lane : {0, first_lane_b(lanes)}) {
+      int other = lane + 1, next = lane + 2;
+      std::string context = check::where(lanes, " lanes, lanes ", lane, " and ", other);
+
+      // The later write is flagged and leaves its copy port to lane + 2
+      EXPECT_EQ_AT(load(bench, {{lane, 0, bench::slot(0, 1, 0, 0)},
+                                {other, 0, bench::slot(0, 7, 0, 0)},
+                                {next, 0, bench::slot(0, 7, 0, 5)}}),
+                   kPair, context);
+      EXPECT_EQ_AT(load(bench, {{lane, 0, bench::slot(0, 1, 0, 0)},
+                                {other, 0, bench::slot(0, 7, 0, 0)},
+                                {next, 0, bench::slot(0, 1, 0, 5)}}),
+                   kPair | kPortTwice, context);
+
+      // Written the other way round, the lower slot is the later one
+      EXPECT_EQ_AT(load(bench, {{other, 0, bench::slot(0, 7, 0, 0)},
+                                {lane, 0, bench::slot(0, 1, 0, 0)},
+                                {next, 0, bench::slot(0, 1, 0, 5)}}),
+                   kPair, context);
+      EXPECT_EQ_AT(load(bench, {{other, 0, bench::slot(0, 7, 0, 0)},
+                                {lane, 0, bench::slot(0, 1, 0, 0)},
+                                {next, 0, bench::slot(0, 7, 0, 5)}}),
+                   kPair | kPortTwice, context);
+    }
+  }
 }
 
 TEST(pair_check_order) {
@@ -198,42 +377,42 @@ TEST(pair_check_order) {
 
       // Read in the write cycle, both lanes on the copy being written
       int copy = lane == 0 ? 0 : 1;
-      EXPECT_EQ_AT(load(bench, {{lane, 4, bench::slot(0, 6, copy, 0)}, {other, 4, bench::slot(0, 7, copy, 0)}}),
+      EXPECT_EQ_AT(load(bench, {{lane, 4, bench::slot(0, 6, copy, 0)}, {other, 4, bench::slot(0, 13, copy, 0)}}),
                    kWriteCycle, context);
       if (lane == 0)
-        EXPECT_EQ_AT(load(bench, {{lane, 5, bench::slot(0, 12, 2, 0)}, {other, 5, bench::slot(0, 13, 2, 0)}}),
+        EXPECT_EQ_AT(load(bench, {{lane, 5, bench::slot(0, 2, 2, 0)}, {other, 5, bench::slot(0, 13, 2, 0)}}),
                      kWriteCycle, context);
 
       // Out of range, either lane first
-      EXPECT_EQ_AT(load(bench, {{lane, 0, bench::slot(0, 0, 0, 0)}, {other, 0, bench::slot(0, 1, 0, 1001)}}),
+      EXPECT_EQ_AT(load(bench, {{lane, 0, bench::slot(0, 0, 0, 0)}, {other, 0, bench::slot(0, 7, 0, 1001)}}),
                    kRange, context);
-      EXPECT_EQ_AT(load(bench, {{lane, 0, bench::slot(0, 0, 0, 1001)}, {other, 0, bench::slot(0, 1, 0, 0)}}),
+      EXPECT_EQ_AT(load(bench, {{lane, 0, bench::slot(0, 0, 0, 1001)}, {other, 0, bench::slot(0, 7, 0, 0)}}),
                    kRange, context);
       bench.model.clear_shadow();
       bench.model.write_shadow_slot(bench::slot_number(lane, 0), reference::slot_word(true, false, 0, 0, 0, 0));
       bench.model.write_shadow_slot(bench::slot_number(other, 0),
-                                    reference::slot_word(true, false, 0, 1, 0, 0) | (1u << 23));
+                                    reference::slot_word(true, false, 0, 7, 0, 0) | (1u << 23));
       EXPECT_EQ_AT(bench.model.table_errors(), kRange, context);
 
       // A second write to a slot is ignored
-      EXPECT_EQ_AT(load(bench, {{other, 0, bench::slot(0, 1, 1, 0)},
+      EXPECT_EQ_AT(load(bench, {{other, 0, bench::slot(0, 7, 1, 0)},
                                 {lane, 0, bench::slot(0, 0, 0, 0)},
-                                {other, 0, bench::slot(0, 1, 0, 0)}}),
+                                {other, 0, bench::slot(0, 7, 0, 0)}}),
                    kRange, context);
 
-      // A disabled entry takes no region
+      // A disabled entry takes no copy
       emu::SlotEntry disabled = bench::slot(0, 0, 0, 0);
       disabled.enable = false;
-      EXPECT_EQ_AT(load(bench, {{lane, 0, disabled}, {other, 0, bench::slot(0, 1, 0, 0)}}), kNone, context);
+      EXPECT_EQ_AT(load(bench, {{lane, 0, disabled}, {other, 0, bench::slot(0, 7, 0, 0)}}), kNone, context);
 
-      // The flagged entry takes no port, so lane + 2 can use it
-      EXPECT_EQ_AT(load(bench, {{lane, 0, bench::slot(0, 0, 0, 0)},
-                                {other, 0, bench::slot(0, 1, 0, 0)},
-                                {lane + 2, 0, bench::slot(0, 1, 0, 0)}}),
-                   kPair, context);
+      // An entry flagged for its port reads nothing, so its partner may read that copy
+      EXPECT_EQ_AT(load(bench, {{lane + 2, 0, bench::slot(0, 4, 1, 0)},
+                                {lane, 0, bench::slot(0, 4, 1, 0)},
+                                {other, 0, bench::slot(0, 15, 1, 0)}}),
+                   kPortTwice, context);
 
-      // The bus check still sees it
-      EXPECT_EQ_AT(load(bench, {{lane, 0, bench::slot(1, 0, 0, 0)}, {other, 0, bench::slot(3, 1, 0, 0)}}),
+      // The bus check still sees a flagged entry
+      EXPECT_EQ_AT(load(bench, {{lane, 0, bench::slot(1, 0, 0, 0)}, {other, 0, bench::slot(3, 13, 0, 0)}}),
                    kPair | kBus, context);
     }
   }
@@ -243,7 +422,7 @@ TEST(pair_errors_sticky) {
   for (int lanes : kLaneCounts) {
     bench::Bench bench(lanes);
     std::string context = check::where(lanes, " lanes");
-    EXPECT_EQ_AT(load(bench, {{2, 1, bench::slot(0, 8, 2, 0)}, {3, 1, bench::slot(0, 9, 2, 0)}}), kPair, context);
+    EXPECT_EQ_AT(load(bench, {{2, 1, bench::slot(0, 2, 2, 0)}, {3, 1, bench::slot(0, 9, 2, 0)}}), kPair, context);
 
     // Clean writes and a TABLE_ERROR write leave the bit, a clear removes it
     bench.model.write_shadow_slot(bench::slot_number(4, 1), reference::slot_word(true, false, 0, 8, 1, 0));
@@ -264,12 +443,12 @@ TEST(pair_flagged_unit_not_read) {
     EXPECT_TRUE_AT(bench.set_unit_source(12, 4), context);
     EXPECT_TRUE_AT(!bench.model.unit_filled(12), context);
 
-    // Units 13 and 12 of copy 2 share region 8
+    // Units 1 and 12 on copy 2, two thirds on one copy
     int lane = first_lane_b(lanes);
-    EXPECT_EQ_AT(load(bench, {{lane, 2, bench::slot(6, 13, 2, 0)}, {lane + 1, 2, bench::slot(6, 12, 2, 0)}}), kPair,
+    EXPECT_EQ_AT(load(bench, {{lane, 2, bench::slot(6, 1, 2, 0)}, {lane + 1, 2, bench::slot(6, 12, 2, 0)}}), kPair,
                  context);
     EXPECT_TRUE_AT(bench.model.shadow_filled(), context);
-    EXPECT_EQ_AT(load(bench, {{lane, 2, bench::slot(6, 13, 2, 0)}, {lane + 1, 2, bench::slot(6, 12, 1, 0)}}), kNone,
+    EXPECT_EQ_AT(load(bench, {{lane, 2, bench::slot(6, 1, 2, 0)}, {lane + 1, 2, bench::slot(6, 12, 1, 0)}}), kNone,
                  context);
     EXPECT_TRUE_AT(!bench.model.shadow_filled(), context);
   }
@@ -284,11 +463,11 @@ TEST(pair_flagged_table_not_committed) {
     bench.step();
     base.entry.is_new = false;
 
-    // Partners of group B on units 6 and 7 of copy 2
+    // Partners of group B on units 6 and 14 of copy 2
     int lane = first_lane_b(lanes);
     int first = bench::slot_number(lane, 3), second = bench::slot_number(lane + 1, 3);
     bench::Placed reader{first, bench::slot(5, 6, 2, 0)};
-    bench.load_shadow({base, reader, {second, bench::slot(5, 7, 2, 40)}}, 2);
+    bench.load_shadow({base, reader, {second, bench::slot(5, 14, 2, 40)}}, 2);
     EXPECT_EQ_AT(bench.model.table_errors(), kPair, context);
     bench.model.arm_commit();
     uint32_t blocked = bench.model.blocked_count();
@@ -302,7 +481,7 @@ TEST(pair_flagged_table_not_committed) {
     EXPECT_GAIN_AT(bench.model.slot_gain(0), kStart, context);
 
     // Clear, the second read on copy 0, commit
-    bench::Placed moved{second, bench::slot(5, 7, 0, 40)};
+    bench::Placed moved{second, bench::slot(5, 14, 0, 40)};
     bench.model.clear_shadow();
     EXPECT_EQ_AT(bench.model.table_errors(), kNone, context);
     bench.load_shadow({base, reader, moved}, 2);
@@ -321,7 +500,7 @@ TEST(pair_flagged_table_not_committed) {
 }
 
 TEST(pair_sweep_two_reads) {
-  // Every two lanes, window cycle and pair of regions, units apart so no copy port is shared
+  // Every two lanes, window cycle, pair of copies and pair of thirds, units apart so no copy port is shared
   for (int lanes : kLaneCounts) {
     bench::Bench bench(lanes);
     int flagged = 0;
@@ -329,25 +508,29 @@ TEST(pair_sweep_two_reads) {
       for (int other = lane + 1; other < lanes; ++other) {
         bool partners = reference::partner(lane, lanes) == other;
         for (int cycle = 0; cycle < 6; ++cycle) {
-          for (int region = 0; region < 9; ++region) {
-            for (int other_region = 0; other_region < 9; ++other_region) {
-              bool readable =
-                  reference::copy_readable(region / 3, reference::read_port(lane, lanes), cycle) &&
-                  reference::copy_readable(other_region / 3, reference::read_port(other, lanes), cycle);
-              uint32_t expected = !readable ? kWriteCycle : (partners && region == other_region ? kPair : kNone);
-              uint32_t errors =
-                  load(bench, {{lane, cycle, region_read(region, 0)}, {other, cycle, region_read(other_region, 1)}});
-              if (expected == kPair) ++flagged;
-              if (!EXPECT_EQ_AT(errors, expected,
-                                check::where(lanes, " lanes, lanes ", lane, " and ", other, " cycle ", cycle,
-                                             " regions ", region, " and ", other_region)))
-                return;
+          for (int copy = 0; copy < 3; ++copy) {
+            for (int other_copy = 0; other_copy < 3; ++other_copy) {
+              bool readable = reference::copy_readable(copy, reference::read_port(lane, lanes), cycle) &&
+                              reference::copy_readable(other_copy, reference::read_port(other, lanes), cycle);
+              uint32_t expected = !readable ? kWriteCycle : (partners && copy == other_copy ? kPair : kNone);
+              for (int third = 0; third < 3; ++third) {
+                for (int other_third = 0; other_third < 3; ++other_third) {
+                  uint32_t errors = load(bench, {{lane, cycle, third_read(third, 0, copy)},
+                                                 {other, cycle, third_read(other_third, 1, other_copy)}});
+                  if (expected == kPair) ++flagged;
+                  if (!EXPECT_EQ_AT(errors, expected,
+                                    check::where(lanes, " lanes, lanes ", lane, " and ", other, " cycle ", cycle,
+                                                 " copies ", copy, " and ", other_copy, " thirds ", third, " and ",
+                                                 other_third)))
+                    return;
+                }
+              }
             }
           }
         }
       }
     }
-    EXPECT_EQ_AT(flagged, 6 * 48 + 6 * 51, check::where(lanes, " lanes"));
+    EXPECT_EQ_AT(flagged, 6 * 9 * readable_copies(0) + 6 * 9 * readable_copies(1), check::where(lanes, " lanes"));
   }
 }
 
@@ -363,10 +546,10 @@ TEST(pair_random_tables_match_specification) {
       return static_cast<int>((state >> 11) % range);
     };
 
-    int pair_tables = 0;
+    int pair_tables = 0, two_third_tables = 0;
     for (int table = 0; table < 3000; ++table) {
       bench.model.clear_shadow();
-      reference::Loader loader(lanes);
+      PairLoader loader(lanes);
       for (int write = 0; write < 40; ++write) {
         // Mostly legal fields on a few lanes and units, so that reads meet
         int slot = next(6 * lanes + 4);
@@ -387,9 +570,12 @@ TEST(pair_random_tables_match_specification) {
       bool filled = !loader.unit_read(12) && !loader.unit_read(15);
       if (!EXPECT_EQ_AT(bench.model.shadow_filled(), filled, check::where(lanes, " lanes, table ", table))) return;
       if (loader.errors() & kPair) ++pair_tables;
+      if (loader.flags_across_thirds() > 0) ++two_third_tables;
     }
 
-    // Enough tables reach the pair check
+    // Enough tables reach the pair check, also with units of two thirds
     EXPECT_TRUE_AT(pair_tables > 500, check::where(lanes, " lanes, ", pair_tables, " tables with bit 4"));
+    EXPECT_TRUE_AT(two_third_tables > 200,
+                   check::where(lanes, " lanes, ", two_third_tables, " tables with bit 4 across thirds"));
   }
 }

@@ -7,8 +7,8 @@ using reference::Complex;
 using reference::GainValue;
 
 // Each lane reads its own unit within its port group, so no copy port is used
-// twice. The two lanes of a crossbar pair read units of one third, so they take
-// different readable copies to stay in different regions.
+// twice. The two lanes of a crossbar pair take different readable copies, as
+// the pair rule requires.
 bench::Placed dense_slot(int lanes, int lane, int cycle, int receiver, int delay, bool is_new = true) {
   int half = (lanes + 1) / 2;
   int port = lane < half ? 0 : 1;

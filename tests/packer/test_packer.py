@@ -470,17 +470,31 @@ def test_renew_places_every_link_anew():
 
 # Read-crossbar pairs
 
-def region_of_entry(value):
-    entry = decode_entry(value)
-    return 3 * entry["copy"] + entry["unit"] // 6
+def copy_of_entry(value):
+    return decode_entry(value)["copy"]
 
 
 def pair_clashes(placement):
     geometry = Geometry(placement.lanes)
-    regions = {slot: region_of_entry(write.value) for slot, write in placement.slots().items()}
-    return [(slot, geometry.partner[slot // 6] * 6 + slot % 6) for slot in regions
+    copies = {slot: copy_of_entry(write.value) for slot, write in placement.slots().items()}
+    return [(slot, geometry.partner[slot // 6] * 6 + slot % 6) for slot in copies
             if geometry.partner[slot // 6] is not None
-            and regions.get(geometry.partner[slot // 6] * 6 + slot % 6) == regions[slot]]
+            and copies.get(geometry.partner[slot // 6] * 6 + slot % 6) == copies[slot]]
+
+
+def pair_reads_in_two_thirds(placement):
+    """Window cycles in which both lanes of a pair read, and those of them on units of two thirds."""
+    geometry = Geometry(placement.lanes)
+    slots = placement.slots()
+    both = two_thirds = 0
+    for slot, write in slots.items():
+        partner = geometry.partner[slot // 6]
+        if partner is None or partner < slot // 6 or partner * 6 + slot % 6 not in slots:
+            continue
+        both += 1
+        other = slots[partner * 6 + slot % 6]
+        two_thirds += decode_entry(write.value)["unit"] // 6 != decode_entry(other.value)["unit"] // 6
+    return both, two_thirds
 
 
 def test_pairs_follow_the_port_groups():
@@ -493,6 +507,7 @@ def test_pairs_follow_the_port_groups():
 
 @pytest.mark.parametrize("lanes", [24, 26])
 def test_fresh_tables_keep_pairs_apart(lanes):
+    both = two_thirds = 0
     for family, live in (("full", "0-17"), ("full", "0-9"), ("per-stream", "0-17")):
         streams = parse_streams(live)
         for index in range(6):
@@ -504,6 +519,12 @@ def test_fresh_tables_keep_pairs_apart(lanes):
                 continue
             assert pair_clashes(result.placement) == []
             assert check(format_table(table), format_placement(result.placement), streams) == []
+            counts = pair_reads_in_two_thirds(result.placement)
+            both += counts[0]
+            two_thirds += counts[1]
+
+    # Pairs read on both lanes often, also from units of two thirds
+    assert both > 500 and two_thirds > 200, (both, two_thirds)
 
 
 def one_tap_edits(lanes, blocked, straddling=False):
@@ -511,7 +532,8 @@ def one_tap_edits(lanes, blocked, straddling=False):
 
     The freed slot is the only free slot, and its partner lane keeps its read.
     With blocked set, every free copy port of the new source in that port group
-    and cycle lies in the partner's region, otherwise the lowest one does.
+    and cycle is on the partner's copy, and the partner can move to another
+    copy. Otherwise the lowest free copy is the partner's and another is free.
     Yields (table index, table, placement, next table, slot, partner slot).
     """
     live = parse_streams("0-17")
@@ -534,7 +556,8 @@ def one_tap_edits(lanes, blocked, straddling=False):
             other = geometry.partner[lane]
             if other is None or straddling and geometry.row[other] == geometry.row[lane]:
                 continue
-            banned = region_of_entry(slots[other * 6 + cycle].value)
+            partner_entry = decode_entry(slots[other * 6 + cycle].value)
+            banned = partner_entry["copy"]
             port = geometry.port[lane]
             used = {(decode_entry(w.value)["unit"], decode_entry(w.value)["copy"])
                     for s, w in slots.items()
@@ -545,11 +568,13 @@ def one_tap_edits(lanes, blocked, straddling=False):
                     continue
                 if reads.get(source, 0) >= 33:
                     continue
-                free = [3 * copy + source // 6 for copy in readable_copies(port, cycle)
-                        if (source, copy) not in used]
+                free = [copy for copy in readable_copies(port, cycle) if (source, copy) not in used]
                 if not free or free[0] != banned:
                     continue
-                if blocked != all(area == banned for area in free):
+                if blocked != all(copy == banned for copy in free):
+                    continue
+                if blocked and not any((partner_entry["unit"], copy) not in used
+                                       for copy in readable_copies(port, cycle) if copy != banned):
                     continue
                 links = [Link(k.ident, source, k.receiver, k.delays) if k is link else k
                          for k in table.links]
@@ -564,12 +589,11 @@ def one_tap_edit(lanes, blocked, straddling=False):
 
 
 @functools.lru_cache
-def blocked_load(lanes, slot):
-    """The load of a first full table whose new read at slot has no copy port outside its
-    kept partner's region, and the packer's result for it."""
-    found = next(case for case in one_tap_edits(lanes, True) if case[0] == 0 and case[4] == slot)
-    _, _, placement, following, _, partner = found
-    return placement, following, partner, place(following, lanes, current=placement)
+def blocked_load(lanes):
+    """The first load of a full table whose new read has no copy port off its kept partner's
+    copy, and the packer's result for it."""
+    _, placement, following, slot, partner = one_tap_edit(lanes, True)
+    return placement, following, slot, partner, place(following, lanes, current=placement)
 
 
 @pytest.mark.parametrize("lanes,straddling", [(24, False), (26, False), (26, True)])
@@ -579,17 +603,17 @@ def test_new_read_avoids_a_kept_partner(lanes, straddling):
     assert len(result.fresh) == 1
     assert result.moved == []
     slots = result.placement.slots()
-    assert region_of_entry(slots[slot].value) != region_of_entry(slots[partner].value)
+    assert copy_of_entry(slots[slot].value) != copy_of_entry(slots[partner].value)
     assert slots[partner].value == placement.slots()[partner].value & ~2
     assert check(format_table(following), format_placement(result.placement), parse_streams("0-17"),
                  format_placement(placement)) == []
 
 
-# The first full table of each lane count, edited at the only slot of a
-# one-tap link, can only be loaded if one kept tap reads another copy.
-@pytest.mark.parametrize("lanes,slot", [(24, 134), (26, 67)])
-def test_blocked_read_moves_one_kept_copy(lanes, slot, tmp_path):
-    placement, following, partner, result = blocked_load(lanes, slot)
+# A full table edited at the only slot of a one-tap link, which can only be
+# loaded if one kept tap reads another copy.
+@pytest.mark.parametrize("lanes", [24, 26])
+def test_blocked_read_moves_one_kept_copy(lanes, tmp_path):
+    placement, following, slot, partner, result = blocked_load(lanes)
     assert sum(len(link.delays) for link in following.links) == 6 * lanes
     assert len(result.fresh) == 1
     assert len(result.moved) == 1
@@ -608,7 +632,7 @@ def test_blocked_read_moves_one_kept_copy(lanes, slot, tmp_path):
             assert new_copy != old_copy
         else:
             assert write.value == before[where].value & ~2
-    assert region_of_entry(after[slot].value) != region_of_entry(after[partner].value)
+    assert copy_of_entry(after[slot].value) != copy_of_entry(after[partner].value)
     assert pair_clashes(result.placement) == []
     current = format_placement(placement)
     assert check(format_table(following), format_placement(result.placement),
@@ -645,9 +669,9 @@ def two_move_load():
 
     Every other row-cycle has its left bus held by receivers 1 to 3. Port A
     reads copies 1 and 2 in this cycle, and the new link (stream 7 to
-    receiver 0) finds copy 1 of unit 7 free, in region 4 like its partner on
-    lane 1. Moving lane 1 to copy 2 takes the port of lane 4, copy 0 is
-    being written, and moving lane 2 off copy 2 of unit 7 puts it in region 4
+    receiver 0) finds copy 1 of unit 7 free, the copy that its partner on
+    lane 1 reads. Moving lane 1 to copy 2 takes the port of lane 4, copy 0 is
+    being written, and moving lane 2 off copy 2 of unit 7 puts it on copy 1
     beside lane 3, so every single move breaks a rule.
     """
     reads = [(1, 4, 0, 8, 1), (2, 4, 5, 7, 2), (3, 4, 5, 9, 1), (4, 4, 0, 8, 2),
@@ -705,21 +729,26 @@ def test_no_single_kept_move_is_legal_so_two_are_made():
 
 
 def kept_clash():
-    """A placement of an old packer, with two kept entries of one pair in one region."""
+    """A placement made under the older region rule, with two kept entries of one pair on one
+    copy but in two thirds of the units."""
     name = "random-full-24-18live.table"
     placement = place(read_table(case(name)), 24).placement
     geometry = Geometry(24)
     slots = placement.slots()
-    # Turn one pair of an old placement into a clash by a copy change only,
-    # so both links still read their own streams.
+    used = {(geometry.port[s // 6], s % 6, decode_entry(w.value)["unit"], decode_entry(w.value)["copy"])
+            for s, w in slots.items()}
+    # Turn one pair into a clash by a copy change only, so both links still
+    # read their own streams and no copy port is read twice.
     for slot, write in sorted(slots.items()):
         lane, cycle = divmod(slot, 6)
+        if geometry.partner[lane] is None:
+            continue
         other = geometry.partner[lane] * 6 + cycle
         if other < slot or other not in slots or slots[other].link == write.link:
             continue
         mine, theirs = decode_entry(write.value), decode_entry(slots[other].value)
-        if mine["unit"] // 6 == theirs["unit"] // 6 and mine["unit"] != theirs["unit"] \
-                and mine["copy"] in readable_copies(geometry.port[lane], cycle):
+        if mine["unit"] // 6 != theirs["unit"] // 6 \
+                and (geometry.port[lane], cycle, theirs["unit"], mine["copy"]) not in used:
             slots[other].value = with_fields(slots[other].value, copy=mine["copy"])
             break
     else:
@@ -728,8 +757,9 @@ def kept_clash():
     return read_table(case(name)), placement, slot, other
 
 
-def test_kept_links_that_share_a_region_take_another_copy():
+def test_kept_links_on_one_copy_take_another_copy():
     table, placement, slot, other = kept_clash()
+    assert check(format_table(table), format_placement(placement), parse_streams("0-17")) != []
     result = place(table, 24, current=placement)
     assert result.fresh == []
     assert len(result.moved) == 1 and result.moved[0][2] in (slot, other)
@@ -747,11 +777,11 @@ def test_copy_search_that_finds_nothing_names_the_pair_rule(monkeypatch):
         place(table, 24, current=placement)
     assert caught.value.cause == "pairs"
     assert caught.value.reasons == [(placement.slots()[other].link, caught.value.reasons[0][1])]
-    assert f"kept slot {other} reads region" in caught.value.reasons[0][1]
+    assert f"kept slot {other} " in caught.value.reasons[0][1]
     assert "--renew" in caught.value.reasons[0][1]
     assert pair_clashes(place(table, 24, current=placement, renew=True).placement) == []
 
-    placement, following, _, _ = blocked_load(24, 134)
+    placement, following, _, _, _ = blocked_load(24)
     with pytest.raises(Rejection) as caught:
         place(following, 24, current=placement, attempts=50)
     assert caught.value.cause == "pairs"
@@ -762,7 +792,7 @@ def test_copy_search_that_finds_nothing_names_the_pair_rule(monkeypatch):
 
 
 def test_checker_takes_a_kept_copy_change_as_unchanged():
-    placement, following, _, result = blocked_load(24, 134)
+    placement, following, _, _, result = blocked_load(24)
     table = format_table(following)
     current = format_placement(placement)
     live = parse_streams("0-17")
@@ -798,8 +828,7 @@ def test_checker_takes_a_kept_copy_change_as_unchanged():
                 kind = "writing"
             elif group_of(slot) + (entry["unit"], copy) in used:
                 kind = "port"
-            elif partner_value is not None and \
-                    region_of_entry(partner_value) == 3 * copy + entry["unit"] // 6:
+            elif partner_value is not None and copy_of_entry(partner_value) == copy:
                 kind = "pair"
             else:
                 kind = "legal"
@@ -824,8 +853,11 @@ def test_checker_takes_a_kept_copy_change_as_unchanged():
         assert any("moved or rewritten" in problem for problem in problems), (fields, problems)
 
 
+# The later slot of a pair reads the copy of the earlier one, with a unit of
+# the same third or of another third.
 @pytest.mark.parametrize("lanes,first", [(24, 2), (26, 8), (26, 17)])
-def test_checker_pair_rule(lanes, first):
+@pytest.mark.parametrize("third", ["same", "other"])
+def test_checker_pair_rule(lanes, first, third):
     name = f"random-full-{lanes}-18live.table"
     placement = place(read_table(case(name)), lanes).placement
     text = format_placement(placement).splitlines()
@@ -833,10 +865,58 @@ def test_checker_pair_rule(lanes, first):
     cycle = next(j for j in range(6) if 6 * first + j in slots and 6 * first + 6 + j in slots)
     low, high = 6 * first + cycle, 6 * first + 6 + cycle
     entry = decode_entry(slots[low][1])
-    unit = entry["unit"] + 1 if entry["unit"] % 6 < 5 else entry["unit"] - 1
+    if third == "same":
+        unit = entry["unit"] + 1 if entry["unit"] % 6 < 5 else entry["unit"] - 1
+    else:
+        unit = (entry["unit"] + 6) % 18
     index = slots[high][0]
     text[index] = replace_value(text[index], with_fields(slots[high][1], unit=unit,
                                                          copy=entry["copy"]))
     problems = check(text_of(name), "\n".join(text) + "\n", parse_streams("0-17"))
     wanted = f"slots {low} and {high}: lanes {first} and {first + 1} of a read-crossbar pair"
     assert any(problem.startswith(wanted) for problem in problems), problems
+
+
+def one_tap_placement(lanes, reads):
+    """Table and placement of one-tap links, each read given as (lane, cycle, unit, copy, receiver)."""
+    links = []
+    lines = [f"lanes {lanes}", "units " + " ".join(str(unit) for unit in range(18)),
+             "write 0x0106 0x00000000"]
+    for ident, (lane, cycle, unit, copy, receiver) in enumerate(sorted(reads)):
+        links.append(Link(ident, unit, receiver, (10 * ident,)))
+        value = encode_entry(receiver, unit, copy, 10 * ident, True)
+        lines.append(f"write 0x{0x1000 + 6 * lane + cycle:04x} 0x{value:08x} link {ident} tap 0")
+    lines.append("write 0x0104 0x00000100")
+    return format_table(Table(1, links)), "\n".join(lines) + "\n"
+
+
+# lanes, reads (lane, cycle, unit, copy, receiver), pair clash expected
+HAND_PAIRS = [
+    (24, [(2, 0, 6, 1, 0), (3, 0, 11, 1, 5)], True),
+    (24, [(2, 1, 5, 1, 0), (3, 1, 6, 1, 5)], True),
+    (24, [(12, 0, 0, 0, 0), (13, 0, 17, 0, 5)], True),
+    (24, [(22, 3, 13, 1, 0), (23, 3, 2, 1, 5)], True),
+    (26, [(8, 5, 1, 1, 0), (9, 5, 16, 1, 5)], True),
+    (26, [(23, 3, 14, 2, 0), (24, 3, 7, 2, 5)], True),
+    (24, [(2, 1, 5, 1, 0), (3, 1, 0, 2, 5)], False),
+    (24, [(2, 3, 3, 0, 0), (3, 3, 3, 1, 5)], False),
+    (26, [(15, 5, 12, 0, 0), (16, 5, 17, 1, 5)], False),
+    (24, [(11, 2, 8, 2, 0), (12, 2, 8, 2, 5)], False),
+    (26, [(12, 2, 8, 2, 0), (13, 2, 8, 2, 5)], False),
+    (26, [(11, 4, 7, 2, 0), (12, 4, 15, 2, 5)], False),
+    (26, [(24, 3, 13, 1, 0), (25, 3, 2, 1, 5)], False),
+    (24, [(3, 0, 6, 1, 0), (4, 0, 16, 1, 5)], False),
+]
+
+
+@pytest.mark.parametrize("lanes,reads,clash", HAND_PAIRS)
+def test_checker_hand_made_pairs(lanes, reads, clash):
+    table, placement = one_tap_placement(lanes, reads)
+    problems = check(table, placement, parse_streams("0-17"))
+    if not clash:
+        assert problems == []
+        return
+    (low_lane, cycle, *_), (high_lane, _, *_) = sorted(reads)
+    wanted = (f"slots {6 * low_lane + cycle} and {6 * high_lane + cycle}: lanes {low_lane} and "
+              f"{high_lane} of a read-crossbar pair")
+    assert len(problems) == 1 and problems[0].startswith(wanted), problems

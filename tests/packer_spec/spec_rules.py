@@ -31,6 +31,7 @@ def is_left(receiver):
 
 
 def region(unit, copy):
+    """Region stage of the read crossbar that carries the read, one per EBR row and third."""
     return 3 * copy + unit // 6
 
 
@@ -306,7 +307,7 @@ def check(table_text, placement_text, live=frozenset(range(STREAMS)), current_te
     # Slot entries and hardware rules
     ports = {}
     buses = {}
-    regions = {}
+    copies = {}
     placed = {}
     written = set()
     for write in slot_writes:
@@ -346,11 +347,11 @@ def check(table_text, placement_text, live=frozenset(range(STREAMS)), current_te
                     report("write-cycle", f"{where} reads copy {entry.copy} port {port} in its "
                            f"write cycle {cycle}")
                 partner = pair_partner(lane, lanes)
-                other = None if partner is None else regions.get(6 * partner + cycle)
-                if other == region(entry.unit, entry.copy):
+                other = None if partner is None else copies.get(6 * partner + cycle)
+                if other == entry.copy:
                     report("pair", f"{where} and slot {6 * partner + cycle} are one read-crossbar "
-                           f"pair and both read region {other} in window cycle {cycle}")
-                regions[slot] = region(entry.unit, entry.copy)
+                           f"pair and both read copy {other} in window cycle {cycle}")
+                copies[slot] = entry.copy
             if entry.receiver < RECEIVERS:
                 side = "left" if is_left(entry.receiver) else "right"
                 owner = buses.setdefault((row, cycle, side), entry.receiver)

@@ -97,13 +97,14 @@ def unit_write(unit, stream):
 
 # name, edit, rules expected from our checker
 BASE_MUTATIONS = [
-    # slots 0 and 6 are lanes 0 and 1, one pair, so their copy port is also one region
+    # slots 0 and 6 are lanes 0 and 1, one pair, so sharing a copy port also breaks the pair rule
     ("port-twice", change(6, copy=0), {"port", "pair"}),
-    ("pair-one-region", move(43, 119), {"pair"}),
+    ("pair-one-copy", move(43, 119), {"pair"}),
     ("write-row0-port-a-cycle4", change(16, copy=0), {"write-cycle"}),
     ("write-row1-port-b-cycle4", change(76, copy=1), {"write-cycle"}),
     ("write-row2-port-a-cycle5", change(59, copy=2), {"write-cycle"}),
-    ("bus-two-left", move(49, 37), {"bus"}),
+    # slot 37 pairs with slot 43 on copy 0, so the moved read takes copy 1
+    ("bus-two-left", move(49, 37, copy=1), {"bus"}),
     ("bus-two-right", move(101, 71, copy=1), {"bus"}),
     ("entry-high-bit", change(0, high=0x10), {"entry"}),
     ("entry-enable-clear", change(0, enable=0), {"entry"}),

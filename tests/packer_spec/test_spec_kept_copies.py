@@ -31,14 +31,14 @@ def hand_made(reads, generation):
     return "\n".join(table) + "\n", "\n".join(placement) + "\n"
 
 
-# Link 1 is kept on lane 2 in window cycle 0 and reads unit 6, in region 1, 4 or 7 by its copy.
-# Link 2 is new on its partner lane 3 and reads unit 11 of the same third, and link 3 is new on
-# lane 8, port A like lane 2, and reads unit 6 through copy 0.
+# Link 1 is kept on lane 2 in window cycle 0 and reads unit 6. Link 2 is new on its partner lane 3
+# and reads unit 13, which is in another third, so only the copies of the two reads decide the pair
+# rule. Link 3 is new on lane 8, port A like lane 2, and reads unit 6 through copy 0.
 CURRENT = [(1, 2, 0, 6, 0, 6, 1, 1)]
 
 
 def kept_and_new(kept_copy, partner_copy):
-    return [(1, 2, 0, 6, 0, 6, kept_copy, 0), (2, 3, 0, 11, 5, 11, partner_copy, 1),
+    return [(1, 2, 0, 6, 0, 6, kept_copy, 0), (2, 3, 0, 13, 5, 13, partner_copy, 1),
             (3, 8, 0, 6, 1, 6, 0, 1)]
 
 
@@ -46,9 +46,9 @@ def kept_and_new(kept_copy, partner_copy):
 HAND_LOADS = [
     ("kept-copy-unchanged", 1, 2, set()),
     ("kept-copy-moved-clear-of-partner", 2, 1, set()),
-    ("kept-copy-moved-into-partner-region", 2, 2, {"pair"}),
+    ("kept-copy-moved-onto-partner-copy", 2, 2, {"pair"}),
     ("kept-copy-moved-onto-used-port", 0, 2, {"port"}),
-    ("new-read-in-region-of-kept-partner", 1, 1, {"pair"}),
+    ("new-read-on-copy-of-kept-partner", 1, 1, {"pair"}),
 ]
 
 
@@ -104,8 +104,7 @@ def free_reads(current, changed, source, receiver):
                     broken.add("port")
                 if spec_rules.WRITE_CYCLES.get((copy, port)) == cycle:
                     broken.add("write-cycle")
-                if partner_entry and spec_rules.region(partner_entry.unit, partner_entry.copy) \
-                        == spec_rules.region(unit, copy):
+                if partner_entry and partner_entry.copy == copy:
                     broken.add("pair")
                 if buses.get(bus, receiver) != receiver:
                     broken.add("bus")

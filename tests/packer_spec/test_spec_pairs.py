@@ -1,4 +1,4 @@
-"""Read-crossbar pairs: the two lanes of a pair never read one region in a window cycle."""
+"""Read-crossbar pairs: the two lanes of a pair never read one copy in a window cycle."""
 import multiprocessing
 from collections import Counter
 
@@ -9,7 +9,7 @@ import spec_rules
 from spec_packer import BUILD, run_here, workdir
 from test_spec_random import JOBS, load_over_random, place_random
 
-# Live sets that put every read into few regions. With streams 12 to 17 each
+# Live sets that put every read into few units. With streams 12 to 17 each
 # stream has its own unit only, so every read falls in the last third of the units.
 CONCENTRATED = [(lanes, family, live) for lanes in (24, 26)
                 for family, live in (("uniform", "12-17"), ("full", "0-5"))]
@@ -24,15 +24,13 @@ def case_names(cases):
     return [f"{lanes}-lanes-{family}-live-{live}" for lanes, family, live in cases]
 
 
-def test_partners_and_regions():
+def test_partners():
     pairs_24 = {lane: spec_rules.pair_partner(lane, 24) for lane in range(24)}
     assert pairs_24[0] == 1 and pairs_24[11] == 10 and pairs_24[12] == 13 and pairs_24[23] == 22
     pairs_26 = {lane: spec_rules.pair_partner(lane, 26) for lane in range(26)}
     assert pairs_26[11] == 10 and pairs_26[12] is None
     assert pairs_26[13] == 14 and pairs_26[24] == 23 and pairs_26[25] is None
     assert all(pairs_26[partner] == lane for lane, partner in pairs_26.items() if partner is not None)
-    assert [spec_rules.region(unit, 0) for unit in (0, 5, 6, 11, 12, 17)] == [0, 0, 1, 1, 2, 2]
-    assert spec_rules.region(7, 1) == 4 and spec_rules.region(17, 2) == 8
 
 
 # Hand-made placements of one-tap links: (lane, cycle, source, receiver, unit, copy)
@@ -58,22 +56,41 @@ ALL_LIVE = "0-17"
 
 # name, lanes, reads, rules expected, live streams, units that hold another stream
 HAND_CASES = [
+    # one copy, units of one third
     ("third-1-row-1", 24, [(2, 0, 6, 0, 6, 1), (3, 0, 11, 5, 11, 1)], {"pair"}, ALL_LIVE, {}),
     ("third-0-row-2-group-b", 24, [(13, 1, 0, 0, 0, 2), (12, 1, 5, 5, 5, 2)], {"pair"}, ALL_LIVE, {}),
     ("third-2-row-0-group-b-26", 26, [(13, 2, 12, 0, 12, 0), (14, 2, 17, 5, 17, 0)], {"pair"},
      ALL_LIVE, {}),
-    ("last-pair-of-group-a-24", 24, [(10, 4, 7, 0, 7, 2), (11, 4, 6, 5, 6, 2)], {"pair"}, ALL_LIVE, {}),
-    ("last-pair-of-group-b-24", 24, [(22, 3, 13, 0, 13, 1), (23, 3, 12, 5, 12, 1)], {"pair"},
+    # one copy, units of two thirds
+    ("thirds-0-1-row-1", 24, [(2, 1, 5, 0, 5, 1), (3, 1, 6, 5, 6, 1)], {"pair"}, ALL_LIVE, {}),
+    ("thirds-0-2-row-0-group-b", 24, [(12, 0, 0, 0, 0, 0), (13, 0, 17, 5, 17, 0)], {"pair"},
      ALL_LIVE, {}),
+    ("thirds-2-1-row-2-group-b-26", 26, [(23, 3, 14, 0, 14, 2), (24, 3, 7, 5, 7, 2)], {"pair"},
+     ALL_LIVE, {}),
+    ("last-pair-of-group-a-24", 24, [(10, 4, 7, 0, 7, 2), (11, 4, 13, 5, 13, 2)], {"pair"},
+     ALL_LIVE, {}),
+    ("last-pair-of-group-b-24", 24, [(22, 3, 13, 0, 13, 1), (23, 3, 2, 5, 2, 1)], {"pair"},
+     ALL_LIVE, {}),
+    ("pair-across-dsp-rows-26", 26, [(8, 5, 1, 0, 1, 1), (9, 5, 16, 5, 16, 1)], {"pair"},
+     ALL_LIVE, {}),
+    ("second-unit-of-a-stream-one-copy", 24, [(2, 0, 3, 0, 3, 0), (3, 0, 3, 5, 15, 0)], {"pair"},
+     "0-14,16,17", {15: 3}),
+    # different pairs or different copies
     ("group-boundary-24", 24, [(11, 2, 8, 0, 8, 2), (12, 2, 8, 5, 8, 2)], set(), ALL_LIVE, {}),
     ("group-boundary-26", 26, [(12, 2, 8, 0, 8, 2), (13, 2, 8, 5, 8, 2)], set(), ALL_LIVE, {}),
-    ("unpaired-lane-group-a-26", 26, [(11, 4, 7, 0, 7, 2), (12, 4, 6, 5, 6, 2)], set(), ALL_LIVE, {}),
-    ("unpaired-lane-group-b-26", 26, [(24, 3, 13, 0, 13, 1), (25, 3, 12, 5, 12, 1)], set(),
+    ("unpaired-lane-group-a-26", 26, [(11, 4, 7, 0, 7, 2), (12, 4, 15, 5, 15, 2)], set(),
+     ALL_LIVE, {}),
+    ("unpaired-lane-group-b-26", 26, [(24, 3, 13, 0, 13, 1), (25, 3, 2, 5, 2, 1)], set(),
+     ALL_LIVE, {}),
+    ("lanes-of-two-pairs", 24, [(3, 0, 6, 0, 6, 1), (4, 0, 11, 5, 11, 1)], set(), ALL_LIVE, {}),
+    ("lanes-of-two-pairs-two-thirds", 24, [(3, 0, 6, 0, 6, 1), (4, 0, 16, 5, 16, 1)], set(),
      ALL_LIVE, {}),
     ("one-unit-two-copies", 24, [(2, 3, 3, 0, 3, 0), (3, 3, 3, 5, 3, 1)], set(), ALL_LIVE, {}),
-    ("neighbouring-thirds", 24, [(2, 1, 5, 0, 5, 1), (3, 1, 6, 5, 6, 1)], set(), ALL_LIVE, {}),
-    ("lanes-of-two-pairs", 24, [(3, 0, 6, 0, 6, 1), (4, 0, 11, 5, 11, 1)], set(), ALL_LIVE, {}),
-    ("second-unit-of-a-stream", 24, [(2, 0, 3, 0, 3, 0), (3, 0, 3, 5, 15, 0)], set(),
+    ("one-third-two-copies", 24, [(2, 1, 5, 0, 5, 1), (3, 1, 0, 5, 0, 2)], set(), ALL_LIVE, {}),
+    ("one-third-two-copies-group-b-26", 26, [(15, 5, 12, 0, 12, 0), (16, 5, 17, 5, 17, 1)], set(),
+     ALL_LIVE, {}),
+    ("two-thirds-two-copies", 24, [(2, 1, 5, 0, 5, 1), (3, 1, 6, 5, 6, 2)], set(), ALL_LIVE, {}),
+    ("second-unit-of-a-stream", 24, [(2, 0, 3, 0, 3, 0), (3, 0, 3, 5, 15, 1)], set(),
      "0-14,16,17", {15: 3}),
 ]
 
@@ -83,7 +100,12 @@ HAND_CASES = [
 def test_hand_made_pairs(name, lanes, reads, expected, live, sources):
     units = [sources.get(unit, unit) for unit in range(spec_rules.UNITS)]
     table, placement = hand_made(lanes, reads, units)
-    assert spec_rules.rules(spec_rules.check(table, placement, spec_rules.parse_streams(live))) == expected
+    problems = spec_rules.check(table, placement, spec_rules.parse_streams(live))
+    assert spec_rules.rules(problems) == expected, problems
+
+    # The later slot of the two is the one named first
+    later = max(6 * lane + cycle for lane, cycle, *_ in reads)
+    assert all(message.startswith(f"slot {later} ") for rule, message in problems if rule == "pair")
 
     directory = workdir(f"pairs-{name}")
     (directory / "hand.table").write_text(table)
@@ -98,24 +120,25 @@ def test_hand_made_pairs(name, lanes, reads, expected, live, sources):
 # Placements of random tables
 
 def pair_use(placement):
-    """Window cycles of the placement in which both lanes of a pair read, and those in one third."""
-    regions = {}
+    """Window cycles of the placement in which both lanes of a pair read, those on one copy, and
+    those on units of one third."""
+    entries = {}
     for write in placement.writes:
         slot = write.address - spec_rules.SHADOW_SLOT
         if 0 <= slot < 6 * placement.lanes:
-            entry = spec_rules.decode(write.value)
-            regions[slot] = spec_rules.region(entry.unit, entry.copy)
-    both = one_third = 0
+            entries[slot] = spec_rules.decode(write.value)
+    both = one_copy = one_third = 0
     for lane in range(placement.lanes):
         partner = spec_rules.pair_partner(lane, placement.lanes)
         if partner is None or partner < lane:
             continue
         for cycle in range(6):
-            low, high = regions.get(6 * lane + cycle), regions.get(6 * partner + cycle)
+            low, high = entries.get(6 * lane + cycle), entries.get(6 * partner + cycle)
             if low is not None and high is not None:
                 both += 1
-                one_third += low % 3 == high % 3
-    return both, one_third
+                one_copy += low.copy == high.copy
+                one_third += low.unit // 6 == high.unit // 6
+    return both, one_copy, one_third
 
 
 @pytest.mark.parametrize("lanes,family,live", CONCENTRATED, ids=case_names(CONCENTRATED))
@@ -132,13 +155,15 @@ def test_concentrated_random_tables(lanes, family, live):
         if outcome == "placed":
             text = (BUILD / "random" / f"{family}-{lanes}-{live}" / f"{seed}.place").read_text()
             placement, _ = spec_rules.parse_placement(text)
-            both, one_third = pair_use(placement)
+            both, one_copy, one_third = pair_use(placement)
             totals["pair cycles read on both lanes"] += both
+            totals["of them on one copy"] += one_copy
             totals["of them in one third"] += one_third
     print(f"{lanes} lanes, {family}, live {live}: "
           + ", ".join(f"{key} {value}" for key, value in sorted(totals.items())))
     assert not failures, "\n".join(failures[:20])
     assert totals["pair cycles read on both lanes"] > 0, totals
+    assert totals["of them on one copy"] == 0, totals
     if live == "12-17":
         assert totals["of them in one third"] == totals["pair cycles read on both lanes"], totals
 
@@ -161,7 +186,7 @@ def test_concentrated_loads_over_active_table(lanes, family, live):
 
 
 def test_load_in_one_third_over_a_kept_link():
-    """Every read is in the last third, so each pair that reads on both lanes uses two rows."""
+    """Every read is in the last third, and each pair that reads on both lanes uses two rows."""
     directory = workdir("pairs-kept")
     first_table, first_place = hand_made(24, [(2, 0, 12, 0, 12, 1)])
     current = directory / "current.place"
@@ -178,5 +203,5 @@ def test_load_in_one_third_over_a_kept_link():
     _, placement = spec_packer.place_legal(directory, table, live="12-17", current=current)
     slot, entry = spec_rules.placed_links(placement)[1][1][0]
     assert slot == 12 and not entry.new
-    both, one_third = pair_use(placement)
-    assert both >= 24 and one_third == both, (both, one_third)
+    both, one_copy, one_third = pair_use(placement)
+    assert both >= 24 and one_copy == 0 and one_third == both, (both, one_copy, one_third)

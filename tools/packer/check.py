@@ -161,7 +161,7 @@ def check(table_text, placement_text, live, current_text=None, renew=False):
     slots = _slot_map(writes)
     half = (lanes + 1) // 2
     port_reads = {}
-    regions = {}
+    pair_copies = {}
     buses = {}
     placed = {}
     for slot, (value, link, tap) in sorted(slots.items()):
@@ -186,7 +186,7 @@ def check(table_text, placement_text, live, current_text=None, renew=False):
                             f"already read by slot {port_reads[key]}")
         port_reads[key] = slot
         if entry["enable"]:
-            regions[slot] = 3 * copy + entry["unit"] // 6
+            pair_copies[slot] = copy
         receiver = entry["receiver"]
         bus = (row, cycle, receiver < 5)
         if bus in buses and buses[bus] != receiver:
@@ -206,9 +206,9 @@ def check(table_text, placement_text, live, current_text=None, renew=False):
         for first in range(start, end - 1, 2):
             for cycle in range(6):
                 low, high = 6 * first + cycle, 6 * first + 6 + cycle
-                if low in regions and high in regions and regions[low] == regions[high]:
+                if low in pair_copies and pair_copies.get(high) == pair_copies[low]:
                     problems.append(f"slots {low} and {high}: lanes {first} and {first + 1} "
-                                    f"of a read-crossbar pair both read region {regions[low]} "
+                                    f"of a read-crossbar pair both read copy {pair_copies[low]} "
                                     f"in window cycle {cycle}")
 
     # Coverage of the table

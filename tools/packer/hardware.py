@@ -26,10 +26,6 @@ def side(receiver):
     return 0 if receiver < 5 else 1
 
 
-def region_of(unit, copy):
-    return 3 * copy + unit // 6
-
-
 _READABLE = {(port, cycle): tuple(copy for copy in range(COPIES)
                                   if (copy, port, cycle) not in WRITE_CYCLES)
              for port in (PORT_A, PORT_B) for cycle in range(CYCLES)}

@@ -1,12 +1,11 @@
 """Placement of a link table into tap slots."""
 
 import random
-from collections import deque
+from collections import Counter, deque
 from dataclasses import dataclass, field
-from itertools import combinations, product
 
 from . import hardware
-from .hardware import CYCLES, Geometry, readable_copies, region_of, side
+from .hardware import CYCLES, Geometry, readable_copies, side
 from .placements import Placement, Write
 
 
@@ -373,9 +372,10 @@ class _Search:
 def _pair_order(lanes, geometry, fixed, quota, streams, ports, rng, runs=10, budget=200):
     """Give every free lane of one port group and window cycle a read or nothing.
 
-    The lanes are filled pair by pair, and a lane takes no read from its
-    partner's region. Returns {lane: (receiver, stream, unit, copy)}, or None
-    when no run finds an order within its budget of visited lanes.
+    The lanes are filled pair by pair, and a lane takes no read through the
+    copy that its partner reads. Returns {lane: (receiver, stream, unit,
+    copy)}, or None when no run finds an order within its budget of visited
+    lanes.
     """
     rows = geometry.row
     partner = geometry.partner
@@ -394,40 +394,40 @@ def _pair_order(lanes, geometry, fixed, quota, streams, ports, rng, runs=10, bud
             spare[row] -= n
         left_of = dict(quota)
         wanted = {k: dict(bucket) for k, bucket in streams.items()}
-        free = {stream: {region: list(units) for region, units in regions.items()}
-                for stream, regions in ports.items()}
+        free = {stream: {copy: list(units) for copy, units in copies.items()}
+                for stream, copies in ports.items()}
         taken = {}
         chosen = {}
         visits = 0
 
-        # Free copy ports of the streams still wanted, by region. Regions
-        # with the most go first, which keeps both copies of a busy third in
-        # supply for the pairs to come.
+        # Free copy ports of the streams still wanted, by copy. The copy
+        # with the most goes first, which leaves the pairs to come a choice
+        # of two copies for as long as possible.
         need = {}
         for bucket in wanted.values():
             for stream, left in bucket.items():
                 need[stream] = need.get(stream, 0) + left
         supply = {}
         for stream in (stream for stream, left in need.items() if left):
-            for region, units in free.get(stream, {}).items():
-                supply[region] = supply.get(region, 0) + len(units)
+            for copy, units in free.get(stream, {}).items():
+                supply[copy] = supply.get(copy, 0) + len(units)
 
-        def take(stream, region):
-            unit, copy = free[stream][region].pop()
-            supply[region] -= 1
+        def take(stream, copy):
+            unit = free[stream][copy].pop()
+            supply[copy] -= 1
             need[stream] -= 1
             if need[stream] == 0:
                 for other, units in free[stream].items():
                     supply[other] -= len(units)
-            return unit, copy
+            return unit
 
-        def give_back(stream, region, port):
-            free[stream][region].append(port)
+        def give_back(stream, copy, unit):
+            free[stream][copy].append(unit)
             if need[stream] == 0:
                 for other, units in free[stream].items():
                     supply[other] += len(units)
             else:
-                supply[region] += 1
+                supply[copy] += 1
             need[stream] += 1
 
         def options(lane):
@@ -441,9 +441,9 @@ def _pair_order(lanes, geometry, fixed, quota, streams, ports, rng, runs=10, bud
                 for stream, left in wanted[k].items():
                     if not left:
                         continue
-                    for region, units in free.get(stream, {}).items():
-                        if units and region != banned:
-                            found.append((-supply[region], -left, region, k, stream))
+                    for copy, units in free.get(stream, {}).items():
+                        if units and copy != banned:
+                            found.append((-supply[copy], -left, copy, k, stream))
             found.sort()
             return found
 
@@ -456,18 +456,18 @@ def _pair_order(lanes, geometry, fixed, quota, streams, ports, rng, runs=10, bud
                 return False
             lane = order[index]
             row = rows[lane]
-            for _, _, region, k, stream in options(lane):
-                unit, copy = take(stream, region)
+            for _, _, copy, k, stream in options(lane):
+                unit = take(stream, copy)
                 left_of[(row, k)] -= 1
                 wanted[k][stream] -= 1
-                taken[lane] = region
+                taken[lane] = copy
                 chosen[lane] = (k, stream, unit, copy)
                 if visit(index + 1):
                     return True
                 del chosen[lane]
                 wanted[k][stream] += 1
                 left_of[(row, k)] += 1
-                give_back(stream, region, (unit, copy))
+                give_back(stream, copy, unit)
             if spare[row] > 0:
                 spare[row] -= 1
                 taken[lane] = None
@@ -512,73 +512,228 @@ def _assign(solution, geometry, groups, fixed, ports, rng):
 
 # Kept taps on other copies
 
-def _copy_moves(lanes, kept_here, geometry, port, cycle, quota, streams, units, live, rng,
-                budget=300):
+COPY_STATES = 20_000
+
+
+class CopyLimit(Exception):
+    """The copy search of one port group passed its limit of states."""
+
+
+def _copy_moves(lanes, kept_here, geometry, port, cycle, quota, streams, units, live, rng):
     """Fill one port group while kept lanes may read other copies of their own units.
 
-    kept_here maps each kept lane of the group to its (unit, copy). Copy
-    choices for the kept lanes are tried with no move first, then one, then
-    two and so on, so the first one that works moves the fewest kept lanes.
-    Returns ({lane: read}, {lane: new copy}), or None.
+    kept_here maps each kept lane of the group to its (unit, copy). Returns
+    ({lane: read}, {lane: new copy}) with the fewest moved kept lanes, or None
+    when no choice of reads and copies meets the rules. Raises CopyLimit
+    when the search visits more than COPY_STATES states.
     """
     partner = geometry.partner
     copies = readable_copies(port, cycle)
-    free_lanes = set(lanes)
-    wanted = {stream for bucket in streams.values() for stream, n in bucket.items() if n}
 
-    # Kept lanes whose copy can matter, and those that must then move with them
-    movable = set()
-    for lane, (unit, copy) in kept_here.items():
-        other = partner[lane]
-        clash = other in kept_here and region_of(*kept_here[other]) == region_of(unit, copy)
-        if other in free_lanes or units[unit] in wanted or clash:
-            movable.add(lane)
-    while True:
-        more = {lane for lane in kept_here if lane not in movable
-                and any(lane == partner[near] or kept_here[lane][0] == kept_here[near][0]
-                        for near in movable)}
-        if not more:
+    # Kept lanes as they are, which is what nearly every group needs
+    fixed = {lane: copy for lane, (_, copy) in kept_here.items()}
+    if all(copy in copies and fixed.get(partner[lane]) != copy for lane, copy in fixed.items()):
+        taken = set(kept_here.values())
+        pool = {}
+        for unit in range(hardware.UNITS):
+            if units[unit] in live:
+                for copy in copies:
+                    if (unit, copy) not in taken:
+                        pool.setdefault(units[unit], {}).setdefault(copy, []).append(unit)
+        found = _pair_order(lanes, geometry, fixed, quota, streams, pool, rng)
+        if found is not None:
+            return found, {}
+    return _copy_search(lanes, kept_here, geometry, copies, quota, streams, units, COPY_STATES)
+
+
+def _copy_search(lanes, kept_here, geometry, copies, quota, streams, units, limit):
+    # Within one copy the units of a stream are alike, so the state between
+    # two pairs is only what is left of the quota, the reads and the free
+    # ports. A state that failed with as many moves to spare is skipped.
+    rows = geometry.row
+    partner = geometry.partner
+    free = set(lanes)
+    pairs = []
+    for lane in sorted(free | set(kept_here)):
+        if pairs and partner[lane] == pairs[-1][0]:
+            pairs[-1].append(lane)
+        else:
+            pairs.append([lane])
+    # Pairs with kept lanes go first, because their units are fixed
+    pairs.sort(key=lambda pair: not any(lane in kept_here for lane in pair))
+
+    quota_keys = sorted(key for key, n in quota.items() if n)
+    want_keys = sorted((k, stream) for k, bucket in streams.items()
+                       for stream, n in bucket.items() if n)
+    wanted = {stream for _, stream in want_keys}
+    port_keys = [(stream, copy) for stream in sorted(wanted) for copy in copies]
+    holders = {stream: [unit for unit in range(hardware.UNITS) if units[unit] == stream]
+               for stream in wanted}
+    left = [quota[key] for key in quota_keys]
+    want = [streams[k][stream] for k, stream in want_keys]
+    room = [len(holders[stream]) for stream, _ in port_keys]
+    quota_index = {key: index for index, key in enumerate(quota_keys)}
+    want_index = {key: index for index, key in enumerate(want_keys)}
+    port_index = {key: index for index, key in enumerate(port_keys)}
+
+    # Free lanes of each row still to come after every lane
+    after = {}
+    seen = {}
+    for lane in reversed([lane for pair in pairs for lane in pair if lane in free]):
+        after[lane] = seen.get(rows[lane], 0)
+        seen[rows[lane]] = after[lane] + 1
+
+    # Receivers and streams that each row can read
+    reads_of_row = {}
+    for (row, k), index in quota_index.items():
+        for stream in sorted(streams[k]):
+            if (k, stream) in want_index:
+                reads_of_row.setdefault(row, []).append(
+                    (index, want_index[(k, stream)], k, stream))
+
+    # Kept pairs on one copy, or a kept copy no longer readable, each cost a move
+    needed = [0] * (len(pairs) + 1)
+    for index in range(len(pairs) - 1, -1, -1):
+        cost = 0
+        group = [kept_here[lane][1] for lane in pairs[index] if lane in kept_here]
+        if len(group) == 2 and group[0] == group[1]:
+            cost = 1
+        cost += sum(1 for copy in group if copy not in copies)
+        needed[index] = needed[index + 1] + cost
+
+    # Reads still due from each wanted stream, kept lanes included, against
+    # its free ports
+    due = {stream: ([want_index[key] for key in want_keys if key[1] == stream],
+                    [port_index[(stream, copy)] for copy in copies], [0] * (len(pairs) + 1))
+           for stream in wanted}
+    for index in range(len(pairs) - 1, -1, -1):
+        for stream, (_, _, later) in due.items():
+            later[index] = later[index + 1] + sum(
+                1 for lane in pairs[index]
+                if lane in kept_here and units[kept_here[lane][0]] == stream)
+
+    def short(index):
+        return any(sum(want[spot] for spot in reads) + later[index]
+                   > sum(room[spot] for spot in ports)
+                   for reads, ports, later in due.values())
+
+    # Units read by more than one kept lane must not repeat a copy
+    shared = {unit for unit, n in Counter(unit for unit, _ in kept_here.values()).items()
+              if n > 1}
+    failed = {}
+    visits = 0
+    held = set()
+    path = []
+
+    def row_left(row):
+        return sum(left[index] for (where, _), index in quota_index.items() if where == row)
+
+    def options(lane, banned):
+        if lane in kept_here:
+            unit, now = kept_here[lane]
+            for copy in sorted(copies, key=lambda copy: copy != now):
+                if copy == banned or (unit, copy) in held:
+                    continue
+                spot = port_index.get((units[unit], copy))
+                if spot is not None and room[spot] == 0:
+                    continue
+                yield int(copy != now), ("kept", copy, spot, unit)
+            return
+        row = rows[lane]
+        remaining = row_left(row)
+        if remaining > after[lane] + 1:
+            return
+        found = []
+        for quota_spot, want_spot, k, stream in reads_of_row.get(row, []):
+            if not left[quota_spot] or not want[want_spot]:
+                continue
+            for copy in copies:
+                spot = port_index[(stream, copy)]
+                if copy != banned and room[spot]:
+                    found.append((-room[spot], -want[want_spot], copy, k, stream, quota_spot,
+                                  want_spot, spot))
+        found.sort()
+        for _, _, copy, k, stream, quota_spot, want_spot, spot in found:
+            yield 0, ("read", copy, spot, (k, stream, quota_spot, want_spot))
+        if remaining <= after[lane]:
+            yield 0, ("empty", None, None, None)
+
+    def apply(choice, step):
+        kind, copy, spot, detail = choice
+        if spot is not None:
+            room[spot] -= step
+        if kind == "kept" and detail in shared:
+            if step > 0:
+                held.add((detail, copy))
+            else:
+                held.discard((detail, copy))
+        elif kind == "read":
+            left[detail[2]] -= step
+            want[detail[3]] -= step
+
+    def visit(index, spare):
+        nonlocal visits
+        if index == len(pairs):
+            return not any(left) and not any(want)
+        if needed[index] > spare or short(index):
+            return False
+        key = (index, tuple(left), tuple(want), tuple(room), frozenset(held))
+        if failed.get(key, -1) >= spare:
+            return False
+        visits += 1
+        if visits > limit:
+            raise CopyLimit(limit)
+        lanes_here = pairs[index]
+
+        def fill(position, spare_here, banned):
+            if position == len(lanes_here):
+                return visit(index + 1, spare_here)
+            lane = lanes_here[position]
+            for cost, choice in options(lane, banned):
+                if cost > spare_here:
+                    continue
+                apply(choice, 1)
+                path.append((lane, choice))
+                if fill(position + 1, spare_here - cost, choice[1]):
+                    return True
+                path.pop()
+                apply(choice, -1)
+            return False
+
+        if fill(0, spare, None):
+            return True
+        failed[key] = spare
+        return False
+
+    # Fewest moves first
+    for bound in range(needed[0], len(kept_here) + 1):
+        if visit(0, bound):
             break
-        movable |= more
-    movable = sorted(movable)
+    else:
+        return None
 
-    tried = 0
-    for count in range(len(movable) + 1):
-        for chosen in combinations(movable, count):
-            others = [[copy for copy in copies if copy != kept_here[lane][1]] for lane in chosen]
-            for targets in product(*others):
-                tried += 1
-                if tried > budget:
-                    return None
-                reading = dict(kept_here)
-                for lane, copy in zip(chosen, targets):
-                    reading[lane] = (reading[lane][0], copy)
-                taken = set(reading.values())
-                if len(taken) < len(reading):
-                    continue
-                fixed = {lane: region_of(*read) for lane, read in reading.items()}
-                if any(partner[lane] in fixed and fixed[partner[lane]] == region
-                       for lane, region in fixed.items()):
-                    continue
-                pool = {}
-                for unit in range(hardware.UNITS):
-                    if units[unit] not in live:
-                        continue
-                    for copy in copies:
-                        if (unit, copy) not in taken:
-                            regions = pool.setdefault(units[unit], {})
-                            regions.setdefault(region_of(unit, copy), []).append((unit, copy))
-                found = _pair_order(lanes, geometry, fixed, quota, streams, pool, rng)
-                if found is not None:
-                    return found, dict(zip(chosen, targets))
-    return None
+    # Units for the reads, in lane order
+    kept_ports = {(detail, copy) for _, (kind, copy, _, detail) in path if kind == "kept"}
+    spare_units = {(stream, copy): [unit for unit in holders[stream]
+                                    if (unit, copy) not in kept_ports]
+                   for stream, copy in port_keys}
+    reads = {}
+    moves = {}
+    for lane, (kind, copy, _, detail) in sorted(path):
+        if kind == "read":
+            k, stream = detail[:2]
+            reads[lane] = (k, stream, spare_units[(stream, copy)].pop(0), copy)
+        elif kind == "kept" and copy != kept_here[lane][1]:
+            moves[lane] = copy
+    return reads, moves
 
 
 def _assign_moving(solution, geometry, groups, kept_at, clashing, units, live, rng, known):
     """Like _assign, with kept lanes free to change copy where a port group needs it.
 
-    Returns ((reads, {slot: new copy}), None) or (None, the port group that failed).
-    Port groups with kept lanes of one pair in one region are always visited.
+    Returns ((reads, {slot: new copy}), None, False), or (None, the port group
+    that failed, whether its copy search stopped at its limit). Port groups
+    with kept lanes of one pair on one copy are always visited.
     """
     allocation, content = solution
     quotas = {}
@@ -595,16 +750,19 @@ def _assign_moving(solution, geometry, groups, kept_at, clashing, units, live, r
         name = (key, tuple(sorted(quota.items())),
                 tuple(sorted((k, tuple(sorted(bucket.items()))) for k, bucket in streams.items())))
         if name not in known:
-            known[name] = _copy_moves(groups.get(key, []), kept_at.get(key, {}), geometry, port,
-                                      cycle, quota, streams, units, live, rng)
-        if known[name] is None:
-            return None, key
+            try:
+                known[name] = _copy_moves(groups.get(key, []), kept_at.get(key, {}), geometry,
+                                          port, cycle, quota, streams, units, live, rng)
+            except CopyLimit:
+                known[name] = CopyLimit
+        if known[name] is None or known[name] is CopyLimit:
+            return None, key, known[name] is CopyLimit
         found, moves = known[name]
         for lane, read in found.items():
             reads[lane * CYCLES + cycle] = read
         for lane, copy in moves.items():
             moved[lane * CYCLES + cycle] = copy
-    return (reads, moved), None
+    return (reads, moved), None, False
 
 
 # Bounds that name a reason before searching
@@ -692,23 +850,22 @@ def place(table, lanes=24, live=frozenset(range(18)), current=None, attempts=150
         if old and old[:3] == (link.source, link.receiver, link.delays):
             kept[link.ident] = old[3]
 
-    # Two kept entries of one pair in one region come from a table placed
-    # before the pair rule. One of them has to read another copy, or the
-    # loader would refuse the later slot.
-    regions_at = {}
+    # Two kept entries of one pair on one copy come from a table placed
+    # under an earlier pair rule. One of them has to read another copy, or
+    # the loader would refuse the later slot.
+    copies_at = {}
     for ident, taps in kept.items():
         for slot, value in taps.values():
-            entry = hardware.decode_entry(value)
-            regions_at[slot] = (ident, region_of(entry["unit"], entry["copy"]))
+            copies_at[slot] = (ident, hardware.decode_entry(value)["copy"])
     clashes = []
-    for slot, (ident, region) in sorted(regions_at.items()):
+    for slot, (ident, copy) in sorted(copies_at.items()):
         lane, cycle = divmod(slot, CYCLES)
         other = geometry.partner[lane]
         if other is None or other > lane:
             continue
         partner_slot = other * CYCLES + cycle
-        if regions_at.get(partner_slot, (None, None))[1] == region:
-            clashes.append((ident, slot, region, partner_slot, regions_at[partner_slot][0]))
+        if copies_at.get(partner_slot, (None, None))[1] == copy:
+            clashes.append((ident, slot, copy, partner_slot, copies_at[partner_slot][0]))
     kept_at = {}
     for taps in kept.values():
         for slot, value in taps.values():
@@ -717,18 +874,26 @@ def place(table, lanes=24, live=frozenset(range(18)), current=None, attempts=150
             kept_at.setdefault((geometry.port[lane], cycle), {})[lane] = (entry["unit"],
                                                                           entry["copy"])
     clashing = {(geometry.port[slot // CYCLES], slot % CYCLES) for _, slot, _, _, _ in clashes}
-    stuck = {key for key in clashing
-             if _copy_moves([], kept_at[key], geometry, *key, {}, {}, current.units, live,
-                            random.Random(seed)) is None}
+    stuck = {}
+    for key in sorted(clashing):
+        try:
+            if _copy_moves([], kept_at[key], geometry, *key, {}, {}, current.units, live,
+                           random.Random(seed)) is None:
+                stuck[key] = ("pairs", "no choice of copies separates them")
+        except CopyLimit:
+            stuck[key] = ("search", f"the copy search stopped at its limit of "
+                                    f"{COPY_STATES:,} states")
     reasons = {}
-    for ident, slot, region, partner_slot, other in clashes:
-        if (geometry.port[slot // CYCLES], slot % CYCLES) in stuck:
-            reasons.setdefault(ident, f"kept slot {slot} reads region {region} like slot "
-                                      f"{partner_slot} of link {other}, its read-crossbar pair "
-                                      f"in window cycle {slot % CYCLES}, and no other copy "
-                                      f"keeps them apart, so the table needs --renew")
-    if reasons:
-        raise Rejection("pairs", sorted(reasons.items()))
+    for ident, slot, copy, partner_slot, other in clashes:
+        key = (geometry.port[slot // CYCLES], slot % CYCLES)
+        if key in stuck:
+            reasons.setdefault(stuck[key][0], {}).setdefault(
+                ident, f"kept slot {slot} reads copy {copy} like slot {partner_slot} of link "
+                       f"{other}, its read-crossbar pair in window cycle {slot % CYCLES}, and "
+                       f"{stuck[key][1]}, so the table needs --renew")
+    for cause in ("pairs", "search"):
+        if cause in reasons:
+            raise Rejection(cause, sorted(reasons[cause].items()))
     fresh = [link for link in links if link.ident not in kept]
 
     occupied = {}
@@ -852,7 +1017,7 @@ def place(table, lanes=24, live=frozenset(range(18)), current=None, attempts=150
             raise Rejection("buses", [(link.ident, text) for link in fresh])
 
     # Free lanes and copy ports of each port group and window cycle, and the
-    # regions that kept entries hold there
+    # copies that kept entries read there
     groups = {}
     fixed = {}
     for lane in range(lanes):
@@ -861,7 +1026,7 @@ def place(table, lanes=24, live=frozenset(range(18)), current=None, attempts=150
             slot = lane * CYCLES + cycle
             if slot in occupied:
                 entry = hardware.decode_entry(occupied[slot][1])
-                fixed.setdefault(key, {})[lane] = region_of(entry["unit"], entry["copy"])
+                fixed.setdefault(key, {})[lane] = entry["copy"]
             else:
                 groups.setdefault(key, []).append(lane)
     ports = {}
@@ -873,13 +1038,13 @@ def place(table, lanes=24, live=frozenset(range(18)), current=None, attempts=150
                     continue
                 for copy in readable_copies(port, cycle):
                     if (unit, copy, port, cycle) not in used_ports:
-                        regions = by_stream.setdefault(units[unit], {})
-                        regions.setdefault(region_of(unit, copy), []).append((unit, copy))
+                        by_stream.setdefault(units[unit], {}).setdefault(copy, []).append(unit)
 
     # Search
     # Kept taps change copy only when no attempt places the new links around
     # them as they are. The copy search draws from its own random source, so
-    # a load that needs no move comes out as it would without it.
+    # a load that needs no move comes out as it would without it. A fresh
+    # table goes through the copy search too when the lane order fails.
     rng = random.Random(seed)
     search = _Search(demand, cells, owner, capacity, rng)
     mover = random.Random(f"copies/{seed}")
@@ -889,6 +1054,7 @@ def place(table, lanes=24, live=frozenset(range(18)), current=None, attempts=150
     best = None
     tries = 0
     pair_misses = 0
+    limited = 0
     missed = None
     while (wanted or clashes) and reads is None and tries < attempts:
         tries += 1
@@ -896,24 +1062,32 @@ def place(table, lanes=24, live=frozenset(range(18)), current=None, attempts=150
         if solution is None:
             continue
         if not clashes:
-            reads, failed = _assign(solution, geometry, groups, fixed, ports, rng)
+            reads, _ = _assign(solution, geometry, groups, fixed, ports, rng)
             if reads is not None:
                 break
-        if kept:
-            found, failed = _assign_moving(solution, geometry, groups, kept_at, clashing, units,
-                                           live, mover, known)
-            if found is not None and (best is None or len(found[1]) < len(best[1])):
-                best = found
-            # Each pair of kept lanes in one region costs at least one move
-            if best is not None and (not wanted or len(best[1]) == len(clashes)):
-                break
-            if found is not None:
-                continue
-        pair_misses += 1
+        found, failed, stopped = _assign_moving(solution, geometry, groups, kept_at, clashing,
+                                                units, live, mover, known)
+        if found is not None and (best is None or len(found[1]) < len(best[1])):
+            best = found
+        # Each pair of kept lanes on one copy costs at least one move
+        if best is not None and (not wanted or len(best[1]) == len(clashes)):
+            break
+        if found is not None:
+            continue
+        if stopped:
+            limited += 1
+        else:
+            pair_misses += 1
         missed = failed
     if reads is None and best is not None:
         reads, moved = best
     if reads is None and (wanted or clashes):
+        if limited:
+            port, cycle = missed
+            text = (f"no placement after {attempts} attempts: the copy search stopped at its "
+                    f"limit of {COPY_STATES:,} states in {limited} of them, the last in port "
+                    f"{'AB'[port]} window cycle {cycle}")
+            raise Rejection("search", [(link.ident, text) for link in fresh])
         if pair_misses:
             port, cycle = missed
             text = (f"no placement after {attempts} attempts: {pair_misses} met the bus and "

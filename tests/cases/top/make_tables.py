@@ -26,10 +26,6 @@ def readable(copy, port, cycle):
     return copy in READABLE.get((port, cycle), {0, 1, 2})
 
 
-def region(unit, copy):
-    return 3 * copy + unit // 6
-
-
 def partner(lane):
     first, end = (0, (LANES + 1) // 2) if lane_port(lane) == 0 else ((LANES + 1) // 2, LANES)
     other = lane + 1 if (lane - first) % 2 == 0 else lane - 1
@@ -41,7 +37,7 @@ class Placement:
 
     def __init__(self):
         self.slots = {}
-        self.ports = set()
+        self.kept = set()
         self.buses = {}
 
     def place(self, receiver, unit, delay, order):
@@ -50,26 +46,60 @@ class Placement:
             if slot in self.slots:
                 continue
             lane, cycle = divmod(slot, 6)
-            row, port = lane_row(lane), lane_port(lane)
+            row = lane_row(lane)
             bus = self.buses.get((row, side, cycle))
             if bus is not None and bus != receiver:
                 continue
-            for copy in range(3):
-                if (readable(copy, port, cycle) and (unit, copy, port, cycle) not in self.ports
-                        and not self.pair_clash(slot, unit, copy)):
-                    self.slots[slot] = (receiver, unit, copy, delay)
-                    self.ports.add((unit, copy, port, cycle))
-                    self.buses[(row, side, cycle)] = receiver
-                    return slot
+            copies = self.copies_with(slot, unit)
+            if copies is not None:
+                self.slots[slot] = (receiver, unit, copies.pop(slot), delay)
+                for other, copy in copies.items():
+                    self.slots[other] = self.slots[other][:2] + (copy,) + self.slots[other][3:]
+                self.buses[(row, side, cycle)] = receiver
+                return slot
         return None
 
-    def pair_clash(self, slot, unit, copy):
+    def copies_with(self, slot, unit):
+        """Copies of every read in the slot's port group and window cycle once unit is added, or None.
+
+        Placed taps other than kept ones may change copy, so whether a tap
+        fits does not depend on the copies handed out before it.
+        """
         lane, cycle = divmod(slot, 6)
-        other = partner(lane)
-        if other is None or 6 * other + cycle not in self.slots:
+        port = lane_port(lane)
+        copies = [copy for copy in range(3) if readable(copy, port, cycle)]
+        members = sorted(other for other in self.slots
+                         if other % 6 == cycle and lane_port(other // 6) == port)
+        unit_of = {other: self.slots[other][1] for other in members}
+        unit_of[slot] = unit
+        if sum(1 for other in unit_of.values() if other == unit) > len(copies):
+            return None
+        members.append(slot)
+        chosen = {}
+
+        def fits(member, copy):
+            return all(taken != copy or (unit_of[other] != unit_of[member]
+                                         and partner(other // 6) != member // 6)
+                       for other, taken in chosen.items())
+
+        def visit(index):
+            if index == len(members):
+                return True
+            member = members[index]
+            current = self.slots[member][2] if member in self.slots else None
+            if member in self.kept:
+                options = [current]
+            else:
+                options = sorted(copies, key=lambda copy: copy != current)
+            for copy in options:
+                if fits(member, copy):
+                    chosen[member] = copy
+                    if visit(index + 1):
+                        return True
+                    del chosen[member]
             return False
-        _, other_unit, other_copy, _ = self.slots[6 * other + cycle]
-        return region(other_unit, other_copy) == region(unit, copy)
+
+        return chosen if visit(0) else None
 
 
 # Copy, port and window cycle of each delay-line write
@@ -79,7 +109,7 @@ WRITE_CYCLES = {(0, 0, 4), (1, 1, 4), (2, 0, 5)}
 def table_faults(entries, new_slots, previous=None):
     """Every rule the loader and the tap path check, worked out again from the entries alone."""
     faults = []
-    ports, buses, regions = {}, {}, {}
+    ports, buses, pair_copies = {}, {}, {}
     half = (LANES + 1) // 2
     for slot, (receiver, unit, copy, delay) in sorted(entries.items()):
         if not (0 <= slot < SLOTS and 0 <= receiver < 10 and 0 <= unit < 18 and 0 <= copy < 3
@@ -104,10 +134,9 @@ def table_faults(entries, new_slots, previous=None):
 
         # lanes F + 2m and F + 2m + 1 of a port group share crossbar pair m
         pair = (port, (lane - port * half) // 2)
-        reader = regions.setdefault((pair, cycle, 3 * copy + unit // 6), slot)
+        reader = pair_copies.setdefault((pair, cycle, copy), slot)
         if reader != slot:
-            faults.append(f"slot {slot}: region {3 * copy + unit // 6} also read by slot {reader} "
-                          f"of the same crossbar pair")
+            faults.append(f"slot {slot}: copy {copy} also read by slot {reader} of the same crossbar pair")
 
     for slot in sorted(set(new_slots) - set(entries)):
         faults.append(f"slot {slot}: new flag on an empty slot")
@@ -160,9 +189,8 @@ def place_links(rng, placement, links):
 
 
 def undo(placement, slot):
-    receiver, unit, copy, _ = placement.slots.pop(slot)
+    receiver = placement.slots.pop(slot)[0]
     lane, cycle = divmod(slot, 6)
-    placement.ports.discard((unit, copy, lane_port(lane), cycle))
     row, side = lane_row(lane), 0 if receiver < 5 else 1
     if not any(divmod(s, 6)[1] == cycle and lane_row(divmod(s, 6)[0]) == row
                and (0 if r < 5 else 1) == side for s, (r, *_rest) in placement.slots.items()):
@@ -183,12 +211,12 @@ def random_pair(seed):
     for number, slots in sorted(placed.items()):
         if number % 2 == 0:
             for slot in slots:
-                receiver, unit, copy, delay = first.slots[slot]
+                receiver = first.slots[slot][0]
                 lane, cycle = divmod(slot, 6)
                 second.slots[slot] = first.slots[slot]
-                second.ports.add((unit, copy, lane_port(lane), cycle))
                 second.buses[(lane_row(lane), 0 if receiver < 5 else 1, cycle)] = receiver
                 kept.add(slot)
+    second.kept = kept
     place_links(rng, second, random_links(rng, 12, list(range(18))))
     write(f"random_{seed}_b.txt", second.slots, set(second.slots) - kept,
           f"second random table, seed {seed}, {len(kept)} slots kept from the first", previous=first.slots)
