@@ -1850,9 +1850,9 @@ LUT RAM (a DPR16X4 takes about four of them).
    * - Tap path
      - 24 lanes of 350, 10 receivers of 264, 10 noise generators of 323,
        12 row buses of 160, keyframe engine and top level 3,030
-     - 19,200 and 1,025 DPR16X4
-     - 26,144 TRELLIS_COMB
-     - ``runs/tap_ooc``, v14
+     - 19,200 and 617 DPR16X4
+     - 23,694 TRELLIS_COMB, 607 DPR16X4
+     - ``runs/tap_ooc``, v15
    * - Control registers and host port
      - register file and FIFOs 250, the host port was not estimated
      - 250

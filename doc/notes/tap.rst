@@ -22,8 +22,8 @@ next ramp into the lanes before the boundary arrives.
      - window state, slot entries and bus tags, receiver masks, noise
        settings, register reads
    * - ``tap_lane``
-     - slot state in LUT RAM, gain select, four multipliers, combine, shift,
-       bus select
+     - accumulator ring, ramp RAMs, gain select, four multipliers, combine,
+       shift, bus select
    * - ``registered_multiplier`` (in ``tap_lane.v``)
      - MULT18X18D at a fixed site with its output register, and its input
        registers in the lanes
@@ -45,32 +45,62 @@ next ramp into the lanes before the boundary arrives.
 Slot state
 ----------
 
-A lane keeps its slot state in LUT RAM. The accumulator RAM holds ``acc``
-(2 x 34 bits) for each slot and is read and written back once a sample. The
-ramp has two banks of six entries, each holding the ramp start ``a``
+Each slot has an accumulator ``acc`` (2 x 34 bits) and a ramp. The ramp has
+two banks of six entries in LUT RAM, each holding the ramp start ``a``
 (2 x 18 bits), the slope (2 x 25 bits) and the shift (4 bits), in three RAMs
 of their own. One bank plays the current ramp while the keyframe engine
 writes the other. In the boundary window the lane reads the new bank, uses
-the start as the gain and writes
-``start << 16 + slope`` back as the accumulator, so the boundary sample gets
-``acc(0) >> 16`` and the next one ``acc(1) >> 16``, exactly as the
-specification's ramp. Every boundary stages every slot, whether it applies a
-keyframe, holds or commits, so the banks simply alternate.
+the start as the gain and keeps ``start << 16 + slope`` as the accumulator,
+so the boundary sample gets ``acc(0) >> 16`` and the next one
+``acc(1) >> 16``, exactly as the specification's ramp. Every boundary stages
+every slot, whether it applies a keyframe, holds or commits, so the banks
+simply alternate.
 
-The gain stage registers the accumulator (or the staged start in a boundary
-window) for the write-back, and the input registers of the multipliers take
-its top 18 bits in parallel. The path from the read address through a LUT
-RAM and the sample pre-shift into a multiplier input is the longest of the
-lane, so every RAM has its own copy of the window cycle as read address, and
-the shift and start RAMs their own bank bit. Each copy is a
-``register_copy``, a module whose hierarchy is kept. Yosys otherwise moves
-a plain address register into the LUT RAM's read port, builds it anew
-behind the port and merges the new registers of all lanes. Before this, one
-flip-flop per address bit drove 431 LUT RAMs in all 24 lanes.
+The accumulators are not addressed at all. The gain stage registers the
+accumulator of the slot in hand (or the staged start in a boundary window),
+and the input registers of the multipliers take its top 18 bits in
+parallel. One cycle later the adder adds the slope, and the sum moves
+through five more registers, one a cycle. It reaches the end of that ring
+six cycles after its own read, which is exactly when the lane reads the same
+slot again. For example, the sum for window cycle 2 of sample ``n`` is at
+the ring's output in window cycle 2 of sample ``n + 1``. The ring therefore
+needs no read multiplexer and no address, and it takes 340 flip-flops where
+the accumulator RAM took 17 DPR16X4.
 
-Before the first boundary after a core reset the gains are zero. The LUT RAMs are not cleared, and ``window_live`` resets both
-registers until the first boundary window, which also keeps the accumulator
-from being written back.
+This holds only while ``lane_cycle`` runs 0 to 5 without a gap. The sample
+timer's phase restarts at a core reset and jumps once when the reference
+sets it after the reset, and ``lane_cycle`` follows the phase six cycles
+later. The same reset clears ``window_live``, and the first boundary window
+is that of sample 2,000, more than 2,000 samples after the phase was set.
+The boundary window takes every slot from the staged start and never reads
+the ring, so whatever the ring held before is gone when it is next read. An
+accumulator RAM and the ring therefore give the same outputs in every case
+that can occur. A restart while the gains are live would pair each slot with
+another slot's accumulator until the next boundary, but the sample timer
+only sets its phase once after a reset. A random co-simulation of the two
+lanes outside the project, with core resets of 1 to 40 cycles each followed
+by a phase jump, found every output equal over 15 million cycles, and one
+restart planted while the gains were live made it fail.
+
+The path from the read address through a LUT RAM and the sample pre-shift
+into a multiplier input is the longest of the lane, so every ramp RAM has
+its own copy of the window cycle as read address, and the shift and start
+RAMs their own bank bit. Each copy is a ``register_copy``, a module whose
+hierarchy is kept. Yosys otherwise moves a plain address register into the
+LUT RAM's read port, builds it anew behind the port and merges the new
+registers of all lanes. Before this, one flip-flop per address bit drove
+431 LUT RAMs in all 24 lanes.
+
+Before the first boundary after a core reset the gains are zero. The ramp
+RAMs and the ring are not cleared, and ``window_live`` resets the gain
+register and the multipliers' gain registers until the first boundary
+window.
+
+The ramp RAMs stay in LUT RAM, because the keyframe engine writes them one
+slot at a time, at any point of the rotation. In flip-flops each of the 90
+bits of a ramp entry would need a read multiplexer of 12 inputs, about eight
+LUT4, where the 23 DPR16X4 of a lane take 138 LUT places. A ring that takes
+such writes needs a load multiplexer on every bit instead.
 
 The exact value that a slot reaches at the next boundary (its target) is kept
 centrally in an EBR table, because the lanes only need it when the next ramp
@@ -324,10 +354,11 @@ its copy ports in phase ``(j + 2) mod 6`` and adds its own latency before
    * - Cycle
      - Stage
    * - T + 1
-     - lane input registers, LUT RAM read
+     - lane input registers, ramp RAM read, accumulator at the ring's end
    * - T + 2
      - gain, shift and bus choice registered (gain and shifted sample also in
-       the MULT18X18D input registers), accumulator written back
+       the MULT18X18D input registers), slope added and the sum taken into
+       the accumulator ring
    * - T + 3
      - four products, in the MULT18X18D output registers
    * - T + 4
@@ -356,15 +387,55 @@ compare made in window cycle 2, and the noise steps in window cycle 2, so
 Resources
 ---------
 
-Per lane, from the widths: the LUT RAMs need 17 + 9 + 13 + 1 DPR16X4
-(accumulator 68 bits, start 36, slope 50 and shift 4 bits wide), the carry
-chains (accumulator 2 x 34, combine 2 x 34) 68 CCU2C, the two 22-bit
-shifters 2 x 22 x 2 = 88 LUT4, the sample pre-shift 2 x 15 x 2 = 60, the
-gain select 36 and the bus bits and their decode about 30. That is about
-350 LUT4 equivalents (a CCU2C counted as two) besides the LUT RAM,
-4 MULT18X18D and about 360 flip-flops, 12 of them the address copies.
-Note that nextpnr counts a DPR16X4 as six TRELLIS_COMB (four RAM LUTs and
-the two of its write slice), so the 40 of a lane cost as much as its logic.
+Per lane, from the widths: the ramp RAMs need 9 + 13 + 1 DPR16X4 (start 36,
+slope 50 and shift 4 bits wide), the carry chains (accumulator 2 x 34,
+combine 2 x 34) 68 CCU2C, the two 22-bit shifters 2 x 22 x 2 = 88 LUT4, the
+sample pre-shift 2 x 15 x 2 = 60, the gain select 36 and the bus bits and
+their decode about 30. That is about 350 LUT4 equivalents (a CCU2C counted
+as two) besides the LUT RAM, 4 MULT18X18D and about 700 flip-flops, 340 of
+them the accumulator ring and 9 the address copies. Note that nextpnr
+counts a DPR16X4 as six TRELLIS_COMB (four RAM LUTs and the two of its
+write slice), so the 23 of a lane take 138 LUT places. The ring's
+flip-flops need no LUT, so TRELLIS_COMB falls by six for every DPR16X4 that
+the ring replaced.
+
+The accumulator ring changed the 24-lane tap path as follows (yosys counts
+with ``synth_ecp5 -nowidelut``, and the out-of-context run at 160 MHz on
+seeds 1 and 2):
+
+.. list-table:: Accumulator in LUT RAM and in a ring
+   :header-rows: 1
+
+   * - Accumulator
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - RAMW
+     - Fmax (MHz)
+   * - LUT RAM (v14)
+     - 10,058
+     - 4,297
+     - 1,015
+     - 19,004
+     - 26,144
+     - 19,004
+     - 1,015
+     - 174.8 and 168.9
+   * - ring
+     - 10,056
+     - 4,297
+     - 607
+     - 26,996
+     - 23,694
+     - 26,996
+     - 607
+     - 176.8 and 172.4
+
+The worst path of both seeds is still the gain ring's block RAM output into
+the copy register of the keyframe engine.
 
 A receiver needs the row adders (25 and 26 bits) and the accumulator (28
 bits) for each part, 66 CCU2C, plus the limit decode, the word multiplexer
@@ -483,14 +554,21 @@ The out-of-context runs are recorded in
      - 106
      - 7
      - 109.1 and 118.9 (fail)
-   * - ``tap_path``, 24 lanes, now (v14), seeds 1 and 2
+   * - ``tap_path``, 24 lanes, v14, seeds 1 and 2
      - 26,144
      - 19,004
      - 1,015
      - 106
      - 7
      - 174.8 and 168.9
-   * - ``tap_path``, 26 lanes, now (v14), seed 1
+   * - ``tap_path``, 24 lanes, accumulator ring (v15), seeds 1 and 2
+     - 23,694
+     - 26,996
+     - 607
+     - 106
+     - 7
+     - 176.8 and 172.4
+   * - ``tap_path``, 26 lanes, v14, seed 1
      - 27,804
      - 20,077
      - 1,097

@@ -1,6 +1,7 @@
 // One tap lane: six slots, one per window cycle.
-// Each slot keeps its gain accumulator in LUT RAM and its ramp (start, slope,
-// shift) in a two-bank LUT RAM, so the keyframe engine can stage the next
+// The gain accumulators of the six slots circulate in a ring of registers
+// that turns with the window cycles. Each slot's ramp (start, slope, shift)
+// is kept in a two-bank LUT RAM, so the keyframe engine can stage the next
 // ramp while the current one plays. In a boundary window the lane takes the
 // staged start instead of the accumulator. The product leaves shifted but not
 // yet rounded, and the row bus adds the rounding bit as a carry.
@@ -118,9 +119,8 @@ module tap_lane #(
     // new flags of the shadow bank, the one the table bank does not point to
     assign new_flags = table_bank ? slot_new[5:0] : slot_new[11:6];
 
-    // Slot state memories. The ramp is kept as three RAMs, start, slope and
-    // shift, so that each has its own read address.
-    reg [67:0] accumulator [0:7];
+    // Ramp memories. The ramp is kept as three RAMs, start, slope and shift,
+    // so that each has its own read address.
     reg [35:0] ramp_start [0:15];
     reg [49:0] ramp_slope [0:15];
     reg [3:0]  ramp_shift [0:15];
@@ -133,30 +133,35 @@ module tap_lane #(
         end
 
     // Each RAM gets its own copy of the window cycle as read address, because
-    // one register cannot reach 40 LUT RAMs and the multiplier inputs behind
+    // one register cannot reach 23 LUT RAMs and the multiplier inputs behind
     // them within a cycle. The shift and start RAMs also have their own bank
     // bit. A plain register here would be folded into the RAM's read port and
     // rebuilt behind it, and the rebuilt registers of all lanes merged into
     // one, so the copies are register_copy instances.
-    wire [2:0] accumulator_cycle, start_cycle, slope_cycle, shift_cycle;
+    wire [2:0] start_cycle, slope_cycle, shift_cycle;
 
-    register_copy #(.WIDTH(3)) accumulator_address (.clk_core(clk_core), .value(lane_cycle), .held(accumulator_cycle));
     register_copy #(.WIDTH(3)) start_address (.clk_core(clk_core), .value(lane_cycle), .held(start_cycle));
     register_copy #(.WIDTH(3)) slope_address (.clk_core(clk_core), .value(lane_cycle), .held(slope_cycle));
     register_copy #(.WIDTH(3)) shift_address (.clk_core(clk_core), .value(lane_cycle), .held(shift_cycle));
 
-    wire [67:0] accumulator_read = accumulator[accumulator_cycle];
     wire [35:0] start_read = ramp_start[{start_bank, start_cycle}];
     wire [49:0] slope_read = ramp_slope[{ramp_bank, slope_cycle}];
     wire [3:0]  shift_read = ramp_shift[{shift_bank, shift_cycle}];
     wire [17:0] start_real = start_read[35:18];
     wire [17:0] start_imag = start_read[17:0];
 
+    // Accumulator ring. The sum that the gain stage makes for a slot is
+    // needed again six cycles after its own read, and five registers behind
+    // the gain register carry it there. This relies on lane_cycle rotating
+    // without a gap while the gains are live, which holds from the lock of
+    // the sample timer to the next core reset. The ring shifts every cycle,
+    // because what it holds before the first boundary window after a reset
+    // is replaced by the staged starts before it is read.
+    reg  [5*68-1:0] accumulator_ring;
+    wire [67:0]     accumulator_read = accumulator_ring[4*68 +: 68];
+
     // Gain select. The accumulator register is zero until the first boundary
-    // window and is not written back then, and so is the gain register in
-    // the multipliers.
-    reg         gain_live;
-    reg  [2:0]  gain_cycle;
+    // window, and so is the gain register in the multipliers.
     reg  [33:0] gain_accumulator_real, gain_accumulator_imag;
     reg  [24:0] gain_slope_real, gain_slope_imag;
     reg  [1:0]  gain_shift;
@@ -166,8 +171,6 @@ module tap_lane #(
     wire [5:0] right_now = table_bank ? slot_right[11:6] : slot_right[5:0];
 
     always @(posedge clk_core) begin
-        gain_live <= window_live;
-        gain_cycle <= window_cycle;
         if (!window_live) begin
             gain_accumulator_real <= 34'd0;
             gain_accumulator_imag <= 34'd0;
@@ -190,8 +193,7 @@ module tap_lane #(
     wire [33:0] next_imag = gain_accumulator_imag + {{9{gain_slope_imag[24]}}, gain_slope_imag};
 
     always @(posedge clk_core)
-        if (gain_live)
-            accumulator[gain_cycle] <= {next_real, next_imag};
+        accumulator_ring <= {accumulator_ring[0 +: 4*68], next_real, next_imag};
 
     // Multiply. The multipliers take the sample times 2^(3 - s mod 4), so
     // that the shift after them moves by whole multiples of four. Their input

@@ -335,3 +335,37 @@ Info: Max frequency for clock 'clk_core': 184.54 MHz (PASS at 160.00 MHz)
 The worst path now runs from the state through both carry chains into
 `factor`, with 0.83 ns left at 160 MHz, so we kept the simple form. The
 whole tap path was not rerouted for this change.
+
+## Accumulators in a register ring
+
+The whole design packs to about 75% TRELLIS_COMB, and LUT RAM is dear there:
+a DPR16X4 takes two slices of RAM and the write port of a third. Each lane's
+gain accumulator (68 bits, read in window cycle j and written back two
+cycles later for the same slot) was 17 DPR16X4. It is now a ring of five
+registers behind the adder, so the value of slot j comes round to the adder
+exactly when slot j is processed, with no address and no read multiplexer.
+`lane_cycle` only restarts together with a core reset, which clears
+`window_live`, and the first boundary window after it loads every slot from
+the staged start, so the ring and the RAM give the same outputs (the
+reasoning is in `doc/notes/tap.rst`). Same `ooc` target, seeds 1 and 2 side
+by side:
+
+| Version | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | Fmax seed 1, seed 2 (MHz) |
+|---|---|---|---|---|
+| v14 | 26,144 | 19,004 | 1,015 | 174.83, 168.92 |
+| v15, accumulator ring | 23,694 | 26,996 | 607 | 176.80, 172.35 |
+
+```
+Info: Max frequency for clock 'clk_core': 176.80 MHz (PASS at 160.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source engine.ring_real.0.1.DOB7
+Info:      setup  0.00  5.66 Source engine.copy_real_TRELLIS_FF_Q_15.M
+```
+
+The worst path is still the keyframe engine's EBR into its copy register.
+`make -C tb/tap test faults` and `make -C tb/tap test LANES=26` pass 24,139
+checks as before, with the ten planted faults caught. The tap testbench
+applies no core reset in mid-run, so the reset argument rests on the
+top-level `reset_core` case and on a side-by-side simulation of the two lane
+versions kept outside the project (core resets of 1 to 40 cycles with phase
+jumps, three seeds of 5 million cycles, no difference; a restart planted
+while the gains were live was caught).
