@@ -582,14 +582,13 @@ held.
        the 1,024 quiet cycles from a queue of 270 words, but the FIFO holds
        512.
      - low
-     - Not fixed yet, listed in the known issues. The fix is to count the
-       quiet cycles only while the response FIFO also reads empty in
-       ``clk_ctrl`` (its synchronized read pointer equals the write
-       pointer), start the resets after at most 8,192 cycles in any case,
-       and give the worst queue in the control notes as the full FIFO.
-     - No test covers it yet. ``host_port_tb`` sends one request at a
-       time, and the case above ran on a copy of it with ``clk_ctrl`` held
-       at 60 MHz.
+     - Fixed. The quiet cycles count only while the response FIFO also
+       reads empty in ``clk_ctrl`` (its synchronized read pointer equals
+       the write pointer), the resets start after at most 8,192 cycles in
+       any case, and the control notes size the worst queue as the full
+       FIFO (515 words, drained within 3,024 cycles).
+     - ``host_port_tb`` queued-answers sequence (the case above, with
+       ``clk_ctrl`` at 60 MHz), which fails on the earlier RTL
    * - C31
      - TABLE_CLEAR is followed in the next core cycle by SHADOW_SLOT[61] =
        0x000000DF. The first row of the specification's table-loader

@@ -46,6 +46,11 @@ write. The receive and transmit counters restart at zero with their
 domain's reset and HOST_REPEATS with a control reset. SCRATCH,
 DOMAIN_RESET and the two MDIO registers read zero after a control reset.
 
+A receive or transmit counter reads a value that it held at most six
+``clk_ctrl`` cycles before the read, never a value that it did not hold.
+Around a reset of its domain it therefore reads the count from before the
+reset until the zero arrives, then zero and the counts after the reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -85,7 +90,8 @@ DOMAIN_RESET and the two MDIO registers read zero after a control reset.
    * - 0x0013
      - HOST_RX_ERRORS
      - R
-     - [15:0] frames dropped for FCS, length, RX_ER or preamble
+     - [15:0] frames dropped for FCS, length, RX_ER, preamble or a missing
+       SFD
    * - 0x0014
      - HOST_RX_IGNORED
      - R
@@ -581,11 +587,17 @@ then on the host port starts no new request. The request that carried the
 write runs to its end and is answered as usual, and the resets follow in
 this order:
 
-#. ``board_control`` waits until the host port's engine and the MDIO master
-   have both been idle for 1,024 ``clk_ctrl`` cycles (17.1 us) in a row.
-   That is long enough for the transmitter to send every queued response,
-   at most 270 words (8.6 us), so the answer has left the line before any
-   reset starts, and no management frame is ever cut.
+#. ``board_control`` waits until the host port's engine is idle, the
+   response FIFO reads empty in ``clk_ctrl`` and the MDIO master is idle,
+   all three for 1,024 ``clk_ctrl`` cycles (17.1 us) in a row. When the
+   FIFO reads empty, at most 48 bytes of the last answer are left to send
+   (0.4 us), so the answer has left the line before any reset starts,
+   however many answers were queued. No management frame is ever cut.
+   If the resets have not started 8,192 ``clk_ctrl`` cycles (136.5 us)
+   after the write, they start then, or when a running management frame
+   ends if that is later. A running transmitter drains even a full FIFO
+   well within this limit, so only a stopped transmitter, or a request
+   held up that long on the register bus, meets it.
 #. The core and Ethernet transmit requests that were asked for rise
    together and stay high for 64 ``clk_ctrl`` cycles (1.07 us). Each domain
    is in reset from the rising edge of its request until its synchronizer
@@ -771,6 +783,10 @@ by 0xD5, RX_ER was never asserted with RX_DV, the length is 64 to 1,522
 bytes including the FCS, the FCS is right, the destination is the port's
 address or broadcast, the EtherType is 0x88B5, and the whole frame found
 room in the request FIFO. Any other frame gets no answer and is counted.
+A frame whose preamble holds another byte, or whose RX_DV falls before an
+SFD, counts once in HOST_RX_ERRORS. A frame that was already arriving when
+a receive or control reset ended is received if the reset ended in its
+preamble, and is otherwise dropped without a count.
 
 PHY management
 --------------

@@ -955,9 +955,12 @@ three-flop synchronizer in their own clock. Besides the board reset and a
 PLL losing lock, the host can reset the core, control or Ethernet transmit
 domain alone by writing DOMAIN_RESET. ``board_control`` in ``emulator_top``
 turns the write into the request inputs of ``emulator_system``, but only
-once the host port and the MDIO master have been idle for 1,024
-``clk_ctrl`` cycles, so the answer to the write has left the line and no
-management frame is cut. The core and transmit requests are then high
+once the host engine and the MDIO master have been idle and the response
+FIFO empty for 1,024 ``clk_ctrl`` cycles, so the answer to the write has
+left the line and no management frame is cut. A full response FIFO drains
+within 3,024 cycles, so the resets start after at most 8,192 cycles in
+any case (the derivation is in the control notes), which bounds the wait
+when the transmit clock has stopped. The core and transmit requests are then high
 together for 64 ``clk_ctrl`` cycles, and the control request comes last,
 because it resets ``board_control`` as well. The interface gives the
 sequence as the host sees it. Testbenches of ``emulator_system`` drive the
@@ -1140,9 +1143,9 @@ rests on the two synchronizer flops of the pointer that releases the entry.
    * - MAC counters (6 x 16 bits)
      - ``clk_eth_rx``, ``clk_eth_tx`` to ``clk_ctrl``
      - 96
-     - two flops, gray, one step per frame at most; a reset clears a
-       counter in one step, so a reset of its source domain alone can
-       show a torn value for about two ``clk_ctrl`` cycles
+     - two flops, gray, one step per frame at most, then a copy loaded
+       only when two successive samples agree, so the one-step clear at a
+       reset of the source domain never shows a torn value
      - 8.0 skew
    * - gearing ready, domain reset requests
      - ``clk_ctrl`` to ``clk_core`` and the other domains

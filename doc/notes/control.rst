@@ -155,14 +155,47 @@ in the interface.
 
 A DOMAIN_RESET write only sets bits in ``waiting`` and raises
 ``host_pause``, which keeps the host engine from leaving its idle state.
-The sequencer then counts cycles in which the engine is idle and the MDIO
-master is not busy, and starts again from zero whenever either is not. We
-count from the engine rather than from the response FIFO because a stalled
-transmitter must not block a reset that may be the host's way out. The
-1,024 cycles cover the worst queue in the response FIFO: a READ of 256
-words (263 stream words) followed by the 7 words of the answer to the
-reset write, 270 words at four ``clk_eth_tx`` cycles each, 8.6 us, plus the
-frame's padding, FCS and gap.
+The sequencer then counts quiet cycles, in which the host port's ``idle``
+is high and the MDIO master is not busy, and starts again from zero
+whenever either is not. ``idle`` is high only while the engine is idle and
+the response FIFO reads empty in ``clk_ctrl``, that is, while the read
+pointer seen through its synchronizer equals the write pointer. The quiet
+time therefore starts only once every queued answer has left the FIFO,
+however many there were.
+
+When the FIFO reads empty, the last answer still has words in the FIFO's
+output register and in the transmitter's holding and shift registers. The
+shortest answer (seven stream words, 24 bytes padded to 60) then has its
+last 8 data bytes, 36 bytes of padding and the FCS to send, 48 bytes or
+384 ns, and the read pointer takes under 50 ns to reach ``clk_ctrl``. The
+1,024 quiet cycles (17.1 us) are far more than that. We keep them because
+the reset timing that the interface gives the host rests on them.
+
+A transmitter that has stopped (``clk_eth_tx`` lost, for example) never
+drains the FIFO, and it must not block a reset that may be the host's way
+out. The sequencer therefore also counts every cycle from the write, and
+after 8,192 of them it starts the resets in any case, once no management
+frame runs. The limit must never cut a normal drain, and the worst one is
+a full FIFO of the shortest answers:
+
+* The FIFO holds 512 words, and its output register and the transmitter's
+  two registers hold three more, 515 in all.
+* A seven-word answer takes 84 byte times on the line with preamble,
+  padding, FCS and gap (672 ns), or 96 ns a word. A READ of 256 words
+  takes 1,072 byte times for 263 words, only 33 ns a word.
+* 515 words span at most 75 answers (73 whole ones and a part at each
+  end), so a full FIFO drains within 75 x 672 ns = 50.4 us, or 3,024
+  ``clk_ctrl`` cycles. The answer to the reset write follows it in 41 more.
+* Meanwhile the request that carried the write may still run up to 255
+  register writes at five cycles each (1,275 cycles). A management frame
+  that one of them starts ends 1,950 cycles later, at cycle 3,225.
+
+The resets thus start at most max(3,065, 3,225) + 1,024 = 4,249 cycles
+(70.8 us) after the write while the transmitter runs. The limit of 8,192
+cycles (136.5 us, a 13-bit counter) is nearly twice that, so it is met only
+when the transmitter has stopped or a request is held up on the register
+bus. A ``clk_ctrl`` 6% fast, as in the testbench, stretches the drain to
+3,205 cycles and leaves the margin nearly as large.
 
 The core and transmit requests then stay high for 64 cycles, and the
 control request is set last. It clears in our own reset one cycle later, so
@@ -277,7 +310,7 @@ more than six cycles after the last clear or slot write.
      - 0 failed, run before the FIFO pointer logic moved into
        ``fifo_pointers`` and not repeated since
    * - Planted faults, including the host port's and the loader's
-     - 34 of 34 caught
+     - 33 faults and their 47 expected messages, all caught
 
 The simulations do not model metastability, so a synchroniser never resolves
 late. The handshake has at least one full round trip of margin wherever a
@@ -313,7 +346,7 @@ Resources and timing
 We expect about 250 LUTs: the local read multiplexer, the pointer increments
 and comparisons, and the LUT RAM write decoding. No EBR or multiplier is
 used. ``board_control`` with its MDIO master synthesizes (Yosys
-``synth_ecp5``) to 191 LUT4, 16 carry cells and 164 FF. The out-of-context
+``synth_ecp5``) to 284 LUT4, 23 carry cells and 177 FF. The out-of-context
 run (``make -C tb/control ooc``, record in ``runs/control_ooc/``) gives 294
 FF, 299 LUT and carry cells and 21 LUT RAM blocks, with 203 MHz on
 ``clk_ctrl`` and 248 MHz on ``clk_core`` against targets of 80 and 160 MHz.

@@ -30,6 +30,14 @@ request for a repeated sequence number first and caches every response
 except BUSY. The counters reach ``control_regs`` on its ``host_status``
 input.
 
+``rgmii_rx`` hunts for a frame whenever RX_DV rises. It expects 0x55 bytes
+ended by 0xD5, and a frame with any other byte before the SFD, or whose
+RX_DV falls before one, is dropped and counted once in HOST_RX_ERRORS. The
+same count takes frames with a bad FCS, a bad length or RX_ER. One case is
+left out on purpose. When a reset ends while RX_DV is high we have missed
+the start of that frame, so its tail is dropped without a count. If the
+reset ended in the preamble, the frame is received as usual.
+
 Crossings and reset
 -------------------
 
@@ -45,13 +53,28 @@ The transmitter starts a frame as soon as its first word is in the FIFO. The
 preamble takes eight cycles, by which time the engine is several words
 ahead, and it stays ahead because it writes faster than the line drains.
 
+A counter steps at most once per frame, so its gray code changes one bit at
+a time and two flops carry it into ``clk_ctrl``. A reset of the receive or
+transmit domain is the exception, because it clears every counter of the
+domain in one step. A ``clk_ctrl`` sample taken while the bits fall can
+hold part of the old code and part of zero. A count of 13 (gray 1011), for
+example, can be sampled as 1000, which reads as 15. We therefore pass the
+codes through a third flop and load the copy that reads see only when the
+last two samples of a counter agree. The jump is over by the next sample,
+so a half-cleared code never reaches a read. A read returns a value that
+the counter held at most six ``clk_ctrl`` cycles earlier. Around a reset
+that is the count from before the reset until the zero arrives, and then
+zero and the counts after the reset.
+
 What each reset does to the host port is in the specification's reset
 plan.
 
 Two signals serve the host's own domain resets. ``idle`` is high while the
-engine waits for a request, and while ``request_pause`` is high the engine
-finishes the request it has and then stays idle, so frames that arrive wait
-in the request FIFO. ``board_control`` raises the pause with a DOMAIN_RESET
+engine waits for a request and the response FIFO reads empty in
+``clk_ctrl``, so ``board_control`` knows that every answer has left the
+FIFO. While ``request_pause`` is high the engine finishes the request it
+has and then stays idle, so frames that arrive wait in the request FIFO.
+``board_control`` raises the pause with a DOMAIN_RESET
 write and holds it until the resets have ended.
 
 The PHY's reset pin follows the board reset alone. We do not tie it to the
@@ -108,13 +131,38 @@ write sent every 5 us as if its answer were lost (transmit, core and
 transmit, and control: each requested domain is reset once, twice for the
 control reset, which clears the cache).
 
+Two further sequences cover the counters around a reset and the drain
+before a host reset. In the first the counters are read in
+every ``clk_ctrl`` cycle across 8 receive and 9 transmit resets in
+mid-frame, each placed so that the counters clear 0.5 to 7 ns before a
+``clk_ctrl`` edge, with counts whose gray codes have several bits set and
+with up to 7.5 ns of skew on each counter bit, as the routed crossing
+allows. A
+read must return the count from before the reset or one reachable after
+it. In the second a host that does not wait for answers queues four
+answers to a READ of 256 words and a number of short ones before it
+writes DOMAIN_RESET, and every answer, the one to the reset write
+included, must leave the line whole before the reset.
+
 .. list-table:: Results
    :header-rows: 1
 
    * - Run
      - Result
    * - ``host_port_tb``, three receive clock periods
-     - 777 checks each, 0 failed
+     - 1,216 checks each, 0 failed, no torn counter read
+   * - The queued answers alone, ``clk_ctrl`` held at 60 MHz
+     - 52 checks, 0 failed, every reset answer ended 16.4 to 17.1 us
+       before its reset
+   * - The same testbench, seeds 1 to 3, on the RTL before the FIFO
+       drain, the agreeing counter copy and the preamble count
+     - 17 to 19 failed: torn reads in 6 or 7 of 8 receive and 4 to 7 of 9
+       transmit resets, answers cut by the transmit and control resets;
+       at 60 MHz the reset answer is lost with 16 queued writes and cut
+       with 12
+   * - The present testbench with the agreeing copy taken out
+     - 12 failed, torn reads after 7 of 8 receive and 5 of 9 transmit
+       resets
    * - Reset from the host, after the end of the answer on the line
      - core reset 16.4 to 16.5 us later and 1,042 to 1,046 ns long, the
        next request answered 20.8 us after the answer, with ``clk_ctrl``
@@ -152,9 +200,9 @@ Resources
    * - Engine: header fields, addresses, state
      - 0
      - about 250 FF
-   * - Counter synchronisers and status words
+   * - Counter synchronisers, the agreeing copy and status words
      - 0
-     - 192 FF
+     - 384 FF
 
 The EBR count is 5 against the 20 that the specification's budget gives the
 host port, registers and capture together. The out-of-context result is in

@@ -12,6 +12,7 @@ module async_fifo #(
     output             write_ready,
     input  [WIDTH-1:0] write_data,
     output             write_flush,
+    output             write_empty,
 
     input              read_clock,
     input              read_reset,
@@ -55,6 +56,7 @@ module async_fifo #(
     wire [POINTER_WIDTH-1:0] write_binary_next = write_binary + 1'b1;
 
     assign write_ready = !write_flush && !full;
+    assign write_empty = write_gray == read_gray_sync;
 
     always @(posedge write_clock) begin
         if (write_enable)

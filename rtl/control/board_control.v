@@ -1,13 +1,14 @@
 // Domain reset requests and PHY management, on the register bus at the top level.
 // We sit between the host port and emulator_system and answer 0x0020 to
 // 0x0027 in clk_ctrl. A DOMAIN_RESET write only records the request and stops
-// the host port from starting another request. Once the host port and the
-// MDIO master have been idle for QUIET_CYCLES, so that the answer to the write
-// has left the line, the core and Ethernet transmit requests are raised
-// together for PULSE_CYCLES, and a control request comes last because it
-// resets this module too.
+// the host port from starting another request. Once the host port is idle
+// with its response FIFO empty and the MDIO master has been idle for
+// QUIET_CYCLES, the core and Ethernet transmit requests are raised together
+// for PULSE_CYCLES, and a control request comes last because it resets this
+// module too. LIMIT_CYCLES after the write the resets start in any case.
 module board_control #(
     parameter QUIET_CYCLES = 1024,
+    parameter LIMIT_CYCLES = 8192,
     parameter PULSE_CYCLES = 64,
     parameter SETTLE_CYCLES = 128,
     parameter MDIO_HALF_PERIOD = 15
@@ -47,8 +48,10 @@ module board_control #(
     localparam [2:0] SETTLE  = 3'd4;
 
     localparam [10:0] QUIET_LAST  = QUIET_CYCLES - 1;
-    localparam [10:0] PULSE_LAST  = PULSE_CYCLES - 1;
-    localparam [10:0] SETTLE_LAST = SETTLE_CYCLES - 1;
+    localparam integer LIMIT_COUNT = LIMIT_CYCLES - 1;
+    localparam [12:0] LIMIT_LAST  = LIMIT_COUNT[12:0];
+    localparam [12:0] PULSE_LAST  = PULSE_CYCLES - 1;
+    localparam [12:0] SETTLE_LAST = SETTLE_CYCLES - 1;
 
     // A DOMAIN_RESET write counts only with this key in bits 31 to 16, so a
     // write burst across the local registers cannot reset anything.
@@ -60,7 +63,8 @@ module board_control #(
     reg [31:0] local_data;
 
     reg [2:0]  state;
-    reg [10:0] count;
+    reg [12:0] count;
+    reg [10:0] quiet;
     reg [2:0]  waiting;
     reg        control_next;
     reg        core_request;
@@ -132,50 +136,60 @@ module board_control #(
 
     always @(posedge clk_ctrl) begin
         if (ctrl_reset) begin
-            state                <= IDLE;
-            count                <= 11'd0;
-            waiting              <= 3'd0;
-            control_next         <= 1'b0;
+            state          <= IDLE;
+            count          <= 13'd0;
+            quiet          <= 11'd0;
+            waiting        <= 3'd0;
+            control_next   <= 1'b0;
             core_request   <= 1'b0;
             ctrl_request   <= 1'b0;
             eth_tx_request <= 1'b0;
         end else begin
             waiting <= waiting | reset_bits;
-            count   <= count + 11'd1;
+            count   <= count + 13'd1;
 
             case (state)
+                // The write's own cycle counts towards the limit.
                 IDLE: begin
-                    count <= 11'd0;
+                    count <= 13'd1;
+                    quiet <= 11'd0;
                     if (waiting != 3'd0)
                         state <= QUIET;
                 end
 
-                QUIET:
-                    if (!host_idle || mdio_busy)
-                        count <= 11'd0;
-                    else if (count == QUIET_LAST) begin
+                // A transmitter that never drains its FIFO must not block a
+                // reset that may be the host's way out, so the limit counts
+                // from the write whatever the host port does. Only a running
+                // management frame holds it back.
+                QUIET: begin
+                    quiet <= !host_idle || mdio_busy ? 11'd0 : quiet + 11'd1;
+                    if (count == LIMIT_LAST)
+                        count <= count;
+
+                    if (!mdio_busy && ((host_idle && quiet == QUIET_LAST) || count == LIMIT_LAST)) begin
                         core_request   <= waiting[0];
                         eth_tx_request <= waiting[2];
-                        control_next         <= waiting[1];
-                        waiting              <= reset_bits;
-                        count                <= 11'd0;
-                        state                <= waiting[0] || waiting[2] ? PULSE : CONTROL;
+                        control_next   <= waiting[1];
+                        waiting        <= reset_bits;
+                        count          <= 13'd0;
+                        state          <= waiting[0] || waiting[2] ? PULSE : CONTROL;
                     end
+                end
 
                 PULSE:
                     if (count == PULSE_LAST) begin
                         core_request   <= 1'b0;
                         eth_tx_request <= 1'b0;
-                        count                <= 11'd0;
+                        count          <= 13'd0;
                         state                <= control_next ? CONTROL : SETTLE;
                     end
 
                 // Our own reset follows within a cycle and ends the sequence.
                 CONTROL: begin
                     ctrl_request <= 1'b1;
-                    control_next       <= 1'b0;
-                    count              <= 11'd0;
-                    state              <= SETTLE;
+                    control_next <= 1'b0;
+                    count        <= 13'd0;
+                    state        <= SETTLE;
                 end
 
                 default: begin

@@ -52,7 +52,7 @@ module control_regs #(
     wire local_access = reg_address[15:8] == 8'h00;
 
     // core command and response queues
-    // Two FIFO outputs are left open: write_ready already covers the command
+    // Some FIFO outputs are left open: write_ready already covers the command
     // flush, and a response never finds its FIFO full with one read in flight.
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(49), .ADDRESS_WIDTH(4)) command_fifo (
@@ -62,6 +62,7 @@ module control_regs #(
         .write_ready (command_ready),
         .write_data  ({reg_write, reg_address, reg_write_data}),
         .write_flush (),
+        .write_empty (),
         .read_clock  (clk_core),
         .read_reset  (core_reset),
         .read_valid  (command_valid),
@@ -77,6 +78,7 @@ module control_regs #(
         .write_ready (),
         .write_data  (bus_read_data),
         .write_flush (response_write_flush),
+        .write_empty (),
         .read_clock  (clk_ctrl),
         .read_reset  (ctrl_reset),
         .read_valid  (response_valid),

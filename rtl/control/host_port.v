@@ -3,7 +3,8 @@
 // engine only sees whole frames that passed the CRC and address checks.
 // Responses cross from clk_ctrl to clk_eth_tx in a plain FIFO. The MAC
 // counters cross as gray codes and are read through control_regs. While
-// request_pause is high the engine finishes its request and starts no other.
+// request_pause is high the engine finishes its request and starts no other,
+// and idle tells board_control when its answer has left the response FIFO.
 module host_port #(
     parameter [47:0] MAC_ADDRESS = 48'h02_00_00_00_00_01
 ) (
@@ -55,6 +56,8 @@ module host_port #(
     wire        response_ready;
     wire [34:0] response_data;
     wire        response_flush;
+    wire        response_empty;
+    wire        engine_idle;
 
     wire        transmit_valid;
     wire        transmit_ready;
@@ -120,9 +123,13 @@ module host_port #(
         .reg_read_valid (reg_read_valid),
         .reg_read_data  (reg_read_data),
         .pause          (request_pause),
-        .idle           (idle),
+        .idle           (engine_idle),
         .repeats        (repeats)
     );
+
+    // The last words of a response still sit in the transmitter when the
+    // FIFO reads empty, and board_control allows for them.
+    assign idle = engine_idle && response_empty;
 
     // transmit
     async_fifo #(.WIDTH(35), .ADDRESS_WIDTH(9)) response_fifo (
@@ -132,6 +139,7 @@ module host_port #(
         .write_ready (response_ready),
         .write_data  (response_data),
         .write_flush (response_flush),
+        .write_empty (response_empty),
         .read_clock  (clk_eth_tx),
         .read_reset  (eth_tx_reset),
         .read_valid  (transmit_valid),
@@ -157,13 +165,23 @@ module host_port #(
 
     // counters into clk_ctrl
     // Each counter steps at most once per frame, far slower than clk_ctrl,
-    // so its gray code passes two flops without a handshake.
+    // so its gray code passes two flops without a handshake. A reset of the
+    // source domain clears a counter in one step, which a sample can catch
+    // half done. We therefore take a counter only when two samples in a row
+    // agree, because the jump is over by the next sample.
     reg [95:0] counters_meta;
     reg [95:0] counters_sync;
+    reg [95:0] counters_last;
+    reg [95:0] counters_held;
+    integer counter;
 
     always @(posedge clk_ctrl) begin
         counters_meta <= {underruns_gray, sent_gray, overflow_gray, ignored_gray, errors_gray, frames_gray};
         counters_sync <= counters_meta;
+        counters_last <= counters_sync;
+        for (counter = 0; counter < 6; counter = counter + 1)
+            if (counters_sync[16 * counter +: 16] == counters_last[16 * counter +: 16])
+                counters_held[16 * counter +: 16] <= counters_last[16 * counter +: 16];
     end
 
     function [15:0] gray_to_binary;
@@ -177,12 +195,12 @@ module host_port #(
     endfunction
 
     assign host_status = {
-        gray_to_binary(counters_sync[95:80]), gray_to_binary(counters_sync[79:64]),
+        gray_to_binary(counters_held[95:80]), gray_to_binary(counters_held[79:64]),
         16'd0, repeats,
-        16'd0, gray_to_binary(counters_sync[63:48]),
-        16'd0, gray_to_binary(counters_sync[47:32]),
-        16'd0, gray_to_binary(counters_sync[31:16]),
-        16'd0, gray_to_binary(counters_sync[15:0]),
+        16'd0, gray_to_binary(counters_held[63:48]),
+        16'd0, gray_to_binary(counters_held[47:32]),
+        16'd0, gray_to_binary(counters_held[31:16]),
+        16'd0, gray_to_binary(counters_held[15:0]),
         16'd0, MAC_ADDRESS[47:32],
         MAC_ADDRESS[31:0]
     };

@@ -5,7 +5,7 @@
 // is packed into 32-bit words for the packet FIFO. A frame is committed at its
 // end if its CRC is good, it is 64 to 1522 bytes long, it is addressed to us
 // or broadcast and carries our EtherType. Every other frame is discarded and
-// counted.
+// counted, and so is one whose preamble is not 0x55 bytes ended by 0xD5.
 module rgmii_rx #(
     parameter [47:0] MAC_ADDRESS = 48'h02_00_00_00_00_01,
     parameter [15:0] ETHER_TYPE  = 16'h88B5
@@ -75,6 +75,7 @@ module rgmii_rx #(
     reg         broadcast;
     reg         type_match;
     reg         good;
+    reg         resumed;
     reg  [15:0] frames;
     reg  [15:0] errors;
     reg  [15:0] ignored;
@@ -115,6 +116,7 @@ module rgmii_rx #(
 
         if (reset) begin
             state     <= IDLE;
+            resumed   <= rx_valid;
             lost      <= 1'b0;
             written   <= 1'b0;
             frames    <= 16'd0;
@@ -129,12 +131,22 @@ module rgmii_rx #(
             if (fifo_valid)
                 written <= 1'b1;
 
+            // A frame already arriving when the reset ended is still taken
+            // if the reset ended in its preamble. Otherwise we missed its
+            // start, and it is dropped without counting a preamble error.
+            if (!rx_valid)
+                resumed <= 1'b0;
+
             case (state)
+                // preamble and SFD
                 IDLE:
                     if (rx_valid && rx_byte == 8'h55)
                         state <= PREAMBLE;
-                    else if (rx_valid)
+                    else if (rx_valid) begin
                         state <= DROP;
+                        if (!resumed)
+                            errors <= errors + 1'b1;
+                    end
 
                 PREAMBLE: begin
                     crc        <= 32'hFFFFFFFF;
@@ -146,12 +158,17 @@ module rgmii_rx #(
                     unicast    <= 1'b1;
                     broadcast  <= 1'b1;
                     type_match <= 1'b1;
-                    if (!rx_valid)
+                    if (!rx_valid) begin
                         state <= IDLE;
-                    else if (rx_byte == 8'hD5)
+                        if (!resumed)
+                            errors <= errors + 1'b1;
+                    end else if (rx_byte == 8'hD5)
                         state <= DATA;
-                    else if (rx_byte != 8'h55)
+                    else if (rx_byte != 8'h55) begin
                         state <= DROP;
+                        if (!resumed)
+                            errors <= errors + 1'b1;
+                    end
                 end
 
                 DATA:

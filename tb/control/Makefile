@@ -62,6 +62,7 @@ host: $(BUILD)/host_port_tb
 	$(VVP) $(BUILD)/host_port_tb +seed=1 +rx_period=8
 	$(VVP) $(BUILD)/host_port_tb +seed=2 +rx_period=7.96
 	$(VVP) $(BUILD)/host_port_tb +seed=3 +rx_period=8.04
+	$(VVP) $(BUILD)/host_port_tb +seed=4 +ctrl_drift=0 +queued_only
 
 loader: $(BUILD)/slot_loader_tb $(BUILD)/slot_loader_tb_26
 	$(VVP) $(BUILD)/slot_loader_tb +seed=1

@@ -167,17 +167,19 @@ module host_port_tb;
     integer seed = 1;
     string break_mode = "";
     real eth_rx_period = 8.0;
+    real ctrl_drift = 0.03;
 
     initial begin
         if ($value$plusargs("seed=%d", seed)) ;
         if ($value$plusargs("break=%s", break_mode)) ;
         if ($value$plusargs("rx_period=%f", eth_rx_period)) ;
+        if ($value$plusargs("ctrl_drift=%f", ctrl_drift)) ;
     end
 
     real angle = 0.0;
     always begin
         angle = angle + 0.002;
-        #(16.667 * (0.5 + 0.03 * $sin(angle))) clk_ctrl = ~clk_ctrl;
+        #(16.667 * (0.5 + ctrl_drift * $sin(angle))) clk_ctrl = ~clk_ctrl;
     end
     always #(4.1667) clk_core = ~clk_core;
     always #(eth_rx_period / 2.0) clk_eth_rx = ~clk_eth_rx;
@@ -867,6 +869,378 @@ module host_port_tb;
         end
     endtask
 
+    // Routed skew on the MAC counter crossing. Each bit reaches its first
+    // synchronizer flop up to 7.5 ns after its source flop changes, inside
+    // the crossing's 8 ns bound, so a change of several bits can be sampled
+    // part old and part new, as on the board. Zero-delay simulation would
+    // never show that.
+    wire [95:0] counter_source = {dut.transmitter.underruns_gray, dut.transmitter.frames_gray,
+                                  dut.receiver.overflow_gray, dut.receiver.ignored_gray,
+                                  dut.receiver.errors_gray, dut.receiver.frames_gray};
+    reg  [95:0] source_now = {96{1'bx}};
+    reg  [95:0] source_before = {96{1'bx}};
+    realtime    source_change [0:95];
+    real        bit_skew [0:95];
+    reg  [95:0] skewed_sample;
+    reg  [95:0] skewed_meta = {96{1'bx}};
+    integer     skewed_samples = 0;
+    integer     bit_index;
+
+    initial begin
+        for (bit_index = 0; bit_index < 96; bit_index = bit_index + 1) begin
+            source_change[bit_index] = 0.0;
+            bit_skew[bit_index] = 0.25 + 7.25 * ((5 * bit_index) % 16) / 15.0;
+        end
+        force dut.counters_meta = skewed_meta;
+    end
+
+    realtime    last_source_change = 0.0;
+
+    always @(counter_source) begin
+        for (bit_index = 0; bit_index < 96; bit_index = bit_index + 1)
+            if (counter_source[bit_index] !== source_now[bit_index]) begin
+                source_before[bit_index] = source_now[bit_index];
+                source_now[bit_index] = counter_source[bit_index];
+                source_change[bit_index] = $realtime;
+            end
+        last_source_change = $realtime;
+    end
+
+    always @(posedge clk_ctrl) begin : skew_sampler
+        integer b;
+        skewed_sample = source_now;
+        if ($realtime - last_source_change < 8.0)
+            for (b = 0; b < 96; b = b + 1)
+                if ($realtime - bit_skew[b] < source_change[b])
+                    skewed_sample[b] = source_before[b];
+        if (skewed_sample !== counter_source)
+            skewed_samples = skewed_samples + 1;
+        #0.001 skewed_meta = skewed_sample;
+    end
+
+    // MAC counters as a register read returns them, in every clk_ctrl cycle
+    // while watched. A read must give the count from before the reset or one
+    // more, or a count of at most one, which the counter can reach after it.
+    localparam COUNTERS = 6;
+    reg         watch_counters = 0;
+    reg         watch_started = 0;
+    reg  [15:0] counter_old [0:COUNTERS-1];
+    reg  [15:0] counter_read [0:COUNTERS-1];
+    integer     counter_slack = 1;
+    integer     watched_reads = 0;
+    integer     torn_reads = 0;
+    integer     counter_number;
+
+    function automatic [15:0] mac_counter(input integer number);
+        case (number)
+            0: mac_counter = status_word(2);
+            1: mac_counter = status_word(3);
+            2: mac_counter = status_word(4);
+            3: mac_counter = status_word(5);
+            4: mac_counter = status_word(7) & 32'hFFFF;
+            default: mac_counter = status_word(7) >> 16;
+        endcase
+    endfunction
+
+    always @(posedge clk_ctrl) begin
+        if (watch_counters && !watch_started)
+            for (counter_number = 0; counter_number < COUNTERS; counter_number = counter_number + 1)
+                counter_old[counter_number] = mac_counter(counter_number);
+        watch_started = watch_counters;
+        if (watch_counters) begin
+            watched_reads = watched_reads + 1;
+            for (counter_number = 0; counter_number < COUNTERS; counter_number = counter_number + 1) begin
+                counter_read[counter_number] = mac_counter(counter_number);
+                if (counter_read[counter_number] > counter_slack
+                    && (counter_read[counter_number] < counter_old[counter_number]
+                        || counter_read[counter_number] > counter_old[counter_number] + counter_slack)) begin
+                    torn_reads = torn_reads + 1;
+                    if (torn_reads <= 8)
+                        $display("     counter %0d read %0d at %0t, %0d before the reset", counter_number,
+                                 counter_read[counter_number], $time, counter_old[counter_number]);
+                end
+            end
+        end
+    end
+
+    realtime ctrl_edge = 0;
+    realtime ctrl_period = 16.667;
+    always @(posedge clk_ctrl) begin
+        ctrl_period = $realtime - ctrl_edge;
+        ctrl_edge = $realtime;
+    end
+
+    // Watches the counters from before a reset of one Ethernet domain until
+    // well after it. The reset is placed so that the counters clear (two
+    // source edges after it is asserted) a random 0.5 to 7 ns before a
+    // clk_ctrl edge, inside the skew window. When the two clocks run close
+    // to 2:1 that phase can take long to come round, so after 20 source
+    // cycles any phase in the window will do, and after 40 any at all.
+    integer placed_resets = 0;
+
+    task automatic watch_reset(input receive, input integer first, input integer last, input [8*40-1:0] what);
+        integer  torn_before;
+        integer  number;
+        integer  tries;
+        reg      cleared;
+        reg      placed;
+        reg      mid_frame;
+        real     target;
+        realtime change;
+        realtime next_edge;
+        begin
+            torn_before = torn_reads;
+            watch_counters = 1;
+            repeat (4) @(posedge clk_ctrl);
+            target = 0.5 + ($urandom % 6500) / 1000.0;
+            placed = 0;
+            for (tries = 0; tries < 40 && !placed; tries = tries + 1) begin
+                if (receive)
+                    @(posedge clk_eth_rx);
+                else
+                    @(posedge clk_eth_tx);
+                change = $realtime + 2.0 * (receive ? eth_rx_period : 8.0);
+                next_edge = ctrl_edge;
+                while (next_edge <= change)
+                    next_edge = next_edge + ctrl_period;
+                placed = next_edge - change > target - 0.4 && next_edge - change < target + 0.4
+                         || tries >= 20 && next_edge - change > 0.3 && next_edge - change < 7.2;
+            end
+            if (placed)
+                placed_resets = placed_resets + 1;
+            #0.1;
+            mid_frame = receive ? rgmii_rx_ctl : in_frame;
+            if (receive) begin
+                eth_rx_reset = 1;
+                repeat (3) @(posedge clk_eth_rx);
+                eth_rx_reset = 0;
+            end else begin
+                eth_tx_reset = 1;
+                repeat (2) @(posedge clk_eth_tx);
+                eth_tx_reset = 0;
+            end
+            repeat (200) @(posedge clk_ctrl);
+            watch_counters = 0;
+            @(posedge clk_ctrl);
+
+            cleared = 1;
+            for (number = first; number <= last; number = number + 1)
+                if (mac_counter(number) > counter_slack)
+                    cleared = 0;
+            check(mid_frame, {what, ": reset in mid-frame"});
+            check(cleared, {what, ": counters restarted"});
+            check(torn_reads == torn_before, {what, ": no torn counter read"});
+        end
+    endtask
+
+    // Ignored and bad frames raise the receive counters to values whose gray
+    // codes have several bits set, and a request cut by the reset is on the
+    // line when it comes.
+    task automatic torn_receive_counters;
+        integer round;
+        integer frame_number;
+        integer reads_before;
+        integer skewed_before;
+        integer placed_before;
+        integer torn_before;
+        integer errors_wanted [0:7];
+        integer ignored_wanted [0:7];
+        begin
+            errors_wanted = '{5, 10, 13, 6, 11, 9, 14, 4};
+            ignored_wanted = '{10, 5, 6, 13, 9, 11, 4, 14};
+            reads_before = watched_reads;
+            skewed_before = skewed_samples;
+            placed_before = placed_resets;
+            torn_before = torn_reads;
+            for (round = 0; round < 8; round = round + 1) begin
+                for (frame_number = mac_counter(1); frame_number < errors_wanted[round];
+                     frame_number = frame_number + 1) begin
+                    start_request(DUT_MAC, ETHER_TYPE, 1, READ, sequence_number, 1, 16'h0000);
+                    finish_frame(1, 1);
+                    send_frame;
+                end
+                for (frame_number = mac_counter(2); frame_number < ignored_wanted[round];
+                     frame_number = frame_number + 1) begin
+                    start_request(48'h02_00_00_00_00_55, ETHER_TYPE, 1, READ, sequence_number, 1, 16'h0000);
+                    finish_frame(0, 1);
+                    send_frame;
+                end
+                for (frame_number = 0; frame_number < 5; frame_number = frame_number + 1)
+                    read_request(16'h1000 + frame_number, 1, "request before a receive reset");
+                #2000;
+                check(mac_counter(1) == errors_wanted[round] && mac_counter(2) == ignored_wanted[round]
+                      && mac_counter(0) >= 5, "receive counters raised before the reset");
+
+                sequence_number = sequence_number + 1;
+                start_request(DUT_MAC, ETHER_TYPE, 1, READ, sequence_number, 1, 16'h0000);
+                finish_frame(0, 1);
+                abort_at = 4;
+                fork
+                    send_frame;
+                    begin
+                        wait (aborting);
+                        watch_reset(1, 0, 3, "receive reset");
+                    end
+                join
+                abort_at = -1;
+                aborting = 0;
+                #3000;
+            end
+            check(watched_reads - reads_before > 8 * 200, "receive counters read in every cycle");
+            check(placed_resets - placed_before >= 6, "receive resets placed in the skew window");
+            check(skewed_samples > skewed_before, "receive reset sampled across the counter skew");
+            $display("receive resets: %0d of 8 placed, %0d counter reads, %0d torn, %0d skewed samples",
+                     placed_resets - placed_before, watched_reads - reads_before, torn_reads - torn_before,
+                     skewed_samples - skewed_before);
+        end
+    endtask
+
+    // Copies of one request sent back to back raise HOST_TX_FRAMES without
+    // running anything, and the reset cuts the last answer.
+    task automatic torn_transmit_counters;
+        integer round;
+        integer copy;
+        integer copies;
+        integer wanted;
+        integer first;
+        integer waited;
+        integer reads_before;
+        integer skewed_before;
+        integer placed_before;
+        integer torn_before;
+        integer sent_wanted [0:7];
+        begin
+            sent_wanted = '{5, 10, 13, 6, 11, 9, 14, 4};
+            reads_before = watched_reads;
+            skewed_before = skewed_samples;
+            placed_before = placed_resets;
+            torn_before = torn_reads;
+            // The first round cuts one answer after all the earlier traffic.
+            for (round = -1; round < 8; round = round + 1) begin
+                #3000;
+                wanted = round < 0 ? mac_counter(4) : sent_wanted[round];
+                check(round < 0 || mac_counter(4) <= counter_slack, "transmit counters low before the burst");
+                sequence_number = sequence_number + 1;
+                start_request(DUT_MAC, ETHER_TYPE, 1, READ, sequence_number, 1, 16'h0000);
+                finish_frame(0, 1);
+                first = responses_seen;
+                copies = wanted - mac_counter(4) + 1;
+                for (copy = 0; copy < copies; copy = copy + 1)
+                    send_frame;
+                waited = 0;
+                while (!(responses_seen - first == copies - 1 && in_frame && line_length > 12) && waited < 40000) begin
+                    #10;
+                    waited = waited + 10;
+                end
+                check(in_frame && mac_counter(4) == wanted, "last answer of the burst on the line");
+                watch_reset(0, 4, 5, "transmit reset");
+            end
+            check(watched_reads - reads_before > 9 * 200, "transmit counters read in every cycle");
+            check(placed_resets - placed_before >= 7, "transmit resets placed in the skew window");
+            check(skewed_samples > skewed_before, "transmit reset sampled across the counter skew");
+            $display("transmit resets: %0d of 9 placed, %0d counter reads, %0d torn, %0d skewed samples",
+                     placed_resets - placed_before, watched_reads - reads_before, torn_reads - torn_before,
+                     skewed_samples - skewed_before);
+        end
+    endtask
+
+    // A host that does not wait for answers queues many of them, and then
+    // writes DOMAIN_RESET. The answer to that write must leave the line
+    // whole before the reset starts.
+    task automatic queued_answers_reset(input [2:0] domains, input integer write_copies, input [8*40-1:0] what);
+        reg [191:0] read_header;
+        reg [191:0] write_header;
+        reg [191:0] reset_header;
+        integer     first_answer;
+        integer     reset_answer;
+        integer     writes_before;
+        integer     answers_good;
+        integer     copy;
+        integer     waited;
+        realtime    started;
+        realtime    reset_rise;
+        begin
+            core_before = core_resets;
+            ctrl_before = ctrl_resets;
+            tx_before = tx_resets;
+            writes_before = reset_writes;
+            first_answer = responses_seen;
+
+            // one READ of 256 core registers, four times 2 us apart
+            sequence_number = sequence_number + 1;
+            start_request(DUT_MAC, ETHER_TYPE, 1, READ, sequence_number, 256, 16'h2000);
+            finish_frame(0, 1);
+            read_header = expected_header(READ, sequence_number, OK, 256, 16'h2000);
+            for (copy = 0; copy < 4; copy = copy + 1) begin
+                started = $realtime;
+                send_frame;
+                if (copy < 3)
+                    #(started + 2000.0 - $realtime);
+            end
+
+            // one one-word WRITE, back to back
+            sequence_number = sequence_number + 1;
+            start_request(DUT_MAC, ETHER_TYPE, 1, WRITE, sequence_number, 1, 16'h1300);
+            put_word(32'h0C30_0000 + write_copies);
+            finish_frame(0, 1);
+            write_header = expected_header(WRITE, sequence_number, OK, 0, 16'h1300);
+            for (copy = 0; copy < write_copies; copy = copy + 1)
+                send_frame;
+
+            sequence_number = sequence_number + 1;
+            start_request(DUT_MAC, ETHER_TYPE, 1, WRITE, sequence_number, 1, DOMAIN_RESET);
+            put_word(RESET_KEY | domains);
+            finish_frame(0, 1);
+            reset_header = expected_header(WRITE, sequence_number, OK, 0, DOMAIN_RESET);
+            send_frame;
+
+            waited = 0;
+            while ((domains[1] ? ctrl_resets == ctrl_before : tx_resets == tx_before) && waited < 300000) begin
+                #100;
+                waited = waited + 100;
+            end
+            reset_rise = domains[1] ? ctrl_reset_rise : tx_reset_rise;
+            #20000;
+
+            answers_good = 0;
+            for (copy = 0; copy < 4 + write_copies + 1; copy = copy + 1)
+                if (first_answer + copy < responses_seen && !answer_bad[(first_answer + copy) % 256]
+                    && answer_header[(first_answer + copy) % 256]
+                       == (copy < 4 ? read_header : copy < 4 + write_copies ? write_header : reset_header))
+                    answers_good = answers_good + 1;
+            reset_answer = first_answer + 4 + write_copies;
+            check(domains[1] ? ctrl_resets == ctrl_before + 1 : tx_resets == tx_before + 1,
+                  {what, ": reset carried out once"});
+            check(reset_writes == writes_before + 1, {what, ": write ran once"});
+            check(responses_seen == reset_answer + 1 && answers_good == 4 + write_copies + 1,
+                  {what, ": every answer whole"});
+            check(responses_seen > reset_answer && answer_header[reset_answer % 256] == reset_header
+                  && !answer_bad[reset_answer % 256] && answer_time[reset_answer % 256] < reset_rise,
+                  {what, ": reset answer whole before the reset"});
+            if (responses_seen > reset_answer)
+                $display("%0s: %0d answers, %0d whole, reset %0.0f ns after the end of the last answer", what,
+                         responses_seen - first_answer, answers_good, reset_rise - answer_time[reset_answer % 256]);
+            else
+                $display("%0s: %0d answers, %0d whole, no answer to the reset write", what,
+                         responses_seen - first_answer, answers_good);
+
+            if (domains[1]) begin
+                scratch_value = 0;
+                wait_control_resets(ctrl_before + 1, 1000);
+            end
+            wait (!host_pause);
+            read_request(16'h1300, 1, {what, ": read after the reset"});
+        end
+    endtask
+
+    task automatic queued_answers;
+        begin
+            queued_answers_reset(3'b100, 16, "queued answers, transmit reset");
+            queued_answers_reset(3'b100, 12, "12 queued writes, transmit reset");
+            queued_answers_reset(3'b010, 16, "queued answers, control reset");
+        end
+    endtask
+
     // planted faults
     initial begin
         #1;
@@ -911,7 +1285,8 @@ module host_port_tb;
     end
 
     initial begin
-        $display("host port, seed %0d, receive clock %0.3f ns", seed, eth_rx_period);
+        $display("host port, seed %0d, receive clock %0.3f ns, control clock drift %0.1f%%", seed, eth_rx_period,
+                 200.0 * ctrl_drift);
         void'($urandom(seed));
         repeat (8) @(posedge clk_ctrl);
         core_reset = 0;
@@ -923,6 +1298,15 @@ module host_port_tb;
         // identity and host registers
         read_request(16'h0000, 4, "read identity");
         read_request(16'h0010, 2, "read MAC address");
+
+        // queued answers alone, for the run at a fixed clk_ctrl
+        if ($test$plusargs("queued_only")) begin
+            queued_answers;
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0)
+                $fatal(1);
+            $finish;
+        end
 
         // bursts
         write_request(16'h1000, 16, 32'h11110000, "write burst");
@@ -1272,6 +1656,13 @@ module host_port_tb;
         retried_reset(3'b101, "retried core and transmit reset");
         retried_control_reset;
         read_request(16'h0000, 1, "read after the retried resets");
+
+        // counters read in every cycle across receive and transmit resets
+        torn_receive_counters;
+        torn_transmit_counters;
+
+        // answers queued by a host that does not wait, then DOMAIN_RESET
+        queued_answers;
 
         check(min_period >= 400.0, "MDC period");
         check(min_high >= 160.0, "MDC high time");

@@ -154,6 +154,13 @@ host_mutant retry_lost rtl/control/host_port.v \
                    's/\.read_reset    (ctrl_reset),/.read_reset    (ctrl_reset | eth_tx_reset),/' \
                    "retried transmit reset: every copy answered"
 
+# The counter copy taken without two agreeing samples, and the quiet time
+# counted while answers still wait in the response FIFO.
+host_mutant torn   rtl/control/host_port.v 's/if (counters_sync\[16 \* counter +: 16\] == counters_last\[16 \* counter +: 16\])/if (1'"'"'b1)/' \
+                   "no torn counter read"
+host_mutant drain  rtl/control/host_port.v 's/assign idle = engine_idle \&\& response_empty;/assign idle = engine_idle;/' \
+                   "reset answer whole before the reset"
+
 loader_fault queue      "lane select differs from the model"
 loader_fault fresh      "unit maps differ from the model"
 loader_fault pair       "error bits differ from the model"

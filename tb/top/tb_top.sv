@@ -1816,6 +1816,10 @@ module tb_top;
         wait_sample(2 * BOUNDARY + 600);
 
 `ifndef SYSTEM_ONLY
+        // The counter is read before the request that the reset cuts, because a read after it
+        // would be the last answered request and the retry would then run again.
+        read_register(HOST_REPEATS, repeats);
+
         // answer on the line when the reset comes
         sequence_number = host_sequence;
         host_sequence++;
@@ -1843,7 +1847,6 @@ module tb_top;
             error("an answer cut short by the transmit reset was sent again");
         if (host_bad_frames != 1)
             error($sformatf("%0d answers cut short by the transmit reset, expected 1", host_bad_frames));
-        read_register(HOST_REPEATS, repeats);
         host_send(frame);
         expect_rx_frames++;
         expect_repeats++;
