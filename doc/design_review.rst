@@ -605,3 +605,163 @@ held.
        rewrite of the lane selects and the queue behind it.
      - ``slot_loader_tb`` (``make -C tb/control loader``) checks the RTL
        against the interface's rule
+   * - C32
+     - The copy rule was applied to the top-level testbench's tables as they
+       were written for the region rule. In ``full.txt`` lanes 0 and 1 read
+       unit 10 and unit 4 through copy 0 in window cycle 0 (slots 0 and 6,
+       regions 1 and 0). Loaded into the model with the copy rule, slot 6 sets
+       TABLE_ERROR bit 4, and 62 slots do so in 8 of the 10 tables (27 in
+       ``full.txt``, 3 in ``delays.txt``), while ``make_tables.py --check``
+       passed every one. The testbench then reports an error after loading a
+       legal table, and ``random_tables``, ``full_table``, ``saturation`` and
+       both ``delays`` cases lose their run.
+     - high
+     - Fixed. ``make_tables.py`` places and checks with the copy rule and the
+       tables were written again. Its check finds 27 faults in the earlier
+       ``full.txt``, and the model loads every new table with TABLE_ERROR 0.
+     - ``make_tables.py --check`` in ``top-test``. The top-level cases were not
+       run on the new tables for this review, so the 388.0 ns and 392.2 ns
+       figures still come from the earlier tables
+   * - C33
+     - Host software that packs with the region rule writes tables like the
+       earlier ``full.txt`` of C32. Such a table loaded before this change, and
+       now its slot 6 sets bit 4 and every commit of it is blocked. No release
+       has carried the region rule, so no delivered software breaks, and the
+       interface now defines bit 4 by copy. But neither document says that the
+       pairing and the copy rule are part of what host software may rely on, so
+       the upgrade could change them again and break a 1.0 packer in the same
+       way.
+     - medium
+     - Fixed. The specification states that the pairing and the copy rule
+       hold for every image from release 1.0 on.
+     - read-path testbench pair steps, 376 of 376 checks at 24 and at 26 lanes
+       with the copy rule. No test loads a table written under the region rule
+   * - C34
+     - The floorplan as first changed put every register of a delay-line copy
+       in its copy's line box, and its rule for the LUT in front of a register
+       pinned carry cells too. The window base (``sample_index[9:0]`` less the
+       unit's ``H``) is one subtraction shared by the three copies of a unit,
+       which sit in three EBR rows, and each of its carry cells was pinned to
+       the box of the one base register that it feeds through DI (the rule did
+       not see those fed through M). In a slice of two thirds of the delay
+       lines (units 0 to 5 and 12 to 17, 72 DP16KD) with the whole 24-lane
+       crossbar, where ``H`` is one input and one chain serves every copy, that
+       chain had cells pinned to boxes ``line2_0`` and ``line0_2``, so no legal
+       placement existed. HeAP stopped with "Unable to find legal placement for
+       cell '$nextpnr_CCU2C_36$CCU2_COMB0'", and the static placer that
+       ``flow/pnr.sh`` uses was still legalising after an hour.
+     - high
+     - Fixed. The floorplan now boxes only the registers of a copy and leaves
+       free every register that a carry chain or LUT RAM feeds. The same slice
+       is then placed legally by HeAP (7 s) and by the static placer.
+     - No test. The slice run is not in the project, and the whole design was
+       not placed with the new floorplan for this review
+   * - C35
+     - Region stage at 120 MHz. Without its output register the DP16KD's clock
+       to output is 4.07 to 4.10 ns on port A and 4.25 to 4.26 ns on port B at
+       speed 8, so group B's reads start 4.26 ns into the 8.33 ns cycle, not
+       4.1 ns. One region (units 0 to 5 of EBR row 2) with the whole 24-lane
+       crossbar, placed with the floorplan's boxes (the delay-line logic left
+       free) on an otherwise empty die, routed at 124.3 MHz with router1
+       (router2 still had 316 wires overused after 123 iterations). Its worst
+       path is in this stage: 4.26 ns from the EBR, 1.94 ns down 11 tile rows
+       to a first AND-OR LUT, then 0.18, 1.37, 0.18 and 0.12 ns, 8.05 ns in
+       all. The best slice of the earlier regional stage (``runs/read_ooc`` run
+       13) had a copy output net of 4.90 ns and a median regional arrival of
+       3.80 ns behind a 0.40 ns register. Started at 4.26 ns instead, that path
+       takes 10.83 ns (92 MHz) and the median 7.66 ns. The stage therefore has
+       0.28 ns of slack with no other region on the die and would fail with the
+       congestion measured before. An EBR output register or a fabric register
+       costs a cycle, and 392.2 ns plus 8.3 ns is 400.5 ns, over the 400 ns
+       limit.
+     - high
+     - Fixed. The fabric register behind the EBR is back, so the region
+       stage starts from a register beside the EBR, and the pick stage lost
+       its own register: its 3-to-1 feeds the tap lane's sample register,
+       which was a plain copy of ``lane_sample``. The latency is unchanged.
+     - read-path testbench (``lane_sample`` in the same cycle as before, 376
+       checks at 24 and 26 lanes); the whole-design runs in
+       ``runs/row_crossbar_pnr``
+   * - C36
+     - Row and pick stages in the same one-region run. The row stage's worst
+       path is 4.27 ns (0.40 ns clock to Q and 3.87 ns from third 0 to the row
+       register of pair 5, whose lanes sit at columns 96 and 105), and the pick
+       stage's 3.38 ns, with medians of 2.62 ns and 2.01 ns. In the whole
+       design the row stage adds its OR LUT (0.18 ns and a local route) and the
+       congestion of all nine regions, which this run does not show, but it
+       starts about 4 ns from the limit where the region stage starts 0.28 ns
+       from it. The region stage is the worst of the three.
+     - none
+     -
+     - the one-region run of C35
+   * - C37
+     - Write side without the fabric register. Each copy port still sees its
+       address in cycle ``2 + j`` and the DP16KD still reads synchronously
+       without its output register, so the data leave the EBR in the cycle in
+       which the copy output register used to load. Writes stay in phases 0 and
+       1, a zero-delay read in window cycle 0 still follows both writes of its
+       sample, no read offset (at most 1,003) reaches the address of sample
+       ``n + 1``, and bit 1 still keeps reads off a port in its write cycle. No
+       collision rule and no readable time changes, and ``lane_sample`` still
+       comes ``6 + j`` cycles after the strobe, as the 11 cycles of the latency
+       table assume. The minimum clock to output of 4.07 ns leaves no hold risk
+       at the region registers.
+     - none
+     -
+     - read-path testbench, 376 of 376 checks with 693,936 lane samples at 24
+       lanes and 751,764 at 26 lanes
+   * - C38
+     - Placement under the copy rule. In one port group and window cycle, lanes
+       that read one unit need different copies, and so do partners. With three
+       readable copies a lane has at most three such neighbours, and four lanes
+       bound to each other would need four reads of one unit, so a choice of
+       copies always exists (Brooks' theorem). With two readable copies the
+       bonds form two matchings, whose cycles are even. The rule therefore
+       rejects no table that the per-unit read limit admits. All of 40,000
+       random unit assignments at 12 and 13 lanes had a copy choice, and 790 of
+       2,000 had none when one readable copy was withheld. With the copy rule,
+       ``python3 -m tools.packer measure --count 1000`` placed 99.00% (full, 24
+       lanes, 18 live streams), 99.30% (full, 26), 99.90% (uniform, 26) and
+       100% in the other nine cases, every loss a table that reads one stream
+       more than 33 times or one search-budget miss, with no checker failure.
+     - none
+     -
+     - packer measurement with 1,000 tables a case, packer tests
+   * - C39
+     - Resources of the three-stage crossbar. One ``crossbar_pair`` takes 1,193
+       LUT4, 492 FF and 4 DPR16X4 with two lanes and 1,074, 446 and 2 with one.
+       Per pair that is 864 LUT for the regions (9 x 24 bits x 4), 54 for the
+       selects, 72 for the rows, 96 for the picks and 107 for the lanes' decode
+       and mute, and 216 data, 108 select, 72 row, 48 pick and 48 entry and
+       schedule registers. The crossbar is thus 14,316 LUT4 and 5,904 FF at 24
+       lanes (12 pairs), which agrees with the specification's resources table,
+       and 16,464 LUT4 and 6,796 FF at 26 lanes (14 pairs, two of them with one
+       lane), 15% more for 8% more lanes. The whole read path synthesizes to
+       18,679 LUT4, 878 CCU2C, 431 DPR16X4 and 10,312 FF at 24 lanes and to
+       20,847, 888, 435 and 11,204 at 26. The specification gives no 26-lane
+       figure and says that the 26-lane build has not been synthesized as a
+       whole, while the README lists a 26-lane synthesis.
+     - low
+     - Open. The resources section should give the 26-lane read path, and the
+       specification and README should agree on the 26-lane synthesis.
+     - ``make -C tb/read synth`` at 24 and 26 lanes
+   * - C40
+     - The specification places lane ``l`` in DSP row ``3 l / LANES``, 8, 8 and
+       8 (9, 9 and 8) lanes on rows 0, 1 and 2, and the tap RTL's multiplier
+       sites and notes follow it (tile rows 10, 34 and 58, noise on the outer
+       groups of row 34). The floorplan overrides them: lanes 0 to 11 (0 to 12)
+       on tile row 34, the rest on row 58 and the noise multipliers on row 10,
+       so lane 0 sits at X4/Y34 and lane 12 at X4/Y58. The bus rule still
+       groups lanes by ``3 l / LANES``, so the bus of lanes 8 to 15 joins lanes
+       8 to 11 (row 34, columns 78 to 110) with lanes 12 to 15 (row 58, columns
+       4 to 36). The two halves of its tree lie about 74 columns and 24 rows
+       apart, where every bus used to lie along one row. The specification also
+       puts the row stage in the EBR row's band, while the floorplan lets it
+       sit anywhere between the EBR row and the lanes.
+     - low
+     - Fixed. The specification gives the physical rows: port A lanes left
+       to right on tile row 34, port B lanes right to left on tile row 58,
+       noise on tile row 10, and the tap RTL's multiplier sites now agree
+       with the floorplan. Running back on the lower row keeps lanes 8 to 11
+       and 12 to 15 in the same columns, 24 tile rows apart.
+     - the whole-design runs in ``runs/row_crossbar_pnr``

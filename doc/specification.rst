@@ -50,6 +50,15 @@ tap lanes ``LANES``. Release 1.0 has 24 lanes and the field upgrade 26.
 Lane ``l`` sits in DSP row ``(3 * l) / LANES`` (integer division) and reads
 port A when ``l < LANES / 2`` (rounded up), port B otherwise.
 
+The DSP rows of the bus rule are logical rows of lanes. On the device the
+lanes that read port A take one group of four MULT18X18D each on the DSP
+row at tile row 34, left to right from the first group, and the others
+take tile row 58 from right to left, so the two lanes of a crossbar pair
+are neighbours and every EBR row of the delay lines is within 36 tile rows
+of every lane. Logical row 1 (lanes 8 to 15 at 24 lanes) then has half its
+lanes on each of the two tile rows, in the same columns. The noise
+multipliers take the outer groups of the DSP row at tile row 10.
+
 Clocks and sample timing
 ------------------------
 
@@ -481,8 +490,9 @@ has no partner. The rule is:
 * In each window cycle, the two lanes of a pair read different copies (EBR
   rows).
 
-The crossbar has three registered stages after the EBR, and each stage
-covers one leg of the way from a copy to a lane:
+The crossbar has three stages after the fabric register that holds each
+copy port's data beside its EBR, and each stage covers one leg of the way
+from a copy to a lane:
 
 .. list-table::
    :header-rows: 1
@@ -492,30 +502,39 @@ covers one leg of the way from a copy to a lane:
      - What it does
    * - region
      - beside the EBR, one per pair and region
-     - 6-to-1 choice among the six copies of one EBR row and third of the
-       units (units 0 to 5, 6 to 11, 12 to 17), taken straight from the
-       EBR's unregistered output
+     - registered 6-to-1 choice among the six copies of one EBR row and
+       third of the units (units 0 to 5, 6 to 11, 12 to 17)
    * - row
      - in the EBR row's band, at the pair's columns
-     - OR of the pair's three region registers of that row
+     - register holding the OR of the pair's three region registers of
+       that row
    * - pick
      - beside each lane
-     - 3-to-1 choice of the pair's row registers, by the lane's copy
+     - 3-to-1 choice of the pair's row registers by the lane's copy, into
+       the tap lane's sample register
 
-The EBR's data output has a clock-to-output time of about 4.1 ns without its
-output register, which leaves room for a local 6-to-1 before the first
-fabric register. Its output register would add a cycle, and the latency has
-no cycle to spare (see Latency). The region stage keeps the fan-out of each
-copy port inside its third, the row stage carries data along the EBR row
-only, and the pick stage carries one bus per pair and row to the DSP row.
-The rule makes the row stage an OR, because at most one region of a row
-carries a read for the pair in a window cycle. Sharing the stages by two
-lanes halves the first stage against a channel per lane, which is the
-largest block of the design (the derivation is in the resources section).
+The region stage keeps the fan-out of each copy port inside its third, the
+row stage carries data along the EBR row only, and the pick stage carries
+one bus per pair and row to the DSP row. The rule makes the row stage an
+OR, because at most one region of a row carries a read for the pair in a
+window cycle. Sharing the stages by two lanes halves the first stage
+against a channel per lane, which is the largest block of the design (the
+derivation is in the resources section).
+
+The register behind the EBR and the pick stage without a register of its
+own keep the latency of the earlier two-stage crossbar. Taken straight from
+the EBR (a clock-to-output of 4.1 ns on port A and 4.26 ns on port B), each
+data pin would fan out to six region multiplexers in the EBR row, which
+does not route and leaves no timing margin. The tap lane registers its
+sample as the first thing it does, so the pick can use that register.
 
 The rule costs the packer little. Each lane can read any of the three copies
 of its unit through its group's port, so a pair needs only two of the three
 rows to have that port free for its two units in that window cycle.
+
+The pairing and this rule are part of what host software relies on from
+release 1.0 on. The 26-lane image pairs its lanes the same way, so it
+accepts every table that a 1.0 packer writes for 26 lanes.
 
 Changing a unit's source
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1280,7 +1299,8 @@ Read path to tap path
    * - ``lane_sample``
      - 24 per lane
      - the sample read for the lane's slot in window cycle ``lane_cycle``,
-       zero for a disabled slot or a muted unit
+       zero for a disabled slot or a muted unit. It comes from the pick
+       stage without a register, and the tap lane registers it at once
    * - ``lane_cycle``
      - 3
      - window cycle of ``lane_sample``, the same for every lane

@@ -1,22 +1,25 @@
 # Floorplan of the whole design, run by nextpnr-ecp5 --pre-place
 #
 # Each EBR row (22, 46, 70) is cut into thirds. A third holds the two DP16KD
-# of six units' copies, their address logic and the first crossbar stage of
-# every lane pair for those copies. Each tap lane gets one DSP block of four
-# MULT18X18D, spread along the DSP row of its row bus, and its second
-# crossbar stage (and its tap logic, with TAP_BOX=1) sits in a box around
-# that block. Everything else is left to the placer.
+# of six units' copies, their address logic and the region stage of every
+# lane pair for those copies. The tap lanes sit on the two middle DSP rows,
+# the two lanes of a pair on neighbouring DSP blocks, so that no EBR row is
+# more than 36 tile rows from a lane. A pair's row stage sits between its
+# EBR row and its lanes, and the pick stage (and the tap logic, with
+# TAP_BOX=1) in a box around the lane's DSP block. Everything else is left
+# to the placer.
 import os
 import re
 
 EBR_ROWS = [22, 46, 70]
-DSP_ROWS = [10, 34, 58]
-THIRDS = [(0, 42), (43, 84), (85, 126)]
+THIRDS = [(1, 42), (43, 84), (85, 125)]
 DSP_BLOCKS = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
 MULT_SITES = [(0, 0), (1, 1), (4, 4), (5, 5)]
 MULT_ORDER = ["multiply_rr", "multiply_ri", "multiply_ir", "multiply_ii"]
+LANE_ROWS = [int(y) for y in os.environ.get("LANE_ROWS", "34,58").split(",")]
 LINE_BAND = 6
-FIRST_STAGE_BAND = int(os.environ.get("FIRST_STAGE_BAND", "11"))
+FIRST_STAGE_BAND = int(os.environ.get("FIRST_STAGE_BAND", "8"))
+MERGE_MARGIN = int(os.environ.get("MERGE_MARGIN", "6"))
 LANE_BAND = int(os.environ.get("LANE_BAND", "6"))
 LANE_MARGIN = int(os.environ.get("LANE_MARGIN", "4"))
 TAP_BOX = os.environ.get("TAP_BOX", "0") == "1"
@@ -35,65 +38,75 @@ for name in cells:
 if lanes == 0:
     raise RuntimeError("floorplan: no tap lanes found in the netlist")
 
-# tap rows as in tap_path
-row_start = [0, (lanes + 2) // 3, (2 * lanes + 2) // 3, lanes]
+
+def clamp_box(name, x0, y0, x1, y1):
+    ctx.createRectangularRegion(name, max(x0, 1), max(y0, 1), min(x1, X_LAST - 1), min(y1, Y_LAST - 1))
 
 
-def lane_row(lane):
-    return 2 if lane >= row_start[2] else 1 if lane >= row_start[1] else 0
-
-
-# Lanes of a row take evenly spaced DSP blocks.
-lane_block = {}
+# Lanes fill the DSP rows one DSP block each, left to right and then back,
+# as the tap RTL's multiplier sites do, so lanes 2m and 2m + 1 (a crossbar
+# pair) are neighbours and a row bus keeps to one span of columns.
+per_row = (lanes + len(LANE_ROWS) - 1) // len(LANE_ROWS)
+if per_row > len(DSP_BLOCKS):
+    raise RuntimeError("floorplan: %d lanes do not fit %d DSP rows" % (lanes, len(LANE_ROWS)))
+lane_x = {}
 lane_y = {}
-for row in range(3):
-    count = row_start[row + 1] - row_start[row]
-    for index in range(count):
-        block = (index * (len(DSP_BLOCKS) - 1) + (count - 1) // 2) // max(count - 1, 1)
-        lane_block[row_start[row] + index] = DSP_BLOCKS[block]
-        lane_y[row_start[row] + index] = DSP_ROWS[row]
+for lane in range(lanes):
+    row, place = divmod(lane, per_row)
+    if row % 2:
+        place = per_row - 1 - place
+    offset = (len(DSP_BLOCKS) - per_row) // 2
+    lane_x[lane] = DSP_BLOCKS[offset + place]
+    lane_y[lane] = LANE_ROWS[row]
 
 for row, y in enumerate(EBR_ROWS):
     for third, (x0, x1) in enumerate(THIRDS):
-        ctx.createRectangularRegion("ebr%d_%d" % (row, third), x0, y, x1, y)
-        ctx.createRectangularRegion("line%d_%d" % (row, third), x0, y - LINE_BAND, x1, y + LINE_BAND)
-        ctx.createRectangularRegion("first%d_%d" % (row, third), x0, max(y - FIRST_STAGE_BAND, 1),
-                                    x1, min(y + FIRST_STAGE_BAND, Y_LAST - 1))
+        clamp_box("ebr%d_%d" % (row, third), x0, y, x1, y)
+        clamp_box("line%d_%d" % (row, third), x0, y - LINE_BAND, x1, y + LINE_BAND)
+        clamp_box("first%d_%d" % (row, third), x0, y - FIRST_STAGE_BAND, x1, y + FIRST_STAGE_BAND)
 
 for lane in range(lanes):
-    x = lane_block[lane]
-    y = lane_y[lane]
-    ctx.createRectangularRegion("lane%d" % lane, max(x - LANE_MARGIN, 1), max(y - LANE_BAND, 1),
-                                min(x + 8 + LANE_MARGIN, X_LAST - 1), min(y + LANE_BAND, Y_LAST - 1))
-
+    x, y = lane_x[lane], lane_y[lane]
+    clamp_box("lane%d" % lane, x - LANE_MARGIN, y - LANE_BAND, x + 8 + LANE_MARGIN, y + LANE_BAND)
 
 # crossbar pairs as in read_path: lanes paired in order within each port group
 lanes_a = (lanes + 1) // 2
-pairs_a = (lanes_a + 1) // 2
-pair_first = [2 * p for p in range(pairs_a)]
-pair_first += [lanes_a + 2 * p for p in range((lanes - lanes_a + 1) // 2)]
+pair_lanes = [[2 * p, 2 * p + 1] for p in range((lanes_a + 1) // 2)]
+pair_lanes += [[lanes_a + 2 * p, lanes_a + 2 * p + 1] for p in range((lanes - lanes_a + 1) // 2)]
+pair_lanes = [[lane for lane in pair if lane < lanes and (lane < lanes_a) == (pair[0] < lanes_a)]
+              for pair in pair_lanes]
+
+for pair, members in enumerate(pair_lanes):
+    x0 = min(lane_x[lane] for lane in members) - MERGE_MARGIN
+    x1 = max(lane_x[lane] for lane in members) + 8 + MERGE_MARGIN
+    y_lane = lane_y[members[0]]
+    for row, y in enumerate(EBR_ROWS):
+        clamp_box("merge%d_%d" % (pair, row), x0, min(y, y_lane), x1, max(y, y_lane))
 
 
 def region_of(name, kind):
     unit = re.search(r"\.read\.unit\[(\d+)\]\.copy\[(\d)\]\.line\.", name)
-    first = re.search(r"\.read_(?:lane|pair)\.row\[(\d)\]\.region\[(\d)\]\.", name)
-    second = re.search(r"\.read\.lane\[(\d+)\]\.read_lane\.sample", name)
+    first = re.search(r"\.read_pair\.row\[(\d)\]\.region\[(\d)\]\.", name)
+    merge = re.search(r"\.read\.pair\[(\d+)\]\.read_pair\.row\[(\d)\]\.merge", name)
     pick = re.search(r"\.read\.pair\[(\d+)\]\.read_pair\.pick\[(\d)\]\.", name)
     tap = re.search(r"\.tap\.tap\[(\d+)\]\.lane_unit\.", name)
     if pick:
-        return "lane%d" % (pair_first[int(pick.group(1))] + int(pick.group(2)))
+        return "lane%d" % pair_lanes[int(pick.group(1))][int(pick.group(2))]
     if unit:
         row, third = int(unit.group(2)), int(unit.group(1)) // 6
         if kind == "DP16KD":
             return "ebr%d_%d" % (row, third)
-        if ".line.read_" in name:
-            return "line%d_%d" % (row, third)
-        return None
+        # A LUT RAM's write port must share a slice group with its RAM cells,
+        # which stay free, so only the registers are boxed.
+        return "line%d_%d" % (row, third) if kind == "TRELLIS_FF" else None
     if first:
         return "first%s_%s" % (first.group(1), first.group(2))
-    if second:
-        return "lane%s" % second.group(1)
+    if merge:
+        return "merge%s_%s" % (merge.group(1), merge.group(2))
     if tap and TAP_BOX and kind != "MULT18X18D":
+        return "lane%s" % tap.group(1)
+    # the tap lane's sample register holds the pick stage
+    if tap and kind == "TRELLIS_FF" and re.search(r"\.lane_unit\.sample(\[|_TRELLIS|$)", name):
         return "lane%s" % tap.group(1)
     return None
 
@@ -103,7 +116,7 @@ def region_of(name, kind):
 # a LUT that feeds registers in two regions frees all of them.
 wanted = {}
 for name, cell in cells.items():
-    if cell.type in ("DP16KD", "TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+    if cell.type in ("DP16KD", "TRELLIS_FF", "TRELLIS_COMB"):
         region = region_of(name, cell.type)
         if region and (cell.type != "TRELLIS_COMB" or ".tap.tap[" in name):
             wanted[name] = region
@@ -118,6 +131,12 @@ for name, region in list(wanted.items()):
     except KeyError:
         continue
     if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
+        continue
+    # A register behind LUT RAM or a carry chain is left free, because the
+    # RAM's write port and the rest of the chain must follow its slice.
+    driver_params = net.driver.cell.params
+    if "MODE" in driver_params and "LOGIC" not in str(driver_params["MODE"]):
+        wanted.pop(name)
         continue
     front.setdefault(net.driver.cell.name, set()).add(name)
 
@@ -135,7 +154,8 @@ for lut, registers in front.items():
 placed = {}
 for name, region in wanted.items():
     ctx.constrainCellToRegion(name, region)
-    placed[region[:4]] = placed.get(region[:4], 0) + 1
+    kind = re.match(r"[a-z]+", region).group(0)
+    placed[kind] = placed.get(kind, 0) + 1
 
 # multipliers on fixed sites
 pinned = 0
@@ -147,11 +167,34 @@ for name, cell in cells.items():
         continue
     lane = int(tap.group(1))
     dx, z = MULT_SITES[MULT_ORDER.index(tap.group(2))]
-    cell.setAttr("BEL", "X%d/Y%d/MULT18_%d" % (lane_block[lane] + dx, lane_y[lane], z))
+    cell.setAttr("BEL", "X%d/Y%d/MULT18_%d" % (lane_x[lane] + dx, lane_y[lane], z))
     pinned += 1
 
+# The noise multipliers keep their columns at the sides and move to a DSP row
+# that no lane uses.
+free_rows = [y for y in (10, 34, 58) if y not in LANE_ROWS]
+noise_row = free_rows[0] if free_rows else 34
+moved = 0
+for name, cell in cells.items():
+    if free_rows and cell.type == "MULT18X18D" and re.search(r"\.tap\.port\[\d+\]\.noise\.", name):
+        site = re.match(r"X(\d+)/Y\d+/(MULT18_\d)", str(cell.attrs["BEL"]))
+        if not site:
+            raise RuntimeError("floorplan: noise multiplier %s has no site" % name)
+        cell.setAttr("BEL", "X%s/Y%d/%s" % (site.group(1), noise_row, site.group(2)))
+        moved += 1
+
+modes = {}
+for name, cell in cells.items():
+    if cell.type == "TRELLIS_COMB":
+        mode = str(cell.params["MODE"]) if "MODE" in cell.params else "none"
+        modes[mode] = modes.get(mode, 0) + 1
+print("floorplan: TRELLIS_COMB modes %s" % modes)
 for kind in sorted(placed):
     print("floorplan: %d cells in %s regions" % (placed[kind], kind))
-print("floorplan: %d multipliers pinned for %d lanes" % (pinned, lanes))
+print("floorplan: %d multipliers pinned for %d lanes on DSP rows %s, %d noise multipliers on row %d"
+      % (pinned, lanes, LANE_ROWS, moved, noise_row))
 if pinned != 4 * lanes:
     raise RuntimeError("floorplan: expected %d tap multipliers, found %d" % (4 * lanes, pinned))
+for kind in ("ebr", "first", "lane"):
+    if placed.get(kind, 0) == 0:
+        raise RuntimeError("floorplan: no cells matched the %s regions" % kind)

@@ -11,7 +11,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth/emulator.json" \
   --lpf constraints/emulator.lpf \
   ${FLOORPLAN:---pre-place flow/floorplan.py} \
-  --placer ${PLACER:-static} --router router2 --seed "$seed" \
+  --placer ${PLACER:-static} --router ${ROUTER:-router2} --seed "$seed" \
   ${PNR_OPTIONS:-} \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --sdf "$out/routed.sdf" \

@@ -93,14 +93,15 @@ Read crossbar
 
 Each lane has a 16 x 8 slot table ``{enable, copy, unit}`` in LUT RAM. Every
 pair registers its own copy of the schedule address and reads the tables of
-its lanes one cycle after the delay tables, so the entry is ready in the
-cycle in which the EBR sees its address. The entry is decoded into an
+its lanes two cycles after the delay tables, so the entry is ready when the
+read data reaches the register behind the EBR. The entry is decoded into an
 18-bit one-hot unit select and a one-hot row (the copy), which is zero for
 a disabled slot.
 
 The crossbar is built per pair of lanes (``crossbar_pair``) on the pair's
 port (A for lanes below ``ceil(LANES / 2)``, B for the rest). A read passes
-three registered stages on its way from the copy port to the lane:
+the copy port's register beside the EBR and then three stages on its way to
+the lane:
 
 .. list-table::
    :header-rows: 1
@@ -112,15 +113,15 @@ three registered stages on its way from the copy port to the lane:
    * - region
      - ``row[r].region[g]``
      - 9 x 24 data, 9 x 2 x 6 select
-     - 6-to-1 AND-OR of the copy ports of EBR row ``r`` and third ``g`` of
-       the units, taken straight from the DP16KD read data
+     - 6-to-1 AND-OR of the copy port registers of EBR row ``r`` and third
+       ``g`` of the units
    * - row
      - ``row[r].merge``
      - 3 x 24
      - OR of the row's three region registers
    * - pick
-     - ``pick[i].word``
-     - 24 per lane
+     - ``pick[i]``
+     - none, the tap lane's ``sample`` register
      - 3-to-1 AND-OR of the pair's three row registers by the lane's copy,
        which is ``lane_sample``
 
@@ -143,13 +144,17 @@ to the lanes. That is 12 x 3 x 24 = 864 nets from the EBR rows to the DSP
 rows at 24 lanes, against 2,592 regional channels with the 9-to-1 pick
 before, and 5,184 with a channel per lane.
 
-There is no fabric register between the DP16KD and the region stage. The
-EBR's clock-to-output time without its output register is about 4.1 ns,
-which leaves room for a local 6-to-1 in the 8.33 ns cycle, and the output
-register would add a cycle that the latency cannot give. The three fabric
-stages take the places of the copy output register, the channel and the
-pick of the paired crossbar, so ``lane_sample`` comes out in the same cycle
-as before.
+The copy port keeps its fabric register beside the EBR. Without it each
+DP16KD data pin fans out to six region multiplexers, and the EBR's
+clock-to-output time (4.1 ns on port A, 4.26 ns on port B) leaves no
+margin. A single region with the whole crossbar on an empty die did not
+route with router2 that way, and the whole design stalled at about 21,000
+overused wires (``runs/row_crossbar_pnr``). The pick has no register of its
+own instead: the tap lane registers ``lane_sample`` as the first thing it
+does, so that register is the pick stage's, and ``lane_sample`` comes out in
+the same cycle as with the paired crossbar. The mute is looked up with the
+region select, when the window's mute vector is loaded for all six window
+cycles, and applied at the pick.
 
 The first crossbar gave every lane its own channel in every region, which
 made its first stage 24 x 9 x 24 registered AND-ORs, about 23,000
@@ -187,7 +192,7 @@ A loss can also reach us after the strobe of its own sample. A word reaches
 is therefore latched as sample ``n`` while its loss shows up only in phase 1
 or 2 of period ``n``. So we look at ``stream_loss`` again in phase 2. A loss
 seen there joins the mute vector loaded in the same cycle and loads 1024,
-which mutes the same windows ``n`` to ``n + 1023``, because the pick of window
+which mutes the same windows ``n`` to ``n + 1023``, because the mute lookup of window
 cycle 0 reads the vector only in phase 3. For example, with node words
 arriving in cycle 4, the word is decoded in phase 5 of period ``n - 1``,
 latched at the strobe of sample ``n``, and its loss is in ``stream_loss`` in

@@ -1,13 +1,13 @@
 // One pair of lanes of the read crossbar
 //
 // Each lane's slot table gives (enable, copy, unit) for each {bank, window
-// cycle}. A read reaches its lane through three registered stages: a 6-to-1
-// per region (EBR row and third of the units) right behind the EBR, an OR of
-// each row's three regions, and beside each lane a 3-to-1 of the rows by the
-// lane's copy. The loader never lets both lanes of a pair read one copy in
-// the same window cycle, so a row carries at most one lane's read. Disabled
-// slots and muted units read as zero. A pair at the end of an odd port group
-// has one lane.
+// cycle}. A read reaches its lane through three stages: a registered 6-to-1
+// per region (EBR row and third of the units) beside the EBR, a registered OR
+// of each row's three regions, and beside each lane a 3-to-1 of the rows by
+// the lane's copy, which the tap lane registers. The loader never lets both
+// lanes of a pair read one copy in the same window cycle, so a row carries
+// at most one lane's read. Disabled slots and muted units read as zero. A
+// pair at the end of an odd port group has one lane.
 module crossbar_pair #(
     parameter COUNT = 2
 ) (
@@ -42,7 +42,7 @@ module crossbar_pair #(
             // slot table, {enable, copy[1:0], unit[4:0]}
             reg [7:0] select_table [0:15];
             reg [7:0] entry;
-            reg [7:0] entry_late;
+            reg [2:0] entry_late;
 
             integer k;
             initial
@@ -55,7 +55,7 @@ module crossbar_pair #(
 
             always @(posedge clk) begin
                 entry <= select_table[select_address];
-                entry_late <= entry;
+                entry_late <= entry[7:5];
             end
 
             // region select
@@ -80,18 +80,18 @@ module crossbar_pair #(
                 assign lane_row[i*3 + r] = enable && copy == r;
             end
 
-            // The mute is looked up a cycle after the region select, because
-            // the window's mute vector is loaded only just before that cycle.
-            wire [17:0] late_hot;
+            // The mute is looked up with the region select, whose six window
+            // cycles fall within one load of the window's mute vector, and
+            // applied at the pick.
+            reg muted;
 
-            for (u = 0; u < 18; u = u + 1) begin : late_decode
-                assign late_hot[u] = (entry_late[4:0] == u);
-            end
+            always @(posedge clk)
+                muted <= |(lane_hot[i*18 +: 18] & mute);
 
-            wire live = entry_late[7] && !(|(late_hot & mute));
+            wire live = entry_late[2] && !muted;
 
             for (r = 0; r < 3; r = r + 1) begin : pick_decode
-                assign lane_pick[i*3 + r] = live && entry_late[6:5] == r;
+                assign lane_pick[i*3 + r] = live && entry_late[1:0] == r;
             end
         end
     endgenerate
@@ -153,22 +153,22 @@ module crossbar_pair #(
         end
     endgenerate
 
-    // pick stage, beside each lane
+    // Pick stage, beside each lane. It has no register of its own, because
+    // the tap lane registers its sample at once, and that cycle pays for the
+    // register behind the EBR.
     generate
         for (i = 0; i < COUNT; i = i + 1) begin : pick
-            reg [2:0]  choice_next;
-            reg [2:0]  choice;
-            reg [23:0] word;
+            reg [2:0] choice_next;
+            reg [2:0] choice;
 
             always @(posedge clk) begin
                 choice_next <= lane_pick[i*3 +: 3];
                 choice <= choice_next;
-                word <= (row_words[0 +: 24] & {24{choice[0]}})
-                      | (row_words[24 +: 24] & {24{choice[1]}})
-                      | (row_words[48 +: 24] & {24{choice[2]}});
             end
 
-            assign sample[i*24 +: 24] = word;
+            assign sample[i*24 +: 24] = (row_words[0 +: 24] & {24{choice[0]}})
+                                      | (row_words[24 +: 24] & {24{choice[1]}})
+                                      | (row_words[48 +: 24] & {24{choice[2]}});
         end
     endgenerate
 

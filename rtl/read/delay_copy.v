@@ -3,9 +3,10 @@
 // Rows 0 and 2 write through port A and row 1 through port B. Each port's
 // address comes from its own delay table, read at {bank, window cycle} two
 // cycles ahead of the EBR and registered, then subtracted from the window
-// base. The read data is the EBR's own synchronous read result with no
-// fabric register behind it, because the crossbar's first stage registers
-// it beside the EBR.
+// base. Data leaves through a fabric register beside the EBR, so the
+// crossbar's region stage sees a plain register output. Fed straight from
+// the EBR, each data pin fans out to six region multiplexers, which does
+// not route around the EBR row.
 module delay_copy #(
     parameter ROW = 0
 ) (
@@ -103,25 +104,32 @@ module delay_copy #(
     // port never reads the address being written, so collisions need no care.
     (* no_rw_check *)
     reg [23:0] samples [0:1023];
+    reg [23:0] latch_a;
+    reg [23:0] latch_b;
 
     generate
         if (WRITE_B) begin : port_b_writes
             always @(posedge clk) begin
                 if (write_now)
                     samples[address_b] <= write_data;
-                read_b <= samples[address_b];
+                latch_b <= samples[address_b];
             end
             always @(posedge clk)
-                read_a <= samples[address_a];
+                latch_a <= samples[address_a];
         end else begin : port_a_writes
             always @(posedge clk) begin
                 if (write_now)
                     samples[address_a] <= write_data;
-                read_a <= samples[address_a];
+                latch_a <= samples[address_a];
             end
             always @(posedge clk)
-                read_b <= samples[address_b];
+                latch_b <= samples[address_b];
         end
     endgenerate
+
+    always @(posedge clk) begin
+        read_a <= latch_a;
+        read_b <= latch_b;
+    end
 
 endmodule

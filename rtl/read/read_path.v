@@ -109,8 +109,12 @@ module read_path #(
         active_bank <= active_next;
 
     // schedule address: {bank, phase} reads the delay tables at once, and
-    // the lane select tables read it a cycle later
+    // the lane select tables read it two cycles later
     wire [3:0] schedule_early = {active_next, phase};
+    reg  [3:0] schedule_now;
+
+    always @(posedge clk_core)
+        schedule_now <= schedule_early;
 
     // loader
     wire [18*6-1:0]  table_write_enable;
@@ -246,7 +250,7 @@ module read_path #(
                 .row0_data            (rows[0 +: 18*24]),
                 .row1_data            (rows[18*24 +: 18*24]),
                 .row2_data            (rows[2*18*24 +: 18*24]),
-                .select_address_early (schedule_early),
+                .select_address_early (schedule_now),
                 .select_write_enable  (select_write_enable[FIRST +: COUNT]),
                 .select_write_address (select_write_address),
                 .select_write_data    (select_write_data),

@@ -88,6 +88,8 @@ module tap_lane #(
 
     // Window state. Every lane keeps its own copy so that no register drives
     // all three DSP rows, and keep stops synthesis from merging the copies.
+    // The sample register is also the read crossbar's pick stage, whose
+    // 3-to-1 arrives here without a register, so it must stay the first.
     reg [23:0] sample;
     reg [2:0]  window_cycle;
     reg        window_boundary, window_live, ramp_bank, shift_bank, start_bank;

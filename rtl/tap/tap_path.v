@@ -342,10 +342,12 @@ module tap_path #(
     endgenerate
 
     // Multiplier floorplan. Each DSP row of the device has 13 groups of four
-    // MULT18X18D sites. A lane takes one group in its own row, from group 2
-    // on, and the noise multipliers take the outer groups of the middle row,
-    // receivers 0 to 4 on the left and 5 to 9 on the right, next to their
-    // node ports.
+    // MULT18X18D sites. The lanes fill the two middle DSP rows, one group
+    // each, left to right in the upper row and back in the lower one, so that
+    // the two lanes of a crossbar pair are neighbours, the lanes of a row bus
+    // stay within one span of columns, and no EBR row of the delay lines is
+    // more than 36 tile rows away. The noise multipliers take the outer groups of the bottom row,
+    // receivers 0 to 4 on the left and 5 to 9 on the right.
     function integer dsp_column;
         input integer group_index;
         dsp_column = 4 + 9 * group_index + (group_index >= 7 ? 2 : 0);
@@ -366,11 +368,15 @@ module tap_path #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : tap
             localparam ROW = lane >= ROW2_START ? 2 : lane >= ROW1_START ? 1 : 0;
-            localparam PLACE = lane - (ROW == 2 ? ROW2_START : ROW == 1 ? ROW1_START : 0);
             wire [STAGE_WIDTH-1:0] staged = row_stage[ROW*STAGE_WIDTH +: STAGE_WIDTH];
             wire [ENTRY_WIDTH-1:0] entry = row_entry[ROW*ENTRY_WIDTH +: ENTRY_WIDTH];
 
-            tap_lane #(.LANE(lane), .DSP_COLUMN(dsp_column(2 + PLACE)), .DSP_ROW(dsp_row(ROW))) lane_unit (
+            localparam SITE_ROW = lane / ((LANES + 1) / 2);
+            localparam SITE_PLACE = lane % ((LANES + 1) / 2);
+            localparam SITE_GROUP = (13 - (LANES + 1) / 2) / 2
+                                    + (SITE_ROW == 0 ? SITE_PLACE : (LANES + 1) / 2 - 1 - SITE_PLACE);
+
+            tap_lane #(.LANE(lane), .DSP_COLUMN(dsp_column(SITE_GROUP)), .DSP_ROW(dsp_row(1 + SITE_ROW))) lane_unit (
                 .clk_core(clk_core),
                 .reset(reset),
                 .lane_sample(lane_sample[lane*24 +: 24]),
@@ -610,7 +616,7 @@ module tap_path #(
             localparam NOISE_GROUP = receiver < 5 ? (NOISE_PLACE == 4 ? 1 : 0) : (NOISE_PLACE == 4 ? 11 : 12);
             localparam NOISE_SLOT = NOISE_PLACE == 4 ? 0 : NOISE_PLACE < 2 ? NOISE_PLACE : NOISE_PLACE + 2;
 
-            noise_generator #(.DSP_COLUMN(dsp_column(NOISE_GROUP) + NOISE_SLOT), .DSP_ROW(dsp_row(1)),
+            noise_generator #(.DSP_COLUMN(dsp_column(NOISE_GROUP) + NOISE_SLOT), .DSP_ROW(dsp_row(0)),
                               .DSP_SLOT(NOISE_SLOT)) noise (
                 .clk_core(clk_core),
                 .reset(reset),
