@@ -296,8 +296,12 @@ module registered_multiplier #(
     wire [35:0] result;
 
     // Fixed site. Left to the placer, the four multipliers of one lane end
-    // up tens of columns apart, and the routes to them fail timing.
+    // up tens of columns apart, and the routes to them fail timing. Icarus
+    // cannot take $sformatf in an attribute, so its runs of this branch
+    // leave the site out.
+`ifndef NO_MULTIPLIER_SITES
     (* BEL = $sformatf("X%0d/Y%0d/MULT18_%0d", SITE_COLUMN, SITE_ROW, SITE_SLOT) *)
+`endif
     MULT18X18D #(
         .REG_INPUTA_CLK(INPUT_CLOCK),
         .REG_INPUTA_CE("CE0"),

@@ -74,7 +74,7 @@ MULTIPLIER_SOURCES := $(ROOT)/tb/gate/multiplier_tb.v $(ROOT)/rtl/tap/tap_lane.v
 multiplier: $(MULTIPLIER_SOURCES) $(ROOT)/tb/gate/MULT18X18D.v
 	mkdir -p $(MULTIPLIER)/behavioural $(MULTIPLIER)/dsp $(MULTIPLIER)/corrupt
 	iverilog -g2012 -o $(MULTIPLIER)/behavioural.vvp -s multiplier_tb $(MULTIPLIER_SOURCES)
-	iverilog -g2012 -DSYNTHESIS -o $(MULTIPLIER)/dsp.vvp -s multiplier_tb $(MULTIPLIER_SOURCES) \
+	iverilog -g2012 -DSYNTHESIS -DNO_MULTIPLIER_SITES -o $(MULTIPLIER)/dsp.vvp -s multiplier_tb $(MULTIPLIER_SOURCES) \
 		$(ROOT)/tb/gate/MULT18X18D.v
 	cd $(MULTIPLIER)/behavioural && vvp -n ../behavioural.vvp > sim.log
 	cd $(MULTIPLIER)/dsp && vvp -n ../dsp.vvp > sim.log

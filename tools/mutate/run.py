@@ -19,7 +19,9 @@ CHECKS = [
     ("rtl/read/", ["make", "-s", "unit-read"]),
     ("rtl/tap/", ["make", "-s", "unit-tap"]),
     ("rtl/lane/", ["make", "-s", "unit-lane"]),
-    ("rtl/control/", ["make", "-s", "unit-control"]),
+    # the control testbenches alone, without their own planted faults, which
+    # take most of unit-control's time and add nothing to a planted fault here
+    ("rtl/control/", ["make", "-s", "-C", "tb/control", "test"]),
     ("rtl/io/", ["make", "-s", "unit-io"]),
     ("rtl/", ["make", "-s", "top-test"]),
     ("tools/packer/", ["make", "-s", "packer-test"]),
