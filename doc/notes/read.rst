@@ -241,16 +241,78 @@ Loader
 ~~~~~~
 
 The loader snoops writes to SHADOW_SLOT and handles each entry in two cycles.
-In the command cycle it decodes lane and window cycle (``slot / 6`` as
-``slot * 171 / 1024``), the lane's port, and the range and write-cycle
-conditions, and the lane's crossbar pair. In the next cycle it reads and
-updates its bookkeeping, which lives in small LUT RAMs per bank: the
-port-use words (one 36-bit word per unit, one bit per copy, port and window
-cycle), the copy-use words (one 18-bit word per pair, one bit per window
-cycle and copy) and the slot-written words (16 slots a word). Each word has
-a flag in flip-flops that says whether it was written since the last
-clear. A bit map per bank records which units the
-table reads.
+In the command cycle it looks up the slot's lane, window cycle, port group and
+crossbar pair in a constant table indexed by the slot number, decodes the
+one-hot places of the entry in its bookkeeping words, and evaluates the range
+and write-cycle conditions. The bookkeeping lives in small LUT RAMs per bank:
+the port-use words (one 36-bit word per unit, one bit per copy, port and
+window cycle), the copy-use words (one 18-bit word per pair, one bit per
+window cycle and copy) and the slot-written words (16 slots a word). Each word
+has a flag in flip-flops that says whether it was written since the last
+clear. A bit map per bank records which units the table reads.
+
+The three words of an entry are read in the command cycle, at addresses taken
+straight from the bus fields, and registered with their flags already applied.
+The port-use word is also narrowed there to the 12 bits of the entry's copy.
+In the check cycle the loader ANDs the registered words with the registered
+masks, makes the decision and writes the updated words back. The check cycle
+therefore never waits on a LUT RAM read. With the read, the mask adder and the
+write in one cycle, the worst path ran from ``check_copy`` through the
+copy-use mask, the pair check and the take decision into the port-use write
+data, 12 LUT levels. It now runs from a registered word through the
+slot-written check and the take decision into a lane-select write enable, 6
+LUT levels. Out of context at 24 lanes (``synth_ecp5 -nowidelut``, nextpnr
+``--speed 8 --freq 160 --placer static``) the loader gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - LUT4
+     - CCU2C
+     - FF
+     - DPR16X4
+     - Fmax, seed 1
+     - Fmax, seed 2
+   * - Read, check and write in one cycle
+     - 993
+     - 23
+     - 347
+     - 59
+     - 91.84 MHz
+     - 95.27 MHz
+   * - Words read in the command cycle
+     - 1,075
+     - 8
+     - 544
+     - 58
+     - 141.92 MHz
+     - 148.24 MHz
+
+This clears the 120 MHz clock but not the 160 MHz out-of-context target. The
+remaining levels are the 12- to 18-bit AND-OR of the checks, the take, and
+one or two levels into the lane-select enables and the queue. The command
+cycle paths from the bus fields are not timed out of context. In the full
+design they start at the bridge registers and are at most about six LUT
+levels (flag select, forward and copy select).
+
+Splitting the read-modify-write this way means that a slot in its command
+cycle reads words that the slot ahead of it is still updating. Two SHADOW_SLOT
+writes can reach the loader on consecutive core cycles. The register bridge
+fetches one command a core cycle from its dual-clock FIFO whenever the FIFO
+holds more than one, which happens after a stall or when two pointer updates
+cross the synchronizer together, and a testbench may drive the core bus
+directly. So we forward rather than rely on spacing. When the entry in the
+check cycle writes the same word (same bank and address), the command cycle
+takes the updated word from the check instead of the RAM, and a TABLE_CLEAR in
+the check cycle of the same bank makes it read zero. The forward is
+the only path from the take decision back into the command cycle, and the
+take only gates the entry's mask there. The loader testbench fails with any
+of the four forwards removed.
+
+The entry's bank is sampled with the command, one cycle earlier than
+before. The two differ only for a write while a commit is armed, which the
+interface leaves undefined.
 
 The checks are made in this order, and the first that applies decides:
 

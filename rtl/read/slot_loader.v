@@ -48,7 +48,6 @@ module slot_loader #(
     localparam integer SLOT_COUNT = 6 * LANES;
     localparam integer PORT_A_LANES = (LANES + 1) / 2;
     localparam [7:0] SLOTS = SLOT_COUNT[7:0];
-    localparam [7:0] LANES_A = PORT_A_LANES[7:0];
 
     // field decode, straight from the bus
     wire [7:0]  slot = bus_address[7:0];
@@ -61,20 +60,30 @@ module slot_loader #(
     wire        slot_command = bus_valid && bus_write && bus_address[15:8] == 8'h10 && slot < SLOTS;
     wire        clear_command = bus_valid && bus_write && bus_address == 16'h0106;
 
-    // slot / 6 as slot * 171 / 1024, exact for slot < 256, in adders so
-    // that synthesis does not spend a multiplier on it
-    wire [7:0]  lane;
-    wire [9:0]  unused_fraction;
-    assign {lane, unused_fraction} = {3'd0, slot, 7'd0} + {5'd0, slot, 5'd0} + {7'd0, slot, 3'd0}
-                                   + {9'd0, slot, 1'd0} + {10'd0, slot};
-    wire [2:0]  lane_six = {lane[1:0], 1'b0} + {lane[0], 2'b0};
-    wire [2:0]  cycle = slot[2:0] - lane_six;
-    wire        port_b = (lane >= LANES_A);
-    wire [5:0]  use_index = {unit, 1'b0} + {1'b0, unit} + {4'd0, copy};
+    // Lane, window cycle, port group and crossbar pair of every slot number,
+    // as a constant table. Pairs count on from group A, so a pair is lane / 2,
+    // plus one in group B when group A has an odd lane.
+    localparam integer PLACE_BITS = 4 + 1 + 5 + 3;
 
-    // Crossbar pair of the read. Pairs count on from group A, so a pair is
-    // lane / 2, plus one in group B when group A has an odd lane.
-    wire [3:0]  pair = lane[4:1] + {3'd0, port_b && lane[0] && LANES_A[0]};
+    wire [256*PLACE_BITS-1:0] places;
+
+    genvar number;
+    generate
+        for (number = 0; number < 256; number = number + 1) begin : place_table
+            localparam integer LANE = number / 6;
+            localparam integer GROUP_B = LANE >= PORT_A_LANES ? 1 : 0;
+            localparam integer PAIR = LANE / 2 + (GROUP_B == 1 && LANE % 2 == 1 && PORT_A_LANES % 2 == 1 ? 1 : 0);
+            localparam integer CYCLE = number % 6;
+            assign places[number*PLACE_BITS +: PLACE_BITS] = {PAIR[3:0], GROUP_B[0], LANE[4:0], CYCLE[2:0]};
+        end
+    endgenerate
+
+    wire [3:0]  pair;
+    wire        port_b;
+    wire [4:0]  lane;
+    wire [2:0]  cycle;
+    assign {pair, port_b, lane, cycle} = places[slot*PLACE_BITS +: PLACE_BITS];
+    wire [5:0]  use_index = {unit, 1'b0} + {1'b0, unit} + {4'd0, copy};
 
     wire range = receiver > 4'd9 || unit > 5'd17 || copy > 2'd2 || delay > 10'd1000
                  || bus_write_data[31:23] != 9'd0;
@@ -82,25 +91,52 @@ module slot_loader #(
                     || (copy == 2'd1 &&  port_b && cycle == 3'd4)
                     || (copy == 2'd2 && !port_b && cycle == 3'd5);
 
+    // one-hot places of the slot in its bookkeeping words
+    wire [5:0]  cycle_hot = 6'd1 << cycle;
+    wire [2:0]  copy_hot = {copy == 2'd2, copy == 2'd1, copy == 2'd0};
+    wire [11:0] port_hot = port_b ? {cycle_hot, 6'd0} : {6'd0, cycle_hot};
+    wire [35:0] use_mask = {copy_hot[2] ? port_hot : 12'd0, copy_hot[1] ? port_hot : 12'd0,
+                            copy_hot[0] ? port_hot : 12'd0};
+    wire [17:0] copy_mask;
+    wire [15:0] written_mask = 16'd1 << slot[3:0];
+
+    genvar window;
+    generate
+        for (window = 0; window < 6; window = window + 1) begin : copy_bits
+            assign copy_mask[window*3 +: 3] = cycle_hot[window] ? copy_hot : 3'd0;
+        end
+    endgenerate
+
     reg        check_slot;
     reg        check_clear;
-    reg [7:0]  check_number;
-    reg [7:0]  check_lane;
+    reg        check_bank;
+    reg [3:0]  check_word;
+    reg [4:0]  check_lane;
     reg [2:0]  check_cycle;
     reg        check_port_b;
     reg [4:0]  check_unit;
     reg [1:0]  check_copy;
     reg [9:0]  check_delay;
     reg [5:0]  check_use;
-    reg        check_enable;
     reg        check_range;
+    reg        check_use_write;
+    reg        check_candidate;
     reg        check_write_cycle;
     reg [3:0]  check_pair;
+    reg [35:0] check_use_mask;
+    reg [11:0] check_port_mask;
+    reg [17:0] check_copy_mask;
+    reg [15:0] check_written_mask;
+    reg [17:0] check_unit_bank0;
+    reg [17:0] check_unit_bank1;
+    reg        check_clear_bank0;
+    reg        check_clear_bank1;
 
     always @(posedge clk) begin
         check_slot <= slot_command;
         check_clear <= clear_command;
-        check_number <= slot;
+        check_bank <= shadow_bank;
+        check_word <= slot[7:4];
         check_lane <= lane;
         check_cycle <= cycle;
         check_port_b <= port_b;
@@ -108,81 +144,129 @@ module slot_loader #(
         check_copy <= copy;
         check_delay <= delay;
         check_use <= use_index;
-        check_enable <= enable;
         check_range <= enable && range;
-        check_write_cycle <= enable && write_cycle;
+        check_use_write <= slot_command && enable && !range;
+        check_candidate <= slot_command && enable && !range && !write_cycle;
+        check_write_cycle <= slot_command && enable && !range && write_cycle;
         check_pair <= pair;
+        check_use_mask <= use_mask;
+        check_port_mask <= port_hot;
+        check_copy_mask <= copy_mask;
+        check_written_mask <= written_mask;
+        check_unit_bank0 <= shadow_bank ? 18'd0 : 18'd1 << unit;
+        check_unit_bank1 <= shadow_bank ? 18'd1 << unit : 18'd0;
+        check_clear_bank0 <= clear_command && !shadow_bank;
+        check_clear_bank1 <= clear_command && shadow_bank;
     end
 
     // Bookkeeping, per bank: ports used (one word per unit, 12 bits for each
-    // copy, bit port * 6 + cycle) and slots written (16 slots a word). Each
-    // word has a flag in flip-flops that says it was written since the last
-    // clear, so a clear takes one cycle and the next slot can be checked
-    // straight away. One word per unit rather than per copy keeps the flags
-    // few.
+    // copy, bit port * 6 + cycle), copies read by each crossbar pair (one
+    // word per pair, bit cycle * 3 + copy) and slots written (16 slots a
+    // word). Each word has a flag in flip-flops that says it was written
+    // since the last clear, so a clear takes one cycle and the next slot can
+    // be checked straight away. One word per unit rather than per copy keeps
+    // the flags few.
     localparam integer WRITTEN_WORDS = (SLOT_COUNT + 15) / 16;
     localparam [3:0]   WORDS = WRITTEN_WORDS[3:0];
 
     reg [35:0] port_use [0:63];
+    reg [17:0] copy_use [0:31];
     reg [15:0] slot_written [0:31];
     reg [17:0] use_fresh [0:1];
+    reg [15:0] copy_fresh [0:1];
     reg [WRITTEN_WORDS-1:0] written_fresh [0:1];
 
-    wire [5:0]  use_address = {shadow_bank, check_unit};
-    wire [4:0]  written_address = {shadow_bank, check_number[7:4]};
-    wire        use_word_fresh = check_unit < 5'd18 && use_fresh[shadow_bank][check_unit];
-    wire        written_word_fresh = check_number[7:4] < WORDS
-                                     && written_fresh[shadow_bank][check_number[7:4]];
+    wire [5:0]  use_address = {check_bank, check_unit};
+    wire [4:0]  copy_address = {check_bank, check_pair};
+    wire [4:0]  written_address = {check_bank, check_word};
 
-    // one-hot places of this slot in its words, decoded beside the RAM read
-    wire [5:0]  cycle_mask = 6'd1 << check_cycle;
-    wire [11:0] port_mask = check_port_b ? {cycle_mask, 6'd0} : {6'd0, cycle_mask};
-    wire [35:0] use_mask = {check_copy == 2'd2 ? port_mask : 12'd0, check_copy == 2'd1 ? port_mask : 12'd0,
-                            check_copy == 2'd0 ? port_mask : 12'd0};
-    wire [15:0] written_mask = 16'd1 << check_number[3:0];
+    // The words are read in the command cycle, from the bus fields, and
+    // written back in the check cycle. A slot in its command cycle therefore
+    // reads a word that the slot ahead of it is still updating, because slot
+    // writes can come on consecutive core cycles, and it takes the update
+    // from the check instead of the RAM. A clear ahead of it empties the
+    // bank in the same way.
+    wire [5:0]  use_read_address = {shadow_bank, unit};
+    wire [4:0]  copy_read_address = {shadow_bank, pair};
+    wire [4:0]  written_read_address = {shadow_bank, slot[7:4]};
+    wire        use_word_fresh = unit < 5'd18 && use_fresh[shadow_bank][unit];
+    wire        copy_word_fresh = copy_fresh[shadow_bank][pair];
+    wire        written_word_fresh = slot[7:4] < WORDS && written_fresh[shadow_bank][slot[7:4]];
 
-    // Copies read by each crossbar pair, one word per pair and bank, bit
-    // window cycle * 3 + copy, with the same fresh flags as above.
-    reg [17:0] copy_use [0:31];
-    reg [15:0] copy_fresh [0:1];
+    reg [35:0] check_use_word;
+    reg [11:0] check_copy_ports;
+    reg [17:0] check_copy_word;
+    reg [15:0] check_written_word;
 
-    wire [4:0]  copy_address = {shadow_bank, check_pair};
-    wire        copy_word_fresh = copy_fresh[shadow_bank][check_pair];
-    wire [17:0] copy_mask = 18'd1 << ({1'd0, check_cycle, 1'd0} + {2'd0, check_cycle} + {3'd0, check_copy});
-
-    wire already = written_word_fresh && |(slot_written[written_address] & written_mask);
-    wire conflict = use_word_fresh && |(port_use[use_address] & use_mask);
-    wire clash = copy_word_fresh && |(copy_use[copy_address] & copy_mask);
-    wire accept = check_slot && !already;
-    wire take = accept && check_enable && !check_range && !check_write_cycle && !conflict && !clash;
+    wire already = |(check_written_word & check_written_mask);
+    wire conflict = |(check_copy_ports & check_port_mask);
+    wire clash = |(check_copy_word & check_copy_mask);
+    wire take = check_candidate && !already && !conflict && !clash;
 
     // A word is rewritten for every slot that reaches it, taken or not, so
     // that the write enables and the flags do not wait for the checks.
-    wire use_write = check_slot && check_enable && !check_range;
+    wire use_write = check_use_write;
+
+    wire [35:0] use_update = check_use_word | (take ? check_use_mask : 36'd0);
+    wire [17:0] copy_update = check_copy_word | (take ? check_copy_mask : 18'd0);
+    wire [15:0] written_update = check_written_word | check_written_mask;
+
+    wire emptied = check_clear && check_bank == shadow_bank;
+    wire use_ahead = use_write && use_address == use_read_address;
+    wire copy_ahead = use_write && copy_address == copy_read_address;
+    wire written_ahead = check_slot && written_address == written_read_address;
+
+    // Everything but the take decision is settled before it, so the take
+    // only gates the masks of a word that is updated ahead.
+    wire [35:0] use_base = emptied ? 36'd0
+                         : use_ahead ? check_use_word
+                         : use_word_fresh ? port_use[use_read_address] : 36'd0;
+    wire [35:0] use_taken = use_ahead && !emptied ? check_use_mask : 36'd0;
+    wire [17:0] copy_base = emptied ? 18'd0
+                          : copy_ahead ? check_copy_word
+                          : copy_word_fresh ? copy_use[copy_read_address] : 18'd0;
+    wire [17:0] copy_taken = copy_ahead && !emptied ? check_copy_mask : 18'd0;
+
+    // The port check reads only the 12 bits of the entry's copy, picked
+    // here while the copy is still a bus field.
+    reg [11:0] ports_base;
+    reg [11:0] ports_taken;
+
+    always @(*)
+        case (copy)
+            2'd0:    {ports_base, ports_taken} = {use_base[11:0], use_taken[11:0]};
+            2'd1:    {ports_base, ports_taken} = {use_base[23:12], use_taken[23:12]};
+            2'd2:    {ports_base, ports_taken} = {use_base[35:24], use_taken[35:24]};
+            default: {ports_base, ports_taken} = 24'd0;
+        endcase
 
     always @(posedge clk) begin
-        if (check_slot)
-            slot_written[written_address] <= (written_word_fresh ? slot_written[written_address] : 16'd0)
-                                             | written_mask;
+        check_use_word <= use_base | (take ? use_taken : 36'd0);
+        check_copy_ports <= ports_base | (take ? ports_taken : 12'd0);
+        check_copy_word <= copy_base | (take ? copy_taken : 18'd0);
+        check_written_word <= emptied ? 16'd0
+                            : written_ahead ? written_update
+                            : written_word_fresh ? slot_written[written_read_address] : 16'd0;
+
         if (use_write) begin
-            port_use[use_address] <= (use_word_fresh ? port_use[use_address] : 36'd0)
-                                     | (take ? use_mask : 36'd0);
-            copy_use[copy_address] <= (copy_word_fresh ? copy_use[copy_address] : 18'd0)
-                                      | (take ? copy_mask : 18'd0);
+            port_use[use_address] <= use_update;
+            copy_use[copy_address] <= copy_update;
         end
+        if (check_slot)
+            slot_written[written_address] <= written_update;
     end
 
     always @(posedge clk) begin
         if (check_clear) begin
-            use_fresh[shadow_bank] <= 18'd0;
-            written_fresh[shadow_bank] <= {WRITTEN_WORDS{1'b0}};
-            copy_fresh[shadow_bank] <= 16'd0;
+            use_fresh[check_bank] <= 18'd0;
+            written_fresh[check_bank] <= {WRITTEN_WORDS{1'b0}};
+            copy_fresh[check_bank] <= 16'd0;
         end else begin
             if (check_slot)
-                written_fresh[shadow_bank][check_number[7:4]] <= 1'b1;
+                written_fresh[check_bank][check_word] <= 1'b1;
             if (use_write) begin
-                use_fresh[shadow_bank][check_unit] <= 1'b1;
-                copy_fresh[shadow_bank][check_pair] <= 1'b1;
+                use_fresh[check_bank][check_unit] <= 1'b1;
+                copy_fresh[check_bank][check_pair] <= 1'b1;
             end
         end
     end
@@ -192,9 +276,9 @@ module slot_loader #(
     // TABLE_CLEAR clears the errors, so a flagged table can never read clean.
     wire clear_errors = check_clear;
     wire flag_range = check_slot && (already || check_range);
-    wire flag_write_cycle = accept && check_enable && !check_range && check_write_cycle;
-    wire flag_twice = accept && check_enable && !check_range && !check_write_cycle && conflict;
-    wire flag_pair = accept && check_enable && !check_range && !check_write_cycle && !conflict && clash;
+    wire flag_write_cycle = check_write_cycle && !already;
+    wire flag_twice = check_candidate && !already && conflict;
+    wire flag_pair = check_candidate && !already && !conflict && clash;
 
     assign error_next = clear_errors ? 4'd0
                       : {error_pair || flag_pair, error_range || flag_range,
@@ -206,17 +290,8 @@ module slot_loader #(
         error_write_cycle <= error_next[1];
         error_twice <= error_next[0];
 
-        if (check_clear) begin
-            if (shadow_bank)
-                unit_read_bank1 <= 18'd0;
-            else
-                unit_read_bank0 <= 18'd0;
-        end else if (take) begin
-            if (shadow_bank)
-                unit_read_bank1[check_unit] <= 1'b1;
-            else
-                unit_read_bank0[check_unit] <= 1'b1;
-        end
+        unit_read_bank0 <= check_clear_bank0 ? 18'd0 : unit_read_bank0 | (take ? check_unit_bank0 : 18'd0);
+        unit_read_bank1 <= check_clear_bank1 ? 18'd0 : unit_read_bank1 | (take ? check_unit_bank1 : 18'd0);
     end
 
     // Lane select clear. The lane selects sit in the crossbar lanes and share
@@ -230,7 +305,7 @@ module slot_loader #(
     always @(posedge clk) begin
         if (check_clear) begin
             walking <= 1'b1;
-            walk_bank <= shadow_bank;
+            walk_bank <= check_bank;
             walk_index <= 3'd1;
         end else if (walking) begin
             walk_index <= walk_index + 3'd1;
@@ -243,19 +318,19 @@ module slot_loader #(
     // leave it in order, one a cycle. At most one slot arrives a cycle, so
     // the queue never holds more than the five taken during a walk. A clear
     // drops what is queued, because its walk overwrites the same bank.
-    localparam integer QUEUE_BITS = 1 + 3 + 8 + 7;
+    localparam integer QUEUE_BITS = 1 + 3 + 5 + 7;
 
     reg [QUEUE_BITS-1:0] queue [0:7];
     reg [2:0]            queue_head;
     reg [2:0]            queue_tail;
     reg [3:0]            queue_count;
 
-    wire [QUEUE_BITS-1:0] taken_select = {shadow_bank, check_cycle, check_lane, check_copy, check_unit};
+    wire [QUEUE_BITS-1:0] taken_select = {check_bank, check_cycle, check_lane, check_copy, check_unit};
     wire                  port_busy = check_clear || walking || queue_count != 4'd0;
     wire                  queue_push = take && port_busy;
     wire                  queue_pop = !check_clear && !walking && queue_count != 4'd0;
     wire [QUEUE_BITS-1:0] select_entry = queue_pop ? queue[queue_head] : taken_select;
-    wire                  select_write = queue_pop || take;
+    wire [4:0]            queue_lane = queue[queue_head][11:7];
 
     always @(posedge clk) begin
         if (queue_push)
@@ -289,6 +364,16 @@ module slot_loader #(
         error_pair = 1'b0;
         check_slot = 1'b0;
         check_clear = 1'b0;
+        check_clear_bank0 = 1'b0;
+        check_clear_bank1 = 1'b0;
+        check_copy_ports = 12'd0;
+        check_bank = 1'b0;
+        check_use_word = 36'd0;
+        check_copy_word = 18'd0;
+        check_written_word = 16'd0;
+        check_use_write = 1'b0;
+        check_candidate = 1'b0;
+        check_write_cycle = 1'b0;
         use_fresh[0] = 18'd0;
         use_fresh[1] = 18'd0;
         written_fresh[0] = {WRITTEN_WORDS{1'b0}};
@@ -310,21 +395,21 @@ module slot_loader #(
     // table writes, registered so that they reach the ports from one place
     wire       select_bank = select_entry[QUEUE_BITS-1];
     wire [2:0] select_cycle = select_entry[QUEUE_BITS-2:QUEUE_BITS-4];
-    wire [7:0] select_lane = select_entry[14:7];
     wire [6:0] select_value = select_entry[6:0];
     wire       select_walk = check_clear || walking;
     wire [2:0] select_walk_index = check_clear ? 3'd0 : walk_index;
-    wire       select_walk_bank = check_clear ? shadow_bank : walk_bank;
+    wire       select_walk_bank = check_clear ? check_bank : walk_bank;
 
     integer p;
     always @(posedge clk) begin
         for (p = 0; p < 108; p = p + 1)
             table_write_enable[p] <= take && p == {25'd0, check_use, check_port_b};
-        table_write_address <= {shadow_bank, check_cycle};
+        table_write_address <= {check_bank, check_cycle};
         table_write_delay <= check_delay;
 
         for (p = 0; p < LANES; p = p + 1)
-            select_write_enable[p] <= select_walk || (select_write && p == {24'd0, select_lane});
+            select_write_enable[p] <= select_walk || (queue_pop && p == {27'd0, queue_lane})
+                                      || (take && !queue_pop && p == {27'd0, check_lane});
         select_write_address <= select_walk ? {select_walk_bank, select_walk_index}
                                             : {select_bank, select_cycle};
         select_write_data <= select_walk ? 8'd0 : {1'b1, select_value};
