@@ -493,6 +493,9 @@ LUT4 plus two per CCU2C) before and after the area work, with 24 lanes.
      - 160
      - 0
 
+The accumulator ring later took each lane to 23 DPR16X4 and about 700 FF
+(208 LUT4 and 68 CCU2C unchanged), as given under Slot state.
+
 The offset of 2 in the byte sums made yosys build them as carry chains.
 Measured the same way, the generator went from 319 to 295 LUT4 equivalents,
 and alone out of context it routes at 184.5 MHz instead of 215.9 MHz, its
@@ -519,7 +522,7 @@ The out-of-context runs are recorded in
      - 4
      - 0
      - 178.1
-   * - ``tap_lane``, now
+   * - ``tap_lane``, before the accumulator ring
      - 600
      - 350
      - 40

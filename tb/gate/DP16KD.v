@@ -96,13 +96,16 @@ module DP16KD #(
     output DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
-    // Equal widths of 9 or 18 on both ports, or 36 with port A writing and
-    // port B reading, and no output registers. These are the only settings
-    // that the Yosys block RAM mapping writes, and the model stops on others.
+    // Equal widths of 1, 2, 4, 9 or 18 on both ports, or 36 with port A
+    // writing and port B reading, and no output registers. These are the only
+    // settings that the Yosys block RAM mapping writes, and the model stops on
+    // others.
     localparam WIDE = DATA_WIDTH_A == 36;
 
     initial
-        if (DATA_WIDTH_A != DATA_WIDTH_B || !(DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || WIDE)
+        if (DATA_WIDTH_A != DATA_WIDTH_B
+            || !(DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4 || DATA_WIDTH_A == 9
+                 || DATA_WIDTH_A == 18 || WIDE)
             || REGMODE_A != "NOREG" || REGMODE_B != "NOREG"
             || (RESETMODE != "SYNC" && RESETMODE != "ASYNC")) begin
             $display("DP16KD: widths %0d and %0d, REGMODE %0s and %0s, RESETMODE %0s are not modelled",
@@ -157,25 +160,40 @@ module DP16KD #(
 
     // Narrow ports
     // For 18 bits ADx[1:0] are the byte enables, for 9 bits ADx[3] picks the
-    // half. The array is written with nonblocking assignments, so a read on
-    // the other port in the same cycle sees the old word. The hardware does
-    // not promise that, and the design never reads a word in its write cycle.
+    // half, and for 1, 2 and 4 bits ADx[3] picks the half and ADx[2:0] the
+    // bits within its eight data bits. The array is written with nonblocking
+    // assignments, so a read on the other port in the same cycle sees the old
+    // word. The hardware does not promise that, and the design never reads a
+    // word in its write cycle.
+    function integer offset(input integer width, input [13:0] address);
+        offset = 9 * address[3] + (address[2:0] & ~(width - 1));
+    endfunction
+
     function [17:0] lanes(input integer width, input [13:0] address);
         if (width == 18)
             lanes = {{9{address[1]}}, {9{address[0]}}};
-        else
+        else if (width == 9)
             lanes = address[3] ? {9'h1ff, 9'h000} : {9'h000, 9'h1ff};
+        else
+            lanes = ((18'd1 << width) - 18'd1) << offset(width, address);
     endfunction
 
-    function [17:0] placed(input integer width, input [17:0] data);
-        placed = width == 18 ? data : {2{data[8:0]}};
+    function [17:0] placed(input integer width, input [13:0] address, input [17:0] data);
+        if (width == 18)
+            placed = data;
+        else if (width == 9)
+            placed = {2{data[8:0]}};
+        else
+            placed = (data & ((18'd1 << width) - 18'd1)) << offset(width, address);
     endfunction
 
     function [17:0] seen(input integer width, input [13:0] address, input [17:0] stored);
         if (width == 18)
             seen = stored;
-        else
+        else if (width == 9)
             seen = {9'd0, address[3] ? stored[17:9] : stored[8:0]};
+        else
+            seen = (stored >> offset(width, address)) & ((18'd1 << width) - 18'd1);
     endfunction
 
     function [17:0] after_write(input [8*15-1:0] mode, input [17:0] previous, input [17:0] written,
@@ -199,8 +217,8 @@ module DP16KD #(
             wire [17:0] stored_b = memory[address_b[13:4]];
             wire [17:0] mask_a = lanes(DATA_WIDTH_A, address_a);
             wire [17:0] mask_b = lanes(DATA_WIDTH_B, address_b);
-            wire [17:0] merged_a = (stored_a & ~mask_a) | (placed(DATA_WIDTH_A, data_a) & mask_a);
-            wire [17:0] merged_b = (stored_b & ~mask_b) | (placed(DATA_WIDTH_B, data_b) & mask_b);
+            wire [17:0] merged_a = (stored_a & ~mask_a) | (placed(DATA_WIDTH_A, address_a, data_a) & mask_a);
+            wire [17:0] merged_b = (stored_b & ~mask_b) | (placed(DATA_WIDTH_B, address_b, data_b) & mask_b);
             wire [17:0] next_a = write_a ? after_write(WRITEMODE_A, seen(DATA_WIDTH_A, address_a, stored_a),
                                                        seen(DATA_WIDTH_A, address_a, merged_a), out_a)
                                          : seen(DATA_WIDTH_A, address_a, stored_a);

@@ -86,7 +86,7 @@ multiplier: $(MULTIPLIER_SOURCES) $(ROOT)/tb/gate/MULT18X18D.v
 	@echo "MULT18X18D model: 20000 cycles equal to the behavioural branch, flipped gain bit seen"
 
 # The DP16KD model: memory_trial as RTL against its own netlist. The netlist
-# must hold the three block RAM settings of the emulator (9, 18 and 36 bits).
+# must hold the block RAM settings of the emulator (2, 4, 9, 18 and 36 bits).
 MEMORY := $(BUILD)/memory
 MEMORY_SOURCES := $(ROOT)/tb/gate/memory_tb.v $(ROOT)/tb/gate/memory_trial.v
 
@@ -98,7 +98,7 @@ memory: $(MEMORY_SOURCES) $(ROOT)/tb/gate/DP16KD.v $(CELLS)
 		delete t:\$$scopeinfo; \
 		rename -hide; \
 		write_verilog -noattr $(MEMORY)/memory_trial.v"
-	for width in 9 18 36; do \
+	for width in 2 4 9 18 36; do \
 		grep -q "DATA_WIDTH_A(32'd$$width)" $(MEMORY)/memory_trial.v || { echo "no $$width-bit DP16KD"; exit 1; }; \
 	done
 	iverilog -g2012 -o $(MEMORY)/behavioural.vvp -s memory_tb $(MEMORY_SOURCES)

@@ -22,6 +22,11 @@ module memory_tb;
     reg        target_read = 1'b0;
     reg [7:0]  target_read_address = 8'd0;
     reg [21:0] gain_data = 22'd0;
+    reg        capture_write = 1'b0;
+    reg [12:0] capture_write_address = 13'd0;
+    reg [12:0] capture_read_address = 13'd0;
+    wire [23:0] capture_low_out;
+    wire [23:0] capture_high_out;
     wire [23:0] line_a;
     wire [23:0] line_b;
     wire [21:0] ring_real_out;
@@ -49,7 +54,12 @@ module memory_tb;
         .ring_real_out       (ring_real_out),
         .ring_imag_out       (ring_imag_out),
         .target_real_out     (target_real_out),
-        .target_imag_out     (target_imag_out)
+        .target_imag_out     (target_imag_out),
+        .capture_write       (capture_write),
+        .capture_write_address(capture_write_address),
+        .capture_read_address(capture_read_address),
+        .capture_low_out     (capture_low_out),
+        .capture_high_out    (capture_high_out)
     );
 
     // A word is never read on one port in the cycle the other port writes
@@ -79,6 +89,9 @@ module memory_tb;
             target_read = 1'b1;
             target_read_address = cycle - 1;
             gain_data = $random(seed);
+            capture_write = 1'b1;
+            capture_write_address = cycle;
+            capture_read_address = cycle - 1;
         end
 
         // random traffic
@@ -103,8 +116,13 @@ module memory_tb;
             if (target_write && target_read_address == target_write_address)
                 target_read_address = target_write_address + 8'd1;
             gain_data = $random(seed);
-            $fdisplay(output_file, "%h %h %h %h %h %h", line_a, line_b, ring_real_out, ring_imag_out,
-                      target_real_out, target_imag_out);
+            capture_write = $random(seed) % 2 == 0;
+            capture_write_address = $random(seed);
+            capture_read_address = $random(seed);
+            if (capture_write && capture_read_address[11:0] == capture_write_address[11:0])
+                capture_read_address = capture_write_address + 13'd1;
+            $fdisplay(output_file, "%h %h %h %h %h %h %h %h", line_a, line_b, ring_real_out, ring_imag_out,
+                      target_real_out, target_imag_out, capture_low_out, capture_high_out);
         end
 
         // With +corrupt one written bit flips, to show that the comparison
@@ -120,6 +138,7 @@ module memory_tb;
         target_write_address = 8'd5;
         target_read = 1'b0;
         gain_data = 22'h2a5a5a ^ (corrupt ? 22'h000001 : 22'h0);
+        capture_write = 1'b0;
 
         // read every word back
         for (cycle = 0; cycle < 2048 + 2; cycle = cycle + 1) begin
@@ -133,8 +152,9 @@ module memory_tb;
             target_write = 1'b0;
             target_read = 1'b1;
             target_read_address = cycle;
-            $fdisplay(output_file, "%h %h %h %h %h %h", line_a, line_b, ring_real_out, ring_imag_out,
-                      target_real_out, target_imag_out);
+            capture_read_address = cycle;
+            $fdisplay(output_file, "%h %h %h %h %h %h %h %h", line_a, line_b, ring_real_out, ring_imag_out,
+                      target_real_out, target_imag_out, capture_low_out, capture_high_out);
         end
 
         $fclose(output_file);

@@ -23,7 +23,14 @@ module memory_trial (
     output reg [21:0] ring_real_out,
     output reg [17:0] ring_imag_out,
     output reg [21:0] target_real_out,
-    output reg [17:0] target_imag_out
+    output reg [17:0] target_imag_out,
+
+    // capture buffer: 8192 and 4096 words, one write port, one read port
+    input             capture_write,
+    input      [12:0] capture_write_address,
+    input      [12:0] capture_read_address,
+    output reg [23:0] capture_low_out,
+    output reg [23:0] capture_high_out
 );
 
     (* no_rw_check *)
@@ -63,6 +70,29 @@ module memory_trial (
             target_real_out <= target_real[target_read_address];
             target_imag_out <= target_imag[target_read_address];
         end
+    end
+
+    (* no_rw_check *)
+    reg [23:0] capture_low [0:8191];
+    (* no_rw_check *)
+    reg [23:0] capture_high [0:4095];
+
+    integer word;
+
+    initial begin
+        for (word = 0; word < 8192; word = word + 1)
+            capture_low[word] = 24'd0;
+        for (word = 0; word < 4096; word = word + 1)
+            capture_high[word] = 24'd0;
+    end
+
+    always @(posedge clk) begin
+        if (capture_write)
+            capture_low[capture_write_address] <= line_data;
+        if (capture_write && !capture_write_address[12])
+            capture_high[capture_write_address[11:0]] <= ~line_data;
+        capture_low_out <= capture_low[capture_read_address];
+        capture_high_out <= capture_high[capture_read_address[11:0]];
     end
 
 endmodule
