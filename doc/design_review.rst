@@ -742,8 +742,9 @@ held.
        figure and says that the 26-lane build has not been synthesized as a
        whole, while the README lists a 26-lane synthesis.
      - low
-     - Open. The resources section should give the 26-lane read path, and the
-       specification and README should agree on the 26-lane synthesis.
+     - Fixed. The resources section gives the 26-lane read path and the
+       whole-design synthesis at 24 and 26 lanes of commit 657b492, and the
+       README quotes the same figures.
      - ``make -C tb/read synth`` at 24 and 26 lanes
    * - C40
      - The specification places lane ``l`` in DSP row ``3 l / LANES``, 8, 8 and
@@ -765,3 +766,56 @@ held.
        with the floorplan. Running back on the lower row keeps lanes 8 to 11
        and 12 to 15 in the same columns, 24 tile rows apart.
      - the whole-design runs in ``runs/row_crossbar_pnr``
+   * - C41
+     - The tap notes' resources section gives a lane 23 DPR16X4 and about 700
+       flip-flops with the accumulator ring, but two tables in the same
+       section still show the LUT RAM lane. The yosys table gives
+       ``tap_lane`` 40 DPR16X4 after the area work, and the out-of-context
+       table gives ``tap_lane, now`` 350 TRELLIS_FF and 40 RAMW. The 17
+       DPR16X4 of the old accumulator (1,015 less 607 over 24 lanes) are
+       still counted there. The equivalence argument itself holds. The
+       sample timer sets its phase only at the first reference pulse after
+       a core reset, ``lane_cycle`` is ``phase`` delayed by six cycles
+       without a reset, the same reset clears ``window_live`` and puts the
+       keyframe engine back to IDLE, and the first boundary window (sample
+       2,000 after the lock) loads every slot from the staged start.
+     - low
+     - Fixed. The two tables now name their ``tap_lane`` rows as the
+       figures before the ring, and a note below the yosys table gives the
+       lane with the ring (23 DPR16X4, about 700 FF).
+     - ``make -C tb/tap synth`` (figures of the ring in the slot-state
+       section)
+   * - C42
+     - The limit on the wait before a host reset fires one cycle later than
+       the interface states. A DOMAIN_RESET write in cycle ``W`` leaves
+       ``board_control`` in IDLE in cycle ``W + 1``, where ``count`` is
+       loaded with 1 again, so ``count`` is ``k - 1`` in cycle ``W + k`` and
+       reaches 8,191 in cycle ``W + 8,192``. With the response FIFO never
+       empty, ``board_control`` alone raises ``eth_tx_reset_request`` in
+       cycle ``W + 8,193``, against "8,192 cycles after the write" in the
+       interface and the comment that the write's own cycle counts. The
+       quiet rule is met exactly (request in ``W + 1,026`` with the host
+       port idle from ``W + 1`` on).
+     - low
+     - Fixed. IDLE loads 2 in the cycle that leaves for QUIET, so the
+       limit counts the write's own cycle as the interface states.
+     - ``host_port_tb`` case ``stopped_transmitter`` (exact 8,192 cycles;
+       fails on the earlier RTL with 8,193)
+   * - C43
+     - No testbench reaches the 8,192-cycle limit. ``host_port_tb`` never
+       stops ``clk_eth_tx`` and every wait in it ends by the quiet rule.
+       With the limit taken out of the start condition of ``board_control``
+       (``count == LIMIT_LAST`` dropped), ``host_port_tb`` still passes
+       1,216 of 1,216 checks, the same as on the RTL. A stopped transmitter
+       would then hold the host port paused for good, the case that the
+       limit exists for. The derivation of the limit in the control notes
+       holds (a full FIFO of seven-word answers drains in 3,024 cycles, the
+       resets start by cycle 4,249 while the transmitter runs).
+     - medium
+     - Fixed. ``host_port_tb`` stops ``clk_eth_tx`` with answers queued,
+       checks that the transmit reset request rises exactly 8,192 cycles
+       after the write, that nothing reaches the line meanwhile and that a
+       retry is answered from the cache once the clock returns. The
+       interface now says that the answers are lost in that case.
+     - ``host_port_tb`` case ``stopped_transmitter`` (also in a run of its
+       own at a fixed 60 MHz), planted fault ``limit``

@@ -597,7 +597,11 @@ this order:
    after the write, they start then, or when a running management frame
    ends if that is later. A running transmitter drains even a full FIFO
    well within this limit, so only a stopped transmitter, or a request
-   held up that long on the register bus, meets it.
+   held up that long on the register bus, meets it. When a stopped
+   transmitter meets it, the transmit reset flushes the response FIFO, so
+   the answer to the write and every queued answer are lost. The host
+   retries as for any missing answer, and the retry is answered from the
+   response cache without running the write again.
 #. The core and Ethernet transmit requests that were asked for rise
    together and stay high for 64 ``clk_ctrl`` cycles (1.07 us). Each domain
    is in reset from the rising edge of its request until its synchronizer
@@ -643,8 +647,9 @@ plan. The host sees this:
        zero, the receive counters restart, and the PHY stays out of reset,
        so the link stays up
    * - [2] Ethernet transmit
-     - The answer arrives and no frame is cut. Requests that arrive
-       meanwhile run after the reset. HOST_TX_FRAMES restarts at zero
+     - The answer arrives and no frame is cut, unless the transmitter
+       has stopped (step 1). Requests that arrive meanwhile run after the
+       reset. HOST_TX_FRAMES restarts at zero
    * - several
      - As each alone, in the order of the steps above
 

@@ -1883,16 +1883,24 @@ LUT RAM (a DPR16X4 takes about four of them).
      - ``runs/control_ooc``
    * - Whole design, 24 lanes
      - sum of the blocks
-     - 54,040 and 1,469 DPR16X4, without the host port
-     - 60,266 LUT sites (72.1%), 39,921 FF, 120 DP16KD, 106 MULT18X18D
-     - ``make synth``, ``build/first_pnr/synth/utilization_summary.txt``
+     - 43,874 and 1,061 DPR16X4, without the host port
+     - 51,692 LUT sites (61.8%), 48,366 FF, 138 DP16KD, 106 MULT18X18D
+     - ``make synth`` at commit 657b492
+   * - Whole design, 26 lanes
+     -
+     -
+     - 55,056 LUT sites (65.8%), 50,941 FF, 138 DP16KD, 114 MULT18X18D
+     - ``make synth26`` at commit 657b492
 
 The whole-design figure counts LUT4, two sites per CCU2C and two per
 DPR16X4 after synthesis, so it is lower than the sum of the packed
-out-of-context figures. The 120 DP16KD are the 108 of the delay lines, 7
-of the tap path and 5 of the host port, and the 106 MULT18X18D are
-the 96 tap multipliers and the 10 noise multipliers. The requirements'
-table gives 49,600 LUT (59%). Our design is larger, mainly because the read
-crossbar is about 15,000 LUT even with its channels shared by lane pairs
+out-of-context figures. The 138 DP16KD are the 108 of the delay lines, 7
+of the tap path, 5 of the host port and 18 of the capture buffer, and the
+106 MULT18X18D are the 96 tap multipliers and the 10 noise multipliers.
+The read path takes 20,847 LUT4, 888 CCU2C, 435 DPR16X4 and 11,204 FF at
+26 lanes (``make -C tb/read synth LANES=26``), of which the crossbar's 14
+pairs (two with one lane) are about 16,500 LUT4. The requirements' table
+gives 49,600 LUT (59%). Our design is larger, mainly because the read
+crossbar is about 14,300 LUT4 even with its stages shared by lane pairs
 (it was about 23,000 with a channel per lane), and the table is not padded
-or cut to meet it. The 26-lane build has not been synthesized as a whole.
+or cut to meet it.

@@ -126,19 +126,22 @@ for name, region in list(wanted.items()):
     cell = cells[name]
     if cell.type != "TRELLIS_FF":
         continue
-    try:
-        net = cell.ports["DI"].net
-    except KeyError:
-        continue
-    if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
-        continue
-    # A register behind LUT RAM or a carry chain is left free, because the
-    # RAM's write port and the rest of the chain must follow its slice.
-    driver_params = net.driver.cell.params
-    if "MODE" in driver_params and "LOGIC" not in str(driver_params["MODE"]):
+    # A register behind LUT RAM or a carry chain, through DI or M, is left
+    # free, because the RAM's write port and the rest of the chain must
+    # follow its slice.
+    drivers = {}
+    for port in ("DI", "M"):
+        try:
+            net = cell.ports[port].net
+        except KeyError:
+            continue
+        if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_COMB":
+            drivers[port] = net.driver.cell
+    if any("MODE" in driver.params and "LOGIC" not in str(driver.params["MODE"]) for driver in drivers.values()):
         wanted.pop(name)
         continue
-    front.setdefault(net.driver.cell.name, set()).add(name)
+    if "DI" in drivers:
+        front.setdefault(drivers["DI"].name, set()).add(name)
 
 for lut, registers in front.items():
     regions = set(wanted[r] for r in registers)

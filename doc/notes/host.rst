@@ -142,7 +142,12 @@ read must return the count from before the reset or one reachable after
 it. In the second a host that does not wait for answers queues four
 answers to a READ of 256 words and a number of short ones before it
 writes DOMAIN_RESET, and every answer, the one to the reset write
-included, must leave the line whole before the reset.
+included, must leave the line whole before the reset. A third sequence
+stops ``clk_eth_tx`` with answers queued and writes DOMAIN_RESET for the
+transmit domain: the request must rise exactly 8,192 ``clk_ctrl`` cycles
+after the write, nothing may reach the line, and once the clock runs again
+a retry of the write is answered from the cache and a later READ is
+answered right.
 
 .. list-table:: Results
    :header-rows: 1
@@ -150,7 +155,10 @@ included, must leave the line whole before the reset.
    * - Run
      - Result
    * - ``host_port_tb``, three receive clock periods
-     - 1,216 checks each, 0 failed, no torn counter read
+     - 1,262 checks each, 0 failed, no torn counter read
+   * - The stopped transmitter alone, ``clk_ctrl`` held at 60 MHz
+     - 62 checks, 0 failed, request 8,192 cycles after the write (8,193
+       and one failure on the RTL before the limit was made exact)
    * - The queued answers alone, ``clk_ctrl`` held at 60 MHz
      - 52 checks, 0 failed, every reset answer ended 16.4 to 17.1 us
        before its reset
@@ -173,7 +181,9 @@ included, must leave the line whole before the reset.
        broken, pause ignored, quiet time of 4 cycles, control reset
        skipped, DOMAIN_RESET key ignored, MDIO bits shifted, MDC high after
        3 cycles, cache cleared by a transmit or core reset, cache kept by a
-       control reset, request FIFO flushed by a transmit reset)
+       control reset, request FIFO flushed by a transmit reset, counter
+       copy without two agreeing samples, quiet time counted with answers
+       queued, limit on the reset wait removed)
      - each caught
 
 Resources

@@ -151,7 +151,7 @@ module board_control #(
             case (state)
                 // The write's own cycle counts towards the limit.
                 IDLE: begin
-                    count <= 13'd1;
+                    count <= waiting != 3'd0 ? 13'd2 : 13'd1;
                     quiet <= 11'd0;
                     if (waiting != 3'd0)
                         state <= QUIET;

@@ -63,6 +63,7 @@ host: $(BUILD)/host_port_tb
 	$(VVP) $(BUILD)/host_port_tb +seed=2 +rx_period=7.96
 	$(VVP) $(BUILD)/host_port_tb +seed=3 +rx_period=8.04
 	$(VVP) $(BUILD)/host_port_tb +seed=4 +ctrl_drift=0 +queued_only
+	$(VVP) $(BUILD)/host_port_tb +seed=5 +ctrl_drift=0 +limit_only
 
 loader: $(BUILD)/slot_loader_tb $(BUILD)/slot_loader_tb_26
 	$(VVP) $(BUILD)/slot_loader_tb +seed=1

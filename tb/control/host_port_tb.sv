@@ -183,9 +183,10 @@ module host_port_tb;
     end
     always #(4.1667) clk_core = ~clk_core;
     always #(eth_rx_period / 2.0) clk_eth_rx = ~clk_eth_rx;
+    reg tx_clock_running = 1;
     always begin
         #2.0 clk_eth_tx90 = clk_eth_tx;
-        #2.0 clk_eth_tx = ~clk_eth_tx;
+        #2.0 clk_eth_tx = tx_clock_running ? ~clk_eth_tx : 1'b0;
     end
 
     // core blocks: registered read data behind a registered OR
@@ -1241,6 +1242,123 @@ module host_port_tb;
         end
     endtask
 
+    // clk_ctrl cycles of the last DOMAIN_RESET write and of the last rise and
+    // fall of the transmit request, each counted in the cycle that has it
+    integer ctrl_cycle = 0;
+    integer reset_write_cycle = -1;
+    integer tx_request_rise = -1;
+    integer tx_request_fall = -1;
+    reg     tx_request_before = 0;
+
+    always @(posedge clk_ctrl) begin
+        if (reg_valid && reg_ready && reg_write && reg_address == DOMAIN_RESET)
+            reset_write_cycle = ctrl_cycle;
+        if (eth_tx_reset_request === 1'b1 && !tx_request_before)
+            tx_request_rise = ctrl_cycle;
+        if (eth_tx_reset_request !== 1'b1 && tx_request_before)
+            tx_request_fall = ctrl_cycle;
+        tx_request_before = eth_tx_reset_request === 1'b1;
+        ctrl_cycle = ctrl_cycle + 1;
+    end
+
+    // The transmit clock stops with answers queued, so the response FIFO
+    // never drains and only the 8,192-cycle limit can start the reset. The
+    // flush at the reset drops every queued answer, the one to the reset
+    // write included, and a retry of that write is answered from the cache.
+    localparam LIMIT_CYCLES = 8192;
+
+    task automatic stopped_transmitter(input [8*40-1:0] what);
+        reg [15:0]  reset_sequence;
+        reg [15:0]  repeats_before;
+        integer     first_answer;
+        integer     writes_before;
+        integer     rise_before;
+        integer     write_cycle;
+        integer     copy;
+        integer     waited;
+        begin
+            read_one(HOST_REPEATS, {what, ": HOST_REPEATS before"});
+            repeats_before = read_value[15:0];
+            core_before = core_resets;
+            ctrl_before = ctrl_resets;
+            tx_before = tx_resets;
+            writes_before = reset_writes;
+            rise_before = tx_request_rise;
+            first_answer = responses_seen;
+            tx_clock_running = 0;
+
+            // three READs of 16 words and the reset write, back to back
+            for (copy = 0; copy < 3; copy = copy + 1) begin
+                sequence_number = sequence_number + 1;
+                start_request(DUT_MAC, ETHER_TYPE, 1, READ, sequence_number, 16, 16'h1000 + 16 * copy);
+                finish_frame(0, 1);
+                send_frame;
+            end
+            sequence_number = sequence_number + 1;
+            reset_sequence = sequence_number;
+            start_request(DUT_MAC, ETHER_TYPE, 1, WRITE, reset_sequence, 1, DOMAIN_RESET);
+            put_word(RESET_KEY | 32'd4);
+            finish_frame(0, 1);
+            send_frame;
+
+            waited = 0;
+            while (reset_writes == writes_before && waited < 20000) begin
+                #100;
+                waited = waited + 100;
+            end
+            check(reset_writes == writes_before + 1, {what, ": reset write taken"});
+            write_cycle = reset_write_cycle;
+
+            // reset at the limit
+            while (tx_request_rise == rise_before && ctrl_cycle < write_cycle + LIMIT_CYCLES + 2000)
+                @(posedge clk_ctrl);
+            check(tx_request_rise != rise_before && tx_request_rise - write_cycle == LIMIT_CYCLES,
+                  {what, ": transmit reset 8192 cycles after the write"});
+            if (tx_request_rise != rise_before)
+                $display("%0s: transmit request %0d clk_ctrl cycles after the write", what,
+                         tx_request_rise - write_cycle);
+            else
+                $display("%0s: no transmit request %0d clk_ctrl cycles after the write", what,
+                         ctrl_cycle - write_cycle);
+            check(responses_seen == first_answer, {what, ": nothing sent while the clock is stopped"});
+
+            // pulse, and the domain held in reset without its clock
+            while (tx_request_fall < tx_request_rise && ctrl_cycle < tx_request_rise + 200)
+                @(posedge clk_ctrl);
+            check(tx_request_rise != rise_before && tx_request_fall - tx_request_rise == 64,
+                  {what, ": transmit request high for 64 cycles"});
+            check(tx_resets == tx_before + 1 && eth_tx_domain_reset === 1'b1,
+                  {what, ": transmit domain in reset until its clock runs"});
+            check(core_resets == core_before && ctrl_resets == ctrl_before, {what, ": only the transmit domain reset"});
+            waited = 0;
+            while (host_pause && waited < 20000) begin
+                #100;
+                waited = waited + 100;
+            end
+
+            // clock back
+            tx_clock_running = 1;
+            #20000;
+            check(responses_seen == first_answer && eth_tx_domain_reset === 1'b0 && tx_resets == tx_before + 1,
+                  {what, ": queued answers dropped by the reset"});
+
+            // retry of the lost answer, then a new request
+            start_request(DUT_MAC, ETHER_TYPE, 1, WRITE, reset_sequence, 1, DOMAIN_RESET);
+            put_word(RESET_KEY | 32'd4);
+            finish_frame(0, 1);
+            exchange(80000);
+            check_header(WRITE, reset_sequence, OK, 0, DOMAIN_RESET, {what, ": retry of the reset write"});
+            #25000;
+            check(reset_writes == writes_before + 1 && tx_resets == tx_before + 1,
+                  {what, ": retry answered from the cache"});
+            read_one(HOST_REPEATS, {what, ": HOST_REPEATS after"});
+            check(read_value[15:0] == repeats_before + 16'd1, {what, ": HOST_REPEATS counts the retry"});
+            read_one(16'h0017, {what, ": frames sent after the reset"});
+            check(read_value[15:0] == 16'd2, {what, ": HOST_TX_FRAMES restarted by the reset"});
+            read_request(16'h1000, 16, {what, ": read after the clock returned"});
+        end
+    endtask
+
     // planted faults
     initial begin
         #1;
@@ -1302,6 +1420,15 @@ module host_port_tb;
         // queued answers alone, for the run at a fixed clk_ctrl
         if ($test$plusargs("queued_only")) begin
             queued_answers;
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0)
+                $fatal(1);
+            $finish;
+        end
+
+        // the reset limit alone, for the run at a fixed clk_ctrl
+        if ($test$plusargs("limit_only")) begin
+            stopped_transmitter("stopped transmit clock");
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0)
                 $fatal(1);
@@ -1663,6 +1790,9 @@ module host_port_tb;
 
         // answers queued by a host that does not wait, then DOMAIN_RESET
         queued_answers;
+
+        // transmit reset started by the limit while clk_eth_tx is stopped
+        stopped_transmitter("stopped transmit clock");
 
         check(min_period >= 400.0, "MDC period");
         check(min_high >= 160.0, "MDC high time");

@@ -161,6 +161,11 @@ host_mutant torn   rtl/control/host_port.v 's/if (counters_sync\[16 \* counter +
 host_mutant drain  rtl/control/host_port.v 's/assign idle = engine_idle \&\& response_empty;/assign idle = engine_idle;/' \
                    "reset answer whole before the reset"
 
+# No limit on the wait for a quiet host port, so a stopped transmit clock
+# holds the port paused until the clock returns.
+host_mutant limit  rtl/control/board_control.v 's/ || count == LIMIT_LAST)) begin/)) begin/' \
+                   "stopped transmit clock: transmit reset 8192 cycles after the write"
+
 loader_fault queue      "lane select differs from the model"
 loader_fault fresh      "unit maps differ from the model"
 loader_fault pair       "error bits differ from the model"
