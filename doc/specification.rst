@@ -1772,11 +1772,11 @@ Measured placement rate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``python3 -m tools.packer measure --count 10000
---jobs 6`` with the pair rule on copies in the packer (``runs/packer_measure``),
-which placed 120,000 tables in 499 s on six cores of a shared machine. Every
-placed table passed the packer's independent checker, pair rule included.
-The same command with the earlier rule on regions gave the same figure in
-every case.
+--jobs 8`` on commit feb66d3, with the pair rule on copies in the packer
+(``runs/packer_measure``), which placed 120,000 tables in 292 s on eight
+cores of a shared machine. Every placed table passed the packer's
+independent checker, pair rule included. The same command with the earlier
+rule on regions gave the same figure in every case.
 
 .. list-table:: Placed tables out of 10,000 in each case
    :header-rows: 1

@@ -69,42 +69,40 @@ Full-size runs stay outside CI:
 ## Status
 
 Figures come from the runs named with them. The test figures are from the
-CI run (`.ci/run` on a clean clone with an empty HOME) of commit 7ed6d12,
-which passed in 22 minutes: `checks: 16 passed, 0 failed`. Later commits
-add the host-port bench's retry cases (`unit-control` and `lint` run again
-on a clean clone of 2f527f4: `checks: 2 passed, 0 failed`) and change
-documents and run records.
+CI run (`.ci/run` on a clean clone with an empty HOME) of commit feb66d3,
+which passed in 20 minutes: `checks: 16 passed, 0 failed`. Later commits
+change only documents and run records.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| Top-level testbench against the bit-exact model, through the RGMII host port | 11 CI cases pass (bring-up, delays on one CLKDIVF edge, core, control, Ethernet receive and transmit resets in mid-traffic with an access right after each, DOMAIN_RESET, host frames with a drifting receive clock, overflow, the Murphi BUSY counterexample, MDIO), 3 listed known misses; the ten long cases (both bring-up orders, random tables with a second commit and a drifting clock, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays on the second CLKDIVF edge, register reads, counters) 10 of 10 at commit 20d4b38; a corrupted model input is caught | CI `top-test`, `make -C tb/top extended` |
-| Zero-delay tap, pin to pin | 388.0 ns local and one hop, 392.2 ns with the CLKDIVF on the other edge (limit 400 ns); 26 lanes take the same cycles (tap path simulation), not measured at the top level | `delays_edge_0` (CI), `delays_edge_1` (extended) |
-| Line coverage of `rtl/` by the top-level testbench | 96.6% (2,205 of 2,282 lines) at commit 20d4b38, per file in `doc/notes/top_tb.rst` | `make coverage` |
+| Top-level testbench against the bit-exact model, through the RGMII host port | 13 CI cases pass and none is a known miss (bring-up, delays on one CLKDIVF edge, core, control, Ethernet receive and transmit resets in mid-traffic with an access right after each, DOMAIN_RESET, host frames with a drifting receive clock, a bad preamble, overflow, the Murphi BUSY counterexample, MDIO, a lost lane), and a corrupted model input is caught; the ten long cases (both bring-up orders, random tables with a second commit and a drifting clock, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays on the second CLKDIVF edge, register reads, counters) 10 of 10 at commit 657b492 | CI `top-test`, `make -C tb/top extended` |
+| Zero-delay tap, pin to pin | 388.0 ns local and one hop on the three-stage crossbar (limit 400 ns); 392.2 ns with the CLKDIVF on the other edge; 26 lanes take the same cycles (tap path simulation), not measured at the top level | `delays_edge_0` (CI) and `delays_edge_1` (extended), both at 657b492 |
+| Line coverage of `rtl/` by the top-level testbench | 96.3% (2,262 of 2,350 lines) at commit 657b492; per file at 20d4b38 (96.6%) in `doc/notes/top_tb.rst` | `make coverage` |
 | Loss of a random-toggling line | mean 82 words (4.1 us), not muted within 50 us with probability 4.8 x 10^-6 | `tb/lane/loss_chain.py` |
 | Gain steps and range | 0.1 dB or finer from +6 dB to -147.8 dB in the gain, -63.5 dB for one full-scale tap at the output (at least 57 dB required) | derivation in `doc/specification.rst` |
 | Noise statistics | 20 components within 0.01 dB of their power target, mean at most 0.002 standard deviations, chi-square p at least 0.115 | `make -C model statistics` |
-| Packer, full measurement (10,000 a case), with the read-crossbar pair rule | 98.73% to 100% placed over 120,000 tables, the same tables as without the rule; 232 rejected for reading one stream more than 33 times, 7 for the search budget, 1 for the bus rule | `runs/packer_measure` |
+| Packer, full measurement (10,000 a case), with the pair rule on copies | 98.73% to 100% placed over 120,000 tables at commit feb66d3, the same tables as with the earlier rule on regions and as with no pair rule; 232 rejected for reading one stream more than 33 times, 7 for the search budget, 1 for the bus rule | `runs/packer_measure` |
 | Packer in CI (2,000 a case) | 98.8% to 100% placed in every case, every placement legal | CI `packer-test` |
-| Incremental loads that the pair rule would block | placed by moving a kept tap to another copy of its unit (32 of 32 such loads in the side measurement) | `runs/packer_measure` |
-| Block testbenches | read path 237 checks at 24 and 26 lanes, tap path 24,139 at 24 and 26 lanes, lanes 51 cases, control up to 34,979 checks a run, capture 98 (smoke) and 87,536 (acceptance, from the interface), lane-cell loopback 3 | CI `unit-*` |
-| Model, packer and checker tests | model 70, packer and independent packer tests 271, hold and crossing checker 56 | CI |
+| Incremental loads that the pair rule would block | placed by moving kept taps to other copies of their units, with an exhaustive search per port group: 107 of 107 and 81 of 81 loads that need a move at 24 and 26 lanes, up to five moved taps | `doc/notes/packer.rst` |
+| Block testbenches | read path 376 checks at 24 and 26 lanes, tap path 24,139 at 24 and 26 lanes, lanes 51 cases, control up to 34,973 checks a run and 1,262 in each host-port run (with the stopped-transmitter case), capture 98 (smoke) and 87,536 (acceptance, from the interface), lane-cell loopback 3 | CI `unit-*` |
+| Model, packer and checker tests | model 73, packer and independent packer tests 296, hold and crossing checker 56 | CI |
 | Planted faults | 4 of 4 caught (two in the control RTL, one in the clock constraints, one in the packer), plus each block's own planted faults | CI `mutants`, `unit-*` |
 | Four-state run after reset | 20 checks, no unknown control output; a planted unknown is caught | CI `fourstate` |
 | Pins | 57 ports with ball, bank, pair and I/O standard, every clock constrained by name | CI `constraints-check` |
-| Synthesis and packing, 24 lanes | 54,398 LUT sites (65.0%), 40,060 FF, 138 DP16KD, 106 MULT18X18D; packed 62,949 TRELLIS_COMB (75%) for the LFE5U-85F CABGA554 | CI `synth`, `pack` |
-| 26-lane upgrade fits the resources | 57,883 LUT sites (69.2%), 41,886 FF, 138 DP16KD, 114 MULT18X18D | `make synth26` at commit c81ba08 (the RTL of 7ed6d12) |
-| Out of context at 160 MHz | tap path 174.8 and 168.9 MHz (26 lanes 169.1), lanes 177.7, 191.8, 180.4 and 173.2 MHz, capture buffer 172.3 and 172.0 MHz | `runs/tap_ooc` v14, `runs/lane_ooc` run 27, `doc/notes/capture.rst` |
+| Synthesis and packing, 24 lanes | 51,759 LUT sites (61.9%), 48,572 FF, 139 DP16KD (the loader's slot decode table takes one), 106 MULT18X18D; packed 58,590 TRELLIS_COMB (70%) and 1,098 RAMW for the LFE5U-85F CABGA554 | CI `synth`, `pack` |
+| 26-lane upgrade fits the resources | 55,056 LUT sites (65.8%), 50,941 FF, 138 DP16KD, 114 MULT18X18D | `make synth26` at commit 657b492 |
+| Out of context at 160 MHz | tap path 176.8 and 172.4 MHz, lanes 177.7, 191.8, 180.4 and 173.2 MHz, capture buffer 172.3 and 172.0 MHz | `runs/tap_ooc` v15, `runs/lane_ooc` run 27, `doc/notes/capture.rst` |
 | Clock-crossing list | 23 rows; on a routed trial of `emulator_top` with a stub core every one of 218 crossing paths matches a row, and deleting a row fails the check | CI `sta-test` |
-| Netlist smoke test | passes on the synthesized netlist of commit 58cc12f, 388.0 ns, 0 of 4,140 words wrong, 52 minutes | `make netlist-smoke` |
+| Netlist smoke test | passes on the synthesized netlist of commit f6b948c: 388.0 ns pin to pin, 0 of 4,140 receiver words wrong; the DP16KD model (now with the capture buffer's 2 and 4-bit ports) and the MULT18X18D model match their RTL | `make netlist-smoke` |
 | Bridged edge clock | one 240 MHz edge clock on both sides with one CLKDIVF, clk_core 169 to 190 MHz on four seeds in the probe | `runs/r9_edge_bridge` |
-| Host port completion | DOMAIN_RESET and MDIO (clause 22, 2 MHz) registers, capture buffer of 12,288 samples | `domain_reset`, `mdio` (CI), `unit-capture` |
+| Host port | DOMAIN_RESET with the answer drained before the reset (review C30), MAC counters that never show a torn value across a domain reset, bad-preamble frames counted, MDIO (clause 22, 2 MHz), capture buffer of 12,288 samples | `host_port_tb`, `domain_reset`, `host_preamble`, `mdio` (CI), `unit-capture` |
 
 ### Open
 
 Timing is not closed: the whole design places but does not route
-(`runs/pair_crossbar_pnr`), so there is no routed Fmax, hold figure, crossing
+(`runs/row_crossbar_pnr`), so there is no routed Fmax, hold figure, crossing
 bound on routed delays or bitstream of the full design yet. The release
 items that depend on it (four seeds, hold, crossings, strobe margin) are
 open, and so are the items in the list below.
@@ -113,19 +111,21 @@ open, and so are the items in the list below.
 
 | Issue | Reason |
 | --- | --- |
-| The full design does not route. With the paired crossbar and the floorplan, router2 gets down to 17,939 overused wires and then rises again (two seeds); placement estimates clk_core at 51.5 to 54.0 MHz against 120 MHz | the general routing is about 70% used over the whole die; channel nets of the crossbar, the tap lanes and the copies carry most of the overuse. Channels shared by four lanes did no better (trial in `runs/pair_crossbar_pnr`). Next: keep each channel group's lanes together, reduce the tap path and the stream-word fan-out |
-| The loader runs at 101.6 MHz out of context (120 MHz needed), and the paired read path has not been timed out of context | the loader's checks grew with the clear queue and the pair rule; the read path's slice runs predate the pairs |
+| The full design does not route. With the three-stage crossbar and the floorplan, router2 gets down to 17,735 overused wires at best (placement for wire length only) and then rises again; with timing-driven placement it stalls at 20,000 to 27,000 on three seeds, and HeAP and no floorplan do worse. The placement estimates clk_core at 26 to 58 MHz against 120 MHz (`runs/row_crossbar_pnr`) | the general routing is about 61% used over the whole die (H02 two thirds, H06 over half), spread over the tap lanes (17% of the placed wire length), the crossbar's region stage (14%), the lanes block (11%) and the delay-line copies (9%), with no single hot spot. router2 with several floorplans, seeds and wire-length-only placement gets no lower than 17,735 overused wires, and router1 on the wire-length placement was still working through its last 1,700 arcs after 110 minutes. The design needs less wire in general, not a narrower crossbar alone |
+| The slot loader runs at 141.9 and 148.2 MHz out of context on two seeds, above the 120 MHz clock but below the 160 MHz aimed at for margin; its paths from the core bus registers are not timed out of context | the check of a slot entry and the bookkeeping write take six LUT levels after the split over two cycles; two further steps that each save a level are described in `doc/notes/read.rst` and not tried |
 | Hold and clock crossings are not checked on routed delays of the full design, nor the strobe sampler's 2.08 ns margin | no routed full design; the crossing list is checked on a routed trial only |
-| Utilization 65.0% LUT sites (75% TRELLIS_COMB after packing) against the requirements' 59% estimate | the read crossbar (about 15,000 LUT with pairs) and the tap path (26,144 TRELLIS_COMB against 19,200 derived) are over the plan's figures; nothing is padded or cut to meet the estimate |
-| Top-level known misses: `host_preamble`, `lane_loss`, `reset_eth_tx` | `rgmii_rx` does not count a frame with a bad preamble; a lost stream is muted one sample after the word that declared the loss; the `reset_eth_tx` case reads a counter through the port before its retry, which takes the cache (`tests/known_misses.tsv`) |
-| The quiet time before a host-requested reset is sized for the wrong queue, so an answer can be lost when many answers are queued (review C30) | not fixed yet; the fix waits for the response FIFO to drain, with a cap |
-| A reset of the Ethernet receive or transmit domain can show a torn MAC counter value for about two `clk_ctrl` cycles | the counters cross in gray code but are cleared in one step |
+| Utilization 61.9% LUT sites (70% TRELLIS_COMB after packing) and 58.1% FF against the requirements' 59% LUT estimate | the read crossbar (about 14,300 LUT4) and the tap path are over the plan's figures; the accumulator ring traded 408 DPR16X4 for about 8,000 FF; nothing is padded or cut to meet the estimate |
+| A late loss is not written as zero in the delay line | a word arriving in cycle 3 or 4 is latched before its loss is known; only the 64th word of a stuck line can be data, no output reads it because its window is muted, but the capture buffer records it as (-1, -1) without a gap bit |
+| The phase-2 loss path assumes that one stream never raises two losses or restarts within six cycles | argued from `lane_receive`, not simulated; if it happened, the mute would end one sample early |
 | The 26-lane latency is derived from the tap path's cycle count, and the 26-lane design is synthesized but not placed | the top-level testbench runs 24 lanes only |
-| The netlist smoke test has not run on this commit, and the full-length Verilator runs at the stated rates are not done | the smoke build takes about 50 minutes; release items |
-| The fixed multiplier sites in the tap RTL and the kept `register_copy` hierarchy, and the loader's clear queue and the reset sequence, have no independent design review or Murphi model | added late in this step |
+| The full-length Verilator runs at the stated rates are not done | release item |
+| The fixed multiplier sites in the tap RTL, the kept `register_copy` hierarchy and the loader's clear queue have no independent design review, and no late change has a Murphi model | the accumulator ring, the loader's two-cycle split and the wait before a host reset were reviewed (C41 to C43), the ring also in a side-by-side simulation kept outside the project |
+| The tap testbench applies no core reset in mid-run, never reaches a boundary with an empty keyframe queue, and does not check a tag after a forwarded clash | the ring's reset behaviour rests on the top-level `reset_core` case; the decision logic was compared with the old one in a co-simulation kept outside the project |
+| The packer's copy search has a limit of 20,000 states per port group that no real load reaches | the path that rejects a load at the limit is tested only by lowering the limit by hand |
 | Incremental packer loads into a full table are mostly rejected ("no room for receiver N") | untouched links keep their slots, and the freed slots sit on buses other receivers own; `--renew` places 59 or 60 of 60 |
-| The top-level check `top-test` takes about 11 minutes | the RGMII host model runs every load through the port |
+| The top-level check `top-test` takes about 10 minutes and `unit-control` about 14 | the RGMII host model runs every load through the port; the host-port bench's counter and queue cases |
 | If only our direction is down and our data never has I in 0 to 15, the far end loses one sample in 2,048 and mutes our stream for 1,024 samples every 8,192 words | the line has no spare capacity for a request that carries no data change |
 | Lanes block 7,815 TRELLIS_COMB against the requirements' 7,500 estimate | training-run send logic and the early decisions for 160 MHz |
 | The capture depth is not in the CAPABILITY register; host software reads it from CAPTURE_POINTER | CAPABILITY is answered in the control domain |
-| The tap testbench never reaches a boundary with an empty keyframe queue, and does not check a tag after a forwarded clash | found when the tap path was retimed; the new decision logic was compared with the old one in a co-simulation kept outside the project |
+| The host-port bench's check "read right after control reset" sends its frame before the synchronized control reset has ended | it passes, but its timing is marginal; found when the bench was run at a fixed 60 MHz |
+| `tests/model/test_pairs.cpp` keeps its own copy of the loader checks (`PairLoader`) beside `Loader` in `tests/model/reference.h`, and `flow/floorplan.py` and `tb/read/timing/floorplan.py` repeat the rule for the LUT in front of a pinned register | the pair tests were rewritten from the specification with their own reference and an extra count of flags across thirds; the floorplan scripts run in nextpnr each on its own |

@@ -1,5 +1,44 @@
 # Packer measurement: 10,000 random tables a case
 
+## Pair rule on copies
+
+`python3 -m tools.packer measure --count 10000 --jobs 8 --out build/packer/measure`
+on a clean clone of commit feb66d3, where the two lanes of a read-crossbar
+pair must read different copies (EBR rows) in a window cycle and the
+kept-copy search is exhaustive per port group. Every placed table passed
+the independent checker with the copy rule.
+
+```
+command: python3 -m tools.packer measure --count 10000 --jobs 8 --out build/packer/measure
+tables per case: 10000, attempts per table: 1500, jobs: 8, wall time: 292 s
+
+family     lanes   live  tables  placed     rate  worst     ms  rejected by cause, checker failures
+full          24   0-17   10000    9914   99.14%   1452   36.2  reads 83, search 3, 0
+full          24    0-9   10000    9999   99.99%    121   13.9  buses 1, 0
+full          26   0-17   10000    9873   98.73%   1352   45.5  reads 123, search 4, 0
+full          26    0-9   10000   10000  100.00%    622   14.1  none, 0
+uniform       24   0-17   10000    9991   99.91%    153    8.4  reads 9, 0
+uniform       24    0-9   10000   10000  100.00%     11    5.8  none, 0
+uniform       26   0-17   10000    9983   99.83%    240    8.6  reads 17, 0
+uniform       26    0-9   10000   10000  100.00%     10    7.2  none, 0
+per-stream    24   0-17   10000   10000  100.00%    105   38.7  none, 0
+per-stream    24    0-9   10000   10000  100.00%      1    6.5  none, 0
+per-stream    26   0-17   10000   10000  100.00%      8   13.3  none, 0
+per-stream    26    0-9   10000   10000  100.00%      1    6.9  none, 0
+
+PASS
+```
+
+Every case places exactly the same tables as under the rule on regions
+below, and as with no pair rule. A copy rule can never reject a table that
+the per-unit read limit allows (review C38): with three readable copies a
+lane is bound to at most three others (its partner and the lanes reading
+the same unit through the same port), so a choice of copies exists. The
+machine was shared with a place-and-route run, so the time is not
+comparable with the runs below.
+
+## Pair rule on regions
+
 `python3 -m tools.packer measure --count 10000 --jobs 6 --out build/packer_helper/measure`
 on the working tree of commit 58cc12f with the read-crossbar pair rule added
 to `tools/packer`. The families and live sets are those of the earlier run
