@@ -466,7 +466,7 @@ Results
 
 The figures come from runs of this bench against the RTL of commit 20d4b38
 (with ``board_control``, the shared FIFO pointers and the paired read
-crossbar), built in ``build/top_helper/``. The machine was running several
+crossbar), built in its own build folder. The machine was running several
 other builds at the same time, so the times are those of a loaded machine.
 
 .. list-table:: CI cases, commit 20d4b38

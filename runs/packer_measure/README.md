@@ -39,7 +39,7 @@ comparable with the runs below.
 
 ## Pair rule on regions
 
-`python3 -m tools.packer measure --count 10000 --jobs 6 --out build/packer_helper/measure`
+`python3 -m tools.packer measure --count 10000 --jobs 6 --out build/packer/measure`
 on the working tree of commit 58cc12f with the read-crossbar pair rule added
 to `tools/packer`. The families and live sets are those of the earlier run
 on commit 441c498 below. Every placed table passed the independent checker,
@@ -49,7 +49,7 @@ same command writes the rejected tables and their reasons to its `--out`
 folder.
 
 ```
-command: python3 -m tools.packer measure --count 10000 --jobs 6 --out build/packer_helper/measure
+command: python3 -m tools.packer measure --count 10000 --jobs 6 --out build/packer/measure
 tables per case: 10000, attempts per table: 1500, jobs: 6, wall time: 1151 s
 
 family     lanes   live  tables  placed     rate  worst     ms  rejected by cause, checker failures
