@@ -96,24 +96,27 @@ change only documents and run records.
 | Out of context at 160 MHz | tap path 176.8 and 172.4 MHz, lanes 177.7, 191.8, 180.4 and 173.2 MHz, capture buffer 172.3 and 172.0 MHz | `runs/tap_ooc` v15, `runs/lane_ooc` run 27, `doc/notes/capture.rst` |
 | Clock-crossing list | 23 rows; on a routed trial of `emulator_top` with a stub core every one of 218 crossing paths matches a row, and deleting a row fails the check | CI `sta-test` |
 | Netlist smoke test | passes on the synthesized netlist of commit f6b948c: 388.0 ns pin to pin, 0 of 4,140 receiver words wrong; the DP16KD model (now with the capture buffer's 2 and 4-bit ports) and the MULT18X18D model match their RTL | `make netlist-smoke` |
+| Whole design placed and routed, bitstream packed | once, run v7 (router1, 7,077 s), 70% TRELLIS_COMB, 58% FF; timing fails (see Open) | `runs/row_crossbar_pnr` |
 | Bridged edge clock | one 240 MHz edge clock on both sides with one CLKDIVF, clk_core 169 to 190 MHz on four seeds in the probe | `runs/r9_edge_bridge` |
 | Host port | DOMAIN_RESET with the answer drained before the reset (review C30), MAC counters that never show a torn value across a domain reset, bad-preamble frames counted, MDIO (clause 22, 2 MHz), capture buffer of 12,288 samples | `host_port_tb`, `domain_reset`, `host_preamble`, `mdio` (CI), `unit-capture` |
 
 ### Open
 
-Timing is not closed: the whole design places but does not route
-(`runs/row_crossbar_pnr`), so there is no routed Fmax, hold figure, crossing
-bound on routed delays or bitstream of the full design yet. The release
-items that depend on it (four seeds, hold, crossings, strobe margin) are
-open, and so are the items in the list below.
+Timing is not closed. The whole design has been placed and routed once
+(`runs/row_crossbar_pnr`, run v7: router1 on a placement for wire length
+only, commit 657b492), and its bitstream packs, but clk_core reaches 34.96
+MHz against 120 MHz and clk_eth_tx 111.43 MHz against 125 MHz. The
+timing-driven placements do not route. The release items that depend on a
+routed design that meets timing (four seeds, hold, crossings, strobe
+margin) are open, and so are the items in the list below.
 
 ## Known issues
 
 | Issue | Reason |
 | --- | --- |
-| The full design does not route. With the three-stage crossbar and the floorplan, router2 gets down to 17,735 overused wires at best (placement for wire length only) and then rises again; with timing-driven placement it stalls at 20,000 to 27,000 on three seeds, and HeAP and no floorplan do worse. The placement estimates clk_core at 26 to 58 MHz against 120 MHz (`runs/row_crossbar_pnr`) | the general routing is about 61% used over the whole die (H02 two thirds, H06 over half), spread over the tap lanes (17% of the placed wire length), the crossbar's region stage (14%), the lanes block (11%) and the delay-line copies (9%), with no single hot spot. router2 with several floorplans, seeds and wire-length-only placement gets no lower than 17,735 overused wires, and router1 on the wire-length placement was still working through its last 1,700 arcs after 110 minutes. The design needs less wire in general, not a narrower crossbar alone |
+| Timing is not met and timing-driven placements do not route. The one routed run (v7, router1, placement for wire length only) gives clk_core 34.96 MHz (-20.3 ns) and clk_eth_tx 111.43 MHz (-0.97 ns); router2 gets down to 17,735 overused wires at best and then rises again, and with timing-driven placement it stalls at 20,000 to 27,000 on three seeds (`runs/row_crossbar_pnr`) | the general routing is about 61% used over the whole die (H02 two thirds, H06 over half), spread over the tap lanes (17% of the placed wire length), the crossbar's region stage (14%), the lanes block (11%) and the delay-line copies (9%), with no single hot spot. router2 with several floorplans, seeds and wire-length-only placement gets no lower than 17,735 overused wires. Router1 routes the wire-length placement in two hours, but that placement spreads small blocks over the die: the worst clk_core path is the loader of 657b492 with 26.6 ns of routing, and the worst clk_eth_tx path reaches a response-FIFO EBR placed in the middle of the die. The design needs less wire in general, not a narrower crossbar alone |
 | The slot loader runs at 141.9 and 148.2 MHz out of context on two seeds, above the 120 MHz clock but below the 160 MHz aimed at for margin; its paths from the core bus registers are not timed out of context | the check of a slot entry and the bookkeeping write take six LUT levels after the split over two cycles; two further steps that each save a level are described in `doc/notes/read.rst` and not tried |
-| Hold and clock crossings are not checked on routed delays of the full design, nor the strobe sampler's 2.08 ns margin | no routed full design; the crossing list is checked on a routed trial only |
+| On the routed v7, hold is met on every clock (worst slack 0.217 ns on clk_core), but 9 of the 36 paths of crossing row 15 (the gearing reset from clk_ctrl to the IOLOGIC resets of the lanes) take up to 8.838 ns against their 8.333 ns bound; the strobe sampler's 2.08 ns margin is not checked | one `gear_reset` register in `clock_reset` drives all 36 lane cells on both sides of the die; a register copy near each side would shorten it. `make sta` on a design that meets timing is still to come |
 | Utilization 61.9% LUT sites (70% TRELLIS_COMB after packing) and 58.1% FF against the requirements' 59% LUT estimate | the read crossbar (about 14,300 LUT4) and the tap path are over the plan's figures; the accumulator ring traded 408 DPR16X4 for about 8,000 FF; nothing is padded or cut to meet the estimate |
 | A late loss is not written as zero in the delay line | a word arriving in cycle 3 or 4 is latched before its loss is known; only the 64th word of a stuck line can be data, no output reads it because its window is muted, but the capture buffer records it as (-1, -1) without a gap bit |
 | The phase-2 loss path assumes that one stream never raises two losses or restarts within six cycles | argued from `lane_receive`, not simulated; if it happened, the mute would end one sample early |

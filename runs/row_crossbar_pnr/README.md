@@ -71,7 +71,7 @@ tile row 34 and the port B lanes back on tile row 58.
 | v3 | region stage band of 14 rows | 48.36 | 98,401, 62,124, 44,196, 34,331, 29,413 | stopped |
 | v4 | band of 14 rows, `--no-tmdriv` | 26.39 | 94,778, 56,066, 37,866, 27,532, 22,524, 19,940, 18,499, 17,735, 17,819, 18,045, 19,608 | best of all runs, rising from iteration 9, stopped |
 | v5 | none | 58.21 | 98,945, 69,873, 54,779 | behind, stopped |
-| v7 | as v4, router1 | 26.39 | router1 has no iteration count; after 6,654 s it still had 1,672 arcs in its queue, down from 276,477, with 1,000 iterations taking 121 s | still routing when this record was written |
+| v7 | as v4, router1 | 26.39 | router1 counts arcs, not iterations: 276,477 arcs, 1,672 still queued after 6,654 s | routed in 7,077 s, clk_core 34.96 MHz |
 | v8 | as v4, HeAP with `--placer-heap-beta 0.75` | 35.02 | 112,749, 85,114, 77,556 | far behind, stopped |
 
 v8's first attempt found no legal place for a window-base register of a
@@ -108,11 +108,60 @@ cells, after placement of v1's floorplan, `--no-route`, 691,705 in all):
     lane select entries         4.7%
     copy port outputs           4.5%
 
+## Routed: v7
+
+v7 is the first whole-design run that routes. It is the netlist and
+floorplan of commit 657b492, with the region stage in a band of 14 rows,
+placement for wire length only (`--no-tmdriv`) and router1 in place of
+router2, run as `ROUTER=router1 FIRST_STAGE_BAND=14 PNR_OPTIONS="--no-tmdriv"
+flow/pnr.sh`. Router1 took 7,077 s. Timing fails, as the placement
+estimate said it would, and `ecppack` packs the routed design into a
+bitstream (1,667,039 bytes). `routed_v7.png` shows the routed placement,
+coloured as `placement.png`.
+
+    clock                           constraint MHz  achieved MHz  slack ns  verdict
+    clk_core                        120.00          34.96         -20.274   FAIL
+    clk_ctrl                         60.00          87.82          +5.279   PASS
+    clk_eth_tx                      125.00         111.43          -0.974   FAIL
+    eth_rxc                         125.00         153.44          +1.483   PASS
+
+    TRELLIS_COMB  58,539 of 83,640 (70%)   TRELLIS_FF  48,366 (58%)
+    TRELLIS_RAMW   1,099                    DP16KD 138, MULT18X18D 106
+
+The worst clk_core path is the slot loader of that commit (before its
+check was split over two cycles), placed without regard to timing over the
+whole die: from `active_bank` at (68,77) to (13,8), through the loader's
+checks to (70,86), (71,13) and back to its LUT RAM at (64,93), 28.6 ns of
+which 26.6 ns is routing:
+
+```
+Info:   clk-to-q  0.40  0.40 Source system.core.read.active_bank_TRELLIS_FF_Q.Q
+Info:    routing  6.35  6.75 Net system.core.read.active_bank (68,77) -> (13,8)
+Info:    routing  5.93  16.47 Net system.core.read.loader.check_write_cycle_LUT4_A_Z[1] (27,12) -> (70,86)
+Info:    routing  4.34  21.00 Net system.core.read.error_next_LUT4_Z_2_D[0] (70,86) -> (71,13)
+Info:    routing  5.57  26.75 Net system.core.read.error_next_LUT4_Z_2_D_LUT4_D_Z[2] (71,13) -> (66,90)
+Info:      setup  0.00  28.61 Source system.core.read.loader.port_use.0.17$DPRAM_COMB2.WD
+Info: 2.02 ns logic, 26.59 ns routing
+```
+
+The worst clk_eth_tx path runs from the transmit reset through the
+response FIFO's flush logic at the right edge (x 121) to a DP16KD of that
+FIFO that the placer put at (64,22), in the delay lines' EBR row: 3.11 ns
+of its 8.97 ns is that one net. Placing the host port's FIFO memories near
+the RGMII pins would remove it.
+
+So the design can route, but only with a placement that ignores timing,
+which then spreads small blocks such as the loader over the die. The
+timing-driven placements (r1 to r4, v1 to v3) did not route with router2
+and were not tried with router1.
+
 ## What follows
 
-No floorplan, seed, placer or router setting tried here gets the router
-below about 17,700 overused wires, and the overuse is spread over the
-die. The design needs less routing in general. The region stage with its
+With router2 no floorplan, seed or placer setting tried here gets below
+about 17,700 overused wires, and the overuse is spread over the die.
+Router1 routes the wire-length placement, but that placement is far from
+timing. The design needs less routing in general, so that a timing-driven
+placement routes. The region stage with its
 six-way fan-out of every copy port register is the densest part and
 carries a quarter of the overuse, so it comes first: its input fan-out
 must fall, for example by giving each pair only the copies of its own
@@ -120,5 +169,16 @@ port group's half of a third, or by fewer, wider first-stage channels per
 region. The tap lanes (about 600 TRELLIS_COMB each, a third of it LUT RAM)
 and the lanes block come next.
 
-Not checked in these runs: routed timing, hold, clock crossings on routed
-delays, the 26-lane build.
+The hold and crossing check (`tools/sta/check.py` on v7's routed netlist and
+SDF, as `flow/pnr.sh` runs it) finds hold met on every clock, worst slack
+0.217 ns on clk_core, and every crossing row within its bound except row 15:
+
+    15   clk_ctrl>clk_core    static  36     8.838     7.236      8.333     -0.505    system.clocks.gear_reset_TRELLIS_FF_Q to mesh_a_rx[3]$tr_io$IOL
+    sta: FAIL, 9 failures
+
+One `gear_reset` register drives the resets of all 36 lane I/O cells on
+both sides of the die, and 9 of those nets take longer than one core
+cycle. A copy of the register near each side would shorten them.
+
+Not checked in these runs: a second seed of v7, the strobe sampler's
+margin, the 26-lane build.
