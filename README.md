@@ -116,6 +116,7 @@ margin) are open, and so are the items in the list below.
 | --- | --- |
 | Timing is not met and timing-driven placements do not route. The one routed run (v7, router1, placement for wire length only) gives clk_core 34.96 MHz (-20.3 ns) and clk_eth_tx 111.43 MHz (-0.97 ns); router2 gets down to 17,735 overused wires at best and then rises again, and with timing-driven placement it stalls at 20,000 to 27,000 on three seeds (`runs/row_crossbar_pnr`) | the general routing is about 61% used over the whole die (H02 two thirds, H06 over half), spread over the tap lanes (17% of the placed wire length), the crossbar's region stage (14%), the lanes block (11%) and the delay-line copies (9%), with no single hot spot. router2 with several floorplans, seeds and wire-length-only placement gets no lower than 17,735 overused wires. Router1 routes the wire-length placement in two hours, but that placement spreads small blocks over the die: the worst clk_core path is the loader of 657b492 with 26.6 ns of routing, and the worst clk_eth_tx path reaches a response-FIFO EBR placed in the middle of the die. The design needs less wire in general, not a narrower crossbar alone |
 | The slot loader runs at 141.9 and 148.2 MHz out of context on two seeds, above the 120 MHz clock but below the 160 MHz aimed at for margin; its paths from the core bus registers are not timed out of context | the check of a slot entry and the bookkeeping write take six LUT levels after the split over two cycles; two further steps that each save a level are described in `doc/notes/read.rst` and not tried |
+| In the whole design, synthesis turns the slot loader's constant table of lane, window cycle, port group and pair into a DP16KD ROM (the 139th block RAM), with the loader's check registers taken into it, so the loader's check cycle starts from an EBR output of about 4.1 ns; out of context the same table is LUT logic, so the 141.9 and 148.2 MHz do not cover this | Yosys's MEMORY_BMUX2ROM converts the table's multiplexer into a ROM only when the registers behind it can be merged, which happens in the flattened design; found in a reading of the change after the last place and route, and not mended |
 | On the routed v7, hold is met on every clock (worst slack 0.217 ns on clk_core), but 9 of the 36 paths of crossing row 15 (the gearing reset from clk_ctrl to the IOLOGIC resets of the lanes) take up to 8.838 ns against their 8.333 ns bound; the strobe sampler's 2.08 ns margin is not checked | one `gear_reset` register in `clock_reset` drives all 36 lane cells on both sides of the die; a register copy near each side would shorten it. `make sta` on a design that meets timing is still to come |
 | Utilization 61.9% LUT sites (70% TRELLIS_COMB after packing) and 58.1% FF against the requirements' 59% LUT estimate | the read crossbar (about 14,300 LUT4) and the tap path are over the plan's figures; the accumulator ring traded 408 DPR16X4 for about 8,000 FF; nothing is padded or cut to meet the estimate |
 | A late loss is not written as zero in the delay line | a word arriving in cycle 3 or 4 is latched before its loss is known; only the 64th word of a stuck line can be data, no output reads it because its window is muted, but the capture buffer records it as (-1, -1) without a gap bit |
