@@ -36,7 +36,8 @@ Reserved bits read as zero and must be written as zero. An access to an
 unmapped address reads zero and is ignored. A core read that a core reset
 loses completes with data zero, because the bus has no error signal. A
 register write made while SAMPLE_INDEX is ``m`` takes effect for output
-sample ``m + 1`` wherever the sample matters.
+sample ``m + 1`` wherever the sample matters, except CORE_CONTROL [0] (see
+its row).
 
 Control-domain registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,14 +151,18 @@ does. "Kept" means that a core reset leaves the register as it was.
      - RW
      - [0] outputs enabled (until set, every transmitter sends SEARCH or
        READY), [1] automatic latency match. A write that sets [0] while it
-       was clear latches ``H``
+       was clear latches the measured ``H`` if [1] is set and the
+       measurement is valid, and otherwise keeps ``H``. [0] acts at each
+       transmitter's next word, so up to five output samples made with the
+       ``H`` in use before an enable can go out after it
      - 0x2, kept
    * - 0x0101
      - LATENCY_MATCH
      - RW
      - Write [1:0]: loads the measured ``H`` if [1] of CORE_CONTROL is set
        and the measurement is valid, the written value (0 to 3) otherwise.
-       Read [1:0] ``H`` in use, [9:8] measured ``H``, [10] measurement valid
+       Read [1:0] ``H`` in use, [9:8] measured ``H`` (any value while [10]
+       is 0), [10] measurement valid
      - ``H`` = 1, kept
    * - 0x0102
      - SAMPLE_INDEX
@@ -392,8 +397,11 @@ cycle, and with the register response two cycles after the command.
    armed and not running clears done, gap and the count and sets armed. While
    armed or running it is ignored and the capture goes on.
 #. The capture records the samples of its source that are taken after the
-   cycle of the arm write, starting as given under Operation, one word a
-   sample with consecutive sample numbers. Word ``k`` of the capture is
+   cycle of the arm write, one word a sample with consecutive sample
+   numbers. With CAPTURE_SOURCE [8] clear the first such sample starts the
+   capture. With [8] set the first such sample whose number ``n`` has
+   ``(n - CAPTURE_START) mod 2^32 < 2^31`` starts it, so a start that has
+   passed starts at once. Word ``k`` of the capture is
    sample CAPTURE_START + ``k``, with CAPTURE_START read after the start.
 #. Recording ends when the count reaches CAPTURE_LENGTH, or 12,288 if the
    length is 0 or above 12,288. Running then clears and done sets in the
@@ -468,7 +476,9 @@ Keyframe staging
 The staged keyframe behaves like a set of ordinary registers. A push takes a
 copy of every staged gain with the generation, slot count and
 KEYFRAME_BOUNDARY, and the staged values stay as they were, so the host
-writes only the slots that change between keyframes. Gains for slots at or
+writes only the slots that change between keyframes. The copy takes the
+gains staged when the push lands, and a gain written after that goes to the
+next push. Gains for slots at or
 above the slot count of the push are taken as zero, and writes to slot
 numbers at or above ``SLOTS`` are ignored.
 
@@ -782,7 +792,11 @@ count 4, address 0x0102), and the answer starts ``01 81 00 2A 00 00 00 04
 Requests are handled one at a time in arrival order. Each is checked in
 this order: repeated sequence number, version, opcode, length. Accesses
 then run in frame order, so writes reach the core in the order of the
-frame, and a READ sees the writes of every earlier request. The host should
+frame, and a READ sees the writes of every earlier request. Once a frame is
+in, the engine takes five ``clk_ctrl`` cycles a write, so a WRITE of 256
+words is answered about 26 us after its frame ends, and a keyframe of
+2 x ``SLOTS`` gain writes takes about 30 us of the 100 us between
+keyframes. The host should
 have one request outstanding and retry with the same sequence number when
 no answer comes.
 

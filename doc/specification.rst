@@ -143,9 +143,9 @@ the bridge must stay open, because nextpnr cannot route a constant to it.
      - ``clk_eth_tx_90``
 
 A coarse phase step delays an output by one VCO period, and DIV - 1 is the
-unshifted setting in our simulation models. CLKOS3 sits an odd number of
-steps (23) away from CLKOP, so its edges fall between edges of the edge
-clock. The Ethernet PLL has a 5 MHz phase detector and a 500 MHz VCO, so
+unshifted setting in our simulation models. CLKOS3 sits one step
+(2.08 ns) after CLKOP, so its edges fall between edges of the edge clock.
+The Ethernet PLL has a 5 MHz phase detector and a 500 MHz VCO, so
 one step is the 2 ns (90 degrees) that the RGMII transmit clock needs. Only
 the main PLL can use the dedicated reference pair, so the Ethernet PLL gets
 the reference through general routing.
@@ -175,8 +175,8 @@ not sample ``refclk`` with ``clk_core``, because its edges can coincide with
 the core clock. Instead CLKOS3 gives a 20 MHz clock one VCO period (2.08 ns)
 late against the reference, so its edges are 2.08 ns away from every
 possible core clock edge. Three ``clk_core`` registers sample it, and
-``strobe_reference`` is high for one cycle after each rising edge. nextpnr
-places the first of them next to the PLL, because CLKOS3 has no other load.
+``strobe_reference`` is high for one cycle after each rising edge. The place
+of the first of them is not fixed yet (see the strobe sampler budget).
 Note that nextpnr does not model the insertion delay of the edge, divider
 and global clock trees, so the 2.08 ns margin less the difference of those
 delays is checked by no tool.
@@ -241,8 +241,10 @@ Control codes in Q are ``{type[3:0], 4'b0000, sequence[3:0]}``:
      - 0x3
      - this stream has no source (sequence is always 0)
 
-SEARCH and READY carry a 4-bit sequence number that increments by one each
-training word the lane sends, modulo 16. A run of training words therefore
+SEARCH and READY carry a 4-bit sequence number that increments by one,
+modulo 16, from each training word of a run to the next. Where the count
+starts after a reset or a break in training is free. A run of training
+words therefore
 changes from word to word, so constant data at another bit offset can never
 look like a training run. Any single 24-bit word can be rotated into valid
 data, which we checked for all 4,096 control codes, so the sequence is what
@@ -257,8 +259,8 @@ After a reset a transmitter sends SEARCH. The far end aligns on it and
 answers READY. We align on READY, and having seen READY we know the far end
 is aligned, so we send data. The far end sees data without flags and, once
 2,048 words pass without a request, sends data too. Until CORE_CONTROL
-bit 0 enables the outputs, every transmitter sends READY if its receiver is
-aligned and SEARCH otherwise.
+bit 0 enables the outputs, every node transmitter, and every export that has
+a source, sends READY if its receiver is aligned and SEARCH otherwise.
 
 Alignment
 ~~~~~~~~~
@@ -326,7 +328,9 @@ never carry a request. So a transmitter whose receiver is unaligned and that
 has sent no flagged word for a whole period of 2,048 words sends one SEARCH
 in place of a data word, and repeats that every 2,048 words until its
 receiver aligns. The periods come from one counter shared by all lanes, so
-the first SEARCH comes 2,048 to 4,095 words after the last flag. That costs
+the first SEARCH comes 2,048 to 4,095 words after the last flag, or at the
+first period boundary after the loss for a lane that was aligned, and so
+sent no flag, until its receiver was lost. That costs
 one sample in 2,048 of that output, and only while its return direction is
 down and its data avoids 0 to 15. Two ends that are both unaligned and both
 send such data would still never align, because single SEARCH words make no
@@ -365,7 +369,9 @@ On loss the stream's delay-line units write zeros and are muted on the read
 side at once, so every tap that reads them contributes zero. The read-side
 mute of a unit lasts exactly 1,024 samples from the sample that declared the
 loss (the windows of samples ``n`` to ``n + 1023``), and it restarts if
-another loss occurs in that time. By then every word received before the
+another loss occurs in that time. For a restart, ``n`` can be up to two
+samples before the sample of the run's eighth word. By then every word
+received before the
 loss was detected has been overwritten, so nothing received around the loss
 is played out later. The receiver stays unaligned and sends requests until
 it aligns again.
@@ -802,7 +808,9 @@ sequence after a seed write is the same as after a reset. The default seed
 of receiver ``k`` is ``0x9E3779B97F4A7C15 + k``. For receiver 0 the first
 state is ``0xDC1B77AE0BF34DAD``, whose bytes sum to (-8, 28), so
 ``z = (-6, 30)`` and at level ``(65536, 0)`` the noise is (-384, 1920) in
-sum format. A zero seed gives zero noise for as long as it stays loaded.
+sum format. A zero state stays zero and gives ``z = 2``, so a zero seed
+gives ``noise = (2 nm + 2^(9 + ns)) >> (10 + ns)`` in sum format for as long
+as it stays loaded (4 output LSB at ``nm`` = 131,071, ``ns`` = 0).
 The noise level after configuration is ``nm = 443``, ``ns = 0`` (1.0 output
 LSB rms), so an idle output still toggles its low bits and never looks like
 a stuck line to the far end.
@@ -852,8 +860,9 @@ slot ramps over the next 2,000 samples::
 
 At the next boundary the value is reloaded to exactly ``(m1, s1)``, which
 removes the drift of the truncated slope. The constant 33,554 is 2^22 / 125
-rounded, so ``slope`` is ``(b - a) * 2^16 / 2000`` truncated towards zero,
-which is implemented as a shift-and-add multiplier (33,554 =
+rounded down, so ``slope`` is close to ``(b - a) * 2^16 / 2000`` but up to
+111 smaller in magnitude. The formula above, not that quotient, is exact.
+The product is a shift-and-add multiplier (33,554 =
 2^15 + 2^9 + 2^8 + 2^4 + 2^1). Because the slope is truncated towards zero
 the ramp never overshoots ``b``. Holding the smaller shift during a ramp
 keeps both ends representable, at the cost of the low bits of the weaker
@@ -973,9 +982,11 @@ applies decides:
      - port taken, unit marked as read by the table
 
 A flagged entry takes no port. The bus check is made separately, in the tap
-path. An entry takes a bus only when it is enabled and every field is in
-range, and one whose receiver differs from the receiver already on its bus
-sets bit 2 and leaves the bus to the first receiver. Writes to slot numbers at or above ``SLOTS``
+path. It takes every enabled write whose fields are in range, a repeated
+write of a slot included, so a repeated write can set bit 2 beside bit 3.
+Such a write takes a bus, and one whose receiver differs from the receiver
+already on its bus sets bit 2 and leaves the bus to the first receiver.
+Writes to slot numbers at or above ``SLOTS``
 are ignored. The error bits are sticky and cleared only by TABLE_CLEAR, so a
 table with an error can never be made to look clean, and a flagged table
 cannot be committed.

@@ -50,9 +50,6 @@ SPEC_BREAKS := idle_zero first_access config_registers config_memory depth unmap
 
 # Checks that fail on the present RTL. They stay in, their failures are
 # listed, and a listed check that passes fails the target.
-#   reset_in_flight: a sample taken two cycles before a core reset is still
-#   written to the memory in the first reset cycle, although the reset ends
-#   the capture and it records nothing more.
 SPEC_MISSES :=
 
 spec: $(BUILD)/spec_5.log $(BUILD)/spec_0.log $(foreach b,$(SPEC_BREAKS),$(BUILD)/spec_break_$(b).log)
