@@ -5,7 +5,7 @@ LANES ?= 24
 export TMPDIR ?= /tmp
 
 .PHONY: test sta-test lint model model-test model-check packer-test packer-measure unit-tests unit-read unit-tap unit-lane \
-        unit-control unit-io unit-capture top-test synth synth26 pack constraints-check mutants pnr release clean
+        unit-control unit-io unit-capture top-test synth synth26 pack pack26 constraints-check mutants pnr release clean
 
 test:
 	$(PYTHON) tools/run_checks.py
@@ -72,6 +72,10 @@ synth26:
 
 pack:
 	LANES=24 flow/pack_check.sh
+	$(PYTHON) -m pytest -q tests/flow
+
+pack26: synth26
+	LANES=26 flow/pack_check.sh
 
 constraints-check:
 	$(PYTHON) tools/check_constraints.py constraints/emulator.lpf
@@ -82,7 +86,7 @@ mutants:
 pnr: synth
 	flow/pnr_seeds.sh
 
-release: pnr synth26 packer-measure full-length
+release: pnr pack26 packer-measure full-length
 
 clean:
 	rm -rf build/*

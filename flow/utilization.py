@@ -14,11 +14,11 @@ if "LUT4" not in counts:
 luts = counts.get("LUT4", 0)
 carries = counts.get("CCU2C", 0)
 rams = counts.get("TRELLIS_DPR16X4", 0)
-sites = luts + 2 * carries + 2 * rams
+sites = luts + 2 * carries + 6 * rams
 rows = [
     ("LUT4", luts, ""),
     ("CCU2C (two LUT sites each)", carries, ""),
-    ("DPR16X4 (two LUT sites each)", rams, ""),
+    ("DPR16X4 (six LUT sites each)", rams, ""),
     ("LUT sites in all", sites, f"{100 * sites / 83640:.1f}% of 83,640"),
     ("TRELLIS_FF", counts.get("TRELLIS_FF", 0), f"{100 * counts.get('TRELLIS_FF', 0) / 83640:.1f}% of 83,640"),
     ("DP16KD", counts.get("DP16KD", 0), f"of 208"),
