@@ -262,6 +262,18 @@ is aligned, so we send data. The far end sees data without flags and, once
 bit 0 enables the outputs, every node transmitter, and every export that has
 a source, sends READY if its receiver is aligned and SEARCH otherwise.
 
+Every reset counts here: the board reset, a main PLL that loses lock and a
+core reset. After one, a transmitter sends no data until its receiver has
+aligned again or it has sent a run of 32 SEARCH words, whichever comes
+first, so the far end always gets a training run to align on. The run limit
+keeps data flowing to a far end that hears us while our own receive
+direction is down. A node transmitter also has no word to send before the
+output of sample 0 after the reset, so no word from before the reset goes
+out again. The board reset and a loss of lock stop ``clk_core``, so the word
+on the line and the transmit state are cleared without a clock edge and the
+first whole word after the clock restarts is MUTE. A core reset keeps the
+clock running, so the word on the line finishes (see core reset alone).
+
 Alignment
 ~~~~~~~~~
 
@@ -1047,6 +1059,9 @@ request inputs directly.
      - board reset only
    * - gear reset (both sides), edge clock stop
      - board reset, main PLL unlocked, released by the start sequencer
+   * - ``line_hold`` (transmit state of every lane)
+     - board reset, main PLL unlocked, released on the third ``clk_core``
+       edge after the sequencer leaves reset
 
 A control reset does not restart the sequencer, so the lanes keep running.
 A request input must come from a register, because it reaches the
@@ -1256,7 +1271,8 @@ rests on the two synchronizer flops of the pointer that releases the entry.
        only when two successive samples agree, so the one-step clear at a
        reset of the source domain never shows a torn value
      - 8.0 skew
-   * - gearing ready, domain reset requests
+   * - gearing ready, domain reset requests, the sequencer reset for
+       ``line_hold``
      - ``clk_ctrl`` to ``clk_core`` and the other domains
      - 1 each
      - three-flop reset synchronizer, asynchronous assertion

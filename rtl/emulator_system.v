@@ -37,6 +37,7 @@ module emulator_system #(
     wire gear_reset_left;
     wire gear_reset_right;
     wire reset_core;
+    wire line_hold;
     wire main_locked;
     wire eth_locked;
     wire strobe_reference;
@@ -55,6 +56,7 @@ module emulator_system #(
         .gear_reset_left     (gear_reset_left),
         .gear_reset_right    (gear_reset_right),
         .reset_core          (reset_core),
+        .line_hold           (line_hold),
         .reset_ctrl          (reset_ctrl),
         .reset_eth_tx        (reset_eth_tx),
         .main_locked         (main_locked),
@@ -147,6 +149,7 @@ module emulator_system #(
     emulator_core #(.LANES(LANES), .BUS_COPIES(BUS_COPIES)) core (
         .clk_core        (clk_core),
         .reset           (reset_core),
+        .line_hold       (line_hold),
         .strobe_reference(strobe_reference),
         .rx_bits         (rx_bits),
         .tx_bits         (tx_bits),

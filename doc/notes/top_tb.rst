@@ -170,7 +170,19 @@ consecutive sequence numbers at one bit offset, and it keeps looking at all
 24 offsets while aligned. Once aligned it restores flagged I, notes requests
 and READY, and declares loss on two code violations within 256 words or 64
 stuck words. Request-based alignment is not modelled, so a far end whose
-receiver never sees training stays unaligned.
+receiver never sees training stays unaligned. A far end can also be told to
+drop its alignment, as one that saw a violation would.
+
+Each far end has a line monitor besides its receiver, which reports every
+word the emulator sends whether or not the far end is aligned. It decodes at
+the word phase of the last confirmed control word, which is a SEARCH, READY
+or MUTE word with another one 24 bits before or after it at the same offset.
+Random data holds a single control word at some offset about once in 21,000
+words but two in a row only once in 10^10, so data never moves the monitor.
+A word that overlaps a confirmed control word at another offset is dropped,
+because the transmitter has moved its word phase there. The monitor judges
+each word two words after its end, when those control words are known, and
+the bridge keeps its words only while a reset is being watched.
 
 Test data is a hash of the run seed, the lane and the word number, with I
 and Q uniform in -2031 to 2031. The saturation case sends the constant word
@@ -238,6 +250,59 @@ at our node pin to the first bit of the output word at our node pin. For an
 import it is measured from our mesh pin, and for one hop from the node pin
 of the neighbour that the mesh far end stands in for.
 
+Lane words after a reset
+------------------------
+
+The cases with a reset watch the line monitor from before the reset and
+check the words below on every lane. The output of sample 0 is found from
+the node lanes alone. Gains are zero until boundary 1, so the bridge slides
+50 samples of all ten node lanes along the noise sequence, as it does for
+``B``, and the first chassis sample of the match carries sample 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - MUTE during a core reset
+     - every word of every lane that starts from one word period after
+       ``led[0]`` falls until it rises is MUTE
+   * - no data before sample 0
+     - no node lane sends a data word from then until the output of sample 0
+   * - restarted outputs
+     - every data word of a node lane from the output of sample 0 until the
+       check is the noise of its sample
+   * - violations
+     - none on the node lanes from the start of the reset until the check
+   * - SEARCH run (board reset)
+     - the first data word of each node lane follows a run of eight SEARCH
+       words with consecutive sequence numbers, and the last training run
+       before it is at its own word phase
+   * - lanes up (board reset)
+     - both ends of all 18 lanes aligned within 3 us of the clock restart,
+       and each node far end aligned after our run and before our first
+       data word
+   * - training only (board reset)
+     - no receive lane provisional at any time (``rx_provisional`` inside
+       the image), LANE_STATUS aligned and not provisional, LOSS_COUNT zero
+       and the outputs still enabled once the host port is back
+
+A board reset stops ``clk_core``, and the checks of a board reset start one
+core cycle after its first edge. The group chosen at that edge leaves the pin
+12.5 ns later, so an earlier word start can only come from the group left in
+the gearbox. The bound of 3 us comes from the start sequence and the
+protocol. The core reset ends 16 ``clk_ctrl`` cycles after the clock
+restarts, about 0.3 us. The next word can be SEARCH, eight of them (0.4 us)
+align the far end, and its READY words align our receiver after eight more
+words and the receive pipeline (under 0.5 us). If the node word phase moves
+at the first receiver strobe, the 16 training words of the restart take the
+place of that run. That is about 1.3 us, and sample 0 leaves about 0.4 us
+after its strobe, so every node lane should send data within the same time.
+Request alignment needs 4,096 clean words at an offset (205 us), so 3 us
+tells the two paths apart with room on both sides. The host port is down for
+about 12 us after a board reset, which is why the lane state is read inside
+the image.
+
 Cases
 -----
 
@@ -281,7 +346,8 @@ fit CI's time.
        held write lands in the first cycle the bus allows, both host
        requests are answered after the reset, SAMPLE_INDEX restarts, the
        active generation and the new seed are kept, lanes realign, input
-       offsets keep their place against ``B``
+       offsets keep their place against ``B``, the lane words after each
+       reset
    * - ``reset_ctrl``
      - control reset while a 100-word answer is on the line, a SCRATCH write
        in the first cycle after ``reset_ctrl`` falls, and the retry of the
@@ -316,7 +382,8 @@ fit CI's time.
        restarts, a retry of the transmit write is answered from the cache
        and resets nothing, a request sent before the control reset is
        dropped and its retry runs once, SCRATCH and HOST_REPEATS read zero
-       afterwards, the PHY is never reset, DOMAIN_RESET reads zero
+       afterwards, the PHY is never reset, DOMAIN_RESET reads zero, the lane
+       words after the core reset
    * - ``host_frames_drift``
      - with RXC 100 ppm slow and wandering by 1,000 ppm: control-domain
        registers, frames 40 and 63 bytes long, a bad FCS, RX_ER, a
@@ -353,6 +420,14 @@ fit CI's time.
        both stay dead for 1,200 samples and then come back
      - both lanes unaligned within 50 us, LOSS_COUNT of 1 each, both relock
        unaided and carry data again, no other lane or far end sees a loss
+   * - ``reset_board``
+     - six board resets in mid-traffic, one in each core cycle of the
+       sample, 1.0 to 4.0 us long, every far end dropping its alignment
+       during each. The first follows the first table, and each later one
+       comes 287 to 435 samples after the boundary of a new keyframe
+     - the lane words after each reset, with the SEARCH run, lanes up
+       within 3 us and no request alignment, then the far-end view, the
+       counters and the active generation at the end
    * - ``corrupted_model_input``
      - ``bring_up_far_first`` again with bit 10 of slot 0's real mantissa
        flipped on its way to the model only
@@ -614,6 +689,32 @@ the RTL that added ``board_control``:
    * - MDC at ``clk_ctrl`` divided by 28
      - ``mdio``: MDC period, high and low time errors
 
+The checks of the lane words after a reset fail on the RTL of commit
+852cc50, and they were also seen to fail on two faults planted in a copy of
+the RTL outside the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - commit 852cc50: the node lanes send the last receiver words from
+       before a core reset again
+     - ``reset_core`` (both resets) and ``domain_reset``: four data words
+       on every node lane before the output of sample 0
+   * - commit 852cc50: after a board reset the transmit lanes send MUTE and
+       then data, with no SEARCH run
+     - ``reset_board``: on every node lane after every reset a data word
+       before any run of eight SEARCH words, and after five of the six
+       resets four to six data words before the output of sample 0. After
+       the fifth reset the lanes came up only 206 us after the clock
+       restart, every node receive lane through provisional alignment
+   * - SEARCH in place of MUTE during a core reset
+     - ``reset_core``: three words other than MUTE on every lane
+   * - bit 0 of Q flipped in three words of node lane 3, about 30 samples
+       after a core reset
+     - ``reset_core``: three data words that are not the restarted outputs
+
 Line coverage
 ~~~~~~~~~~~~~
 
@@ -824,3 +925,7 @@ The PHY's absent answer is tested at one address, and a control reset that
 cuts an MDIO frame (a PLL losing lock) is not made. No case drives the
 capture buffer. DOMAIN_RESET is tested for each domain alone, not for
 several at once. The netlist smoke run has not been tried with this bench.
+The main PLL never loses lock on its own in any case, and ``reset_board``
+stands in for it, because both stop ``clk_core`` the same way. In
+``reset_board`` every far end drops its alignment, so a far end that stays
+aligned through a short board reset is not tested.

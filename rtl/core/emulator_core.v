@@ -6,6 +6,7 @@ module emulator_core #(
 ) (
     input              clk_core,
     input              reset,
+    input              line_hold,
     input              strobe_reference,
 
     input  [18*4-1:0]  rx_bits,
@@ -80,6 +81,7 @@ module emulator_core #(
     lanes #(.RESET_COPIES(1)) lanes (
         .clk_core              (clk_core),
         .reset                 (reset),
+        .line_hold             (line_hold),
         .phase                 (phase),
         .strobe                (strobe),
         .rx_bits               (rx_bits),

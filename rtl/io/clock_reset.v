@@ -24,6 +24,8 @@ module clock_reset (
     output reg gear_reset_left,
     output reg gear_reset_right,
     output reset_core,
+    // Clears the transmit lanes while clk_core is stopped by a board reset or a lost lock
+    output line_hold,
     output reset_ctrl,
     output reset_eth_tx,
 
@@ -239,6 +241,16 @@ module clock_reset (
         .clock(clk_core),
         .reset_in(~gearing_ready | core_reset_request),
         .reset_out(reset_core)
+    );
+
+    // The board reset and a lost lock stop clk_core before the core reset can
+    // reach the lanes on its edges, so the lanes take this one without an
+    // edge. It is released on the third clk_core edge after the sequencer
+    // leaves reset, before the core reset falls.
+    reset_sync line_sync (
+        .clock(clk_core),
+        .reset_in(sequence_reset),
+        .reset_out(line_hold)
     );
 
     reset_sync ctrl_sync (

@@ -41,6 +41,7 @@ module probe_top (
         .gear_reset_left(gear_reset_left),
         .gear_reset_right(gear_reset_right),
         .reset_core(reset_core),
+        .line_hold(),
         .reset_ctrl(reset_ctrl),
         .reset_eth_tx(reset_eth_tx),
         .main_locked(main_locked),

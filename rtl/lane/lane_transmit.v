@@ -3,11 +3,15 @@
 // lane is unaligned it flags every data word whose I lies in 0 to 15. An
 // unaligned lane that sent no flag for a whole period of search_tick puts one
 // SEARCH in place of data, and a run of eight at every fourth tick, so a far
-// end that never sees a flag from us still finds us.
+// end that never sees a flag from us still finds us. After a reset the lane
+// sends SEARCH in place of data until its receiver aligns or 32 SEARCH words
+// have gone out.
 
 module lane_transmit (
     input  wire       clk,
     input  wire       reset,
+    // Clears the transmit state without a clock edge, for resets that stop clk
+    input  wire       hold,
 
     input  wire [3:0] group,
     input  wire       source_control,
@@ -39,6 +43,11 @@ module lane_transmit (
     reg  [3:0] search_left;
     reg  [2:0] unaligned_ticks;
 
+    // Set by a reset until the receiver aligns or 32 SEARCH words have gone
+    // out, so the far end always gets a run to align on
+    reg        fresh;
+    reg  [4:0] fresh_words;
+
     // A search word sent at the first group is taken off search_left in the
     // next cycle, which keeps the source word out of the count's update.
     reg        search_sent;
@@ -68,7 +77,7 @@ module lane_transmit (
             choice = receiver_aligned ? MODE_READY : MODE_SEARCH;
         else if (receiver_aligned && (request_active || !far_seen))
             choice = MODE_READY;
-        else if (receiver_provisional || search_due)
+        else if (receiver_provisional || search_due || fresh)
             choice = MODE_SEARCH;
         else
             choice = MODE_DATA;
@@ -89,7 +98,10 @@ module lane_transmit (
 
     // The word on the line runs on through a reset and the words after it
     // are MUTE. Cutting the word short would leave the far end a stray data
-    // word or a violation.
+    // word or a violation. A reset that stops the clock has cut the word
+    // already, and the state it left must not reach the line when the clock
+    // runs again, so hold sets MUTE at once and every group from the restart
+    // on comes from a MUTE word.
     initial begin
         plan        = MODE_MUTE;
         plan_data   = 1'b0;
@@ -99,39 +111,75 @@ module lane_transmit (
         pass        = 1'b0;
         prepared    = 4'h0;
         tx_bits     = 4'h0;
+        fresh       = 1'b1;
+        fresh_words = 5'd0;
     end
 
     always @(posedge clk) begin
-        tx_bits <= start ? first_group : pass ? group : prepared;
-
         if (start) begin
-            mode     <= start_mode;
-            pass     <= send_data && !source_small;
+            tx_bits  <= first_group;
             prepared <= (send_data && source_small) ? {4{plan_flag}} : 4'h0;
         end else begin
-            pass <= mode == MODE_DATA;
+            tx_bits <= pass ? group : prepared;
             case (group_index)
                 3'd2:    prepared <= (mode == MODE_SEARCH) ? 4'h5 : (mode == MODE_READY) ? 4'hA : 4'h3;
                 3'd4:    prepared <= (mode == MODE_MUTE || reset) ? 4'h0 : training_sequence;
                 default: prepared <= 4'h0;
             endcase
         end
+    end
 
-        if (reset) begin
+    always @(posedge clk or posedge hold) begin
+        if (hold) begin
+            mode <= MODE_MUTE;
+            pass <= 1'b0;
+        end else if (start) begin
+            mode <= start_mode;
+            pass <= send_data && !source_small;
+        end else begin
+            pass <= mode == MODE_DATA;
+        end
+    end
+
+    // A reset that keeps the clock running takes the same values on the edge.
+    always @(posedge clk or posedge hold) begin
+        if (hold) begin
             plan        <= MODE_MUTE;
             plan_data   <= 1'b0;
             plan_search <= 1'b0;
             plan_flag   <= 1'b0;
-            training_sequence    <= 4'd0;
+            training_sequence <= 4'd0;
             flag_sent   <= 1'b0;
             search_left <= 4'd0;
             search_sent <= 1'b0;
             unaligned_ticks <= 3'd0;
+            fresh       <= 1'b1;
+            fresh_words <= 5'd0;
+        end else if (reset) begin
+            plan        <= MODE_MUTE;
+            plan_data   <= 1'b0;
+            plan_search <= 1'b0;
+            plan_flag   <= 1'b0;
+            training_sequence <= 4'd0;
+            flag_sent   <= 1'b0;
+            search_left <= 4'd0;
+            search_sent <= 1'b0;
+            unaligned_ticks <= 3'd0;
+            fresh       <= 1'b1;
+            fresh_words <= 5'd0;
         end else begin
             plan        <= choice;
             plan_data   <= choice == MODE_DATA;
             plan_search <= choice == MODE_SEARCH;
             plan_flag   <= !receiver_aligned;
+
+            if (receiver_aligned)
+                fresh <= 1'b0;
+            else if (fresh && start && plan_search) begin
+                fresh_words <= fresh_words + 5'd1;
+                if (fresh_words == 5'd31)
+                    fresh <= 1'b0;
+            end
 
             if (group_index == 3'd5 && (mode == MODE_SEARCH || mode == MODE_READY))
                 training_sequence <= training_sequence + 4'd1;

@@ -15,6 +15,9 @@ module lanes #(
 ) (
     input  wire             clk_core,
     input  wire             reset,
+    // Asserted without a clock edge by a reset that stops clk_core, released
+    // on a clk_core edge while reset is still high
+    input  wire             line_hold,
 
     input  wire [2:0]       phase,
     input  wire             strobe,
@@ -310,10 +313,24 @@ module lanes #(
             wire       lane_reset = RESET_COPIES != 0 ? lane_reset_copy : reset;
             wire       load = receiver_strobe || word_index == 3'd5;
 
+            // The held receiver word is stale after a reset, so the lane has
+            // no source until the first receiver strobe after it.
+            reg        source_ready;
+
             initial begin
                 word_index = 3'd0;
                 word_start = 1'b1;
                 lane_reset_copy = 1'b1;
+                source_ready = 1'b0;
+            end
+
+            always @(posedge clk_core or posedge line_hold) begin
+                if (line_hold)
+                    source_ready <= 1'b0;
+                else if (lane_reset)
+                    source_ready <= 1'b0;
+                else if (receiver_strobe)
+                    source_ready <= 1'b1;
             end
 
             (* keep *)
@@ -337,12 +354,13 @@ module lanes #(
             lane_transmit transmitter (
                 .clk              (clk_core),
                 .reset            (lane_reset),
+                .hold             (line_hold),
                 .group            (word_group(node_word[item], word_index)),
                 .source_control   (1'b0),
                 .source_small     (node_small[item]),
                 .group_index      (word_index),
                 .start            (word_start),
-                .source_valid     (1'b1),
+                .source_valid     (source_ready),
                 .restarting       (restarting),
                 .phase_known      (1'b1),
                 .outputs_enabled  (outputs_enabled),
@@ -520,6 +538,7 @@ module lanes #(
             lane_transmit transmitter (
                 .clk              (clk_core),
                 .reset            (lane_reset),
+                .hold             (line_hold),
                 .group            (hold_group),
                 .source_control   (export_control),
                 .source_small     (export_small),

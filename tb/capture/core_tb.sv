@@ -29,6 +29,7 @@ module core_tb;
     emulator_core #(.LANES(LANES)) core (
         .clk_core         (clk),
         .reset            (reset),
+        .line_hold        (1'b0),
         .strobe_reference (strobe_reference),
         .rx_bits          ({18*4{1'b0}}),
         .tx_bits          (tx_bits),

@@ -24,7 +24,7 @@ module lanes_xcheck;
     integer checks = 0;
 
     lanes dut (
-        .clk_core(clk_core), .reset(reset), .phase(phase), .strobe(phase == 3'd0),
+        .clk_core(clk_core), .reset(reset), .line_hold(1'b0), .phase(phase), .strobe(phase == 3'd0),
         .rx_bits(rx_bits), .tx_bits(tx_bits),
         .delay_load(delay_load), .delay_move(delay_move), .delay_direction(delay_direction),
         .receiver_word(receiver_word), .receiver_strobe(receiver_strobe),

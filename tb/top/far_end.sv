@@ -14,6 +14,8 @@ module far_end #(
     input  int          data_seed,
     input  logic [23:0] constant_word,
     input  logic        send_mute,
+    // a fault seen elsewhere: the receiver drops its alignment at the rising edge
+    input  logic        drop_alignment,
     // 1 a dead line, 2 one code violation and then a dead line
     input  int          fault,
     output int          fault_chassis,
@@ -28,6 +30,8 @@ module far_end #(
     import "DPI-C" function void bridge_sent(input int stream, input int chassis, input int word, input int is_data);
     import "DPI-C" function void bridge_received(input int lane, input int chassis, input int word, input int kind,
                                                  input longint start_ps);
+    import "DPI-C" function void bridge_line(input int lane, input int chassis, input int word, input int kind,
+                                             input int offset, input longint start_ps);
 
     localparam longint SAMPLE_PS = 50_000;
     localparam longint BIT_PS = SAMPLE_PS / 24;
@@ -90,6 +94,9 @@ module far_end #(
     int violation_history [$];
     int stuck_words;
     longint rx_words;
+    logic [71:0] history;
+    logic [3:0] control_recent [24];
+    int line_phase;
 
     initial begin
         tx = 1'b0;
@@ -108,9 +115,12 @@ module far_end #(
         stuck_words = 0;
         rx_words = 0;
         fault_chassis = -1;
+        history = '0;
+        line_phase = 0;
         for (int o = 0; o < 24; o++) begin
             run_length[o] = 0;
             last_sequence[o] = 4'h0;
+            control_recent[o] = 4'b0000;
         end
     end
 
@@ -193,6 +203,67 @@ module far_end #(
         rx_losses++;
         violation_history.delete();
         stuck_words = 0;
+    endtask
+
+    always @(posedge drop_alignment)
+        if (rx_aligned)
+            declare_loss();
+
+    // Line monitor
+    function automatic logic is_control(input logic [23:0] word);
+        return word[23:12] == CONTROL_I && word[7:4] == 4'h0
+               && (word[11:8] == TYPE_SEARCH || word[11:8] == TYPE_READY || (word[11:8] == TYPE_MUTE && word[3:0] == 4'h0));
+    endfunction
+
+    function automatic int word_kind(input logic [23:0] word, output logic [23:0] restored);
+        logic signed [11:0] i_value;
+        logic signed [11:0] q_value;
+        i_value = word[23:12];
+        q_value = word[11:0];
+        restored = word;
+        if (word[23:12] == CONTROL_I) begin
+            case (word[11:8])
+                TYPE_SEARCH: return (word[7:4] == 0) ? KIND_SEARCH : KIND_VIOLATION;
+                TYPE_READY: return (word[7:4] == 0) ? KIND_READY : KIND_VIOLATION;
+                TYPE_MUTE: return (word[7:0] == 0) ? KIND_MUTE : KIND_VIOLATION;
+                default: return KIND_VIOLATION;
+            endcase
+        end
+        if (i_value >= 12'sd2032) begin
+            restored[23:12] = word[23:12] - 12'd2032;
+            return KIND_DATA;
+        end
+        if (i_value <= -12'sd2032 || q_value >= 12'sd2032 || q_value <= -12'sd2032)
+            return KIND_VIOLATION;
+        return KIND_DATA;
+    endfunction
+
+    // Bit k of control_recent is a control word at the k-th last word end of that offset.
+    // Random data holds a control word at some offset about once in 21,000 words, but two in a
+    // row at one offset only once in 10^10, so the monitor trusts only control words with a
+    // neighbour at the same offset.
+    function automatic logic confirmed(input logic [2:0] recent);
+        return recent[1] && (recent[0] || recent[2]);
+    endfunction
+
+    // A word that overlaps a confirmed control word at another offset is not one the transmitter
+    // sent. Two words after its end, those control words are the last but one and the last but
+    // two of every other offset.
+    function automatic logic overlapped();
+        for (int o = 0; o < 24; o++)
+            if (o != line_phase && (confirmed(control_recent[o][2:0]) || confirmed(control_recent[o][3:1])))
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // Every word at the phase of the last confirmed control word is reported whether or not
+    // the receiver is aligned, so the bench sees what the emulator sends after a reset.
+    task automatic monitor_word(input logic [23:0] word, input longint start_index);
+        logic [23:0] restored;
+        int kind;
+        kind = word_kind(word, restored);
+        bridge_line(LANE, int'(start_index / 24), int'(restored), kind, line_phase,
+                    bit_start(start_index) + rx_offset_ps);
     endtask
 
     task automatic take_word(input logic [23:0] word, input longint start_index);
@@ -301,6 +372,19 @@ module far_end #(
 
             if (rx_aligned && offset == align_offset && index >= 23)
                 take_word(shift[23:0], index - 23);
+
+            // The monitor judges a word two words after its end, when every control word that
+            // overlaps it can be confirmed
+            history = {history[70:0], rx};
+            control_recent[offset] = {control_recent[offset][2:0], is_control(history[23:0])};
+            if (index >= 95) begin
+                int word_offset;
+                word_offset = (offset + 1) % 24;
+                if (confirmed(control_recent[word_offset][2:0]))
+                    line_phase = word_offset;
+                if (word_offset == line_phase && !overlapped())
+                    monitor_word(history[70:47], index - 70);
+            end
             index++;
         end
     end

@@ -1,7 +1,10 @@
 // DPI-C bridge between the top-level testbench and the bit-exact model
 #include <algorithm>
+#include <array>
+#include <cstdarg>
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <memory>
 #include <set>
 #include <string>
@@ -21,6 +24,8 @@ enum Kind { kData = 0, kSearch = 1, kReady = 2, kMute = 3, kViolation = 4, kNone
 
 struct Sent { uint32_t word = 0; bool data = false; };
 struct Received { uint32_t word = 0; int kind = kNone; int64_t start_ps = 0; };
+// a word of the line monitor, at the word phase the emulator sends at
+struct LineWord { int64_t chassis; uint32_t word; int kind; int offset; int64_t start_ps; };
 
 // Register write as the model sees it, applied before the step of its sample. A push
 // carries the staged gains and boundary as they were when it was written.
@@ -84,6 +89,12 @@ struct Bridge {
   int64_t compared = 0, informative = 0, mismatches = 0, missing = 0;
   int printed = 0;
   std::vector<std::string> failures;
+
+  // line monitor, kept only while a reset is watched
+  bool line_watch = false;
+  std::vector<std::vector<LineWord>> line = std::vector<std::vector<LineWord>>(kLanes);
+  std::vector<std::string> line_messages;
+  double line_figures[8] = {};
 
   // latency figures
   double local_latency_ns = -1, import_pin_latency_ns = -1, import_hop_latency_ns = -1;
@@ -339,6 +350,42 @@ void spawn_candidates(Bridge& b, const emu::Model& start) {
   b.informative = 0;
 }
 
+// Receiver outputs of the noise generators alone from sample 0, as after a core reset with zero gains
+std::vector<std::array<emu::Iq, emu::kReceivers>> noise_outputs(const Bridge& b, int64_t samples) {
+  emu::Model noise(emu::Config{b.lanes});
+  for (int k = 0; k < kNodes; ++k) {
+    noise.set_noise_level(k, b.noise_mantissa[k], b.noise_shift[k]);
+    noise.set_seed(k, b.seed[k]);
+  }
+  StreamSampleArray quiet{};
+  for (auto& x : quiet) x.data = false;
+  std::vector<std::array<emu::Iq, emu::kReceivers>> out;
+  for (int64_t n = 0; n < samples; ++n) out.push_back(noise.step(quiet));
+  return out;
+}
+
+const char* kind_name(int kind) {
+  static const char* const names[] = {"data", "SEARCH", "READY", "MUTE", "violation"};
+  return kind >= 0 && kind <= 4 ? names[kind] : "none";
+}
+
+std::string word_text(uint32_t word) {
+  char text[40];
+  std::snprintf(text, sizeof text, "(%d, %d)", emu::sign_extend(word >> 12, 12), emu::sign_extend(word, 12));
+  return text;
+}
+
+void line_message(Bridge& b, const char* format, ...) __attribute__((format(printf, 2, 3)));
+
+void line_message(Bridge& b, const char* format, ...) {
+  char text[240];
+  va_list args;
+  va_start(args, format);
+  std::vsnprintf(text, sizeof text, format, args);
+  va_end(args);
+  b.line_messages.push_back(text);
+}
+
 }  // namespace
 
 extern "C" {
@@ -470,17 +517,9 @@ void bridge_core_reset(int chassis) {
 int bridge_calibrate_output(int chassis_from, int chassis_to) {
   Bridge& b = get();
   Epoch& e = b.epoch();
-  emu::Model noise(emu::Config{b.lanes});
-  for (int k = 0; k < kNodes; ++k) {
-    noise.set_noise_level(k, b.noise_mantissa[k], b.noise_shift[k]);
-    noise.set_seed(k, b.seed[k]);
-  }
   int64_t samples = chassis_to - std::max<int64_t>(0, e.first_chassis_seen) + 64;
   if (e.chassis_base != kUnknown) samples = chassis_to - e.chassis_base + 64;
-  std::vector<std::array<emu::Iq, emu::kReceivers>> out;
-  StreamSampleArray quiet{};
-  for (auto& x : quiet) x.data = false;
-  for (int64_t n = 0; n < samples; ++n) out.push_back(noise.step(quiet));
+  auto out = noise_outputs(b, samples);
 
   for (int64_t offset = chassis_to - samples; offset <= chassis_to; ++offset) {
     bool all = true;
@@ -635,6 +674,186 @@ int bridge_report() {
               static_cast<long long>(b.missing));
   for (const auto& f : b.failures) std::printf("  failure: %s\n", f.c_str());
   return static_cast<int>(b.failures.size() + (b.mismatches + b.missing > 0 ? 1 : 0));
+}
+
+}  // extern "C"
+
+extern "C" {
+
+// Line monitor: the far ends report every word at the emulator's word phase, aligned or not
+void bridge_line_watch(int on) {
+  Bridge& b = get();
+  b.line_watch = on != 0;
+  if (on)
+    for (auto& log : b.line) log.clear();
+}
+
+void bridge_line(int lane, int chassis, int word, int kind, int offset, long long start_ps) {
+  Bridge& b = get();
+  if (!b.line_watch) return;
+  b.line.at(lane).push_back(LineWord{chassis, static_cast<uint32_t>(word) & 0xFFFFFF, kind, offset, start_ps});
+}
+
+const char* bridge_line_message(int index) {
+  Bridge& b = get();
+  return index >= 0 && index < static_cast<int>(b.line_messages.size()) ? b.line_messages[index].c_str() : "";
+}
+
+double bridge_line_figure(int which) {
+  Bridge& b = get();
+  return which >= 0 && which < 8 ? b.line_figures[which] : 0;
+}
+
+// Words of one lane that start from from_ps to to_ps, up to its first data word. The first data
+// word must follow a run of eight SEARCH words with consecutive sequence numbers, and the last
+// training run before it must be at its own word phase. Returns the number of messages.
+int bridge_line_scan(int lane, long long from_ps, long long to_ps) {
+  Bridge& b = get();
+  b.line_messages.clear();
+  std::fill(std::begin(b.line_figures), std::end(b.line_figures), -1.0);
+  const LineWord* previous = nullptr;
+  const LineWord* data = nullptr;
+  int words = 0, violations = 0, search_run = 0, longest = 0, training_run = 0, training_offset = -1;
+  int64_t run_ps = -1;
+  for (const LineWord& w : b.line.at(lane)) {
+    if (w.start_ps < from_ps) continue;
+    if (w.start_ps > to_ps) break;
+    if (w.kind == kData) {
+      data = &w;
+      break;
+    }
+    ++words;
+    bool adjacent = previous && previous->offset == w.offset &&
+                    std::abs(w.start_ps - previous->start_ps - kSamplePs) < 1000;
+    bool next_number = previous && (w.word & 15) == ((previous->word + 1) & 15);
+    bool training = w.kind == kSearch || w.kind == kReady;
+    bool previous_training = previous && (previous->kind == kSearch || previous->kind == kReady);
+    search_run = w.kind != kSearch ? 0
+               : (adjacent && previous->kind == kSearch && next_number) ? search_run + 1 : 1;
+    training_run = !training ? 0 : (adjacent && previous_training && next_number) ? training_run + 1 : 1;
+    longest = std::max(longest, search_run);
+    if (search_run == 8 && run_ps < 0) run_ps = w.start_ps;
+    if (training_run >= 8) training_offset = w.offset;
+    if (w.kind == kViolation) ++violations;
+    previous = &w;
+  }
+  b.line_figures[0] = data ? static_cast<double>(data->start_ps) : -1;
+  b.line_figures[1] = data ? static_cast<double>(data->chassis) : -1;
+  b.line_figures[2] = words;
+  b.line_figures[3] = longest;
+  b.line_figures[4] = static_cast<double>(run_ps);
+  if (!data) {
+    line_message(b, "lane %d sent no data word in %.2f us (%d words, longest SEARCH run %d)", lane,
+                 (to_ps - from_ps) / 1.0e6, words, longest);
+  } else if (run_ps < 0) {
+    line_message(b, "lane %d sent data word %s at bit offset %d in chassis %lld, %d words after the start, before any "
+                 "run of eight SEARCH words (longest SEARCH run %d)", lane, word_text(data->word).c_str(), data->offset,
+                 static_cast<long long>(data->chassis), words, longest);
+  } else if (training_offset != data->offset) {
+    line_message(b, "lane %d sent its first data word at bit offset %d, but its last training run before it was at "
+                 "offset %d", lane, data->offset, training_offset);
+  }
+  if (violations > 0)
+    line_message(b, "lane %d sent %d code violations before its first data word", lane, violations);
+  if (b.verbose)
+    for (const LineWord& w : b.line.at(lane))
+      if (w.start_ps >= from_ps && w.start_ps <= to_ps)
+        std::printf("  lane %d chassis %lld offset %d, %.3f ns after the start: %s %06x\n", lane,
+                    static_cast<long long>(w.chassis), w.offset, (w.start_ps - from_ps) / 1000.0, kind_name(w.kind),
+                    w.word);
+  return static_cast<int>(b.line_messages.size());
+}
+
+// Chassis sample in which the node lanes carry the output of sample 0 after a restart, found by
+// sliding the words from chassis_from to chassis_to along the noise sequence (gains must be
+// zero). The search starts at earliest; -1 if no offset matches every word.
+int bridge_line_output(int chassis_from, int chassis_to, int earliest) {
+  Bridge& b = get();
+  if (chassis_to < chassis_from || chassis_from < earliest) return -1;
+  std::vector<std::vector<const LineWord*>> at(kNodes, std::vector<const LineWord*>(chassis_to - chassis_from + 1));
+  for (int r = 0; r < kNodes; ++r)
+    for (const LineWord& w : b.line[r])
+      if (w.chassis >= chassis_from && w.chassis <= chassis_to) at[r][w.chassis - chassis_from] = &w;
+  auto out = noise_outputs(b, chassis_to - earliest + 1);
+  int best = -1, best_matched = -1;
+  for (int offset = earliest; offset <= chassis_from; ++offset) {
+    int matched = 0;
+    for (int m = chassis_from; m <= chassis_to; ++m)
+      for (int r = 0; r < kNodes; ++r) {
+        const LineWord* w = at[r][m - chassis_from];
+        const emu::Iq& x = out[m - offset][r];
+        matched += w && w->kind == kData && emu::sign_extend(w->word >> 12, 12) == x.i &&
+                   emu::sign_extend(w->word, 12) == x.q;
+      }
+    if (matched == kNodes * (chassis_to - chassis_from + 1)) return offset;
+    if (matched > best_matched) best = offset, best_matched = matched;
+  }
+  std::printf("line monitor: no chassis for sample 0 from %d, the best (%d) matches %d of %d words\n", earliest, best,
+              best_matched, kNodes * (chassis_to - chassis_from + 1));
+  for (int r = 0, shown = 0; r < kNodes && shown < 4; ++r)
+    for (int m = chassis_from; m <= chassis_to && shown < 4; ++m) {
+      const LineWord* w = at[r][m - chassis_from];
+      const emu::Iq& x = out[m - best][r];
+      if (w && w->kind == kData && emu::sign_extend(w->word >> 12, 12) == x.i && emu::sign_extend(w->word, 12) == x.q)
+        continue;
+      ++shown;
+      std::printf("  lane %d chassis %d: %s %s, noise (%d, %d)\n", r, m, w ? kind_name(w->kind) : "no word",
+                  w ? word_text(w->word).c_str() : "", x.i, x.q);
+    }
+  return -1;
+}
+
+// After a restart every lane sends MUTE from from_ps to mute_until_ps. On the node lanes no data
+// word starts from from_ps until the output of sample 0 (chassis sample0), and every data word
+// from there to chassis_to is the noise of its sample alone. Code violations count from from_ps.
+// Returns the number of messages.
+int bridge_line_restart(long long from_ps, long long mute_until_ps, int sample0, int chassis_to) {
+  Bridge& b = get();
+  b.line_messages.clear();
+  for (int lane = 0; lane < kLanes; ++lane) {
+    int other = 0;
+    const LineWord* first = nullptr;
+    for (const LineWord& w : b.line[lane])
+      if (w.start_ps >= from_ps && w.start_ps < mute_until_ps && w.kind != kMute && !other++) first = &w;
+    if (other)
+      line_message(b, "lane %d sent %d words other than MUTE during the reset, the first %s %06x in chassis %lld", lane,
+                   other, kind_name(first->kind), first->word, static_cast<long long>(first->chassis));
+  }
+  auto out = noise_outputs(b, std::max(1, chassis_to - sample0 + 1));
+  for (int r = 0; r < kNodes; ++r) {
+    int early = 0, wrong = 0, violations = 0;
+    const LineWord* first_early = nullptr;
+    const LineWord* first_wrong = nullptr;
+    const LineWord* first_violation = nullptr;
+    for (const LineWord& w : b.line[r]) {
+      if (w.start_ps < from_ps) continue;
+      if (w.chassis > chassis_to) break;
+      if (w.kind == kViolation && !violations++) first_violation = &w;
+      if (w.kind != kData) continue;
+      if (w.chassis < sample0) {
+        if (!early++) first_early = &w;
+        continue;
+      }
+      const emu::Iq& x = out[w.chassis - sample0][r];
+      if (emu::sign_extend(w.word >> 12, 12) != x.i || emu::sign_extend(w.word, 12) != x.q)
+        if (!wrong++) first_wrong = &w;
+    }
+    if (early)
+      line_message(b, "lane %d sent %d data words before the output of sample 0 in chassis %d, the first %s in chassis "
+                   "%lld", r, early, sample0, word_text(first_early->word).c_str(),
+                   static_cast<long long>(first_early->chassis));
+    if (wrong) {
+      const emu::Iq& x = out[first_wrong->chassis - sample0][r];
+      line_message(b, "lane %d sent %d data words that are not the restarted outputs, the first %s in chassis %lld "
+                   "where sample %lld is (%d, %d)", r, wrong, word_text(first_wrong->word).c_str(),
+                   static_cast<long long>(first_wrong->chassis),
+                   static_cast<long long>(first_wrong->chassis - sample0), x.i, x.q);
+    }
+    if (violations)
+      line_message(b, "lane %d sent %d code violations after the reset, the first %06x in chassis %lld", r, violations,
+                   first_violation->word, static_cast<long long>(first_violation->chassis));
+  }
+  return static_cast<int>(b.line_messages.size());
 }
 
 }  // extern "C"

@@ -23,6 +23,7 @@ CASES = [
     ("busy_retry", "busy_retry", []),
     ("mdio", "mdio", []),
     ("lane_loss", "lane_loss", []),
+    ("reset_board", "reset_board", ["+max_us=4000"]),
 ]
 EXTENDED = [
     ("bring_up_far_last", "bring_up_far_last", []),

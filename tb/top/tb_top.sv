@@ -31,6 +31,13 @@ module tb_top;
     import "DPI-C" function int bridge_count_kind(input int lane, input int kind, input int chassis_from,
                                                   input int chassis_to);
     import "DPI-C" function void bridge_note_failure(input string text);
+    import "DPI-C" function void bridge_line_watch(input int on);
+    import "DPI-C" function int bridge_line_scan(input int lane, input longint from_ps, input longint to_ps);
+    import "DPI-C" function int bridge_line_output(input int chassis_from, input int chassis_to, input int earliest);
+    import "DPI-C" function int bridge_line_restart(input longint from_ps, input longint mute_until_ps, input int sample0,
+                                                    input int chassis_to);
+    import "DPI-C" function string bridge_line_message(input int index);
+    import "DPI-C" function real bridge_line_figure(input int which);
     import "DPI-C" function real bridge_figure(input int which);
     import "DPI-C" function int bridge_report();
 
@@ -121,6 +128,10 @@ module tb_top;
 
     function automatic int chassis_at(input longint time_ps);
         return int'((time_ps - REFERENCE_START_PS) / SAMPLE_PS);
+    endfunction
+
+    function automatic longint time_ps();
+        return longint'($realtime * 1000.0);
     endfunction
 
     // Device under test
@@ -248,6 +259,7 @@ module tb_top;
     int far_seed [STREAMS];
     logic [23:0] far_constant [STREAMS];
     logic [17:0] far_mute = '0;
+    logic [17:0] far_drop = '0;
     int far_fault [STREAMS];
     int far_fault_chassis [STREAMS];
     logic [17:0] far_aligned;
@@ -266,6 +278,7 @@ module tb_top;
             .data_seed(far_seed[lane]),
             .constant_word(far_constant[lane]),
             .send_mute(far_mute[lane]),
+            .drop_alignment(far_drop[lane]),
             .fault(far_fault[lane]),
             .fault_chassis(far_fault_chassis[lane]),
             .rx_aligned(far_aligned[lane]),
@@ -1394,6 +1407,16 @@ module tb_top;
 
     int core_reset_end = 0;
 
+    // led[0] shows the core out of reset, on the clk_core edge where the lanes enter and leave it
+    longint core_reset_fall_ps = 0;
+    longint core_reset_rise_ps = 0;
+
+    always @(negedge led[0])
+        core_reset_fall_ps = time_ps();
+
+    always @(posedge led[0])
+        core_reset_rise_ps = time_ps();
+
     // After a core reset: lanes realign, the outputs are enabled again and the comparison restarts
     task automatic recover_core_reset();
         logic [31:0] value;
@@ -1432,6 +1455,25 @@ module tb_top;
     task automatic recover();
         recover_requests++;
         wait (recover_done == recover_requests);
+    endtask
+
+    // Every lane sends MUTE while the core is in reset. Node lanes send no data word before the
+    // output of sample 0, and from there exactly the restarted outputs, which are noise alone
+    // until boundary 1. The line monitor must have been watching since before the reset.
+    task automatic check_restart_words(input string label, input longint from_ps, input longint mute_until_ps,
+                                       input int from_chassis);
+        int sample0;
+        int count;
+        sample0 = bridge_line_output(chassis - 60, chassis - 10, from_chassis);
+        if (sample0 < 0) begin
+            error($sformatf("%s: the node lanes do not carry the restarted noise sequence", label));
+            return;
+        end
+        note($sformatf("%s: node lanes carry the output of sample 0 in chassis %0d, %0d samples after the reset",
+                       label, sample0, sample0 - from_chassis));
+        count = bridge_line_restart(from_ps, mute_until_ps, sample0, chassis - 10);
+        for (int i = 0; i < count; i++)
+            error($sformatf("%s: %s", label, bridge_line_message(i)));
     endtask
 
     // Cases
@@ -1593,6 +1635,7 @@ module tb_top;
         logic found;
         int status;
         int reset_end;
+        int reset_chassis;
         start(1'b1);
         random_gains();
         commit_at("random_2_a.txt", 2);
@@ -1605,9 +1648,11 @@ module tb_top;
         write_pairs(pairs);
         wait_chassis(10);
         note("core reset requested");
+        bridge_line_watch(1);
         reset_request(CORE, 1'b1);
         bridge_core_reset(chassis);
         wait (led[0] === 1'b0);
+        reset_chassis = chassis;
         wait_chassis(4);
         reset_request(CORE, 1'b0);
         direct_bus(1'b1);
@@ -1626,6 +1671,9 @@ module tb_top;
         if (value != 32'h9ABCDEF0)
             error($sformatf("SEED_HIGH[0] reads %08h after the core reset", value));
         recover();
+        // A word that starts a word period after the reset edge was chosen in the reset
+        check_restart_words("first core reset", core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps, reset_chassis);
+        bridge_line_watch(0);
         random_gains();
         keyframe_at(1);
 
@@ -1646,9 +1694,11 @@ module tb_top;
             #8000;
             bridge_compare(0);
             note("core reset requested with host requests in flight");
+            bridge_line_watch(1);
             reset_request(CORE, 1'b1);
             bridge_core_reset(chassis);
             wait (led[0] === 1'b0);
+            reset_chassis = chassis;
             sequences[1] = next_sequence();
             single = '{32'd78};
             build_request(frames[1], WRITE, sequences[1], 16'd1, KEYFRAME_BOUNDARY, single);
@@ -1678,6 +1728,8 @@ module tb_top;
             if (value != 78)
                 error($sformatf("core write held through the reset lost, KEYFRAME_BOUNDARY %0d", value));
             recover();
+            check_restart_words("second core reset", core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps, reset_chassis);
+            bridge_line_watch(0);
         end
 `endif
         random_gains();
@@ -2382,6 +2434,7 @@ module tb_top;
         longint reset_end_ps;
         logic phy_reset_seen;
         int reset_count;
+        int reset_chassis;
         start(1'b1);
         random_gains();
         commit_at("random_2_a.txt", 2);
@@ -2400,6 +2453,7 @@ module tb_top;
         put(pairs, DOMAIN_RESET, RESET_KEY | 32'd1);
         put(pairs, KEYFRAME_BOUNDARY, 32'd82);
         build_request(frame, WRITE_LIST, next_sequence(), 16'd3, 16'd0, pairs);
+        bridge_line_watch(1);
         raw_exchange(frame, 0, OK, WRITE_LIST, 16'd3, 16'd0, data);
         expect_rx_frames++;
         answer_ps = host_answer_start_ps;
@@ -2416,6 +2470,7 @@ module tb_top;
             return;
         end
         reset_start_ps = longint'($realtime * 1000.0);
+        reset_chassis = chassis;
         bridge_core_reset(chassis);
         wait (led[0] === 1'b1);
         reset_end_ps = longint'($realtime * 1000.0);
@@ -2442,6 +2497,8 @@ module tb_top;
         if (value != 82)
             error($sformatf("KEYFRAME_BOUNDARY %0d after the writes around the DOMAIN_RESET write", value));
         recover();
+        check_restart_words("core DOMAIN_RESET", core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps, reset_chassis);
+        bridge_line_watch(0);
 
         // a write without the key resets nothing
         write_register(DOMAIN_RESET, 32'd1);
@@ -2706,6 +2763,223 @@ module tb_top;
                                 bridge_count_sent(lane, cut_chassis, chassis - 100)));
         finish_checks(generation);
     endtask
+
+`ifndef SYSTEM_ONLY
+    // The host port is down for about 12 us after a board reset, so the lane state is watched
+    // inside the image.
+    wire [17:0] dut_rx_aligned = dut.system.core.lanes.rx_aligned;
+    wire [17:0] dut_rx_provisional = dut.system.core.lanes.rx_provisional;
+    int provisional_rises [STREAMS];
+
+    for (genvar lane = 0; lane < STREAMS; lane++) begin : provisional_watch
+        initial provisional_rises[lane] = 0;
+        always @(posedge dut_rx_provisional[lane])
+            provisional_rises[lane]++;
+    end
+
+    // Lanes up and node data within 3 us of the clock restart. The core reset ends about 0.3 us
+    // after it, eight SEARCH words align the far end, and eight READY words and the receive
+    // pipeline align our receiver, about 1.3 us in all. Request alignment takes at least 4,096
+    // words (205 us).
+    localparam longint BOARD_UP_PS = 3_000_000;
+    // The group chosen at the first clk_core edge after the restart leaves the pin 12.5 ns after
+    // it, and only the group left in the gearbox comes earlier. A word that starts later than
+    // one core cycle after the restart was chosen after the clock came back.
+    localparam longint RESTART_SETTLE_PS = 8_300;
+
+    int board_reset_index;
+    int board_reset_sample;
+    longint board_reset_phase_ps;
+    longint board_reset_length_ps;
+    logic board_reset_up;
+    int board_reset_boundary;
+    int board_reset_requests = 0;
+    int board_reset_done = 0;
+
+    // One board reset in mid-traffic, at a phase within the sample. Every far end drops its
+    // alignment during the reset, as a converter that saw a violation would.
+    task automatic board_reset_body(input int index, input int sample, input longint phase_ps,
+                                    input longint length_ps, output logic lanes_up);
+        string label;
+        longint reset_ps;
+        longint restart_ps;
+        longint up_ps [STREAMS];
+        longint far_up_ps [STREAMS];
+        int rises [STREAMS];
+        int reset_chassis;
+        int count;
+        int waited;
+        longint latest_ps;
+        longint data_low_ps;
+        longint data_high_ps;
+        logic [31:0] value;
+        logic [31:0] values [$];
+
+        label = $sformatf("board reset %0d", index + 1);
+        lanes_up = 1'b0;
+        wait_sample(sample);
+        bridge_line_watch(1);
+        @(posedge refclk);
+        #(real'(phase_ps) / 1000.0);
+        bridge_compare(0);
+        for (int lane = 0; lane < STREAMS; lane++)
+            rises[lane] = provisional_rises[lane];
+        board_reset_n = 1'b0;
+        reset_ps = time_ps();
+        reset_chassis = chassis;
+        bridge_core_reset(chassis);
+        #100;
+        far_drop = '1;
+        #10;
+        far_drop = '0;
+        #(real'(length_ps - 110_000) / 1000.0);
+        board_reset_n = 1'b1;
+        expect_rx_frames = 0;
+        expect_rx_errors = 0;
+        expect_rx_ignored = 0;
+        expect_rx_overflows = 0;
+        expect_repeats = 0;
+        expect_tx_frames = 0;
+        expect_tx_cut = 0;
+        @(posedge dut.clk_core);
+        restart_ps = time_ps();
+        note($sformatf("%s at sample %0d, %0.1f ns after the reference edge, for %0.2f us, clock back %0.2f us later",
+                       label, sample, real'(phase_ps) / 1000.0, real'(length_ps) / 1.0e6,
+                       real'(restart_ps - reset_ps - length_ps) / 1.0e6));
+
+        // both ends of every lane aligned
+        for (int lane = 0; lane < STREAMS; lane++) begin
+            up_ps[lane] = -1;
+            far_up_ps[lane] = -1;
+        end
+        while (time_ps() < restart_ps + BOARD_UP_PS + 200_000) begin
+            for (int lane = 0; lane < STREAMS; lane++) begin
+                if (far_up_ps[lane] < 0 && far_aligned[lane])
+                    far_up_ps[lane] = time_ps();
+                if (up_ps[lane] < 0 && far_aligned[lane] && dut_rx_aligned[lane])
+                    up_ps[lane] = time_ps();
+            end
+            #10;
+        end
+
+        // node lanes: a SEARCH run, then data
+        data_low_ps = -1;
+        data_high_ps = -1;
+        for (int lane = 0; lane < RECEIVERS; lane++) begin
+            longint data_ps;
+            longint run_ps;
+            count = bridge_line_scan(lane, restart_ps + RESTART_SETTLE_PS, restart_ps + BOARD_UP_PS);
+            for (int i = 0; i < count; i++)
+                error($sformatf("%s: %s", label, bridge_line_message(i)));
+            data_ps = longint'(bridge_line_figure(0));
+            run_ps = longint'(bridge_line_figure(4));
+            if (count == 0 && far_up_ps[lane] >= 0 && (far_up_ps[lane] < run_ps || far_up_ps[lane] > data_ps))
+                error($sformatf("%s: far end %0d aligned %0.2f us after the clock restart, not on the SEARCH run that ended at %0.2f us",
+                                label, lane, real'(far_up_ps[lane] - restart_ps) / 1.0e6,
+                                real'(run_ps + SAMPLE_PS - restart_ps) / 1.0e6));
+            if (data_ps >= 0) begin
+                if (data_low_ps < 0 || data_ps < data_low_ps)
+                    data_low_ps = data_ps;
+                if (data_ps > data_high_ps)
+                    data_high_ps = data_ps;
+            end
+        end
+
+        latest_ps = restart_ps;
+        for (int lane = 0; lane < STREAMS; lane++) begin
+            if (up_ps[lane] < 0 || up_ps[lane] > restart_ps + BOARD_UP_PS) begin
+                error($sformatf("%s: lane %0d not aligned at both ends %0.1f us after the clock restart (receiver %0d, far end %0d)",
+                                label, lane, real'(BOARD_UP_PS) / 1.0e6, dut_rx_aligned[lane], far_aligned[lane]));
+                latest_ps = -1;
+            end else if (latest_ps >= 0 && up_ps[lane] > latest_ps)
+                latest_ps = up_ps[lane];
+        end
+        if (latest_ps >= 0 && data_low_ps >= 0)
+            note($sformatf("%s: lanes up within %0.2f us of the clock restart, first node data words from %0.2f to %0.2f us",
+                           label, real'(latest_ps - restart_ps) / 1.0e6, real'(data_low_ps - restart_ps) / 1.0e6,
+                           real'(data_high_ps - restart_ps) / 1.0e6));
+
+        // the case goes on once the lanes are up, however they got there
+        waited = 0;
+        while (!(dut_rx_aligned == '1 && far_aligned == '1) && waited < 10_000) begin
+            wait_chassis(1);
+            waited++;
+        end
+        if (!(dut_rx_aligned == '1 && far_aligned == '1)) begin
+            error($sformatf("%s: lanes still down 500 us after the reset (receivers %05h, far ends %05h)", label,
+                            dut_rx_aligned, far_aligned));
+            return;
+        end
+        if (waited > 0)
+            note($sformatf("%s: all lanes up %0.1f us after the clock restart", label,
+                           real'(time_ps() - restart_ps) / 1.0e6));
+        for (int lane = 0; lane < STREAMS; lane++)
+            if (provisional_rises[lane] != rises[lane])
+                error($sformatf("%s: receive lane %0d aligned through requests (provisional) after the reset", label, lane));
+
+        // the host port is back: sample numbering, lane status and the words after sample 0
+        wait (phy.link_up === 1'b1);
+        read_sample_index();
+        check_restart_words(label, restart_ps + RESTART_SETTLE_PS, restart_ps, reset_chassis);
+        bridge_line_watch(0);
+        read_block(LANE_STATUS, STREAMS, values);
+        for (int lane = 0; lane < STREAMS; lane++)
+            if (!values[lane][0] || values[lane][9])
+                error($sformatf("%s: LANE_STATUS[%0d] = %08h", label, lane, values[lane]));
+        read_block(LOSS_COUNT, STREAMS, values);
+        for (int lane = 0; lane < STREAMS; lane++)
+            if (values[lane] != 0)
+                error($sformatf("%s: LOSS_COUNT[%0d] = %0d", label, lane, values[lane]));
+        read_register(CORE_CONTROL, value);
+        if (value[0] !== 1'b1)
+            error($sformatf("%s: CORE_CONTROL %08h, outputs no longer enabled", label, value));
+        settle_far_ends();
+
+        // full-scale outputs again from the first boundary that can still be reached
+        for (int s = 0; s < SLOTS; s++)
+            gain_written[s] = 0;
+        random_gains();
+        board_reset_boundary = next_boundary();
+        keyframe_at(board_reset_boundary);
+        lanes_up = 1'b1;
+    endtask
+
+    initial
+        forever begin
+            wait (board_reset_requests > board_reset_done);
+            board_reset_body(board_reset_index, board_reset_sample, board_reset_phase_ps, board_reset_length_ps,
+                             board_reset_up);
+            board_reset_done++;
+        end
+
+    task automatic board_reset(input int index, input int sample, input longint phase_ps, input longint length_ps,
+                               output logic lanes_up);
+        board_reset_index = index;
+        board_reset_sample = sample;
+        board_reset_phase_ps = phase_ps;
+        board_reset_length_ps = length_ps;
+        board_reset_requests++;
+        wait (board_reset_done == board_reset_requests);
+        lanes_up = board_reset_up;
+    endtask
+
+    // Six board resets, one in each core cycle of the sample, 1 to 4 us long. The first comes
+    // after the first table, the others once data flows both ways again.
+    task automatic case_reset_board();
+        logic up;
+        start(1'b1);
+        random_gains();
+        commit_at("random_2_a.txt", 2);
+        for (int k = 0; k < 6; k++) begin
+            board_reset(k, k == 0 ? 2 * BOUNDARY + 700 : board_reset_boundary * BOUNDARY + 250 + 37 * k,
+                        3_000 + 8_333 * longint'(k), 1_000_000 + 600_000 * longint'(k), up);
+            if (!up)
+                return;
+        end
+        wait_sample(board_reset_boundary * BOUNDARY + 300);
+        finish_checks(generation);
+    endtask
+`endif
 
     // Reads of every register block after bring-up, and the writes that leave the datapath as it is
     task automatic registers_body();
@@ -3002,6 +3276,7 @@ module tb_top;
     `RUN_CASE("busy_retry", case_busy_retry())
     `RUN_CASE("mdio", case_mdio())
     `RUN_CASE("domain_reset", case_domain_reset())
+    `RUN_CASE("reset_board", case_reset_board())
 `endif
 
     // A coverage build ends a failed case with $finish, because $fatal would leave its
