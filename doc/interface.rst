@@ -308,7 +308,8 @@ does. "Kept" means that a core reset leaves the register as it was.
    * - 0x0220 + i
      - LANE_DELAY[i]
      - RW
-     - [6:0] DELAYF taps of receive lane ``i``
+     - [6:0] DELAYF taps of receive lane ``i``. A write moves the DELAYF
+       one tap at a time from its present tap to the new one
      - 0, kept and stepped back after a core reset
    * - 0x1000 + s
      - SHADOW_SLOT[s]

@@ -1984,7 +1984,11 @@ rest on assumed figures, so the installation must measure them, as below.
 
 The DELAYF has 128 taps, 3.2 ns at 25 ps a tap, which is 1.54 bit times. With
 a step 30% short (an assumed spread) the range is still 2.22 ns (1.07 bit
-times), so every bit phase can be reached. When the host steps LANE_DELAY over
+times), so every bit phase can be reached. A write to LANE_DELAY moves the
+DELAYF from its present tap to the new one, one tap every fourth cycle in the
+direction of the difference, so a step inside the eye never crosses a bit
+edge. Only after a core reset is the DELAYF loaded with tap 0 and stepped up
+to its setting. When the host steps LANE_DELAY over
 the range and watches LOSS_COUNT, the error-free range is the eye less the
 sampling window and our jitter, about 30 taps on a node lane and 27 on a mesh
 lane by the table. A lane passes installation with at least 26 error-free taps

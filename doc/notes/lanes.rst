@@ -399,16 +399,21 @@ selection of the valid bits. When the sweep reads the lane that the bus
 wrote in the cycle before, its forward compare is taken in the bus cycle.
 
 LANE_DELAY settings are kept in a LUT RAM as well, and one stepper serves all
-lanes. A write marks its lane. The stepper takes the lowest marked lane,
-loads its DELAYF (the cell's ``DEL_VALUE``, 0) and steps it up one tap every
-fourth cycle, so a lane waits at most 17 x 514 cycles (73 us) behind the
-others. A lane written twice before its turn is stepped once, to the last
-value. The chassis timing fixes the bit phase of each cable, so the host
-sets the delay once per installation. We therefore keep the settings
-through a core reset, like the unit sources. The reset loads every DELAYF
-(the cell returns to 0 anyway) and marks every lane, so each is stepped
-back to its setting, all of them within 18 x 514 cycles (77 us) at most. The RAM starts at zero from
-the configuration, because it has no reset.
+lanes. A write marks its lane. The stepper takes the lowest marked lane and
+moves its DELAYF from the tap it was last sent to (kept in a second LUT RAM)
+to the new setting, one tap every fourth cycle with ``delay_direction`` set
+for the sign of the difference, so a lane waits at most 17 x 515 cycles
+(73 us) behind the others. The distance is taken in the cycle after the
+start and the first move comes a cycle later, so the direction is steady
+before it. A lane written twice before its turn moves once, to the last
+value. A host that steps LANE_DELAY across the eye therefore never moves
+the sampling point across a bit edge it did not ask for. The chassis timing
+fixes the bit phase of each cable, so the host sets the delay once per
+installation. We therefore keep the settings through a core reset, like the
+unit sources. The reset marks every lane for a reload, which pulses LOADN
+(the cell returns to ``DEL_VALUE``, 0) and steps the DELAYF up to its
+setting, all of them within 18 x 515 cycles (77 us) at most. Both RAMs start
+at zero from the configuration, because they have no reset.
 
 ``latency_latch`` is a one-cycle pulse in the cycle after a write sets
 CORE_CONTROL bit 0 while it was clear. The read path latches the measured H
@@ -437,7 +442,27 @@ coming from the kept offset, so a forwarded word is finished intact.
 After the reset the receivers are unaligned, test their old offset first and
 send SEARCH, and the far ends answer READY at the same word phase as before.
 The receiver strobe returns at its old place, so the node lanes need no
-restart. Each export sends SEARCH or MUTE until its source aligns, at the
+restart. A node lane holds the last receiver word of the old datapath, so
+it takes no source (``source_ready`` clear) until the first receiver strobe
+after the reset, and no word from before the reset goes out again.
+
+Every transmit lane leaves a reset with ``fresh`` set. While it is set the
+lane sends SEARCH in place of data, also with the outputs enabled, so the far
+end gets a training run at once even if it lost us during the reset and
+now sends flagged data. ``fresh`` clears when our receiver aligns or after
+32 SEARCH words, whichever comes first, so a far end that hears us while our
+own receive direction is down gets data again after 1.6 us.
+
+The board reset and a main PLL that loses lock stop ``clk_core`` before the
+core reset can reach the lanes, which take it on ``clk_core`` edges two or
+three edges after the clock runs again. ``line_hold`` comes from a
+synchronizer of its own in ``clock_reset``, asserted by the start sequencer's
+reset without a clock edge and released on the third ``clk_core`` edge after
+the sequencer leaves reset, which is before the core reset falls. It sets
+every transmitter's mode to MUTE, clears its plan, its ``fresh`` state and
+the node lanes' ``source_ready``, so every group sent after the restart
+comes from a MUTE word (the tail of the word that the stop cut, then whole
+MUTE words) and never from the old state. Each export sends SEARCH or MUTE until its source aligns, at the
 phase it had before, and then 16 READY without a move. The outputs come back
 by themselves because CORE_CONTROL and EXPORT_SOURCE are kept. The ``core_reset``
 case of the testbench checks this from the far side: no word that was not
@@ -777,9 +802,10 @@ host settings now survive the reset.
        clipped words sent (within three), other lanes read zero, and writes
        clear FLAG_COUNT and LOSS_COUNT
    * - delay_steps
-     - LANE_DELAY writes to two lanes back to back, each DELAYF is loaded
-       and stepped to its last setting, the values read back, and a core
-       reset steps every lane back to its setting
+     - LANE_DELAY writes to two lanes back to back, then single writes up
+       and down. Each DELAYF moves by the difference of the settings in its
+       direction without a load, the values read back, and a core reset
+       loads every DELAYF and steps it up to its setting
    * - core_reset
      - one side takes a core reset of 60 cycles in mid-traffic. CORE_CONTROL
        and EXPORT_SOURCE read back unchanged, the far side sees no data word
@@ -789,6 +815,13 @@ host settings now survive the reset.
      - both directions of a node lane come back on shorter cables while both
        ends send a tone, so neither end flags. Both ends must align again
        and every stream must be bit-exact afterwards
+   * - delay_walk
+     - each link places its DELAYF tap against the far end's bit edges, half
+       a bit (42 taps) from the sampling edge at tap 0, with 4 taps either
+       side of an edge taking a random bit. LANE_DELAY of node lane 4 and
+       import 12 walks from 50 to 60 and back to 50 one tap every 200 samples
+       of full-scale data, then goes to 55. LOSS_COUNT stays 0 and both
+       streams stay bit-exact and unmuted
 
 The loss case saw detection after 7 to 52 words and the stuck line after
 66 words. The tone_relock lane relocked 6,510 words after its cable came
@@ -801,7 +834,7 @@ far end also saw a READY run after data and muted that stream.
 inverted link, a cable swapped without a gap, the outputs left on, a line
 left normal, reserved codes, an out-of-range cable, a link left stuck, an
 unmasked import set, a lane that does not clip, a wrong delay, zeros on the
-mesh links during the core reset) and requires
+mesh links during the core reset, a bit edge inside the delay walk) and requires
 each to fail. ``make -C tb/lane`` also runs ``lanes_xcheck.v`` in Icarus,
 which checks for 200 cycles after reset that no control output is unknown
 while the lines and receiver words are unknown, and ``loss_chain.py``.

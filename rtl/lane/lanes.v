@@ -675,28 +675,38 @@ module lanes #(
 
     // Input delay setting
     // The settings live in a LUT RAM and one stepper serves every lane. A
-    // write marks its lane, and the stepper takes the marked lanes in turn:
-    // it loads the lane's DELAYF and then steps it up one tap every fourth
-    // cycle, so a lane waits at most 17 x 514 cycles for its turn. The RAM
-    // starts at zero from the bitstream and keeps its settings through a
-    // core reset, which marks every lane, so each DELAYF gets its setting
-    // back without the host.
+    // write marks its lane, and the stepper takes the marked lanes in turn
+    // and moves each DELAYF from the tap it holds to the new setting, one tap
+    // every fourth cycle, so a lane waits at most 17 x 515 cycles for its
+    // turn. A second RAM holds the tap each DELAYF has been sent to. The
+    // settings start at zero from the bitstream and are kept through a core
+    // reset, which marks every lane for a reload: its DELAYF is loaded with
+    // tap 0 and stepped up to the setting, without the host.
     reg  [6:0]  delay_memory [0:31];
+    reg  [6:0]  delay_position [0:31];
     integer     delay_word;
 
     initial begin
-        for (delay_word = 0; delay_word < 32; delay_word = delay_word + 1)
-            delay_memory[delay_word] = 7'd0;
+        for (delay_word = 0; delay_word < 32; delay_word = delay_word + 1) begin
+            delay_memory[delay_word]   = 7'd0;
+            delay_position[delay_word] = 7'd0;
+        end
     end
 
     reg  [STREAMS-1:0] delay_waiting;
+    reg  [STREAMS-1:0] delay_reload;
     reg  [STREAMS-1:0] delay_lane;
     reg  [STREAMS-1:0] delay_load_pulse;
     reg  [STREAMS-1:0] delay_move_pulse;
+    reg  [STREAMS-1:0] delay_down;
     reg         delay_busy;
     reg  [6:0]  delay_steps;
+    reg  [6:0]  delay_target;
+    reg  [6:0]  delay_from;
+    reg         delay_reloading;
     reg  [1:0]  delay_tick;
     reg         delay_loading;
+    reg         delay_settling;
     reg         delay_moving;
 
     wire        delay_access  = bus_write_now && select_delay;
@@ -718,27 +728,43 @@ module lanes #(
     end
 
     wire [6:0]  delay_stored  = delay_memory[delay_pick_index];
+    wire [6:0]  delay_held    = delay_position[delay_pick_index];
     wire [6:0]  delay_read    = delay_memory[bus_item];
     wire        delay_start   = !delay_busy && !delay_access && delay_pick_valid;
 
     always @(posedge clk_core) begin
         if (delay_access)
             delay_memory[bus_item] <= bus_write_data[6:0];
+        if (delay_start)
+            delay_position[delay_pick_index] <= delay_stored;
     end
 
-    wire        delay_move_now = delay_busy && !delay_loading && delay_tick == 2'd0 && delay_steps != 7'd0;
+    // The distance and direction are taken in the cycle after the start,
+    // with the load pulse, and no move comes before the cycle after that.
+    wire [6:0]  delay_origin   = delay_reloading ? 7'd0 : delay_from;
+    wire        delay_lower    = delay_target < delay_origin;
+    wire [6:0]  delay_distance = delay_lower ? delay_origin - delay_target : delay_target - delay_origin;
+    wire        delay_move_now = delay_busy && !delay_loading && !delay_settling && delay_tick == 2'd0
+                                 && delay_steps != 7'd0;
 
     always @(posedge clk_core) begin
         delay_pick       <= delay_first;
         delay_pick_index <= delay_first_index;
-        if (delay_start)
-            delay_lane <= delay_pick;
+        if (delay_start) begin
+            delay_lane      <= delay_pick;
+            delay_target    <= delay_stored;
+            delay_from      <= delay_held;
+            delay_reloading <= |(delay_pick & delay_reload);
+        end
         if (shared_reset) begin
             delay_pick_valid <= 1'b0;
             delay_waiting    <= {STREAMS{1'b1}};
+            delay_reload     <= {STREAMS{1'b1}};
             delay_load_pulse <= {STREAMS{1'b1}};
             delay_move_pulse <= {STREAMS{1'b0}};
+            delay_down       <= {STREAMS{1'b0}};
             delay_loading    <= 1'b0;
+            delay_settling   <= 1'b0;
             delay_moving     <= 1'b0;
             delay_busy       <= 1'b0;
             delay_steps      <= 7'd0;
@@ -751,27 +777,32 @@ module lanes #(
             end else if (delay_start) begin
                 delay_waiting <= delay_waiting & ~delay_pick;
             end
+            if (delay_start)
+                delay_reload <= delay_reload & ~delay_pick;
 
             delay_loading    <= delay_start;
+            delay_settling   <= delay_loading;
             delay_moving     <= delay_move_now;
-            delay_load_pulse <= delay_start ? delay_pick : {STREAMS{1'b0}};
+            delay_load_pulse <= (delay_loading && delay_reloading) ? delay_lane : {STREAMS{1'b0}};
             delay_move_pulse <= delay_move_now ? delay_lane : {STREAMS{1'b0}};
 
-            if (delay_start)
-                delay_steps <= delay_stored;
-            else if (delay_moving)
+            if (delay_loading) begin
+                delay_steps <= delay_distance;
+                delay_down  <= delay_lower ? delay_lane : {STREAMS{1'b0}};
+            end else if (delay_moving) begin
                 delay_steps <= delay_steps - 7'd1;
+            end
 
             if (delay_start)
                 delay_busy <= 1'b1;
-            else if (!delay_loading && !delay_moving && delay_steps == 7'd0)
+            else if (!delay_loading && !delay_settling && !delay_moving && delay_steps == 7'd0)
                 delay_busy <= 1'b0;
         end
     end
 
     assign delay_load      = delay_load_pulse;
     assign delay_move      = delay_move_pulse;
-    assign delay_direction = {STREAMS{1'b0}};
+    assign delay_direction = delay_down;
 
     // Latency match from arrival cycles. A word whose last bit is on rx_bits
     // at phase p reaches stream_word two cycles later, so it waits

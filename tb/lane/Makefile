@@ -5,7 +5,7 @@ RTL      := $(addprefix $(ROOT)/rtl/lane/,lane_receive.v lane_transmit.v lanes.v
 BENCH    := $(BUILD)/obj/Vlanes
 CASES    := bring_up one_direction shorter_cable search_to_mute loss full_scale latency request_bring_up \
             tone_relock quiet_request random_other_direction equal_phase_reroute latency_mask clip_2047 \
-            delay_steps core_reset two_tone_relock
+            delay_steps core_reset two_tone_relock delay_walk
 
 XCHECK   := $(BUILD)/xcheck.vvp
 
@@ -83,7 +83,7 @@ MUTANT_7 := lane_receive.v|found_same && data_since_training|1'b0|equal_phase_re
 MUTANT_8 := lanes.v|&& latency_imports\[import_lane - NODES\]||latency_mask
 MUTANT_9 := lanes.v|(rx_flagged\[lane\] && flags_left|(1'b0 \&\& flags_left|clip_2047
 MUTANT_10 := lane_transmit.v|search_left <= 4'd8|search_left <= 4'd1|two_tone_relock
-MUTANT_11 := lane_transmit.v|tx_bits <= start|tx_bits <= reset ? 4'h0 : start|core_reset
+MUTANT_11 := lane_transmit.v|tx_bits  <= first_group|tx_bits  <= reset ? 4'h0 : first_group|core_reset
 MUTANT_12 := lanes.v|(latch_pending && !control_write|(1'b0 \&\& !control_write|core_reset
 MUTANTS  := 1 2 3 4 5 6 7 8 9 10 11 12
 

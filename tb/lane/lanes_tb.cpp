@@ -2,6 +2,8 @@
 #include "Vlanes.h"
 #include "verilated.h"
 
+#include <algorithm>
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -24,6 +26,12 @@ constexpr int RECEIVER_STROBE_CYCLE = 1;  // absolute cycle of receiver_strobe w
 // the cell models a bit leaves 6 bit times after tx_bits and reaches rx_bits
 // 4 bit times after the pin, so a 2 m mesh cable (10 ns) is 10 + 5 bits.
 constexpr int CELL_BITS = 10;
+
+// DELAYF taps of 25 ps against a bit of 2.083 ns. A sample taken within
+// EDGE_TAPS of a bit edge takes the bit on either side of it at random.
+constexpr double TAPS_PER_BIT = 2083.3 / 25.0;
+constexpr double EDGE_TAPS = 4.0;
+constexpr int LAST_TAP = 127;
 
 uint64_t mix(uint64_t value) {
     value += 0x9E3779B97F4A7C15ull;
@@ -56,19 +64,61 @@ int component(uint64_t bits, DataMode mode) {
 
 int signed12(uint32_t field) { return int(field & 0xFFF) - ((field & 0x800) ? 4096 : 0); }
 
+// A link also holds the DELAYF of the receive lane it feeds. `eye` is where
+// the sampling point lies after the far end's bit edge at tap 0, and every
+// tap moves it 25 ps earlier. Each bit edge that it crosses backwards adds a
+// whole bit to the link, so the last bit taken is taken again.
 struct Link {
     std::deque<uint8_t> bits;
     enum class State { normal, stuck_low, stuck_high, toggling, inverted } state = State::normal;
     std::mt19937_64 random{1};
+    int tap = 0;
+    double eye = TAPS_PER_BIT / 2;
+    int slip = 0;
+    double offset = TAPS_PER_BIT / 2;  // sampling point after the edge that starts its bit
+    std::deque<uint8_t> taken;
+    std::mt19937_64 edge_random{2};
 
     void set_delay(int delay) { bits.assign(delay, 0); }
     void push(unsigned group) {
         for (int bit = 3; bit >= 0; --bit) bits.push_back((group >> bit) & 1);
     }
+
+    // A new tap or eye position, with the bits gained or lost at the edges crossed.
+    void place(double new_eye, int new_tap) {
+        eye = new_eye;
+        tap = new_tap;
+        double point = eye - tap;
+        int new_slip = -int(std::floor(point / TAPS_PER_BIT));
+        offset = point + new_slip * TAPS_PER_BIT;
+        for (; slip < new_slip; ++slip) {
+            bits.push_front(taken.empty() ? 0 : taken.back());
+            if (!taken.empty()) taken.pop_back();
+        }
+        for (; slip > new_slip; --slip) bits.pop_front();
+    }
+    void reset_tap() {
+        tap = 0;
+        eye = TAPS_PER_BIT / 2;
+        slip = 0;
+        offset = eye;
+        taken.clear();
+        edge_random.seed(2);
+    }
+
     unsigned pop() {
+        bool early = offset < EDGE_TAPS;
+        bool late = offset > TAPS_PER_BIT - EDGE_TAPS;
         unsigned group = 0;
         for (int bit = 3; bit >= 0; --bit) {
-            group |= unsigned(bits.front()) << bit;
+            uint8_t value = bits.front();
+            if (early || late) {
+                uint8_t neighbour = early ? (taken.empty() ? value : taken.back()) : (bits.size() > 1 ? bits[1] : value);
+                if (edge_random() & 1) value = neighbour;
+            }
+            group |= unsigned(value) << bit;
+            taken.push_back(bits.front());
+            if (taken.size() > 4) taken.pop_front();
             bits.pop_front();
         }
         switch (state) {
@@ -111,7 +161,10 @@ struct Side {
     bool noise_check[STREAMS] = {};
     long latches = 0;
     long delay_loads[STREAMS] = {};
-    long delay_moves[STREAMS] = {};  // since the last load
+    long delay_up[STREAMS] = {};  // taps moved since the last load
+    long delay_down[STREAMS] = {};
+    bool delay_load_level[STREAMS] = {};
+    bool delay_move_level[STREAMS] = {};
     bool reset = true;
     // bus command for the coming cycle
     bool bus_valid = false;
@@ -242,11 +295,55 @@ public:
             for (int k = 0; k < NODES; ++k) {
                 node[s][k].set_delay(node_base + (k * 7 + s * 3) % 3);
                 node[s][k].state = Link::State::normal;
+                node[s][k].reset_tap();
             }
             for (int t = 0; t < EXPORTS; ++t) {
                 mesh[s][t].set_delay(mesh_delay);
                 mesh[s][t].state = Link::State::normal;
+                mesh[s][t].reset_tap();
             }
+        }
+    }
+
+    // The link into receive lane `lane` of side s, which holds that lane's DELAYF.
+    Link& receive_link(int s, int lane) {
+        if (lane < NODES) return node[1 - s][lane];
+        return mesh[1 - s][far_receive_lane(lane) - NODES];
+    }
+
+    // DELAYF: LOADN low holds tap 0, a rising edge of MOVE takes DIRECTION
+    // (low adds a tap, high removes one) and stops at either end.
+    void follow_delays(int s) {
+        Side& item = side[s];
+        Vlanes* dut = item.dut;
+        for (int lane = 0; lane < STREAMS; ++lane) {
+            bool load = (dut->delay_load >> lane) & 1;
+            bool move = (dut->delay_move >> lane) & 1;
+            bool down = (dut->delay_direction >> lane) & 1;
+            bool rising = move && !item.delay_move_level[lane];
+            Link& link = receive_link(s, lane);
+            if (load) {
+                if (!item.delay_load_level[lane]) ++item.delay_loads[lane];
+                item.delay_up[lane] = 0;
+                item.delay_down[lane] = 0;
+                if (link.tap != 0) link.place(link.eye, 0);
+            } else if (rising) {
+                ++(down ? item.delay_down : item.delay_up)[lane];
+                int tap = down ? std::max(link.tap - 1, 0) : std::min(link.tap + 1, LAST_TAP);
+                if (verbose)
+                    std::printf("  side %d lane %d tap %d at cycle %ld\n", s, lane, tap, cycle);
+                link.place(link.eye, tap);
+            }
+            item.delay_load_level[lane] = load;
+            item.delay_move_level[lane] = move;
+        }
+    }
+
+    void clear_delay_counts(int s) {
+        for (int lane = 0; lane < STREAMS; ++lane) {
+            side[s].delay_loads[lane] = 0;
+            side[s].delay_up[lane] = 0;
+            side[s].delay_down[lane] = 0;
         }
     }
 
@@ -342,14 +439,8 @@ public:
             item.dut->clk_core = 1;
             item.dut->eval();
             item.latches += item.dut->latency_latch;
-            for (int lane = 0; lane < STREAMS; ++lane) {
-                if ((item.dut->delay_load >> lane) & 1) {
-                    ++item.delay_loads[lane];
-                    item.delay_moves[lane] = 0;
-                }
-                item.delay_moves[lane] += (item.dut->delay_move >> lane) & 1;
-            }
         }
+        for (int s = 0; s < 2; ++s) follow_delays(s);
 
         // transmit groups of the next cycle
         for (int s = 0; s < 2; ++s) {
@@ -397,8 +488,11 @@ public:
         reset_links(node_base, mesh_delay);
         side[0].phase_offset = phase_x;
         side[1].phase_offset = phase_y;
-        for (auto& item : side) {
+        for (int s = 0; s < 2; ++s) {
+            Side& item = side[s];
             item.reset = true;
+            clear_delay_counts(s);
+            for (int lane = 0; lane < STREAMS; ++lane) item.delay_load_level[lane] = item.delay_move_level[lane] = false;
             for (auto& track : item.track) track = Tracker{};
             for (auto& flag : item.noise_check) flag = false;
             for (int e = 0; e < EXPORTS; ++e) item.export_source[e] = NO_SOURCE;
@@ -954,49 +1048,145 @@ void case_clip_2047(Bench& bench, bool broken) {
 }
 
 void case_delay_steps(Bench& bench, bool broken) {
-    // Writes to LANE_DELAY of lanes 3, 12 and 3 again, back to back. The
-    // stepper takes the lanes in turn and each DELAYF ends at its last value.
-    // The core reset has every lane stepped to its setting first.
+    // Writes to LANE_DELAY of lanes 3, 12 and 3 again, back to back, then
+    // single writes up and down. Every write moves the DELAYF from its
+    // present tap to the new one without a load. Only the core reset loads
+    // every DELAYF and steps it up to its setting.
     bench.start();
     bench.run(400);
-    for (int lane = 0; lane < STREAMS; ++lane) {
-        bench.side[0].delay_loads[lane] = 0;
-        bench.side[0].delay_moves[lane] = 0;
-    }
+    Side& item = bench.side[0];
+    auto untouched = [&](std::initializer_list<int> written) {
+        bool result = true;
+        for (int lane = 0; lane < STREAMS; ++lane) {
+            bool listed = false;
+            for (int other : written) listed |= lane == other;
+            if (!listed)
+                result &= item.delay_loads[lane] == 0 && item.delay_up[lane] == 0 && item.delay_down[lane] == 0 &&
+                          bench.receive_link(0, lane).tap == 0;
+        }
+        return result;
+    };
+    auto report = [&](int lane) {
+        std::printf("  lane %d: %ld loads, %ld taps up and %ld down, at tap %d\n", lane, item.delay_loads[lane],
+                    item.delay_up[lane], item.delay_down[lane], bench.receive_link(0, lane).tap);
+    };
+    auto moved = [&](int lane, long up, long down, int tap) {
+        return item.delay_loads[lane] == 0 && item.delay_up[lane] == up && item.delay_down[lane] == down &&
+               bench.receive_link(0, lane).tap == tap;
+    };
+
+    // The stepper may start lane 3 towards 5 before the second write to it,
+    // so only its net movement is fixed.
+    bench.clear_delay_counts(0);
     bench.write(0, 0x0223, 5);
     bench.write(0, 0x022C, 9);
     bench.write(0, 0x0223, broken ? 3 : 2);
     bench.run(2000);
-    bool others = true;
-    for (int lane = 0; lane < STREAMS; ++lane)
-        if (lane != 3 && lane != 12)
-            others &= bench.side[0].delay_loads[lane] == 0 && bench.side[0].delay_moves[lane] == 0;
-    const Side& item = bench.side[0];
-    std::printf("  lane 3: %ld loads, %ld steps after the last; lane 12: %ld loads, %ld steps\n",
-                item.delay_loads[3], item.delay_moves[3], item.delay_loads[12], item.delay_moves[12]);
-    bench.check(item.delay_loads[3] >= 1 && item.delay_moves[3] == 2 && item.delay_loads[12] == 1 &&
-                    item.delay_moves[12] == 9 && others,
-                "delay_steps: each DELAYF loaded and stepped to its last setting, no other lane touched");
+    report(3);
+    report(12);
+    bool lane_3 = item.delay_loads[3] == 0 && item.delay_up[3] - item.delay_down[3] == 2 && item.delay_up[3] <= 5 &&
+                  bench.receive_link(0, 3).tap == 2;
+    bench.check(lane_3 && moved(12, 9, 0, 9) && untouched({3, 12}),
+                "delay_steps: back-to-back writes step each DELAYF to its last setting without a load");
     bool readback = bench.read(0, 0x0223) == 2 && bench.read(0, 0x022C) == 9 && bench.read(0, 0x0220) == 0;
     bench.check(readback, "delay_steps: LANE_DELAY reads back");
 
-    // A core reset keeps the settings and steps every DELAYF back to its own.
-    bench.side[0].reset = true;
+    // single writes, then two lanes in opposite directions
+    bool exact = true;
+    bench.clear_delay_counts(0);
+    bench.write(0, 0x0223, 27);
+    bench.run(2000);
+    report(3);
+    exact &= moved(3, 25, 0, 27);
+    bench.clear_delay_counts(0);
+    bench.write(0, 0x0223, 11);
+    bench.run(2000);
+    report(3);
+    exact &= moved(3, 0, 16, 11);
+    bench.clear_delay_counts(0);
+    bench.write(0, 0x022C, 9);
+    bench.run(2000);
+    report(12);
+    exact &= moved(12, 0, 0, 9);
+    bench.clear_delay_counts(0);
+    bench.write(0, 0x0223, 20);
+    bench.write(0, 0x022C, 1);
+    bench.run(2000);
+    report(3);
+    report(12);
+    exact &= moved(3, 9, 0, 20) && moved(12, 0, 8, 1) && untouched({3, 12});
+    bench.check(exact, "delay_steps: a write moves the DELAYF by the difference in its direction, without a load");
+
+    // A core reset keeps the settings, loads every DELAYF and steps it back up.
+    bench.clear_delay_counts(0);
+    item.reset = true;
     bench.run(10);
-    bench.side[0].reset = false;
-    for (int lane = 0; lane < STREAMS; ++lane) {
-        bench.side[0].delay_loads[lane] = 0;
-        bench.side[0].delay_moves[lane] = 0;
-    }
+    item.reset = false;
     bench.run(2000);
     bool restored = true;
     for (int lane = 0; lane < STREAMS; ++lane) {
-        long expected = lane == 3 ? 2 : lane == 12 ? 9 : 0;
-        restored &= item.delay_loads[lane] == 1 && item.delay_moves[lane] == expected;
+        int expected = lane == 3 ? 20 : lane == 12 ? 1 : 0;
+        restored &= item.delay_loads[lane] >= 1 && item.delay_up[lane] == expected && item.delay_down[lane] == 0 &&
+                    bench.receive_link(0, lane).tap == expected;
     }
-    bench.check(restored && bench.read(0, 0x022C) == 9, "delay_steps: settings restored after a core reset");
+    report(3);
+    report(12);
+    bench.check(restored && bench.read(0, 0x0223) == 20 && bench.read(0, 0x022C) == 1,
+                "delay_steps: a core reset loads every DELAYF and steps it up to its setting");
 }
 
+void case_delay_walk(Bench& bench, bool broken) {
+    // Node lane 4 and import 12 of side 0 have the far end's bit edges half a
+    // bit from the sampling edge, so every tap from 46 to 121 takes the same
+    // bit. LANE_DELAY goes to 50 before the lanes train, as at installation,
+    // and then walks one tap at a time up to 60 and back while data flows.
+    // Full-scale data makes a bit slip show up as a violation and a loss. The
+    // broken input puts a bit edge at tap 56, inside the walk.
+    const int lanes[] = {4, 12};
+    const int first = 50, last = 60;
+    bench.set_modes(DataMode::full_scale, DataMode::full_scale);
+    bench.start();
+    for (int lane : lanes) {
+        Link& link = bench.receive_link(0, lane);
+        if (broken) link.place(56.0, link.tap);
+        bench.write(0, 0x0220 + lane, first);
+    }
+    bench.enable_both();
+    bench.run(18000);
+    bench.check(bench.all_steady(500), "delay_walk: steady at tap 50");
+
+    for (int lane : lanes) bench.write(0, 0x01A0 + lane, 0);
+    bench.clear_counts();
+    bench.clear_delay_counts(0);
+    long begin = bench.cycle;
+    bool followed = true;
+    auto walk_to = [&](int value) {
+        for (int lane : lanes) bench.write(0, 0x0220 + lane, value);
+        bench.run(6 * 200 - 2);
+        for (int lane : lanes) followed &= bench.receive_link(0, lane).tap == value;
+    };
+    for (int value = first + 1; value <= last; ++value) walk_to(value);
+    for (int value = last - 1; value >= first; --value) walk_to(value);
+    walk_to(55);
+    long strobes = (bench.cycle - begin) / 6;
+
+    bool kept = true;
+    for (int lane : lanes) {
+        const Side& item = bench.side[0];
+        uint32_t count = bench.losses(0, lane);
+        std::string why;
+        bool exact = bench.steady(0, lane, strobes - 1, why);
+        std::printf("  lane %d: LOSS_COUNT %u, %ld loads, %ld taps up and %ld down, at tap %d; %s\n", lane, count,
+                    item.delay_loads[lane], item.delay_up[lane], item.delay_down[lane],
+                    bench.receive_link(0, lane).tap, why.c_str());
+        kept &= count == 0 && exact;
+        followed &= item.delay_loads[lane] == 0 && item.delay_up[lane] == last - first + 5 &&
+                    item.delay_down[lane] == last - first;
+    }
+    bench.check(followed, "delay_walk: each DELAYF follows LANE_DELAY a tap at a time without a load");
+    bench.check(kept, "delay_walk: no loss, and both streams bit-exact and never muted during the walk");
+    bench.check(bench.all_steady(1000), "delay_walk: every stream bit-exact at tap 55");
+}
 
 void case_two_tone_relock(Bench& bench, bool broken) {
     // Both directions of node 3 come back on shorter cables while both ends
@@ -1091,7 +1281,7 @@ int main(int argc, char** argv) {
         {"equal_phase_reroute", case_equal_phase_reroute},
         {"latency_mask", case_latency_mask}, {"clip_2047", case_clip_2047},
         {"delay_steps", case_delay_steps},   {"core_reset", case_core_reset},
-        {"two_tone_relock", case_two_tone_relock},
+        {"two_tone_relock", case_two_tone_relock}, {"delay_walk", case_delay_walk},
     };
 
     Bench bench(context.get());
