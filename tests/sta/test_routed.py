@@ -119,7 +119,8 @@ def test_crossing_list_covers_the_system_trial(routed):
 
 # The destination must start with the first text and hold the second one.
 @pytest.mark.parametrize('row, unlisted', [
-    ('clk_ctrl\tclk_core\treset\t', ('system.clocks.core_sync.', 'chain_')),
+    ('clk_ctrl\tclk_core\treset\t*\tsystem.clocks.core_sync.', ('system.clocks.core_sync.', 'chain_')),
+    ('clk_ctrl\tclk_core\treset\t*\tsystem.clocks.line_sync.', ('system.clocks.line_sync.', 'chain_')),
     ('eth_rxc\tclk_ctrl\tlevel\t', ('host.request_fifo.', '.read_control.')),
     ('clk_eth_tx\tclk_ctrl\tgray\thost.transmitter.', ('host.counters_meta_', '')),
 ])

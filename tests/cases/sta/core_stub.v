@@ -5,6 +5,7 @@ module emulator_core #(
 ) (
     input              clk_core,
     input              reset,
+    input              line_hold,
     input              strobe_reference,
 
     input  [18*4-1:0]  rx_bits,
@@ -39,8 +40,14 @@ module emulator_core #(
     end
 
     // lanes looped back, delay controls from the stored word
+    always @(posedge clk_core or posedge line_hold) begin
+        if (line_hold)
+            tx_bits <= {18*4{1'b0}};
+        else
+            tx_bits <= rx_bits;
+    end
+
     always @(posedge clk_core) begin
-        tx_bits <= rx_bits;
         delay_load <= stored[17:0] & {18{bus_valid[0]}};
         delay_move <= stored[17:0] & {18{strobes[0]}};
         delay_direction <= stored[31:14];
