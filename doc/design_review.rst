@@ -202,6 +202,34 @@ windows after a core reset; a unit's source change and its fill counter do
 not depend on the write phase; and the 26-lane image (one-lane triples, 9,
 9 and 8 lanes a DSP row) has no conflict.
 
+C49 to C55 come from a reading of the change to the lanes after a reset and to
+the LANE_DELAY stepper (``lane_transmit``, ``lanes``, ``line_hold`` in
+``clock_reset``, the reset and crossing tables and the lanes notes). These
+cases held there. ``line_hold`` falls on the third ``clk_core`` edge after the
+restart and the lanes' reset copies are high from the second, so every
+register that it clears has D equal to Q at its release (the reset values are
+the held values, and ``mode`` and ``pass`` load MUTE and 0). A late release on
+any flop changes nothing, so the removal needs no timing, and it comes about
+32 edges before the core reset falls. The synchronizer input is listed in both
+crossing tables. After the reset a lane sends exactly 32 SEARCH words with
+consecutive sequence numbers and then data (every branch of the word choice
+gives SEARCH while the receiver is unaligned). Two fresh ends align on each
+other's run, answer READY because neither has seen READY yet, and send data.
+With our receive direction dead the far end gets 32 SEARCH words and then
+flagged data. An export whose source is unaligned sends SEARCH, READY or MUTE
+by its own receiver and 16 training words when the source aligns, and with the
+outputs disabled the SEARCH words count toward the 32 as well. A node restart
+at the first receiver strobe sends its 16 training words at the new phase, and
+the node word and ``source_ready`` load on the same strobe, so no word from
+before the reset is sent. In the stepper a write to the lane being moved waits
+for the move to end and then moves from the old target, a write in the start
+cycle delays the start by one cycle and is taken, a core reset in a move
+reloads from tap 0, the distance never leaves 0 to 127, the direction is
+steady two cycles before the first move and after the last, and a move of 127
+taps holds the stepper for 510 to 513 cycles, within the 515 allowed. The
+lanes testbench passes 56 of 56 checks and the top-level cases ``reset_core``,
+``reset_board`` and ``domain_reset`` pass.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -907,3 +935,119 @@ not depend on the write phase; and the 26-lane image (one-lane triples, 9,
        figures are given, and the routing claim names v7. The measured
        column is replaced by the synthesis of the triple crossbar.
      - ``make -C tb/read synth``, ``make synth``
+   * - C49
+     - The main PLL's lock output drops for 100 ns while the PLL runs on.
+       The start sequence stops ``clk_core`` for 0.69 to 0.70 us (14
+       words), too short for the 64-word stuck rule, and our word counters
+       stop with the clock, so after the restart our words arrive shifted
+       at every far end that is still aligned. In six such events, one in
+       each core cycle of the sample, every far end took 13 or 14 data
+       words (0, 0) during the stop. In three of them (core cycles 1, 3 and
+       5) the phase moved by a group, and each node far end then took 11 or
+       12 more data words before a training run reached it, MUTE read as
+       (3, 8) and SEARCH read as (5, 8) to (5, 56). Each mesh far end took
+       22 or 23, the last 8 of them READY words read as (-1920 to -384,
+       160). In the event at core cycle 1 no lane saw a violation in the
+       word cut by the stop, so a far end with our one-violation loss rule
+       stays aligned through all of it too. A neighbour then mutes the
+       import only from about two samples before the run's eighth word, and
+       its zero-delay taps play these words. The specification says that
+       the first whole word after the restart is MUTE, which holds only at
+       our own word phase.
+     - medium
+     - Open. Either the transmit word counters take their old phase from
+       the reference edge, which the strobe sampler sees through the reset,
+       before the first whole word after the restart, or the lanes send
+       words that violate at every offset the stop can leave until the core
+       reset falls, so an aligned far end declares loss on the first one.
+       0x808080 violates at all six group offsets, but no single repeated
+       word also covers the half-group offsets of an odd number of
+       edge-clock cycles. The words during the stop itself cannot be avoided
+       and are zero.
+     - No test. Every board reset of ``reset_board`` stops the clock for
+       3.3 us or more and pulses the far ends' loss. A copy of the
+       top-level testbench that forces the lock output low for 100 ns shows
+       the words above
+   * - C50
+     - A core reset still pulses LOADN on every lane, and the stepper takes
+       the lanes from tap 0 in turn, so each sampling point crosses the bit
+       edges below its setting again. In the lanes testbench with lanes 4
+       and 12 trained at tap 50 (the bit edge at tap 42, as in
+       ``delay_walk``) and a core reset, lane 4 realigned while the stepper
+       moved it from tap 11 to 27 and lane 12 at tap 0 or 1, and each
+       declared loss when the stepper passed tap 42 (LOSS_COUNT 1 on both).
+       Any lane whose tap 0 lies in an eye does the same. With 18 lanes set
+       near 127, lane 17 regains its tap up to 73 us after the reset, after
+       the 1,024-sample mute of the reset, so its stream is muted again and
+       LOSS_COUNT reads 1 with a clean line. The top-level reset cases run
+       with every LANE_DELAY at 0 and cannot see it.
+     - medium
+     - Fixed. A core reset marks for a reload only the lane in
+       ``delay_lane`` while ``delay_busy`` is set, no start is made during
+       the reset, and LOADN is no longer pulsed on every lane. The other
+       DELAYFs keep their taps. The specification, interface and lanes
+       notes say so.
+     - lanes testbench ``delay_steps`` (a core reset with and without a
+       move in progress) and ``delay_reset`` (a core reset of live lanes at
+       tap 50)
+   * - C51
+     - ``line_hold`` clears ``mode`` and ``pass`` but not ``prepared`` or
+       ``tx_bits``. A lane stopped by the clock after group 4 of a SEARCH
+       word sends, on the first two edges after the restart, the last group
+       before the stop and that word's sequence group (2 in the case run),
+       and only then the MUTE groups. The lanes notes say that no group
+       after the restart comes from the old state. The far end sees these
+       groups inside the word cut by the stop, so no further word is
+       affected.
+     - low
+     - Fixed in the notes and the comment, which now say that the two
+       registered groups can follow the restart. Clearing them with
+       ``hold`` made the first word after the restart a data word of zeros
+       and MUTE groups in ``reset_board``, so they are kept.
+     - reading
+   * - C52
+     - The lanes notes now place "each export sends SEARCH or MUTE until its
+       source aligns, at the phase it had before, and then 16 READY without
+       a move" after the ``line_hold`` sentences, where it reads as the
+       board reset. After a board reset the word phase does move. The node
+       lanes restart at the first receiver strobe (as the top-level
+       testbench notes say), and an export moves when its source relocks,
+       unless the stop happened to last a whole number of words.
+     - low
+     - Fixed. The export sentence is back with the core reset, and the
+       notes say that the stop moves our word phase against the line.
+     - reading
+   * - C53
+     - The specification's training requests section says that a
+       transmitter replaces data because of its own receiver only for a
+       provisional lock, the SEARCH words of a quiet unaligned lane and
+       READY while a request is noted. The run of up to 32 SEARCH words
+       after a reset, which replaces data while the receiver is unaligned,
+       is a fourth case.
+     - low
+     - Fixed in the specification.
+     - reading
+   * - C54
+     - The interface says for CORE_CONTROL bit 0 that until it is set
+       every transmitter sends SEARCH or READY. An export with no source,
+       or with an unaligned source, whose own receiver is aligned and has
+       no request noted sends MUTE, as the specification's bring-up section
+       and the word choice in ``lane_transmit`` have it.
+     - low
+     - Fixed. The interface row and the specification's bring-up section
+       say "every node transmitter and every export with an aligned
+       source".
+     - reading
+   * - C55
+     - The stepper takes the lowest marked lane, and a write marks its lane
+       again while others wait. The bound of 17 x 515 cycles holds only if
+       no lane before the waiting one is written again. Lanes 0 to 16 are
+       written with 127 and lane 17 with 100 in one burst, and lanes 0 to 3
+       with 0 again 8,000 cycles later. Lane 17 starts 10,760 cycles after
+       its write instead of 8,712 without the second writes, and a host that
+       keeps writing lower lanes delays it without limit.
+     - low
+     - Fixed in the notes and the RTL comment, which state the condition
+       with the bound. Round-robin service is not built.
+     - No test. The lanes testbench with the writes above fails as
+       described

@@ -149,8 +149,8 @@ does. "Kept" means that a core reset leaves the register as it was.
    * - 0x0100
      - CORE_CONTROL
      - RW
-     - [0] outputs enabled (until set, every transmitter sends SEARCH or
-       READY), [1] automatic latency match. A write that sets [0] while it
+     - [0] outputs enabled (until set, every node transmitter and every
+       export with an aligned source sends SEARCH or READY), [1] automatic latency match. A write that sets [0] while it
        was clear latches the measured ``H`` if [1] is set and the
        measurement is valid, and otherwise keeps ``H``. [0] acts at each
        transmitter's next word, so up to five output samples made with the
@@ -310,7 +310,7 @@ does. "Kept" means that a core reset leaves the register as it was.
      - RW
      - [6:0] DELAYF taps of receive lane ``i``. A write moves the DELAYF
        one tap at a time from its present tap to the new one
-     - 0, kept and stepped back after a core reset
+     - 0, kept through a core reset
    * - 0x1000 + s
      - SHADOW_SLOT[s]
      - W

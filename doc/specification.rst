@@ -259,8 +259,8 @@ After a reset a transmitter sends SEARCH. The far end aligns on it and
 answers READY. We align on READY, and having seen READY we know the far end
 is aligned, so we send data. The far end sees data without flags and, once
 2,048 words pass without a request, sends data too. Until CORE_CONTROL
-bit 0 enables the outputs, every node transmitter, and every export that has
-a source, sends READY if its receiver is aligned and SEARCH otherwise.
+bit 0 enables the outputs, every node transmitter, and every export with an
+aligned source, sends READY if its receiver is aligned and SEARCH otherwise.
 
 Every reset counts here: the board reset, a main PLL that loses lock and a
 core reset. After one, a transmitter sends no data until its receiver has
@@ -271,7 +271,10 @@ direction is down. A node transmitter also has no word to send before the
 output of sample 0 after the reset, so no word from before the reset goes
 out again. The board reset and a loss of lock stop ``clk_core``, so the word
 on the line and the transmit state are cleared without a clock edge and the
-first whole word after the clock restarts is MUTE. A core reset keeps the
+first whole word after the clock restarts is MUTE. The stop moves our word
+phase against the line, so a far end that stayed aligned through a short
+stop decodes those words at its old offset until our training run moves it
+(review C49). A core reset keeps the
 clock running, so the word on the line finishes (see core reset alone).
 
 Alignment
@@ -353,8 +356,9 @@ that. A far end that is still aligned takes that run as a restart and mutes
 our stream for 1,024 samples each time.
 
 A transmitter replaces data because of its own receiver only in these
-cases: a provisional lock, the SEARCH words of a quiet unaligned lane, and
-READY while a request is noted.
+cases: a provisional lock, the SEARCH words of a quiet unaligned lane, READY
+while a request is noted, and the run of up to 32 SEARCH words after a
+reset.
 
 Loss, mute and refill
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1144,8 +1148,9 @@ During the reset every transmit lane finishes the word on the line and then
 sends MUTE at its own word phase. A lane that sent zeros would give the far
 end data words (0, 0) that nobody sent. After it the receivers are
 unaligned, test their old offset first and send SEARCH, the far ends answer
-READY at the same word phase as before, and every DELAYF is stepped back to
-its LANE_DELAY setting within 77 us. The strobe returns to its old place
+READY at the same word phase as before, and every DELAYF keeps its tap. One
+that the reset caught in a move is loaded with tap 0 and stepped to its
+LANE_DELAY setting again, within 77 us. The strobe returns to its old place
 against the reference, so the input offsets keep their place against the
 outputs. On the core bus, a command in flight is dropped, an outstanding
 read completes with data zero, and core accesses are refused from at most
@@ -1987,8 +1992,8 @@ a step 30% short (an assumed spread) the range is still 2.22 ns (1.07 bit
 times), so every bit phase can be reached. A write to LANE_DELAY moves the
 DELAYF from its present tap to the new one, one tap every fourth cycle in the
 direction of the difference, so a step inside the eye never crosses a bit
-edge. Only after a core reset is the DELAYF loaded with tap 0 and stepped up
-to its setting. When the host steps LANE_DELAY over
+edge. Only a DELAYF that a core reset caught in a move is loaded with tap 0
+and stepped up to its setting. When the host steps LANE_DELAY over
 the range and watches LOSS_COUNT, the error-free range is the eye less the
 sampling window and our jitter, about 30 taps on a node lane and 27 on a mesh
 lane by the table. A lane passes installation with at least 26 error-free taps

@@ -403,17 +403,22 @@ lanes. A write marks its lane. The stepper takes the lowest marked lane and
 moves its DELAYF from the tap it was last sent to (kept in a second LUT RAM)
 to the new setting, one tap every fourth cycle with ``delay_direction`` set
 for the sign of the difference, so a lane waits at most 17 x 515 cycles
-(73 us) behind the others. The distance is taken in the cycle after the
+(73 us) behind the others as long as no lane is written again meanwhile.
+The lowest marked lane goes first, so a host that keeps writing low lanes
+can hold a higher one back. The distance is taken in the cycle after the
 start and the first move comes a cycle later, so the direction is steady
 before it. A lane written twice before its turn moves once, to the last
 value. A host that steps LANE_DELAY across the eye therefore never moves
 the sampling point across a bit edge it did not ask for. The chassis timing
 fixes the bit phase of each cable, so the host sets the delay once per
 installation. We therefore keep the settings through a core reset, like the
-unit sources. The reset marks every lane for a reload, which pulses LOADN
-(the cell returns to ``DEL_VALUE``, 0) and steps the DELAYF up to its
-setting, all of them within 18 x 515 cycles (77 us) at most. Both RAMs start
-at zero from the configuration, because they have no reset.
+unit sources, and the DELAYF taps with them: a reset that swept every DELAYF
+up from tap 0 would cross the bit edges below each setting and lose the lane
+again after it had relocked. Only a lane that the reset caught in a move has
+an unknown tap, so the reset marks it for a reload, which pulses LOADN (the
+cell returns to ``DEL_VALUE``, 0) and steps the DELAYF up to its setting. No
+start is made during the reset. Both RAMs start at zero from the
+configuration, as the DELAYF does, because they have no reset.
 
 ``latency_latch`` is a one-cycle pulse in the cycle after a write sets
 CORE_CONTROL bit 0 while it was clear. The read path latches the measured H
@@ -444,7 +449,13 @@ send SEARCH, and the far ends answer READY at the same word phase as before.
 The receiver strobe returns at its old place, so the node lanes need no
 restart. A node lane holds the last receiver word of the old datapath, so
 it takes no source (``source_ready`` clear) until the first receiver strobe
-after the reset, and no word from before the reset goes out again.
+after the reset, and no word from before the reset goes out again. Each
+export sends SEARCH or MUTE until its source aligns, at the phase it had
+before, and then 16 READY without a move. The outputs come back by
+themselves because CORE_CONTROL and EXPORT_SOURCE are kept. The
+``core_reset`` case of the testbench checks this from the far side: no word
+that was not sent, no loss and no realignment, one latch pulse, and every
+stream bit-exact afterwards.
 
 Every transmit lane leaves a reset with ``fresh`` set. While it is set the
 lane sends SEARCH in place of data, also with the outputs enabled, so the far
@@ -460,14 +471,14 @@ synchronizer of its own in ``clock_reset``, asserted by the start sequencer's
 reset without a clock edge and released on the third ``clk_core`` edge after
 the sequencer leaves reset, which is before the core reset falls. It sets
 every transmitter's mode to MUTE, clears its plan, its ``fresh`` state and
-the node lanes' ``source_ready``, so every group sent after the restart
-comes from a MUTE word (the tail of the word that the stop cut, then whole
-MUTE words) and never from the old state. Each export sends SEARCH or MUTE until its source aligns, at the
-phase it had before, and then 16 READY without a move. The outputs come back
-by themselves because CORE_CONTROL and EXPORT_SOURCE are kept. The ``core_reset``
-case of the testbench checks this from the far side: no word that was not
-sent, no loss and no realignment, one latch pulse, and every stream
-bit-exact afterwards.
+the node lanes' ``source_ready``. The two groups already registered in
+``tx_bits`` and ``prepared`` can still go out after the restart, and every
+group after them comes from a MUTE word (the tail of the word that the stop
+cut, then whole MUTE words), never from the old state. The stop itself
+moves our word phase against the line by the number of cycles lost, so a
+far end that stayed aligned through a short stop decodes our MUTE and
+SEARCH words at its old offset until our training run realigns it (review
+C49, open).
 
 Loss detection on a random line
 -------------------------------
@@ -804,8 +815,10 @@ host settings now survive the reset.
    * - delay_steps
      - LANE_DELAY writes to two lanes back to back, then single writes up
        and down. Each DELAYF moves by the difference of the settings in its
-       direction without a load, the values read back, and a core reset
-       loads every DELAYF and steps it up to its setting
+       direction without a load, and the values read back. A core reset with
+       the stepper idle loads and moves no DELAYF. A core reset 200 cycles
+       into a move of lane 3 from tap 20 to 120 loads lane 3 and steps it up
+       from tap 0 to 120, and no other lane sees a load or a move
    * - core_reset
      - one side takes a core reset of 60 cycles in mid-traffic. CORE_CONTROL
        and EXPORT_SOURCE read back unchanged, the far side sees no data word
@@ -822,6 +835,11 @@ host settings now survive the reset.
        import 12 walks from 50 to 60 and back to 50 one tap every 200 samples
        of full-scale data, then goes to 55. LOSS_COUNT stays 0 and both
        streams stay bit-exact and unmuted
+   * - delay_reset
+     - the delay_walk geometry with LANE_DELAY at 50 and full-scale data,
+       and a core reset of 60 cycles in mid-traffic. Node lane 4 and import
+       12 relock with LOSS_COUNT 0 and no wrong data word, no DELAYF is
+       loaded or moved, and every stream is bit-exact afterwards
 
 The loss case saw detection after 7 to 52 words and the stuck line after
 66 words. The tone_relock lane relocked 6,510 words after its cable came
@@ -834,7 +852,8 @@ far end also saw a READY run after data and muted that stream.
 inverted link, a cable swapped without a gap, the outputs left on, a line
 left normal, reserved codes, an out-of-range cable, a link left stuck, an
 unmasked import set, a lane that does not clip, a wrong delay, zeros on the
-mesh links during the core reset, a bit edge inside the delay walk) and requires
+mesh links during the core reset, a bit edge inside the delay walk, a DELAYF
+stepped up from tap 0 after a core reset) and requires
 each to fail. ``make -C tb/lane`` also runs ``lanes_xcheck.v`` in Icarus,
 which checks for 200 cycles after reset that no control output is unknown
 while the lines and receiver words are unknown, and ``loss_chain.py``.

@@ -100,8 +100,8 @@ module lane_transmit (
     // are MUTE. Cutting the word short would leave the far end a stray data
     // word or a violation. A reset that stops the clock has cut the word
     // already, and the state it left must not reach the line when the clock
-    // runs again, so hold sets MUTE at once and every group from the restart
-    // on comes from a MUTE word.
+    // runs again, so hold sets MUTE at once. After the two groups already
+    // registered, every group comes from a MUTE word.
     initial begin
         plan        = MODE_MUTE;
         plan_data   = 1'b0;

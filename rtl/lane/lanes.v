@@ -678,10 +678,10 @@ module lanes #(
     // write marks its lane, and the stepper takes the marked lanes in turn
     // and moves each DELAYF from the tap it holds to the new setting, one tap
     // every fourth cycle, so a lane waits at most 17 x 515 cycles for its
-    // turn. A second RAM holds the tap each DELAYF has been sent to. The
-    // settings start at zero from the bitstream and are kept through a core
-    // reset, which marks every lane for a reload: its DELAYF is loaded with
-    // tap 0 and stepped up to the setting, without the host.
+    // turn while no lane is written again. A second RAM holds the tap each
+    // DELAYF has been sent to. Both start at zero from the bitstream, as the
+    // DELAYF does, and are kept through a core reset. A lane marked for a
+    // reload has its DELAYF loaded with tap 0 and stepped up to the setting.
     reg  [6:0]  delay_memory [0:31];
     reg  [6:0]  delay_position [0:31];
     integer     delay_word;
@@ -695,6 +695,7 @@ module lanes #(
 
     reg  [STREAMS-1:0] delay_waiting;
     reg  [STREAMS-1:0] delay_reload;
+
     reg  [STREAMS-1:0] delay_lane;
     reg  [STREAMS-1:0] delay_load_pulse;
     reg  [STREAMS-1:0] delay_move_pulse;
@@ -708,6 +709,12 @@ module lanes #(
     reg         delay_loading;
     reg         delay_settling;
     reg         delay_moving;
+
+    initial begin
+        delay_waiting = {STREAMS{1'b0}};
+        delay_reload  = {STREAMS{1'b0}};
+        delay_busy    = 1'b0;
+    end
 
     wire        delay_access  = bus_write_now && select_delay;
     wire [STREAMS-1:0] delay_first = delay_waiting & ~(delay_waiting - {{(STREAMS-1){1'b0}}, 1'b1});
@@ -730,7 +737,7 @@ module lanes #(
     wire [6:0]  delay_stored  = delay_memory[delay_pick_index];
     wire [6:0]  delay_held    = delay_position[delay_pick_index];
     wire [6:0]  delay_read    = delay_memory[bus_item];
-    wire        delay_start   = !delay_busy && !delay_access && delay_pick_valid;
+    wire        delay_start   = !delay_busy && !delay_access && delay_pick_valid && !shared_reset;
 
     always @(posedge clk_core) begin
         if (delay_access)
@@ -747,6 +754,11 @@ module lanes #(
     wire        delay_move_now = delay_busy && !delay_loading && !delay_settling && delay_tick == 2'd0
                                  && delay_steps != 7'd0;
 
+    // A core reset leaves every DELAYF where it is, because the position RAM
+    // is kept, except one that was moving: its tap is unknown, so it is
+    // marked for a reload.
+    wire [STREAMS-1:0] delay_cut = delay_busy ? delay_lane : {STREAMS{1'b0}};
+
     always @(posedge clk_core) begin
         delay_pick       <= delay_first;
         delay_pick_index <= delay_first_index;
@@ -758,9 +770,9 @@ module lanes #(
         end
         if (shared_reset) begin
             delay_pick_valid <= 1'b0;
-            delay_waiting    <= {STREAMS{1'b1}};
-            delay_reload     <= {STREAMS{1'b1}};
-            delay_load_pulse <= {STREAMS{1'b1}};
+            delay_waiting    <= delay_waiting | delay_cut;
+            delay_reload     <= delay_reload | delay_cut;
+            delay_load_pulse <= {STREAMS{1'b0}};
             delay_move_pulse <= {STREAMS{1'b0}};
             delay_down       <= {STREAMS{1'b0}};
             delay_loading    <= 1'b0;

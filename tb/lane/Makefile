@@ -5,7 +5,7 @@ RTL      := $(addprefix $(ROOT)/rtl/lane/,lane_receive.v lane_transmit.v lanes.v
 BENCH    := $(BUILD)/obj/Vlanes
 CASES    := bring_up one_direction shorter_cable search_to_mute loss full_scale latency request_bring_up \
             tone_relock quiet_request random_other_direction equal_phase_reroute latency_mask clip_2047 \
-            delay_steps core_reset two_tone_relock delay_walk
+            delay_steps core_reset two_tone_relock delay_walk delay_reset
 
 XCHECK   := $(BUILD)/xcheck.vvp
 

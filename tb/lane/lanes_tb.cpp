@@ -1050,8 +1050,9 @@ void case_clip_2047(Bench& bench, bool broken) {
 void case_delay_steps(Bench& bench, bool broken) {
     // Writes to LANE_DELAY of lanes 3, 12 and 3 again, back to back, then
     // single writes up and down. Every write moves the DELAYF from its
-    // present tap to the new one without a load. Only the core reset loads
-    // every DELAYF and steps it up to its setting.
+    // present tap to the new one without a load. A core reset keeps every
+    // tap, and only a DELAYF that it caught in a move is loaded and stepped
+    // up to its setting again.
     bench.start();
     bench.run(400);
     Side& item = bench.side[0];
@@ -1117,22 +1118,46 @@ void case_delay_steps(Bench& bench, bool broken) {
     exact &= moved(3, 9, 0, 20) && moved(12, 0, 8, 1) && untouched({3, 12});
     bench.check(exact, "delay_steps: a write moves the DELAYF by the difference in its direction, without a load");
 
-    // A core reset keeps the settings, loads every DELAYF and steps it back up.
+    // core reset with the stepper idle
+    auto settled = [&](int moving) {
+        bool result = true;
+        for (int lane = 0; lane < STREAMS; ++lane) {
+            int expected = lane == 3 ? 20 : lane == 12 ? 1 : 0;
+            if (lane != moving)
+                result &= item.delay_loads[lane] == 0 && item.delay_up[lane] == 0 && item.delay_down[lane] == 0 &&
+                          bench.receive_link(0, lane).tap == expected;
+        }
+        return result;
+    };
     bench.clear_delay_counts(0);
     item.reset = true;
     bench.run(10);
     item.reset = false;
     bench.run(2000);
-    bool restored = true;
-    for (int lane = 0; lane < STREAMS; ++lane) {
-        int expected = lane == 3 ? 20 : lane == 12 ? 1 : 0;
-        restored &= item.delay_loads[lane] >= 1 && item.delay_up[lane] == expected && item.delay_down[lane] == 0 &&
-                    bench.receive_link(0, lane).tap == expected;
-    }
     report(3);
     report(12);
-    bench.check(restored && bench.read(0, 0x0223) == 20 && bench.read(0, 0x022C) == 1,
-                "delay_steps: a core reset loads every DELAYF and steps it up to its setting");
+    bench.check(settled(-1) && bench.read(0, 0x0223) == 20 && bench.read(0, 0x022C) == 1,
+                "delay_steps: a core reset with no move in progress keeps every tap and setting, no load or move");
+
+    // A core reset 200 cycles into a move of lane 3 from 20 to 120 (400
+    // cycles) catches it near tap 70. Lane 3 is loaded and stepped up from
+    // tap 0, and no other lane is touched.
+    bench.clear_delay_counts(0);
+    bench.write(0, 0x0223, 120);
+    bench.run(200);
+    int caught = bench.receive_link(0, 3).tap;
+    long loads_before = item.delay_loads[3];
+    item.reset = true;
+    bench.run(10);
+    item.reset = false;
+    bench.run(2000);
+    std::printf("  lane 3 at tap %d when the reset came\n", caught);
+    report(3);
+    report(12);
+    bool reloaded = caught > 20 && caught < 120 && loads_before == 0 && item.delay_loads[3] >= 1 &&
+                    item.delay_up[3] == 120 && item.delay_down[3] == 0 && bench.receive_link(0, 3).tap == 120;
+    bench.check(reloaded && settled(3) && bench.read(0, 0x0223) == 120 && bench.read(0, 0x022C) == 1,
+                "delay_steps: a core reset in a move reloads that lane alone and steps it up to its setting");
 }
 
 void case_delay_walk(Bench& bench, bool broken) {
@@ -1186,6 +1211,63 @@ void case_delay_walk(Bench& bench, bool broken) {
     bench.check(followed, "delay_walk: each DELAYF follows LANE_DELAY a tap at a time without a load");
     bench.check(kept, "delay_walk: no loss, and both streams bit-exact and never muted during the walk");
     bench.check(bench.all_steady(1000), "delay_walk: every stream bit-exact at tap 55");
+}
+
+void case_delay_reset(Bench& bench, bool broken) {
+    // Node lane 4 and import 12 of side 0 sample at tap 50 with the far end's
+    // bit edge at tap 42, as in delay_walk, and side 0 takes a core reset in
+    // mid-traffic. A DELAYF swept up from tap 0 after the relock would cross
+    // that edge and lose the lane again. The broken input does exactly that
+    // in the cells: both drop to tap 0 during the reset and are stepped back
+    // to 50 one tap every fourth cycle once the lanes have relocked.
+    const int lanes[] = {4, 12};
+    const int setting = 50;
+    bench.set_modes(DataMode::full_scale, DataMode::full_scale);
+    bench.start();
+    for (int lane : lanes) bench.write(0, 0x0220 + lane, setting);
+    bench.enable_both();
+    bench.run(18000);
+    bool placed = true;
+    for (int lane : lanes) placed &= bench.receive_link(0, lane).tap == setting;
+    bench.check(placed && bench.all_steady(500), "delay_reset: steady at tap 50");
+
+    Side& item = bench.side[0];
+    bench.clear_delay_counts(0);
+    bench.clear_counts();
+    item.reset = true;
+    if (broken)
+        for (int lane : lanes) bench.receive_link(0, lane).place(bench.receive_link(0, lane).eye, 0);
+    bench.run(60);
+    item.reset = false;
+    bench.run(6 * 1000);
+    if (broken)
+        for (int tap = 1; tap <= setting; ++tap) {
+            for (int lane : lanes) bench.receive_link(0, lane).place(bench.receive_link(0, lane).eye, tap);
+            bench.run(4);
+        }
+    bench.run(6 * 2000);
+
+    bool kept = true;
+    for (int lane : lanes) {
+        uint32_t status = bench.status(0, lane);
+        uint32_t count = bench.losses(0, lane);
+        const Tracker& track = item.track[lane];
+        std::printf("  lane %d: status %04x, LOSS_COUNT %u, %ld loads, %ld taps up and %ld down, at tap %d; "
+                    "%ld data words, %ld wrong, %ld mutes\n", lane, status, count, item.delay_loads[lane],
+                    item.delay_up[lane], item.delay_down[lane], bench.receive_link(0, lane).tap, track.good,
+                    track.errors, track.losses);
+        kept &= (status & 1) == 1 && count == 0 && track.errors == 0;
+    }
+    bool still = true;
+    for (int lane = 0; lane < STREAMS; ++lane) {
+        int expected = lane == 4 || lane == 12 ? setting : 0;
+        still &= item.delay_loads[lane] == 0 && item.delay_up[lane] == 0 && item.delay_down[lane] == 0 &&
+                 bench.receive_link(0, lane).tap == expected;
+    }
+    bench.check(still && bench.read(0, 0x0224) == setting && bench.read(0, 0x022C) == setting,
+                "delay_reset: no DELAYF loaded or moved by the reset, LANE_DELAY kept");
+    bench.check(kept, "delay_reset: both lanes relocked with LOSS_COUNT 0 and no wrong data word");
+    bench.check(bench.all_steady(1000), "delay_reset: every stream bit-exact after the reset");
 }
 
 void case_two_tone_relock(Bench& bench, bool broken) {
@@ -1282,6 +1364,7 @@ int main(int argc, char** argv) {
         {"latency_mask", case_latency_mask}, {"clip_2047", case_clip_2047},
         {"delay_steps", case_delay_steps},   {"core_reset", case_core_reset},
         {"two_tone_relock", case_two_tone_relock}, {"delay_walk", case_delay_walk},
+        {"delay_reset", case_delay_reset},
     };
 
     Bench bench(context.get());
