@@ -19,14 +19,17 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --log "$out/nextpnr.log"
 routed=$?
 
-# a failed timing check still leaves the report for the record
+# A failed timing check still leaves the report, and a routed design still
+# gets its bitstream and the hold and crossing check, so the run fails at
+# the end.
 if [ -f "$out/report.json" ]; then
   python3 flow/timing_summary.py "$out/report.json" "$out/nextpnr.log" | tee "$out/summary.txt"
 fi
 if [ -f "$out/routed.json" ]; then
-  python3 tools/placement_png.py "$out/routed.json" "$out/placement.png" > "$out/placement_legend.txt"
+  python3 tools/placement_png.py --depth 3 "$out/routed.json" "$out/placement.png" > "$out/placement_legend.txt"
 fi
-[ $routed -eq 0 ] || { echo "nextpnr failed (exit $routed)"; exit 1; }
+grep -q "Routing complete" "$out/nextpnr.log" && [ -f "$out/emulator.config" ] \
+  || { echo "nextpnr failed (exit $routed)"; exit 1; }
 
 ecppack --compress "$out/emulator.config" "$out/emulator.bit" || exit 1
 
@@ -35,4 +38,4 @@ python3 tools/sta/check.py --netlist "$out/routed.json" --sdf "$out/routed.sdf" 
   --crossings doc/crossings.tsv --report "$out/sta.txt" > "$out/sta.out" 2>&1
 sta=$?
 tail -3 "$out/sta.out"
-grep -q "timing: PASS" "$out/summary.txt" && [ $sta -eq 0 ]
+grep -q "timing: PASS" "$out/summary.txt" && [ $routed -eq 0 ] && [ $sta -eq 0 ]
