@@ -2419,13 +2419,15 @@ LUT RAM (a DPR16X4 takes about four of them).
    * - Whole design, 24 lanes
      - sum of the blocks
      - 43,874 and 1,061 DPR16X4, without the host port
-     - 49,405 LUT sites (59.1%), 46,687 FF, 138 DP16KD, 106 MULT18X18D
-     - ``make synth`` at commit d6e8c03
+     - 54,319 LUT sites (64.9%, a DPR16X4 counted as six), 47,083 FF, 138
+       DP16KD, 106 MULT18X18D; packed 56,968 TRELLIS_COMB (68.1%)
+     - ``make synth`` and ``make pack`` at commit 41b7376
    * - Whole design, 26 lanes
      -
      -
-     - 52,567 LUT sites (62.8%), 49,494 FF, 138 DP16KD, 114 MULT18X18D
-     - ``make synth26`` at commit d6e8c03
+     - 57,767 LUT sites (69.1%), 49,892 FF, 138 DP16KD, 114 MULT18X18D;
+       packed 60,474 TRELLIS_COMB (72.3%)
+     - ``make pack26`` at commit 41b7376
 
 The read crossbar's figures follow from its widths. Its wires are counted
 as sinks of the nets from one stage to the next, which is what the router

@@ -673,7 +673,8 @@ Resources
 
 Estimates from the widths, against the out-of-context synthesis
 (``synth_ecp5 -nowidelut`` with the hierarchy kept, a CCU2C counted as two
-LUTs). A DPR16X4 takes about four LUT sites once packed.
+LUTs). A DPR16X4 takes six LUT sites once packed, four LUTs in DPRAM mode
+and two for the write port.
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +727,8 @@ LUTs). A DPR16X4 takes about four LUT sites once packed.
 The measured column is the RTL of run 26 in ``runs/lane_ooc``. The block
 uses no EBR and no multiplier. After placement it takes 7,815 TRELLIS_COMB
 (the LUT RAM included), 315 over the requirements' 7,500 for node lanes and
-mesh ports together. The search runs added about 16 LUT to each transmit
+mesh ports together. The run after a reset and the DELAYF position RAM bring
+it to 8,606 at commit 41b7376 (``runs/transmit_reset_layout``). The search runs added about 16 LUT to each transmit
 lane (a 3-bit tick count and a 4-bit search count). Taking the word
 decisions a cycle ahead (runs 19 to 27) added 173 TRELLIS_COMB to the 7,642
 of run 17. With the hierarchy kept the block grew by only 48 LUT (7,662 to
