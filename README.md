@@ -48,7 +48,7 @@ count (`tools/run_checks.py`, logs in `build/checks/`):
 | `unit-read`, `unit-tap`, `unit-lane`, `unit-control`, `unit-io`, `unit-capture` | block testbenches, each with its planted faults |
 | `fourstate` | Icarus four-state run of `emulator_system`: no unknown control output after reset |
 | `top-test` | the test tables' rule check, then the top-level testbench against the model, driven through the RGMII pins |
-| `synth`, `pack` | Yosys `synth_ecp5` of the 24-lane design and nextpnr packing for the device |
+| `synth`, `pack` | Yosys `synth_ecp5` of the 24-lane design, nextpnr packing for the device, and a test that the flow's LUT-site count equals packing |
 | `mutants` | the faults of `tests/mutants.tsv`, each planted in a copy of the tree |
 
 The tools are Yosys 0.69, nextpnr-ecp5 0.11 with the Trellis database,
@@ -58,7 +58,7 @@ an FPGA tool is missing.
 
 Full-size runs stay outside CI:
 
-    make release                # place and route on four seeds, 26-lane synthesis, full packer measurement, full-length run
+    make release                # place and route on four seeds, 26-lane synthesis and packing, full packer measurement, full-length run
     make full-length            # the whole top level at the stated rates for 20 keyframe intervals (Verilator)
     make -C tb/top extended     # the ten long top-level cases
     make coverage               # line coverage of rtl/ by the top-level testbench
@@ -72,78 +72,75 @@ Full-size runs stay outside CI:
 ## Status
 
 Figures come from the runs named with them. The test figures are from the
-CI run (`.ci/run` on a clean clone with an empty HOME) of commit a833e5c,
-which passed in 28 minutes beside another CI run on a shared machine:
-`checks: 16 passed, 0 failed`. Later commits change documents and run
-records, and let the placed-timing tool use the routed checker's netlist
-reader (3810677, `sta-test` 79 of 79 run on it).
+CI run (`.ci/run` on a clean clone with an empty HOME) of commit b07d4c4,
+which passed in 12 minutes 43 seconds while two place-and-route runs
+shared the machine: `checks: 16 passed, 0 failed` (commit 41b7376, the
+netlist of the layout runs, passed the same 16 in 15 minutes 17 seconds).
+Later commits change only this file and the run record.
 
 ### Met
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| Top-level testbench against the bit-exact model, through the RGMII host port | 14 CI cases pass and none is a known miss (bring-up, delays on one CLKDIVF edge, core, control, Ethernet receive and transmit resets in mid-traffic with an access right after each, DOMAIN_RESET, host frames with a drifting receive clock, a bad preamble, overflow, the Murphi BUSY counterexample, MDIO, a lost lane), and a corrupted model input is caught; the ten long cases (both bring-up orders, random tables with a second commit and a drifting clock, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays on the second CLKDIVF edge, register reads, counters) 10 of 10 at commit d6e8c03 | CI `top-test`, `make -C tb/top extended` |
-| Zero-delay tap, pin to pin | 388.0 ns local and one hop with the triple crossbar (limit 400 ns); 392.2 ns with the CLKDIVF on the other edge; 26 lanes take the same cycles (tap path simulation), not measured at the top level | `delays_edge_0` (CI) and `delays_edge_1` (extended), both at d6e8c03 |
-| Full-length run at the stated rates | all ten node ports and both mesh ports at 20 Msps, a keyframe through RGMII every 100 us with ramps, a table commit during traffic: 42,108 samples of 10 receivers (421,080 words), 22 keyframes, no wrong word, 112 s of simulation, at commit d6e8c03 (200,000 samples passed at 6e92483); host-to-port load 11.4% of 1 Gb/s | `make full-length`, `doc/notes/full_length.rst` |
+| Top-level testbench against the bit-exact model, through the RGMII host port | 15 CI cases pass and none is a known miss (bring-up, delays on one CLKDIVF edge, core, control, Ethernet receive and transmit resets in mid-traffic with an access right after each, DOMAIN_RESET, host frames with a drifting receive clock, a bad preamble, overflow, the Murphi BUSY counterexample, MDIO, a lost lane, six board resets in mid-traffic), and a corrupted model input is caught; after every core and board reset every lane word is checked at the pins (MUTE during a core reset, no data word before the output of sample 0, a run of eight SEARCH words before the first data word after a board reset, lanes up within 3 us through training, 1.21 to 1.41 us measured); the ten long cases (both bring-up orders, random tables with a second commit and a drifting clock, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays on the second CLKDIVF edge, register reads, counters) 10 of 10 at commit 41b7376 | CI `top-test`, `make -C tb/top extended` |
+| Zero-delay tap, pin to pin | 388.0 ns local and one hop with the triple crossbar (limit 400 ns); 392.2 ns with the CLKDIVF on the other edge; 26 lanes take the same cycles (tap path simulation), not measured at the top level | `delays_edge_0` (CI) and `delays_edge_1` (extended), both at 41b7376 |
+| Full-length run at the stated rates | all ten node ports and both mesh ports at 20 Msps, a keyframe through RGMII every 100 us with ramps, a table commit during traffic: 42,108 samples of 10 receivers (421,080 words), 22 keyframes, no wrong word, 77 s of simulation, at commit 41b7376 (200,000 samples passed at 6e92483); host-to-port load 11.4% of 1 Gb/s | `make full-length`, `doc/notes/full_length.rst` |
 | Line coverage of `rtl/` by the top-level testbench | 96.3% (2,262 of 2,350 lines) at commit 657b492, before the triple crossbar; not measured since | `make coverage` |
 | Loss of a random-toggling line | mean 82 words (4.1 us), not muted within 50 us with probability 4.8 x 10^-6 | `tb/lane/loss_chain.py` |
 | Gain steps and range | 0.1 dB or finer from +6 dB to -147.8 dB in the gain, -63.5 dB for one full-scale tap at the output (at least 57 dB required) | derivation in `doc/specification.rst` |
 | Noise statistics | 20 components within 0.01 dB of their power target, mean at most 0.002 standard deviations, chi-square p at least 0.115 | `make -C model statistics` |
 | Packer, full measurement (10,000 a case), triple rule and write schedule by unit and row | 98.74% to 100% placed over 120,000 tables at commit d6e8c03, the same tables as with the pair rule and one more; 232 rejected for reading one stream more than 33 times, 5 for the search budget, 1 for the bus rule, 1 for the triple rule (placed with a larger budget) | `runs/packer_measure` |
 | Packer in CI (2,000 a case) | 98.8% to 100% placed in every case, every placement legal | CI `packer-test` |
-| Block testbenches | read path 1,298 and 1,306 checks at 24 and 26 lanes with 26 and 28 planted breaks, tap path 30,233 at 24 and 26 lanes with 18 planted faults (mid-run core reset, empty-queue boundary, tag after a forwarded clash among them), lanes 51 cases, slot loader 40,470 checks, control up to 34,973 checks a run and 1,262 in each host-port run, capture 98 (smoke) and 87,536 (acceptance, from the interface), lane-cell loopback 3 | CI `unit-*` |
-| Model, packer and checker tests | model 79 with 11 planted breaks, packer 91 and independent packer tests 477, hold, crossing and placed-timing tests 79 | CI |
+| Block testbenches | read path 1,298 and 1,306 checks at 24 and 26 lanes with 26 and 28 planted breaks, tap path 30,233 at 24 and 26 lanes with 18 planted faults (mid-run core reset, empty-queue boundary, tag after a forwarded clash among them), lanes 61 checks over 19 cases, each case also run with a broken input that it must catch (LANE_DELAY steps inside the eye of a live lane and a core reset of live lanes at tap 50 among them), slot loader 40,470 checks, control up to 34,973 checks a run and 1,262 in each host-port run, capture 98 (smoke) and 87,536 (acceptance, from the interface), lane-cell loopback 3 | CI `unit-*` |
+| Model, packer and checker tests | model 79 with 11 planted breaks, packer 91 and independent packer tests 477, hold, crossing and placed-timing tests 80, the LUT-site count against packing 3 | CI |
 | Planted faults | 4 of 4 caught (two in the control RTL, one in the clock constraints, one in the packer), plus each block's own planted faults | CI `mutants`, `unit-*` |
 | Four-state run after reset | 20 checks, no unknown control output; a planted unknown is caught | CI `fourstate` |
 | Pins | 57 ports with ball, bank, pair, I/O standard and pull mode, every clock constrained by name; RGMII receive data through DELAYG in SCLK_CENTERED mode | CI `constraints-check` |
-| Synthesis and packing, 24 lanes | 49,405 LUT sites (59.1%), 46,687 FF, 138 DP16KD, 106 MULT18X18D; packed 56,364 TRELLIS_COMB (67%) and 1,098 RAMW for the LFE5U-85F CABGA554 | CI `synth`, `pack` at d6e8c03 |
-| 26-lane upgrade fits the resources | 52,567 LUT sites (62.8%), 49,494 FF, 138 DP16KD, 114 MULT18X18D | `make synth26` at commit d6e8c03 |
-| Out of context at 160 MHz | tap path 176.8 and 172.4 MHz, lanes 177.7, 191.8, 180.4 and 173.2 MHz, capture buffer 172.3 and 172.0 MHz | `runs/tap_ooc` v15, `runs/lane_ooc` run 27, `doc/notes/capture.rst` |
+| Synthesis and packing, 24 lanes | 54,319 LUT sites (64.9%: LUT4 35,931, CCU2C 5,888 at two sites, DPR16X4 1,102 at six), 47,083 FF, 138 DP16KD, 106 MULT18X18D; packed 56,968 TRELLIS_COMB (68.1%) and 1,102 TRELLIS_RAMW for the LFE5U-85F CABGA554 | `make synth`, `make pack` at commit 41b7376 (`runs/transmit_reset_layout`) |
+| 26-lane upgrade fits the resources | 57,767 LUT sites (69.1%), 49,892 FF, 138 DP16KD, 114 MULT18X18D; packed 60,474 TRELLIS_COMB (72.3%) and 1,154 TRELLIS_RAMW; routed on one seed, timing fails (see Open) | `make pack26` at commit 41b7376 (`runs/transmit_reset_layout`) |
+| Out of context at 160 MHz | tap path 176.8 and 172.4 MHz, lanes 169.35, 175.16, 167.06 and 170.94 MHz, capture buffer 172.3 and 172.0 MHz | `runs/tap_ooc` v15, `make -C tb/lane ooc` at commit 41b7376 (`runs/transmit_reset_layout`), `doc/notes/capture.rst` |
 | Read path out of context, whole design's geometry | routes on every run (router2 reaches zero overuse in 17 to 69 iterations); 106.48 and 111.89 MHz on two seeds, see Open | `runs/read_ooc` it13 |
-| Clock-crossing list | 24 rows; on a routed trial of `emulator_top` with a stub core every crossing path matches a row, and deleting a row fails the check | CI `sta-test` |
-| Netlist smoke test | passes on the synthesized netlist of commit f6b948c (388.0 ns pin to pin, 0 of 4,140 receiver words wrong) and on a netlist of the triple read path with its 108 output-register DP16KD; the DP16KD model (with the output register and the capture buffer's 2 and 4-bit ports) and the MULT18X18D model match their RTL | `make netlist-smoke` |
+| Clock-crossing list | 26 rows; on a routed trial of `emulator_top` with a stub core every crossing path matches a row, and deleting a row fails the check | CI `sta-test` |
+| Netlist smoke test | passes on the synthesized netlist of commit 41b7376 (388.0 ns pin to pin, 0 of 4,130 receiver words wrong), before that of f6b948c, and on a netlist of the triple read path with its 108 output-register DP16KD; the DP16KD model (with the output register and the capture buffer's 2 and 4-bit ports) and the MULT18X18D model match their RTL | `make netlist-smoke` |
 | Interface timing budgets | lanes, RGMII receive (with its input delay) and transmit, reference, MDIO, reset and LEDs, each with its assumed figures marked; all close on their figures except the strobe sampler (see known issues) | `doc/specification.rst`, "Interface timing budgets" |
-| Whole design placed and routed, bitstream packed | once, run v7 (router1, 7,077 s), 70% TRELLIS_COMB, 58% FF; timing fails (see Open) | `runs/row_crossbar_pnr` |
+| Whole design placed and routed, bitstream packed, hold and crossings | every run of commit 41b7376 routes with router1: seeds 1 and 2 at 57.85 and 59.79 MHz clk_core from a wire-length placement (about 30 minutes of routing), 65.85 and 68.19 MHz from a timing-driven one (about 90 minutes), 42.61 MHz at 26 lanes; on all five hold passes in every clock (worst 0.163 ns), every crossing is within its bound on the routed delays, the gearbox reset of each side included (1.96 to 2.23 ns against 8.33 ns), and the bitstream packs; timing fails (see Open) | `runs/transmit_reset_layout` |
 | Bridged edge clock | one 240 MHz edge clock on both sides with one CLKDIVF, clk_core 169 to 190 MHz on four seeds in the probe | `runs/r9_edge_bridge` |
 | Host port | DOMAIN_RESET with the answer drained before the reset (review C30), MAC counters that never show a torn value across a domain reset, bad-preamble frames counted, MDIO (clause 22, 2 MHz), capture buffer of 12,288 samples | `host_port_tb`, `domain_reset`, `host_preamble`, `mdio` (CI), `unit-capture` |
 
 ### Open
 
-Timing is not closed. The read crossbar now works in lane triples, which
-cut its channels from 36 to 24 and each copy port's fan-out from six to
-four, and the read path alone routes out of context, but at 106 to 112 MHz
-against the 160 MHz aimed at, limited by the slot loader. The whole design
-with triples (`runs/triple_crossbar_pnr`) still stalls in router2 at about
-20,800 overused wires on two seeds with a timing-driven placement, the same
-level as the pair design. The placed timing estimate (64 MHz for clk_core)
-named the core bus's shared address decodes, the 4,468-load core reset and
-the delay-line write data as the die-spanning causes. A bus copy per block
-and a reset tree (commit a833e5c) cut the failing endpoints of the estimate
-from 5,791 to 4,523 and remove the reset from every failing path; the tap
-path's bus copy and the read path's loader and reset copy remain. The one routed run is still v7 of the pair design (34.96
-MHz). The release items that depend on a closed design (four seeds, hold,
-crossings on routed delays, the strobe margin, the hand-off documents) are
-open, and so are the items in the list below.
+Timing is not closed. Every whole-design run of commit 41b7376 now routes
+with router1 (`runs/transmit_reset_layout`), but clk_core reaches only
+57.85 to 68.19 MHz on four seeds against its 120 MHz constraint, and 42.61
+MHz at 26 lanes. The worst paths are the slot loader's command cycle, the
+delay-line write data, and the lanes' counter sweep when a wire-length
+placement spreads the lanes block. The read path alone reaches 106 to 112
+MHz against the 160 MHz aimed at, limited by the slot loader. The next
+structural steps are a second bus copy for the tap receivers, per-unit
+reset copies in the read path, a write-data register beside each EBR row
+and a loader that meets 160 MHz alone. The release items that depend on a
+closed design (every clock met on four seeds, the strobe margin, the
+hand-off documents) are open, and so are the items in the list below.
 
 ## Known issues
 
 | Issue | Reason |
 | --- | --- |
-| Timing is not met and timing-driven placements do not route. The one routed run (v7, pair crossbar, router1, placement for wire length only) gives clk_core 34.96 MHz and clk_eth_tx 111.43 MHz. With triples, router2 stalls at about 20,800 overused wires on two seeds, and the placement estimates clk_core at 51.0 (nextpnr) and 64.2 MHz (`tools/sta/placed.py`) | the general routing is about two thirds used over the whole die with no single hot spot. The placed estimate's worst groups are the tap receivers' register enables and the capture memories' write enables, reached through address decodes that synthesis shares between blocks from one set of core bus registers; the loader; `reset_core` (4,468 loads over 116 blocks, on 1,288 failing worst paths); and the delay-line write data, gated per stream in LUTs shared between lanes 35 to 50 tiles from the units. A bus copy per block and a reset tree (a833e5c) took the failing endpoints of the estimate from 5,791 to 4,523 and the reset off every failing path (`runs/triple_crossbar_pnr`, t2); next come a second bus copy for the tap receivers, per-unit reset copies in the read path and a write-data register beside each EBR row |
+| Timing is not met. At commit 41b7376 clk_core reaches 57.85 and 59.79 MHz (wire-length placement) and 65.85 and 68.19 MHz (timing-driven) against 120 MHz, and 42.61 MHz at 26 lanes; clk_eth_tx, eth_rxc and clk_ctrl pass on all five (`runs/transmit_reset_layout`) | the worst paths cross the die: the slot loader's command cycle from the read path's bus copy (3.7 ns of logic and 11 ns of routing on the timing-driven runs), the delay-line write data from the lanes to the EBR rows (1.7 and 15.1 ns), and on wire-length placements the lanes' counter sweep. Earlier placement estimates also named the tap receivers' register enables, reached through bus decodes from one tap bus copy. A bus copy per block and a reset tree (a833e5c) took the reset off every failing path; next come a second bus copy for the tap receivers, per-unit reset copies in the read path, a write-data register beside each EBR row and a loader that meets 160 MHz alone |
 | The read path out of context reaches 106.48 and 111.89 MHz on two seeds, not the 160 MHz aimed at, so the gate before the next whole-design run is not met | the slot loader's command cycle, seven LUT levels (2.19 ns of logic, 7.20 ns of routing), holds 718 of the 1,182 failing endpoints; it must take a slot write every cycle and show its error bits in the next, and three restructures of that cycle made it slower. `unit_control` (-1.4 ns) and the mesh units' write select (-1.3 ns) follow |
 | A kept link's copies can block an incremental load under the triple rule: 69 of 3,984 incremental `source` loads of full tables (1.7%) and 5 of about 4,000 of uniform tables are refused with the cause `triples` and need `--renew`, which restarts every untouched link (review C46) | the kept taps of a port group force each other's copies so that no copy is left for the new read; with pairs this never happened. Letting a kept link move to another slot and carry its ramp state there at the commit would remove it, and is not built |
 | Incremental packer loads into a full table are mostly rejected ("no room for receiver N"): a mixed edit places 13, 15, 8 and 15 of 200 full tables | untouched links keep their slots, and the freed slots sit on buses other receivers own; `--renew` places them but sets the new flag on every slot, so untouched links are not bit-identical across that commit. The same moved-slot ramp carry is the remedy |
 | The strobe sampler's margin cannot be closed from the tools: with nextpnr's clock model it is 0.17 ns on the hold side, but the clock tree's insertion delay X (bridge, sync, divider, DCCA and the global trees) is modelled as zero, and the sampler closes only for X up to 0.17 ns or between 0.89 and 4.34 ns; its first flop is not pinned beside the PLL | X must come from the data sheet or from the board; the lane budgets also rest on assumed jitter and drift figures (0.05 ns a side on node lanes, 0.02 ns on mesh lanes) and the bridged gearbox transfer of the left lanes is timed by no tool |
-| Crossing row 15 (the gearbox reset, 8.838 ns against 8.333 ns on v7) is now split into one register per side, pinned beside its lane cells, but not yet measured on a routed design | nothing has routed since v7 |
 | A late loss is not written as zero in the delay line | a word arriving in cycle 3 or 4 is latched before its loss is known; only the 64th word of a stuck line can be data, no output reads it because its window is muted, but the capture buffer records it as (-1, -1) without a gap bit |
 | The phase-2 loss path assumes that one stream never raises two losses or restarts within six cycles | argued from `lane_receive`, not simulated; if it happened, the mute would end one sample early |
-| The 26-lane latency is derived from the tap path's cycle count, and the 26-lane design is synthesized but not placed | the top-level testbench runs 24 lanes only |
+| The 26-lane latency is derived from the tap path's cycle count, and the 26-lane design is routed on one seed only (wire-length placement, router1, clk_core 42.61 MHz at commit 41b7376) | the top-level testbench runs 24 lanes only |
 | The fixed multiplier sites in the tap RTL, the kept `register_copy` hierarchy, the loader's clear queue, the per-lane and per-region register copies, the read path's region copies of the sample timer, the core bus copies and the reset tree have no independent design review, and no late change has a Murphi model | the triple rule, write schedule and output register were reviewed (C44 to C48), the accumulator ring, the loader's two-cycle split and the wait before a host reset earlier (C41 to C43) |
 | The tap testbench does not test error bits kept over a core reset or a new flag written after the decision | the shadow table is clean when its mid-run reset comes, and the clash case uses equal gains |
 | The packer's copy search has a limit of 20,000 states per port group that no real load reaches, and three tables built to break the triple rule (`class0-twelve`, `class0-eighteen`, `six-classes0123` of the review) are rejected by the search budget without a proof either way | the limit path is tested only by lowering it by hand; no exact solver finished on those tables |
-| CI takes about 27 to 28 minutes on a shared machine, against the 20 aimed at | the packer check (7.6 min, the triple-rule search is two to three times slower), the read-path breaks at 26 lanes (12 min for `unit-read`) and the control benches (16 min) run side by side with the rest |
 | If only our direction is down and our data never has I in 0 to 15, the far end loses one sample in 2,048 and mutes our stream for 1,024 samples every 8,192 words | the line has no spare capacity for a request that carries no data change |
-| Lanes block 7,815 TRELLIS_COMB against the requirements' 7,500 estimate | training-run send logic and the early decisions for 160 MHz |
+| Lanes block 8,606 TRELLIS_COMB out of context against the requirements' 7,500 estimate | training-run send logic, the early decisions for 160 MHz, the run after a reset and the DELAYF position RAM |
+| A short stop of `clk_core` (a lock output that drops for 100 ns stops it for 0.7 us, 14 words) moves our word phase against the line by the cycles lost. A far end that stays aligned through it takes 13 or 14 (0, 0) data words during the stop and, when the phase moved, 11 to 23 more of our MUTE, SEARCH and READY words read at its old offset before our training run realigns it (review C49) | the line is static while the clock is stopped, which no RTL can avoid, and the transmit word counters do not take their old phase back from the reference after the restart. `reset_board` forces its far ends to drop alignment and sees 319 such words on the export lanes over six resets without checking them |
+| The LANE_DELAY stepper's wait of at most 17 x 515 cycles holds only while no lane is written again; rewriting lower lanes delays a higher one without limit (review C55) | the lowest marked lane goes first; round-robin service is not built |
 | The capture depth is not in the CAPABILITY register; host software reads it from CAPTURE_POINTER | CAPABILITY is answered in the control domain |
 | The host-port bench's check "read right after control reset" sends its frame before the synchronized control reset has ended | it passes, but its timing is marginal; found when the bench was run at a fixed 60 MHz |
 | `flow/floorplan.py` and `tb/read/timing/floorplan.py` repeat the read path's placement rules (DP16KD order, region boxes, the rule for the LUT in front of a pinned register) | nextpnr runs each script on its own from a different folder, so sharing needs an import path |
