@@ -141,32 +141,29 @@ module lane_transmit (
         end
     end
 
-    // A reset that keeps the clock running takes the same values on the edge.
+    // Reset values of the word plan, taken without an edge by hold and on
+    // the edge by a reset that keeps the clock running
+    task clear_plan;
+        begin
+            plan        <= MODE_MUTE;
+            plan_data   <= 1'b0;
+            plan_search <= 1'b0;
+            plan_flag   <= 1'b0;
+            training_sequence <= 4'd0;
+            flag_sent   <= 1'b0;
+            search_left <= 4'd0;
+            search_sent <= 1'b0;
+            unaligned_ticks <= 3'd0;
+            fresh       <= 1'b1;
+            fresh_words <= 5'd0;
+        end
+    endtask
+
     always @(posedge clk or posedge hold) begin
         if (hold) begin
-            plan        <= MODE_MUTE;
-            plan_data   <= 1'b0;
-            plan_search <= 1'b0;
-            plan_flag   <= 1'b0;
-            training_sequence <= 4'd0;
-            flag_sent   <= 1'b0;
-            search_left <= 4'd0;
-            search_sent <= 1'b0;
-            unaligned_ticks <= 3'd0;
-            fresh       <= 1'b1;
-            fresh_words <= 5'd0;
+            clear_plan;
         end else if (reset) begin
-            plan        <= MODE_MUTE;
-            plan_data   <= 1'b0;
-            plan_search <= 1'b0;
-            plan_flag   <= 1'b0;
-            training_sequence <= 4'd0;
-            flag_sent   <= 1'b0;
-            search_left <= 4'd0;
-            search_sent <= 1'b0;
-            unaligned_ticks <= 3'd0;
-            fresh       <= 1'b1;
-            fresh_words <= 5'd0;
+            clear_plan;
         end else begin
             plan        <= choice;
             plan_data   <= choice == MODE_DATA;
