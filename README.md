@@ -76,7 +76,9 @@ CI run (`.ci/run` on a clean clone with an empty HOME) of commit b07d4c4,
 which passed in 12 minutes 43 seconds while two place-and-route runs
 shared the machine: `checks: 16 passed, 0 failed` (commit 41b7376, the
 netlist of the layout runs, passed the same 16 in 15 minutes 17 seconds).
-Later commits change only this file and the run record.
+Later commits change this file and the run record, and restate the plan
+reset of `lane_transmit` as one task (2c05642), which yosys proves equal to
+the text that was laid out.
 
 ### Met
 
