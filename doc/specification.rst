@@ -1152,10 +1152,14 @@ READY at the same word phase as before, and every DELAYF keeps its tap. One
 that the reset caught in a move is loaded with tap 0 and stepped to its
 LANE_DELAY setting again, within 77 us. The strobe returns to its old place
 against the reference, so the input offsets keep their place against the
-outputs. On the core bus, a command in flight is dropped, an outstanding
-read completes with data zero, and core accesses are refused from at most
-six ``clk_ctrl`` cycles after the core logic enters reset (seven after the
-request rises) until the command FIFO has been flushed. A command that
+outputs, and the first receiver strobe (that of sample 0) falls where the
+receiver strobe fell before the reset. A STROBE_TRIM written since the last
+lock moves both at the lock after the reset, and the node lanes then
+restart at the first receiver strobe. On the core bus, a command in flight
+is dropped, an outstanding read completes with data zero, and core
+accesses are refused from at most six ``clk_ctrl`` cycles after the core
+logic enters reset (seven after the request rises) until the command FIFO
+has been flushed. A command that
 reaches the bus in the two ``clk_core`` cycles between the request and the
 reset of the core logic is carried out normally, because the bus master
 and every block leave and enter the reset together.
@@ -1449,7 +1453,11 @@ Tap path to lanes
 
 Once a sample the tap path presents ``receiver_word`` (24 bits for each of
 the ten receivers) with a one-cycle ``receiver_strobe``. Words hold until
-the next strobe.
+the next strobe. After a core reset the first strobe is that of sample 0,
+at the same place against the sample strobe as every later one. The windows
+that the read path presents before the reference sets the phase give no
+strobe and no saturation count, because a strobe among them would restart
+the word counters of the node lanes and cut the word on the line.
 
 Pins and banks
 --------------

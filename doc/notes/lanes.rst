@@ -446,10 +446,14 @@ coming from the kept offset, so a forwarded word is finished intact.
 
 After the reset the receivers are unaligned, test their old offset first and
 send SEARCH, and the far ends answer READY at the same word phase as before.
-The receiver strobe returns at its old place, so the node lanes need no
-restart. A node lane holds the last receiver word of the old datapath, so
-it takes no source (``source_ready`` clear) until the first receiver strobe
-after the reset, and no word from before the reset goes out again. Each
+The first receiver strobe after the reset is that of sample 0, at the old
+place of the receiver strobe, so the node lanes need no restart. Only a
+STROBE_TRIM written since the last lock moves it, and the node lanes then
+restart as for any move of the strobe. The tap
+path gives no strobe to the windows before sample 0 (see the tap path
+notes). A node lane holds the last receiver word of the old datapath, so
+it takes no source (``source_ready`` clear) until that first receiver
+strobe, and no word from before the reset goes out again. Each
 export sends SEARCH or MUTE until its source aligns, at the phase it had
 before, and then 16 READY without a move. The outputs come back by
 themselves because CORE_CONTROL and EXPORT_SOURCE are kept. The

@@ -385,6 +385,16 @@ compare made in window cycle 2, and the noise steps in window cycle 2, so
 ``lane_sample_index`` must hold its sample at least in window cycles 2 and
 5.
 
+After a core reset the read path presents windows before the reference
+sets the phase, with ``lane_sample_index`` all ones, and the window before
+sample 0 can be shorter or longer than six cycles. Only the windows from
+sample 0 on end a sum. The noise's start flag, set in window cycle 2 of
+sample 0, travels beside the window cycle to the mask stage and gates the
+last-cycle flag, so the first ``receiver_strobe`` after a core reset is that
+of sample 0 at its usual place, and no earlier window makes a saturation
+count. A strobe given to an earlier window would restart the node lanes'
+word counters in the middle of a word.
+
 Resources
 ---------
 
@@ -621,7 +631,7 @@ Verification
 ``make -C tb/tap test`` builds the Verilator testbench into ``build/tap`` and
 runs it. The testbench plays the read path (window with a latency of three
 cycles, ``sample_index``, ``phase``, ``boundary_ahead``) and compares every
-receiver word of about 30,000 samples with its own reference in
+receiver word of about 43,000 samples with its own reference in
 ``tb/tap/tap_model.cpp``, which follows the specification and the model's
 documented decisions, and a set of words computed by hand from the
 specification's formulas with the noise at zero. The run covers noise with
@@ -634,6 +644,18 @@ a full 144-slot table with every bus in use, two entries on one bus in
 consecutive cycles (both forwarding cases), a gain staged while the copy
 after a push is still running, saturation counts and their clear, the queue
 limit and the register reads.
+
+Every ``receiver_strobe`` must come exactly 12 cycles after window cycle 5 of
+its sample reaches the tap path, and every window of a sample must get one.
+A window that the read path presents before sample 0 must give none. After
+each core reset the first strobe must be that of sample 0. The bench's read
+path presents window cycle 5 five cycles after the timer leaves phase 5, so
+there the strobe of sample 0 comes 22 cycles after the timer's strobe of
+sample 0. The design's read path takes six cycles, and in ``emulator_core``
+it comes 23 cycles after. The windows before sample 0 carry
+full-scale samples. Note that they cannot make a saturation count in any
+case, because the gains are zero until boundary 1, so the SATURATION_COUNT
+reads after sample 0 would only catch one if the gains survived the reset.
 
 Three cases cover special conditions. A core reset comes in mid-run (sample
 25,854) with ramps running, a decided commit, three keyframes queued and
@@ -648,26 +670,68 @@ paths and against a stored tag, and the bus must keep its first receiver
 when the table becomes active. ``commit_next`` is compared at every
 ``boundary_ahead`` cycle.
 
-``make -C tb/tap faults`` plants 18 faults in the reference and passes only
+Six more core resets come in mid-run, each about 100 samples after a commit
+with new flags has put lanes 0 and 1 on receivers 6 and 2 (gains 0.5 and
+0.76, in force from the boundary), so both receivers saturate now and
+then. The reference sets phase 4, and the release falls at each of the six
+cycles against it. The offset is how far
+the reference's phase is ahead of the free-running one when it is set.
+
+.. list-table:: Timer phases between the release and sample 0
+   :header-rows: 1
+
+   * - Offset
+     - Phases
+     - Window before sample 0
+   * - 0
+     - 012345
+     - six cycles
+   * - 1
+     - 01245
+     - five, cycle 3 skipped
+   * - 2
+     - 0145
+     - four
+   * - 3
+     - 045
+     - three
+   * - 4
+     - 012345 45
+     - two, without cycle 0, after a whole window
+   * - 5
+     - 0123445
+     - seven, cycle 4 twice
+
+After each of them the bench compares the words from sample 0 on and reads
+every SATURATION_COUNT at sample 40. Thirty short resets then repeat the six
+offsets for reference phases 0, 1, 2, 3 and 5. With phase 0 the lock cycle
+starts sample 0, so a release less than six cycles earlier leaves no window
+cycle 5 before it.
+
+``make -C tb/tap faults`` plants 20 faults in the reference and passes only
 if each run fails: rounding without the half, a wrong xorshift shift, no
 offset of 2 in ``z``, a power-up noise level of zero, slope constant 33,555,
 stale keyframes not counted, new flag ignored, limit 2047, a wrong hand
 value, a TABLE_ERROR write that clears bit 2, noise not restarted by a core
 reset, generations cleared by it, counts and queue kept over it, a decision
 kept over it, the first write after it dropped, a slope that runs on at an
-empty boundary, a clash that takes the bus, and every new hand value off by
-one. A fault run stops at its first failure (``+keep_going`` shows the whole
-tally). ``LANES=26`` runs the same test with 26 lanes. ``make -C tb/tap
-equiv`` runs the ``select_adder`` proof and checks that a copy with one
-wrong LUT value fails it.
+empty boundary, a clash that takes the bus, every new hand value off by
+one, a strobe expected from every window before sample 0, and every strobe
+expected a cycle late. A fault run stops at its first failure
+(``+keep_going`` shows the whole tally). ``LANES=26`` runs the same test
+with 26 lanes. ``make -C tb/tap equiv`` runs the ``select_adder`` proof and
+checks that a copy with one wrong LUT value fails it.
 
-The testbench checks the order of the receiver words but not their cycle,
-so the 12 cycles at 24 and at 26 lanes were counted in a separate
-simulation of the tap path alone. The decision pipeline was also compared
-with the previous keyframe engine in a random co-simulation outside the
-project (``runs/tap_ooc/README.md``). Still untested here: error bits kept
-over a core reset (the shadow table is clean when the reset comes), and a
-new flag written after the decision (the clash case uses equal gains).
+The run passes 85,975 checks at 24 and at 26 lanes, where the buses have
+three levels either way.
+
+``make faults`` passes at both lane counts, and a run takes about 2 s after
+the build. The decision pipeline was also compared with the previous
+keyframe engine in a random co-simulation outside the project
+(``runs/tap_ooc/README.md``). Still untested here: error bits kept over a
+core reset (the shadow table is clean when the reset comes), a new flag
+written after the decision (the clash case uses equal gains), and a
+saturation count from a window before sample 0.
 
 The testbench does not yet link ``libemulator_model.a``, because that model
 takes stream samples through delay lines while this test drives

@@ -501,19 +501,29 @@ module tap_path #(
         end
     endgenerate
 
-    // window cycle and bank alongside the products
+    // Window cycle and bank alongside the products, and whether the window
+    // belongs to a sample. Until the reference sets the sample phase after a
+    // core reset the read path still presents windows, and the one before
+    // sample 0 can be shorter or longer than six cycles. noise_running is
+    // set in window cycle 2 of sample 0 and marks every window from there on.
     reg [3*MASK_DELAY-1:0] cycle_delay;
     reg [MASK_DELAY-2:0]   bank_delay;
+    reg [MASK_DELAY-1:0]   sample_delay;
+    reg                    noise_running;
 
     always @(posedge clk_core) begin
-        if (shared_reset)
+        if (shared_reset) begin
             cycle_delay <= {3*MASK_DELAY{1'b0}};
-        else
+            sample_delay <= {MASK_DELAY{1'b0}};
+        end else begin
             cycle_delay <= {cycle_delay[3*MASK_DELAY-4:0], window_cycle};
+            sample_delay <= {sample_delay[MASK_DELAY-2:0], noise_running};
+        end
         bank_delay <= {bank_delay[MASK_DELAY-3:0], window_table_bank};
     end
 
     assign mask_cycle = cycle_delay[3*MASK_DELAY-1 -: 3];
+    wire   mask_sample = sample_delay[MASK_DELAY-1];
     assign early_cycle = cycle_delay[3*MASK_DELAY-4 -: 3];
     assign early_bank = bank_delay[MASK_DELAY-2];
 
@@ -540,9 +550,11 @@ module tap_path #(
         end
     endgenerate
 
+    // Only the last cycle of a sample's window ends a sum, so no receiver
+    // strobe and no saturation count comes from a window before sample 0.
     always @(posedge clk_core) begin
         sum_first <= mask_cycle == 3'd0;
-        sum_last <= mask_cycle == 3'd5;
+        sum_last <= mask_cycle == 3'd5 && mask_sample;
     end
 
     // The receivers register the picked rows, their sum and the total, then
@@ -563,7 +575,7 @@ module tap_path #(
     // Noise steps in window cycle 2, from sample 0 on. With 24 lanes its Q
     // word lands in the very cycle in which the receiver starts the same
     // sample, so the step must not move later.
-    reg noise_running, noise_step;
+    reg noise_step;
     wire noise_start = lane_cycle == 3'd2 && (noise_running || lane_sample_index == 32'd0);
 
     always @(posedge clk_core)

@@ -4,7 +4,8 @@ BUILD := $(ROOT)/build/tap
 RTL := $(addprefix $(ROOT)/rtl/tap/,tap_lane.v row_bus.v receiver_sum.v noise_generator.v keyframe_engine.v tap_path.v)
 LANES ?= 24
 FAULTS := round noise offset level slope late newflag saturate hand clearerror \
-  resetnoise resetkeep resetclear resetdecision firstaccess emptyhold clashtag handnew
+  resetnoise resetkeep resetclear resetdecision firstaccess emptyhold clashtag handnew \
+  prelock strobelate
 
 .PHONY: test faults equiv lint synth clean ooc
 

@@ -13,6 +13,7 @@
 #include <deque>
 #include <map>
 #include <memory>
+#include <optional>
 #include <string>
 #include <tuple>
 #include <utility>
@@ -27,12 +28,28 @@ namespace {
 constexpr int SLOTS = 6 * LANES;
 constexpr int READ_LATENCY = 3;
 
+// Receiver strobe 12 cycles after window cycle 5 reaches the tap path (T + 9
+// + L, with three bus levels at 24 and at 26 lanes). Window cycle 5 of sample
+// n leaves the timer in phase 5 and is presented READ_LATENCY + 2 cycles
+// later, so the strobe of sample 0 is high in timer cycle 22.
+constexpr int TAP_LATENCY = 12;
+constexpr int64_t FIRST_STROBE = 5 + 2 + READ_LATENCY + TAP_LATENCY;
+
 std::unique_ptr<Vtap_path> top;
 std::unique_ptr<TapModel> model;
 std::string fault;
 int64_t cycle = 0;
 int64_t begun = -1;
-std::deque<int64_t> pending;  // sample of every window cycle 5 presented
+int64_t ticks = 0;  // cycles since the start, never set back by lock()
+
+// window cycle 5 of every window presented, and the tick of its strobe
+struct Window {
+    int64_t sample;
+    int64_t due;
+};
+std::deque<Window> pending;
+bool first_after_reset = false;
+std::vector<int> phases_since_release;
 
 // Sample timer as the read path sees it. Until the reference sets the phase
 // after a reset, the phase runs free and sample_index stays 0.
@@ -76,10 +93,11 @@ uint64_t mix(uint64_t x) {
     return x ^ (x >> 31);
 }
 
-// Samples the read path would deliver for slot s of sample n.
+// Samples the read path would deliver for slot s of sample n. Windows before
+// sample 0 carry full-scale words, which must neither reach a sum nor count.
 uint32_t sample_word(int s, int64_t n) {
     if (n < 0)
-        return 0;
+        return s % 2 ? 0x8007FFu : 0x7FF800u;
     uint64_t r = mix(uint64_t(n) * 1000003u + s);
     int amplitude = n < 9000 ? 1500 : 2031;
     int i = int(r % (2 * amplitude + 1)) - amplitude;
@@ -193,6 +211,56 @@ void compare_sample(int64_t n) {
     check(name, same, detail);
 }
 
+// A missed strobe still takes the reference through its sample, so the
+// words after it are compared with the right state.
+void skip_sample(int64_t n) {
+    std::vector<uint32_t> samples(SLOTS);
+    for (int s = 0; s < SLOTS; s++)
+        samples[s] = sample_word(s, n);
+    model->output(uint32_t(n), samples);
+}
+
+// The strobe register shows in the next cycle what it took at this edge.
+// Every window of a sample gets exactly one strobe, 12 cycles after its
+// window cycle 5 reaches the tap path, and a window before sample 0 none.
+void strobe_check(bool strobe) {
+    int64_t high = ticks + 1;
+    std::optional<Window> due;
+    if (!pending.empty() && pending.front().due == high) {
+        due = pending.front();
+        pending.pop_front();
+    }
+    char text[160] = "";
+    char place[40] = "before the lock";
+    if (locked)
+        std::snprintf(place, sizeof place, "in cycle %" PRId64, cycle + 1);
+
+    if (due && due->sample < 0) {
+        std::snprintf(text, sizeof text, "strobe %s for a window before sample 0", place);
+        check("no strobe before sample 0", strobe == (fault == "prelock"), text);
+    } else if (due) {
+        std::snprintf(text, sizeof text, "no strobe for sample %" PRId64 ", due %s", due->sample, place);
+        check("receiver strobe place", strobe, text);
+        if (strobe)
+            compare_sample(due->sample);
+        else
+            skip_sample(due->sample);
+    } else if (strobe) {
+        std::snprintf(text, sizeof text, "strobe %s with no window due", place);
+        check("receiver strobe place", false, text);
+    }
+
+    // first strobe after a core reset
+    int64_t first = FIRST_STROBE + (fault == "strobelate" ? 1 : 0);
+    if (first_after_reset && (strobe || (locked && cycle + 1 == first))) {
+        bool ok = strobe && locked && cycle + 1 == first && due && due->sample == 0;
+        std::snprintf(text, sizeof text, "%s %s for sample %" PRId64 ", expected sample 0 in cycle %" PRId64,
+                      strobe ? "strobe" : "no strobe", place, due ? due->sample : int64_t(-1), first);
+        check("first strobe after reset", ok, text);
+        first_after_reset = false;
+    }
+}
+
 void tick() {
     begin_cycle();
 
@@ -210,7 +278,9 @@ void tick() {
     top->lane_cycle = window.phase;
     top->lane_sample_index = uint32_t(window.sample);
     if (window.phase == 5 && !in_reset)
-        pending.push_back(window.sample);
+        pending.push_back({window.sample, ticks + TAP_LATENCY + (fault == "strobelate" ? 1 : 0)});
+    if (!in_reset && (!locked || cycle < 0))
+        phases_since_release.push_back(now.phase);
 
     int64_t index = index_now();
     top->phase = now.phase;
@@ -234,21 +304,13 @@ void tick() {
     top->clk_core = 1;
     top->eval();
 
-    if (top->receiver_strobe) {
-        if (pending.empty()) {
-            check("strobe order", false, "strobe without a window");
-        } else {
-            int64_t sample = pending.front();
-            pending.pop_front();
-            if (sample >= 0)
-                compare_sample(sample);
-        }
-    }
+    strobe_check(top->receiver_strobe);
     history.pop_front();
     history.push_back(now);
     if (!in_reset && !locked)
         free_phase = (free_phase + 1) % 6;
     cycle++;
+    ticks++;
 }
 
 void idle(int cycles) {
@@ -273,6 +335,8 @@ void core_reset(int cycles) {
     top->reset = 0;
     in_reset = false;
     free_phase = 0;
+    first_after_reset = true;
+    phases_since_release.clear();
 }
 
 // The reference sets the phase, which then counts up to the strobe of
@@ -281,6 +345,21 @@ void lock(int phase) {
     locked = true;
     cycle = phase == 0 ? 0 : phase - 6;
     begun = cycle - 1;
+}
+
+// The reference sets the phase one to six cycles after the release. Offset
+// is how far its phase is ahead of the free-running one at that moment.
+void lock_after(int reference, int offset) {
+    int free_cycles = ((reference - offset) % 6 + 6) % 6;
+    idle(free_cycles == 0 ? 6 : free_cycles);
+    lock(reference);
+}
+
+std::string phase_list() {
+    std::string text;
+    for (int phase : phases_since_release)
+        text += char('0' + phase);
+    return text;
 }
 
 void write(uint16_t address, uint32_t data) {
@@ -654,6 +733,59 @@ int main(int argc, char **argv) {
     std::printf("late %u, mismatch %u, blocked %u, generation %04x, saturation of receiver 0 %u\n",
                 model->read(0x0109), model->read(0x010A), model->read(0x010B), model->read(0x0104),
                 model->read(0x0143));
+
+    // Core resets in mid-run, released at each of the six cycles against a
+    // reference that sets phase 4. Before each, a commit with new flags puts
+    // lanes 0 and 1 on receivers 6 and 2 with their whole gains from the
+    // boundary on, so those receivers saturate now and then. The windows
+    // before sample 0 carry full-scale samples through the same table.
+    until_sample(4200);
+    for (int offset = 0; offset < 6; offset++) {
+        uint32_t generation = 5 + offset;
+        write(0x0106, 1);
+        for (int s = 0; s < 12; s++) {
+            write(0x1000 + s, entry(s < 6 ? 6 : 2, true));
+            stage(s, s < 6 ? 32768 : 40000, s < 6 ? 0 : -30000, 0);
+        }
+        write(0x0104, generation << 8);
+        write(0x0105, 1);
+        idle(3);
+        check_register("TABLE_ERROR", 0x0107);
+        push(offset == 0 ? 3 : 1, generation, SLOTS);
+        until_sample(offset == 0 ? 6100 : 2100);
+        idle(offset);
+        counters();
+        for (int k = 0; k < 10; k++)
+            check_register("SATURATION_COUNT", 0x0143 + 4 * k);
+        uint32_t saturated[2] = {model->read(0x0143 + 4 * 2), model->read(0x0143 + 4 * 6)};
+
+        model->core_reset();
+        core_reset(131);
+        lock_after(4, offset);
+        until_sample(40);
+        std::printf("offset %d: saturation counts %u and %u on receivers 2 and 6 at the reset, "
+                    "timer phases %s before sample 0\n",
+                    offset, saturated[0], saturated[1], phase_list().c_str());
+        counters();
+        for (int k = 0; k < 10; k++)
+            check_register("SATURATION_COUNT", 0x0143 + 4 * k);
+    }
+
+    // The other reference phases, without traffic. Phase 0 starts sample 0
+    // in the lock cycle, so the window before it has no window cycle 5 when
+    // the release was less than six cycles earlier.
+    for (int reference : {0, 1, 2, 3, 5})
+        for (int offset = 0; offset < 6; offset++) {
+            idle(offset);
+            model->core_reset();
+            core_reset(131);
+            lock_after(reference, offset);
+            until_sample(8);
+        }
+    counters();
+    for (int k = 0; k < 10; k++)
+        check_register("SATURATION_COUNT", 0x0143 + 4 * k);
+    hand_words_seen();
 
     int passed = 0, failed = 0;
     for (auto &entry : tally) {
