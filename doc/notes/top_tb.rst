@@ -132,6 +132,20 @@ taken on the bus more than six ``clk_ctrl`` cycles after ``led[0]`` shows
 the core in reset (the specification's allowance), is an error in every
 case, whichever master drives the bus.
 
+``reset_release`` places the release of each core reset against the
+reference. After a core reset the sample phase counts freely from the first
+cycle out of reset until the first ``strobe_reference`` pulse sets it, so its
+count at that pulse (0 to 5) names the core cycle in which the release fell.
+We call that count the release cycle. The bench reads it from the sample
+timer inside the image, only to aim the resets, and every pass or fail
+comes from the far ends. The forced request is dropped a chosen number of
+``clk_core`` cycles after a reference edge, 4 ns after a core edge, so the
+synchronizer always takes it on the same edge, and a release one cycle later
+gives a count one lower. Each reset aims at a cycle not yet covered from the
+delay and count of the reset before it, and the case fails if a cycle is
+still missing after nine resets. A DOMAIN_RESET write cannot be aimed this
+way, because its reset starts after an idle time of the host port.
+
 Far ends
 --------
 
@@ -183,6 +197,9 @@ A word that overlaps a confirmed control word at another offset is dropped,
 because the transmitter has moved its word phase there. The monitor judges
 each word two words after its end, when those control words are known, and
 the bridge keeps its words only while a reset is being watched.
+While it watches, the monitor also reports every word at the offset it had
+when the watch began, as a far end that keeps its offset would decode them,
+with no word dropped. The checks of a core reset use these words.
 
 Test data is a hash of the run seed, the lane and the word number, with I
 and Q uniform in -2031 to 2031. The saturation case sends the constant word
@@ -259,6 +276,15 @@ the node lanes alone. Gains are zero until boundary 1, so the bridge slides
 50 samples of all ten node lanes along the noise sequence, as it does for
 ``B``, and the first chassis sample of the match carries sample 0.
 
+A core reset keeps the clock running, so every lane must keep its word
+phase through it. For a core reset the bridge therefore takes the words at
+the offset the monitor had before the reset, and a word cut short or made
+longer shows up there as a broken training run, a violation or a data word
+that nobody sent. Node data words are compared with the model before the
+reset as well, from the start of the watch, in the cases where no write of
+uncertain timing comes before it (``domain_reset`` and ``reset_release``).
+A lane that cannot find the output of sample 0 still gets every other check.
+
 .. list-table::
    :header-rows: 1
 
@@ -274,6 +300,20 @@ the node lanes alone. Gains are zero until boundary 1, so the bridge slides
        check is the noise of its sample
    * - violations
      - none on the node lanes from the start of the reset until the check
+   * - word phase (core reset)
+     - the monitor confirms no other offset on any lane, and no word is
+       missing at the old one, from the start of the watch until the check
+   * - training runs (core reset)
+     - on every lane, a SEARCH or READY word that follows another one
+       carries the next sequence number, modulo 16
+   * - violations (core reset)
+     - none on any lane from the start of the watch until the check
+   * - export words (core reset)
+     - every data word of an export lane is a word that its source stream
+       sent in the same or one of the six chassis samples before
+   * - words before the reset (core reset)
+     - every node data word from the start of the watch until MUTE is the
+       model's output for its sample in the numbering before the reset
    * - SEARCH run (board reset)
      - the first data word of each node lane follows a run of eight SEARCH
        words with consecutive sequence numbers, and the last training run
@@ -428,6 +468,15 @@ fit CI's time.
      - the lane words after each reset, with the SEARCH run, lanes up
        within 3 us and no request alignment, then the far-end view, the
        counters and the active generation at the end
+   * - ``reset_release``
+     - six core resets about 1.0 to 1.3 us long, whose release falls in each
+       of the six core cycles against the reference pulse, each starting at
+       another place in the word. The first comes 700 samples after the
+       first table takes effect at boundary 2, and each later one 450
+       samples after boundary 1, with the keyframe of boundary 1 in use
+     - the lane words after each reset, the words before it, every release
+       cycle covered, input offsets against ``B``, the far-end view and the
+       forward time at the end
    * - ``corrupted_model_input``
      - ``bring_up_far_first`` again with bit 10 of slot 0's real mantissa
        flipped on its way to the model only
@@ -714,6 +763,88 @@ the RTL outside the tree:
    * - bit 0 of Q flipped in three words of node lane 3, about 30 samples
        after a core reset
      - ``reset_core``: three data words that are not the restarted outputs
+
+Core reset release
+~~~~~~~~~~~~~~~~~~
+
+``reset_release`` passes on the RTL of the layout in
+``runs/receiver_strobe_layout``. Its resets come in the same order on every
+run, because the bench places each release:
+
+.. list-table:: ``reset_release``, resets in the order run
+   :header-rows: 1
+
+   * - Reset
+     - Request released after the reference edge
+     - Release cycle
+     - Length (``led[0]`` low)
+     - Output of sample 0 after the request
+   * - 1
+     - 0 cycles
+     - 4
+     - 0.96 us
+     - 25 samples
+   * - 2
+     - 4 cycles
+     - 0
+     - 1.05 us
+     - 27 samples
+   * - 3
+     - 3 cycles
+     - 1
+     - 1.10 us
+     - 27 samples
+   * - 4
+     - 2 cycles
+     - 2
+     - 1.15 us
+     - 28 samples
+   * - 5
+     - 1 cycle
+     - 3
+     - 1.15 us
+     - 29 samples
+   * - 6
+     - 5 cycles
+     - 5
+     - 1.24 us
+     - 31 samples
+
+The case simulates 989 us in 33 s. On the same tree CI's ``top-test`` (the
+15 cases and the corrupted-model check) took 6 minutes 21 seconds with the
+build, while eight place-and-route runs shared the machine.
+
+The checks of a kept word phase were seen to fail on four faults in copies
+of the RTL outside the tree, each run with ``reset_release``,
+``reset_core`` and ``domain_reset``. The first fails ``reset_release`` only,
+and each of the other three fails all three cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - a receiver strobe for the window before sample 0, whatever its
+       length
+     - ``reset_release``, the reset released in cycle 0: on every node lane
+       SEARCH 8 after SEARCH 2, and one data word before the output of
+       sample 0. ``reset_core`` and ``domain_reset`` pass, because none of
+       their releases falls in cycle 0
+   * - the sample timer locks one cycle later after every core reset than
+       at start-up
+     - every node lane moved its word phase by four bits at the first core
+       reset, with violations at the old offset, and the node lanes do not
+       carry the noise sequence there
+   * - the data word on the line at a core reset takes its last groups from
+       the prepared register
+     - node data words before the reset that are not the model's outputs
+       (``reset_release``, ``domain_reset``), and on every export lane a
+       data word that its source never sent
+   * - an export lane resyncs its word to its source one group off after
+       a core reset
+     - violations on every export lane at the first reset, then MUTE missing
+       during the second, a moved word phase and data words that the source
+       never sent
 
 Line coverage
 ~~~~~~~~~~~~~

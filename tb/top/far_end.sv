@@ -32,6 +32,9 @@ module far_end #(
                                                  input longint start_ps);
     import "DPI-C" function void bridge_line(input int lane, input int chassis, input int word, input int kind,
                                              input int offset, input longint start_ps);
+    import "DPI-C" function void bridge_line_held(input int lane, input int chassis, input int word, input int kind,
+                                                  input int offset, input longint start_ps);
+    import "DPI-C" function int bridge_line_watching();
 
     localparam longint SAMPLE_PS = 50_000;
     localparam longint BIT_PS = SAMPLE_PS / 24;
@@ -97,6 +100,7 @@ module far_end #(
     logic [71:0] history;
     logic [3:0] control_recent [24];
     int line_phase;
+    int held_phase;
 
     initial begin
         tx = 1'b0;
@@ -117,6 +121,7 @@ module far_end #(
         fault_chassis = -1;
         history = '0;
         line_phase = 0;
+        held_phase = 0;
         for (int o = 0; o < 24; o++) begin
             run_length[o] = 0;
             last_sequence[o] = 4'h0;
@@ -258,12 +263,16 @@ module far_end #(
 
     // Every word at the phase of the last confirmed control word is reported whether or not
     // the receiver is aligned, so the bench sees what the emulator sends after a reset.
-    task automatic monitor_word(input logic [23:0] word, input longint start_index);
+    task automatic monitor_word(input logic [23:0] word, input longint start_index, input logic held);
         logic [23:0] restored;
         int kind;
         kind = word_kind(word, restored);
-        bridge_line(LANE, int'(start_index / 24), int'(restored), kind, line_phase,
-                    bit_start(start_index) + rx_offset_ps);
+        if (held)
+            bridge_line_held(LANE, int'(start_index / 24), int'(restored), kind, held_phase,
+                             bit_start(start_index) + rx_offset_ps);
+        else
+            bridge_line(LANE, int'(start_index / 24), int'(restored), kind, line_phase,
+                        bit_start(start_index) + rx_offset_ps);
     endtask
 
     task automatic take_word(input logic [23:0] word, input longint start_index);
@@ -383,7 +392,14 @@ module far_end #(
                 if (confirmed(control_recent[word_offset][2:0]))
                     line_phase = word_offset;
                 if (word_offset == line_phase && !overlapped())
-                    monitor_word(history[70:47], index - 70);
+                    monitor_word(history[70:47], index - 70, 1'b0);
+
+                // While a reset is watched, every word at the phase the monitor had when the watch
+                // began is reported as well, as a far end that keeps its offset decodes it
+                if (bridge_line_watching() == 0)
+                    held_phase = line_phase;
+                else if (word_offset == held_phase)
+                    monitor_word(history[70:47], index - 70, 1'b1);
             end
             index++;
         end

@@ -5,6 +5,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <map>
 #include <memory>
 #include <set>
 #include <string>
@@ -19,6 +20,7 @@ constexpr int kNodes = 10;
 constexpr int kLanes = 18;
 constexpr int64_t kSamplePs = 50000;
 constexpr int kUnknown = -1000000;
+constexpr size_t kKeptOutputs = 4096;
 
 enum Kind { kData = 0, kSearch = 1, kReady = 2, kMute = 3, kViolation = 4, kNone = 9 };
 
@@ -37,6 +39,8 @@ struct Event {
   std::vector<emu::Gain> gains;
   uint32_t boundary = 0;
 };
+
+using Outputs = std::array<emu::Iq, emu::kReceivers>;
 
 struct Candidate {
   int node_offset, mesh_offset;
@@ -78,6 +82,8 @@ struct Bridge {
   int export_source[8];
 
   std::vector<Epoch> epochs;
+  // outputs of the chosen model by epoch and sample, the last kKeptOutputs of each
+  std::vector<std::map<int64_t, Outputs>> outputs;
   std::vector<Candidate> candidates;
   std::unique_ptr<emu::Model> model;     // chosen after calibration
   size_t model_epoch = 0;
@@ -90,9 +96,11 @@ struct Bridge {
   int printed = 0;
   std::vector<std::string> failures;
 
-  // line monitor, kept only while a reset is watched
+  // line monitor, kept only while a reset is watched, and the words at the phase it had when the
+  // watch began
   bool line_watch = false;
   std::vector<std::vector<LineWord>> line = std::vector<std::vector<LineWord>>(kLanes);
+  std::vector<std::vector<LineWord>> held = std::vector<std::vector<LineWord>>(kLanes);
   std::vector<std::string> line_messages;
   double line_figures[8] = {};
 
@@ -602,6 +610,10 @@ void bridge_tick(int chassis_now) {
     if (!output_ready(e, n, chassis_now) || !inputs_ready(b, n, e.node_offset, e.mesh_offset)) return;
     apply_due(b, m, b.next_event, b.model_epoch, n);
     auto out = m.step(make_inputs(b, n, e.node_offset, e.mesh_offset));
+    if (b.outputs.size() <= b.model_epoch) b.outputs.resize(b.model_epoch + 1);
+    auto& kept = b.outputs[b.model_epoch];
+    kept[n] = out;
+    if (kept.size() > kKeptOutputs) kept.erase(kept.begin());
     bool live = b.model_epoch + 1 == b.epochs.size();
     if (live && b.compare && !b.hold && n >= b.quiet_until) {
       ++b.compared;
@@ -684,14 +696,24 @@ extern "C" {
 void bridge_line_watch(int on) {
   Bridge& b = get();
   b.line_watch = on != 0;
-  if (on)
+  if (on) {
     for (auto& log : b.line) log.clear();
+    for (auto& log : b.held) log.clear();
+  }
 }
+
+int bridge_line_watching() { return get().line_watch ? 1 : 0; }
 
 void bridge_line(int lane, int chassis, int word, int kind, int offset, long long start_ps) {
   Bridge& b = get();
   if (!b.line_watch) return;
   b.line.at(lane).push_back(LineWord{chassis, static_cast<uint32_t>(word) & 0xFFFFFF, kind, offset, start_ps});
+}
+
+void bridge_line_held(int lane, int chassis, int word, int kind, int offset, long long start_ps) {
+  Bridge& b = get();
+  if (!b.line_watch) return;
+  b.held.at(lane).push_back(LineWord{chassis, static_cast<uint32_t>(word) & 0xFFFFFF, kind, offset, start_ps});
 }
 
 const char* bridge_line_message(int index) {
@@ -766,13 +788,15 @@ int bridge_line_scan(int lane, long long from_ps, long long to_ps) {
 
 // Chassis sample in which the node lanes carry the output of sample 0 after a restart, found by
 // sliding the words from chassis_from to chassis_to along the noise sequence (gains must be
-// zero). The search starts at earliest; -1 if no offset matches every word.
-int bridge_line_output(int chassis_from, int chassis_to, int earliest) {
+// zero). The search starts at earliest; -1 if no offset matches every word. held takes the words
+// at the phase the monitor had when the watch began.
+int bridge_line_output(int chassis_from, int chassis_to, int earliest, int held) {
   Bridge& b = get();
   if (chassis_to < chassis_from || chassis_from < earliest) return -1;
+  const auto& log = held ? b.held : b.line;
   std::vector<std::vector<const LineWord*>> at(kNodes, std::vector<const LineWord*>(chassis_to - chassis_from + 1));
   for (int r = 0; r < kNodes; ++r)
-    for (const LineWord& w : b.line[r])
+    for (const LineWord& w : log[r])
       if (w.chassis >= chassis_from && w.chassis <= chassis_to) at[r][w.chassis - chassis_from] = &w;
   auto out = noise_outputs(b, chassis_to - earliest + 1);
   int best = -1, best_matched = -1;
@@ -806,30 +830,70 @@ int bridge_line_output(int chassis_from, int chassis_to, int earliest) {
 // After a restart every lane sends MUTE from from_ps to mute_until_ps. On the node lanes no data
 // word starts from from_ps until the output of sample 0 (chassis sample0), and every data word
 // from there to chassis_to is the noise of its sample alone. Code violations count from from_ps.
-// Returns the number of messages.
-int bridge_line_restart(long long from_ps, long long mute_until_ps, int sample0, int chassis_to) {
+//
+// A core reset keeps every lane's word phase (keep_phase). The words are then those at the phase
+// the monitor had when the watch began, and on all 18 lanes from the start of the watch to
+// chassis_to the monitor must find no other phase, no word may be missing, every training run
+// counts up by one, no word is a violation and every export data word is one its source sent.
+// Node data words from chassis old_from until from_ps must be the outputs of the epoch before
+// the reset (old_from < 0 leaves them out). A sample0 below zero leaves out the node data words
+// after the reset. Returns the number of messages.
+int bridge_line_restart(long long from_ps, long long mute_until_ps, int sample0, int chassis_to, int keep_phase,
+                        int old_from) {
   Bridge& b = get();
   b.line_messages.clear();
+  const auto& log = keep_phase ? b.held : b.line;
   for (int lane = 0; lane < kLanes; ++lane) {
     int other = 0;
     const LineWord* first = nullptr;
-    for (const LineWord& w : b.line[lane])
+    for (const LineWord& w : log[lane])
       if (w.start_ps >= from_ps && w.start_ps < mute_until_ps && w.kind != kMute && !other++) first = &w;
     if (other)
       line_message(b, "lane %d sent %d words other than MUTE during the reset, the first %s %06x in chassis %lld", lane,
                    other, kind_name(first->kind), first->word, static_cast<long long>(first->chassis));
   }
-  auto out = noise_outputs(b, std::max(1, chassis_to - sample0 + 1));
+
+  // outputs of the epoch that the reset ended
+  const std::map<int64_t, Outputs>* old_outputs = nullptr;
+  int64_t old_offset = kUnknown;
+  if (old_from >= 0 && b.epochs.size() >= 2) {
+    size_t index = b.epochs.size() - 2;
+    old_offset = b.epochs[index].output_offset;
+    if (index < b.outputs.size()) old_outputs = &b.outputs[index];
+  }
+
+  auto out = noise_outputs(b, sample0 < 0 ? 1 : std::max(1, chassis_to - sample0 + 1));
   for (int r = 0; r < kNodes; ++r) {
-    int early = 0, wrong = 0, violations = 0;
+    int early = 0, wrong = 0, violations = 0, old_compared = 0, old_wrong = 0, old_missing = 0;
     const LineWord* first_early = nullptr;
     const LineWord* first_wrong = nullptr;
     const LineWord* first_violation = nullptr;
-    for (const LineWord& w : b.line[r]) {
-      if (w.start_ps < from_ps) continue;
+    const LineWord* first_old_wrong = nullptr;
+    const LineWord* first_old_missing = nullptr;
+    const Outputs* old_wrong_outputs = nullptr;
+    for (const LineWord& w : log[r]) {
       if (w.chassis > chassis_to) break;
-      if (w.kind == kViolation && !violations++) first_violation = &w;
-      if (w.kind != kData) continue;
+      if (w.start_ps < from_ps) {
+        if (w.kind != kData || old_from < 0 || w.chassis < old_from) continue;
+        const Outputs* model = nullptr;
+        if (old_outputs && old_offset != kUnknown) {
+          auto found = old_outputs->find(w.chassis - old_offset);
+          if (found != old_outputs->end()) model = &found->second;
+        }
+        if (!model) {
+          if (!old_missing++) first_old_missing = &w;
+          continue;
+        }
+        ++old_compared;
+        const emu::Iq& x = (*model)[r];
+        if ((emu::sign_extend(w.word >> 12, 12) != x.i || emu::sign_extend(w.word, 12) != x.q) && !old_wrong++) {
+          first_old_wrong = &w;
+          old_wrong_outputs = model;
+        }
+        continue;
+      }
+      if (w.kind == kViolation && !keep_phase && !violations++) first_violation = &w;
+      if (w.kind != kData || sample0 < 0) continue;
       if (w.chassis < sample0) {
         if (!early++) first_early = &w;
         continue;
@@ -852,6 +916,76 @@ int bridge_line_restart(long long from_ps, long long mute_until_ps, int sample0,
     if (violations)
       line_message(b, "lane %d sent %d code violations after the reset, the first %06x in chassis %lld", r, violations,
                    first_violation->word, static_cast<long long>(first_violation->chassis));
+    if (old_from >= 0 && old_wrong) {
+      const emu::Iq& x = (*old_wrong_outputs)[r];
+      line_message(b, "lane %d sent %d data words before the reset that are not the model's outputs, the first %s in "
+                   "chassis %lld where the model gives (%d, %d)", r, old_wrong, word_text(first_old_wrong->word).c_str(),
+                   static_cast<long long>(first_old_wrong->chassis), x.i, x.q);
+    }
+    if (old_from >= 0 && old_missing)
+      line_message(b, "lane %d: %d data words before the reset have no model output to compare with, the first in "
+                   "chassis %lld", r, old_missing, static_cast<long long>(first_old_missing->chassis));
+    if (old_from >= 0 && old_compared == 0)
+      line_message(b, "lane %d: no data word from chassis %d until the reset was compared", r, old_from);
+  }
+  if (!keep_phase) return static_cast<int>(b.line_messages.size());
+
+  for (int lane = 0; lane < kLanes; ++lane) {
+    const auto& words = b.held[lane];
+    if (words.empty()) {
+      line_message(b, "lane %d: the monitor reported no word at its phase", lane);
+      continue;
+    }
+    int offset = words.front().offset;
+    for (const LineWord& w : b.line[lane])
+      if (w.offset != offset) {
+        line_message(b, "lane %d moved its word phase from bit offset %d to %d in chassis %lld", lane, offset, w.offset,
+                     static_cast<long long>(w.chassis));
+        break;
+      }
+
+    int gaps = 0, breaks = 0, violations = 0, unsent = 0;
+    const LineWord* first_gap = nullptr;
+    const LineWord* first_break = nullptr;
+    const LineWord* before_break = nullptr;
+    const LineWord* first_violation = nullptr;
+    const LineWord* first_unsent = nullptr;
+    const LineWord* previous = nullptr;
+    int source = lane >= kNodes ? b.export_source[lane - kNodes] : -1;
+    for (const LineWord& w : words) {
+      if (w.chassis > chassis_to) break;
+      bool training = w.kind == kSearch || w.kind == kReady;
+      bool previous_training = previous && (previous->kind == kSearch || previous->kind == kReady);
+      if (previous && w.chassis != previous->chassis + 1 && !gaps++) first_gap = &w;
+      if (training && previous_training && (w.word & 15) != ((previous->word + 1) & 15) && !breaks++) {
+        first_break = &w;
+        before_break = previous;
+      }
+      if (w.kind == kViolation && !violations++) first_violation = &w;
+      if (lane >= kNodes && w.kind == kData) {
+        bool sent = false;
+        if (source >= 0 && source < kLanes)
+          for (int64_t k = w.chassis; k >= std::max<int64_t>(0, w.chassis - 6) && !sent; --k)
+            sent = k < static_cast<int64_t>(b.sent[source].size()) && b.sent[source][k].data &&
+                   b.sent[source][k].word == w.word;
+        if (!sent && !unsent++) first_unsent = &w;
+      }
+      previous = &w;
+    }
+    if (gaps)
+      line_message(b, "lane %d: %d words missing at bit offset %d, the first before chassis %lld", lane, gaps, offset,
+                   static_cast<long long>(first_gap->chassis));
+    if (breaks)
+      line_message(b, "lane %d broke %d training runs at bit offset %d, the first with %s %d after %s %d in chassis %lld",
+                   lane, breaks, offset, kind_name(first_break->kind), static_cast<int>(first_break->word & 15),
+                   kind_name(before_break->kind), static_cast<int>(before_break->word & 15),
+                   static_cast<long long>(first_break->chassis));
+    if (violations)
+      line_message(b, "lane %d sent %d code violations at bit offset %d, the first %06x in chassis %lld", lane,
+                   violations, offset, first_violation->word, static_cast<long long>(first_violation->chassis));
+    if (unsent)
+      line_message(b, "lane %d sent %d data words that stream %d never sent, the first %s in chassis %lld", lane, unsent,
+                   source, word_text(first_unsent->word).c_str(), static_cast<long long>(first_unsent->chassis));
   }
   return static_cast<int>(b.line_messages.size());
 }

@@ -24,6 +24,7 @@ CASES = [
     ("mdio", "mdio", []),
     ("lane_loss", "lane_loss", []),
     ("reset_board", "reset_board", ["+max_us=4000"]),
+    ("reset_release", "reset_release", []),
 ]
 EXTENDED = [
     ("bring_up_far_last", "bring_up_far_last", []),

@@ -33,9 +33,10 @@ module tb_top;
     import "DPI-C" function void bridge_note_failure(input string text);
     import "DPI-C" function void bridge_line_watch(input int on);
     import "DPI-C" function int bridge_line_scan(input int lane, input longint from_ps, input longint to_ps);
-    import "DPI-C" function int bridge_line_output(input int chassis_from, input int chassis_to, input int earliest);
+    import "DPI-C" function int bridge_line_output(input int chassis_from, input int chassis_to, input int earliest,
+                                                   input int held);
     import "DPI-C" function int bridge_line_restart(input longint from_ps, input longint mute_until_ps, input int sample0,
-                                                    input int chassis_to);
+                                                    input int chassis_to, input int keep_phase, input int old_from);
     import "DPI-C" function string bridge_line_message(input int index);
     import "DPI-C" function real bridge_line_figure(input int which);
     import "DPI-C" function real bridge_figure(input int which);
@@ -1460,18 +1461,22 @@ module tb_top;
     // Every lane sends MUTE while the core is in reset. Node lanes send no data word before the
     // output of sample 0, and from there exactly the restarted outputs, which are noise alone
     // until boundary 1. The line monitor must have been watching since before the reset.
+    // A core reset keeps the word phase of every lane (keep_phase), so its words are taken at the
+    // phase the monitor had when the watch began, and training runs, violations and the export
+    // words are checked over the whole watch. Node data words from chassis old_from until the
+    // reset are compared with the model, where no write of uncertain timing came before them.
+    // Without the output of sample 0 the other rules still run.
     task automatic check_restart_words(input string label, input longint from_ps, input longint mute_until_ps,
-                                       input int from_chassis);
+                                       input int from_chassis, input logic keep_phase, input int old_from);
         int sample0;
         int count;
-        sample0 = bridge_line_output(chassis - 60, chassis - 10, from_chassis);
-        if (sample0 < 0) begin
+        sample0 = bridge_line_output(chassis - 60, chassis - 10, from_chassis, int'(keep_phase));
+        if (sample0 < 0)
             error($sformatf("%s: the node lanes do not carry the restarted noise sequence", label));
-            return;
-        end
-        note($sformatf("%s: node lanes carry the output of sample 0 in chassis %0d, %0d samples after the reset",
-                       label, sample0, sample0 - from_chassis));
-        count = bridge_line_restart(from_ps, mute_until_ps, sample0, chassis - 10);
+        else
+            note($sformatf("%s: node lanes carry the output of sample 0 in chassis %0d, %0d samples after the reset",
+                           label, sample0, sample0 - from_chassis));
+        count = bridge_line_restart(from_ps, mute_until_ps, sample0, chassis - 10, int'(keep_phase), old_from);
         for (int i = 0; i < count; i++)
             error($sformatf("%s: %s", label, bridge_line_message(i)));
     endtask
@@ -1672,7 +1677,8 @@ module tb_top;
             error($sformatf("SEED_HIGH[0] reads %08h after the core reset", value));
         recover();
         // A word that starts a word period after the reset edge was chosen in the reset
-        check_restart_words("first core reset", core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps, reset_chassis);
+        check_restart_words("first core reset", core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps, reset_chassis,
+                            1'b1, -1);
         bridge_line_watch(0);
         random_gains();
         keyframe_at(1);
@@ -1728,7 +1734,8 @@ module tb_top;
             if (value != 78)
                 error($sformatf("core write held through the reset lost, KEYFRAME_BOUNDARY %0d", value));
             recover();
-            check_restart_words("second core reset", core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps, reset_chassis);
+            check_restart_words("second core reset", core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps,
+                                reset_chassis, 1'b1, -1);
             bridge_line_watch(0);
         end
 `endif
@@ -2435,6 +2442,7 @@ module tb_top;
         logic phy_reset_seen;
         int reset_count;
         int reset_chassis;
+        int watch_chassis;
         start(1'b1);
         random_gains();
         commit_at("random_2_a.txt", 2);
@@ -2454,6 +2462,7 @@ module tb_top;
         put(pairs, KEYFRAME_BOUNDARY, 32'd82);
         build_request(frame, WRITE_LIST, next_sequence(), 16'd3, 16'd0, pairs);
         bridge_line_watch(1);
+        watch_chassis = chassis;
         raw_exchange(frame, 0, OK, WRITE_LIST, 16'd3, 16'd0, data);
         expect_rx_frames++;
         answer_ps = host_answer_start_ps;
@@ -2497,7 +2506,8 @@ module tb_top;
         if (value != 82)
             error($sformatf("KEYFRAME_BOUNDARY %0d after the writes around the DOMAIN_RESET write", value));
         recover();
-        check_restart_words("core DOMAIN_RESET", core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps, reset_chassis);
+        check_restart_words("core DOMAIN_RESET", core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps, reset_chassis,
+                            1'b1, watch_chassis);
         bridge_line_watch(0);
 
         // a write without the key resets nothing
@@ -2920,7 +2930,7 @@ module tb_top;
         // the host port is back: sample numbering, lane status and the words after sample 0
         wait (phy.link_up === 1'b1);
         read_sample_index();
-        check_restart_words(label, restart_ps + RESTART_SETTLE_PS, restart_ps, reset_chassis);
+        check_restart_words(label, restart_ps + RESTART_SETTLE_PS, restart_ps, reset_chassis, 1'b0, -1);
         bridge_line_watch(0);
         read_block(LANE_STATUS, STREAMS, values);
         for (int lane = 0; lane < STREAMS; lane++)
@@ -2978,6 +2988,147 @@ module tb_top;
         end
         wait_sample(board_reset_boundary * BOUNDARY + 300);
         finish_checks(generation);
+    endtask
+
+    // Where a core reset's release falls against the reference. The sample phase counts freely
+    // from the release until the first strobe_reference pulse sets it, so its count at that pulse
+    // tells the six release cycles apart. It is watched inside the image only to place the
+    // resets, and every check is made on the far ends' words.
+    int release_cycle = -1;
+    logic release_armed = 1'b0;
+
+    always @(posedge dut.clk_core) begin
+        if (dut.system.core.read.timer.reset)
+            release_armed = 1'b1;
+        else if (release_armed && dut.system.core.read.timer.strobe_reference && !dut.system.core.read.timer.locked) begin
+            release_cycle = int'(dut.system.core.read.timer.phase);
+            release_armed = 1'b0;
+        end
+    end
+
+    int release_index;
+    int release_sample;
+    int release_delay;
+    int release_seen;
+    int release_requests = 0;
+    int release_done = 0;
+
+    // One core reset in mid-traffic, about 1 us long like the host's, whose request is released
+    // delay core cycles after a reference edge. The reset starts at another place in the word
+    // each time.
+    task automatic release_reset_body(input int index, input int sample, input int delay, output int cycle);
+        string label;
+        int watch_chassis;
+        int reset_chassis;
+        int waited;
+        cycle = -1;
+        wait_sample(sample);
+
+        // the words before the reset are compared with the chosen model
+        waited = 0;
+        while (bridge_figure(7) > 1.0e8 && waited < 2000) begin
+            wait_chassis(10);
+            waited += 10;
+        end
+        if (bridge_figure(7) > 1.0e8) begin
+            error($sformatf("core reset %0d: no input offsets found by sample %0d", index + 1, dut_sample()));
+            return;
+        end
+
+        bridge_line_watch(1);
+        watch_chassis = chassis;
+        wait_chassis(8);
+        @(posedge refclk);
+        repeat ((5 * index + 2) % 6)
+            @(posedge dut.clk_core);
+        #3;
+        bridge_compare(0);
+        release_cycle = -1;
+        reset_request(CORE, 1'b1);
+        bridge_core_reset(chassis);
+        wait (led[0] === 1'b0);
+        reset_chassis = chassis;
+        wait_chassis(18 + index);
+        @(posedge refclk);
+        repeat (delay)
+            @(posedge dut.clk_core);
+        #4;
+        reset_request(CORE, 1'b0);
+        wait (led[0] === 1'b1);
+        core_reset_end = chassis;
+        wait_chassis(2);
+        cycle = release_cycle;
+        label = $sformatf("core reset %0d (release in cycle %0d)", index + 1, cycle);
+        note($sformatf("%s at sample %0d, %0.2f us long, request released %0d core cycles after a reference edge",
+                       label, sample, real'(core_reset_rise_ps - core_reset_fall_ps) / 1.0e6, delay));
+        if (cycle < 0) begin
+            error($sformatf("core reset %0d: no strobe_reference pulse after the release", index + 1));
+            return;
+        end
+
+        recover();
+        check_restart_words(label, core_reset_fall_ps + SAMPLE_PS, core_reset_rise_ps, reset_chassis, 1'b1,
+                            watch_chassis);
+        bridge_line_watch(0);
+        random_gains();
+        keyframe_at(1);
+    endtask
+
+    initial
+        forever begin
+            wait (release_requests > release_done);
+            release_reset_body(release_index, release_sample, release_delay, release_seen);
+            release_done++;
+        end
+
+    task automatic release_reset(input int index, input int sample, input int delay, output int cycle);
+        release_index = index;
+        release_sample = sample;
+        release_delay = delay;
+        release_requests++;
+        wait (release_done == release_requests);
+        cycle = release_seen;
+    endtask
+
+    // Core resets whose release falls in each of the six core cycles against the reference
+    // pulse, with the outputs enabled, a table committed and the gains of boundary 1 in use.
+    // A release one cycle later leaves one cycle less to the pulse, so the last reset gives the
+    // delay that lands in each cycle, and every reset aims at a cycle not yet covered.
+    task automatic case_reset_release();
+        int covered [6];
+        int skew;
+        int target;
+        int delay;
+        int cycle;
+        start(1'b1);
+        random_gains();
+        commit_at("random_2_a.txt", 2);
+        for (int c = 0; c < 6; c++)
+            covered[c] = -1;
+        skew = 0;
+        for (int attempt = 0; attempt < 9; attempt++) begin
+            target = -1;
+            for (int c = 5; c >= 0; c--)
+                if (covered[c] < 0)
+                    target = c;
+            if (target < 0)
+                break;
+            delay = (skew - target + 6) % 6;
+            release_reset(attempt, attempt == 0 ? 2 * BOUNDARY + 700 : BOUNDARY + 450, delay, cycle);
+            if (cycle < 0)
+                return;
+            skew = (cycle + delay) % 6;
+            if (covered[cycle] >= 0)
+                note($sformatf("core reset %0d released in cycle %0d again", attempt + 1, cycle));
+            else
+                covered[cycle] = attempt;
+        end
+        for (int c = 0; c < 6; c++)
+            if (covered[c] < 0)
+                error($sformatf("no core reset released in cycle %0d", c));
+        wait_sample(BOUNDARY + 300);
+        finish_checks(generation);
+        check_forward();
     endtask
 `endif
 
@@ -3277,6 +3428,7 @@ module tb_top;
     `RUN_CASE("mdio", case_mdio())
     `RUN_CASE("domain_reset", case_domain_reset())
     `RUN_CASE("reset_board", case_reset_board())
+    `RUN_CASE("reset_release", case_reset_release())
 `endif
 
     // A coverage build ends a failed case with $finish, because $fatal would leave its
