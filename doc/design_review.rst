@@ -230,6 +230,42 @@ taps holds the stepper for 510 to 513 cycles, within the 515 allowed. The
 lanes testbench passes 56 of 56 checks and the top-level cases ``reset_core``,
 ``reset_board`` and ``domain_reset`` pass.
 
+C56 to C57 come from a reading of the receiver-strobe change in the tap path
+(``tap_path``, ``receiver_sum``, ``tap_lane``, ``keyframe_engine``,
+``read_path``, ``sample_timer``, ``unit_control``, ``lanes``,
+``lane_receive``, ``capture_buffer``, ``clock_reset``, the specification's
+core reset and tap-path-to-lanes sections and the tap and lanes notes). These
+cases held there. ``noise_running`` is set at the end of window cycle 2 of
+sample 0 and passes through the same ``MASK_DELAY`` stages as the window
+cycle, so the gate first opens at mask cycle 2 of sample 0. No earlier window
+can set it, because ``lane_sample_index`` is reset to all ones and takes an
+index only at the timer's strobe. The strobe pipeline, the word register and
+the saturation event all follow ``sum_last``, and the new shift register is
+cleared with the window-cycle delay line. ``MASK_DELAY`` is 6 at 24 and at 26
+lanes, so the strobe stays 12 cycles after window cycle 5. Power-up and a
+board reset reach the tap path through the same core reset. The node lanes and
+the capture buffer act only on ``receiver_strobe``, and the exports and the
+latency match do not use the tap path. Nothing else acts on a window before
+sample 0. ``lane_receive`` takes the phase only while aligned, which after any
+reset comes long after the lock (about one sample after the release). The
+late-loss check in phase 2 only holds the mute count at 1,025, the schedule
+reads change no state, a boundary needs a decision at sample 1,744, and the
+lane gains are zero until boundary 1. By the generator's arithmetic noise
+alone reaches at most 1,020 LSB, so a window before sample 0 could not
+saturate in any case. In synthesis ``sum_last`` stays one LUT4 fed by four
+flip-flops, and ``tap_path`` at 24 lanes grows by 6 flip-flops and 31 of
+10,081 LUT4 (``synth_ecp5``). A simulation of ``emulator_core`` in Icarus
+outside the tree ran 216 core resets at each lane count, one for each
+reference phase, STROBE_TRIM and release cycle. Every first receiver strobe
+came 23 cycles after the timer's strobe of sample 0, every strobe met
+``node_index`` 5 and ``node_restart`` never rose. With the previous
+``tap_path`` the same simulation gave a wrong first strobe in 186 of the 216
+resets and 60 node restarts at each lane count. The tap testbench passes
+85,975 checks at 24 and at 26 lanes, ``make faults`` catches all 20 faults at
+both, the previous ``tap_path`` fails 70 checks there at 24 lanes, and the
+four-state run passes. The top-level case ``reset_release`` was not run for
+this reading.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -1051,3 +1087,35 @@ lanes testbench passes 56 of 56 checks and the top-level cases ``reset_core``,
        with the bound. Round-robin service is not built.
      - No test. The lanes testbench with the writes above fails as
        described
+   * - C56
+     - The tap notes require the first strobe after a core reset in timer
+       cycle 22, because window cycle 5 of sample 0 reaches the tap path
+       five cycles after the timer leaves phase 5. That is the testbench's
+       read-path model, whose window runs one cycle early. In the design
+       ``lane_cycle`` follows the phase six cycles later (phase ``j`` of
+       period ``n + 1``, as the read notes and the tap notes' own ring
+       section say), and ``capture_buffer`` counts on it. In
+       ``emulator_core`` every first strobe after a core reset comes 23
+       cycles after the timer's strobe of sample 0, so a check written from
+       the notes fails on correct RTL.
+     - low
+     - Fixed in the tap notes, which give 22 cycles for the testbench's
+       read path and 23 for ``emulator_core``. The testbench keeps its
+       shorter read path, because the tap path sees only the window and
+       ``lane_cycle``, whose relation is the design's.
+     - Icarus simulation of ``emulator_core``, 432 core resets at 24 and
+       26 lanes
+   * - C57
+     - The specification's core reset section says that the first receiver
+       strobe falls where the receiver strobe fell before the reset, and
+       the lanes notes that the node lanes need no restart. A STROBE_TRIM
+       written since the last lock takes effect at the lock after the
+       reset. With reference phase 2 and the trim stepped from 0 to 5, one
+       step before each core reset, the receiver strobe moved by one core
+       cycle at each reset and ``node_restart`` rose once after each. The
+       old sentence on the strobe's place has the same gap.
+     - low
+     - Fixed. The specification's core reset section and the lanes notes
+       say that a STROBE_TRIM written since the last lock moves the strobe
+       at the lock after the reset and that the node lanes then restart.
+     - Icarus simulation of ``emulator_core``, six trim changes
