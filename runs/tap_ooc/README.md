@@ -369,3 +369,28 @@ top-level `reset_core` case and on a side-by-side simulation of the two lane
 versions kept outside the project (core resets of 1 to 40 cycles with phase
 jumps, three seeds of 5 million cycles, no difference; a restart planted
 while the gains were live was caught).
+
+## Receiver strobe from sample 0 on
+
+The last-cycle flag of the sum now also needs the noise's start flag, which
+is set in window cycle 2 of sample 0 and travels beside the window cycle, so
+no window before sample 0 ends a sum after a core reset
+(`doc/notes/tap.rst`). That adds a shift register of `MASK_DELAY` bits and
+one AND in front of `sum_last`. Same `ooc` target, seeds 1 and 2 side by
+side, on the RTL of the layout in `runs/receiver_strobe_layout`:
+
+| Version | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | Fmax seed 1, seed 2 (MHz) |
+|---|---|---|---|---|
+| v15, accumulator ring | 23,694 | 26,996 | 607 | 176.80, 172.35 |
+| v16, strobe from sample 0 on | 23,750 | 27,316 | 607 | 175.72, 172.29 |
+
+```
+Info: Max frequency for clock 'clk_core': 175.72 MHz (PASS at 160.00 MHz)
+Info:      setup  0.00  5.69 Source engine.copy_imag_TRELLIS_FF_Q_14.M
+```
+
+The worst path is still the keyframe engine's EBR into its copy register,
+on both seeds, and neither report's critical path passes through the new
+flag. The tap RTL also changed in four commits between v15 and v16
+(657b492 to a833e5c), so the difference in the counts is not the new flag
+alone.
