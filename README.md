@@ -84,8 +84,8 @@ the text that was laid out.
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| Top-level testbench against the bit-exact model, through the RGMII host port | 15 CI cases pass and none is a known miss (bring-up, delays on one CLKDIVF edge, core, control, Ethernet receive and transmit resets in mid-traffic with an access right after each, DOMAIN_RESET, host frames with a drifting receive clock, a bad preamble, overflow, the Murphi BUSY counterexample, MDIO, a lost lane, six board resets in mid-traffic), and a corrupted model input is caught; after every core and board reset every lane word is checked at the pins (MUTE during a core reset, no data word before the output of sample 0, a run of eight SEARCH words before the first data word after a board reset, lanes up within 3 us through training, 1.21 to 1.41 us measured); the ten long cases (both bring-up orders, random tables with a second commit and a drifting clock, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays on the second CLKDIVF edge, register reads, counters) 10 of 10 at commit 41b7376 | CI `top-test`, `make -C tb/top extended` |
-| Zero-delay tap, pin to pin | 388.0 ns local and one hop with the triple crossbar (limit 400 ns); 392.2 ns with the CLKDIVF on the other edge; 26 lanes take the same cycles (tap path simulation), not measured at the top level | `delays_edge_0` (CI) and `delays_edge_1` (extended), both at 41b7376 |
+| Top-level testbench against the bit-exact model, through the RGMII host port | 15 CI cases pass and none is a known miss (bring-up, delays on one CLKDIVF edge, core, control, Ethernet receive and transmit resets in mid-traffic with an access right after each, DOMAIN_RESET, host frames with a drifting receive clock, a bad preamble, overflow, the Murphi BUSY counterexample, MDIO, a lost lane, six board resets in mid-traffic, six core resets released in each of the six core cycles against the reference), and a corrupted model input is caught; after every core and board reset every lane word is checked at the pins (MUTE during a core reset, no data word before the output of sample 0, a run of eight SEARCH words before the first data word after a board reset, lanes up within 3 us through training, 1.21 to 1.41 us measured), and after a core reset also at the offset kept from before it on all 18 lanes (no moved word phase, no missing word, consecutive training sequence numbers, no violation, export words that their source sent); the ten long cases (both bring-up orders, random tables with a second commit and a drifting clock, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays on the second CLKDIVF edge, register reads, counters) 10 of 10 at commit 6a9e6a0 | CI `top-test`, `make -C tb/top extended` |
+| Zero-delay tap, pin to pin | 388.0 ns local and one hop with the triple crossbar (limit 400 ns); 392.2 ns with the CLKDIVF on the other edge; 26 lanes take the same cycles (tap path simulation), not measured at the top level | `delays_edge_0` (CI) and `delays_edge_1` (extended), both at 6a9e6a0 |
 | Full-length run at the stated rates | all ten node ports and both mesh ports at 20 Msps, a keyframe through RGMII every 100 us with ramps, a table commit during traffic: 42,108 samples of 10 receivers (421,080 words), 22 keyframes, no wrong word, 77 s of simulation, at commit 41b7376 (200,000 samples passed at 6e92483); host-to-port load 11.4% of 1 Gb/s | `make full-length`, `doc/notes/full_length.rst` |
 | Line coverage of `rtl/` by the top-level testbench | 96.3% (2,262 of 2,350 lines) at commit 657b492, before the triple crossbar; not measured since | `make coverage` |
 | Loss of a random-toggling line | mean 82 words (4.1 us), not muted within 50 us with probability 4.8 x 10^-6 | `tb/lane/loss_chain.py` |
@@ -93,28 +93,29 @@ the text that was laid out.
 | Noise statistics | 20 components within 0.01 dB of their power target, mean at most 0.002 standard deviations, chi-square p at least 0.115 | `make -C model statistics` |
 | Packer, full measurement (10,000 a case), triple rule and write schedule by unit and row | 98.74% to 100% placed over 120,000 tables at commit d6e8c03, the same tables as with the pair rule and one more; 232 rejected for reading one stream more than 33 times, 5 for the search budget, 1 for the bus rule, 1 for the triple rule (placed with a larger budget) | `runs/packer_measure` |
 | Packer in CI (2,000 a case) | 98.8% to 100% placed in every case, every placement legal | CI `packer-test` |
-| Block testbenches | read path 1,298 and 1,306 checks at 24 and 26 lanes with 26 and 28 planted breaks, tap path 30,233 at 24 and 26 lanes with 18 planted faults (mid-run core reset, empty-queue boundary, tag after a forwarded clash among them), lanes 61 checks over 19 cases, each case also run with a broken input that it must catch (LANE_DELAY steps inside the eye of a live lane and a core reset of live lanes at tap 50 among them), slot loader 40,470 checks, control up to 34,973 checks a run and 1,262 in each host-port run, capture 98 (smoke) and 87,536 (acceptance, from the interface), lane-cell loopback 3 | CI `unit-*` |
+| Block testbenches | read path 1,298 and 1,306 checks at 24 and 26 lanes with 26 and 28 planted breaks, tap path 85,975 at 24 and 26 lanes with 20 planted faults (mid-run core reset, empty-queue boundary, tag after a forwarded clash, a receiver strobe for a window before sample 0 among them), the place of every receiver strobe and the first one after core resets released at each of six cycles, lanes 61 checks over 19 cases, each case also run with a broken input that it must catch (LANE_DELAY steps inside the eye of a live lane and a core reset of live lanes at tap 50 among them), slot loader 40,470 checks, control up to 34,973 checks a run and 1,262 in each host-port run, capture 98 (smoke) and 87,536 (acceptance, from the interface), lane-cell loopback 3 | CI `unit-*` |
 | Model, packer and checker tests | model 79 with 11 planted breaks, packer 91 and independent packer tests 477, hold, crossing and placed-timing tests 80, the LUT-site count against packing 3 | CI |
 | Planted faults | 4 of 4 caught (two in the control RTL, one in the clock constraints, one in the packer), plus each block's own planted faults | CI `mutants`, `unit-*` |
 | Four-state run after reset | 20 checks, no unknown control output; a planted unknown is caught | CI `fourstate` |
 | Pins | 57 ports with ball, bank, pair, I/O standard and pull mode, every clock constrained by name; RGMII receive data through DELAYG in SCLK_CENTERED mode | CI `constraints-check` |
-| Synthesis and packing, 24 lanes | 54,319 LUT sites (64.9%: LUT4 35,931, CCU2C 5,888 at two sites, DPR16X4 1,102 at six), 47,083 FF, 138 DP16KD, 106 MULT18X18D; packed 56,968 TRELLIS_COMB (68.1%) and 1,102 TRELLIS_RAMW for the LFE5U-85F CABGA554 | `make synth`, `make pack` at commit 41b7376 (`runs/transmit_reset_layout`) |
-| 26-lane upgrade fits the resources | 57,767 LUT sites (69.1%), 49,892 FF, 138 DP16KD, 114 MULT18X18D; packed 60,474 TRELLIS_COMB (72.3%) and 1,154 TRELLIS_RAMW; routed on one seed, timing fails (see Open) | `make pack26` at commit 41b7376 (`runs/transmit_reset_layout`) |
-| Out of context at 160 MHz | tap path 176.8 and 172.4 MHz, lanes 169.35, 175.16, 167.06 and 170.94 MHz, capture buffer 172.3 and 172.0 MHz | `runs/tap_ooc` v15, `make -C tb/lane ooc` at commit 41b7376 (`runs/transmit_reset_layout`), `doc/notes/capture.rst` |
+| Synthesis and packing, 24 lanes | 54,295 LUT sites (64.9%: LUT4 35,907, CCU2C 5,888 at two sites, DPR16X4 1,102 at six), 47,089 FF, 138 DP16KD, 106 MULT18X18D; packed 56,944 TRELLIS_COMB (68.1%) and 1,102 TRELLIS_RAMW for the LFE5U-85F CABGA554 | `make synth`, `make pack` of the RTL of commit ce3ec5a (`runs/receiver_strobe_layout`) |
+| 26-lane upgrade fits the resources | 57,751 LUT sites (69.0%), 49,898 FF, 138 DP16KD, 114 MULT18X18D; packed 60,458 TRELLIS_COMB (72.3%) and 1,154 TRELLIS_RAMW; routed on one seed, timing fails (see Open) | `make pack26` of the RTL of commit ce3ec5a (`runs/receiver_strobe_layout`) |
+| Out of context at 160 MHz | tap path 175.72 and 172.29 MHz, lanes 169.35, 175.16, 167.06 and 170.94 MHz, capture buffer 172.3 and 172.0 MHz | `runs/tap_ooc` v16, `make -C tb/lane ooc` at commit 41b7376 (`runs/transmit_reset_layout`), `doc/notes/capture.rst` |
 | Read path out of context, whole design's geometry | routes on every run (router2 reaches zero overuse in 17 to 69 iterations); 106.48 and 111.89 MHz on two seeds, see Open | `runs/read_ooc` it13 |
 | Clock-crossing list | 26 rows; on a routed trial of `emulator_top` with a stub core every crossing path matches a row, and deleting a row fails the check | CI `sta-test` |
-| Netlist smoke test | passes on the synthesized netlist of commit 41b7376 (388.0 ns pin to pin, 0 of 4,130 receiver words wrong), before that of f6b948c, and on a netlist of the triple read path with its 108 output-register DP16KD; the DP16KD model (with the output register and the capture buffer's 2 and 4-bit ports) and the MULT18X18D model match their RTL | `make netlist-smoke` |
+| Netlist smoke test | passes on the synthesized netlist of the RTL of commit ce3ec5a (388.0 ns pin to pin, 0 of 4,130 receiver words wrong), before that of 41b7376 and f6b948c, and on a netlist of the triple read path with its 108 output-register DP16KD; the DP16KD model (with the output register and the capture buffer's 2 and 4-bit ports) and the MULT18X18D model match their RTL | `make netlist-smoke` |
 | Interface timing budgets | lanes, RGMII receive (with its input delay) and transmit, reference, MDIO, reset and LEDs, each with its assumed figures marked; all close on their figures except the strobe sampler (see known issues) | `doc/specification.rst`, "Interface timing budgets" |
-| Whole design placed and routed, bitstream packed, hold and crossings | every run of commit 41b7376 routes with router1: seeds 1 and 2 at 57.85 and 59.79 MHz clk_core from a wire-length placement (about 30 minutes of routing), 65.85 and 68.19 MHz from a timing-driven one (about 90 minutes), 42.61 MHz at 26 lanes; on all five hold passes in every clock (worst 0.163 ns), every crossing is within its bound on the routed delays, the gearbox reset of each side included (1.96 to 2.23 ns against 8.33 ns), and the bitstream packs; timing fails (see Open) | `runs/transmit_reset_layout` |
+| Whole design placed and routed, bitstream packed, hold and crossings | every run of the RTL of commit ce3ec5a routes with router1: seeds 1, 2 and 3 at 55.04, 54.40 and 58.05 MHz clk_core from a wire-length placement (17 to 20 minutes of routing), seeds 1 and 2 at 63.87 and 67.70 MHz from a timing-driven one (34 and 49 minutes), 45.16 MHz at 26 lanes; on all six hold passes in every clock (worst 0.163 ns), every crossing is within its bound on the routed delays, the gearbox reset of each side included (1.96 to 2.24 ns against 8.33 ns), and the bitstream packs; timing fails (see Open) | `runs/receiver_strobe_layout` |
 | Bridged edge clock | one 240 MHz edge clock on both sides with one CLKDIVF, clk_core 169 to 190 MHz on four seeds in the probe | `runs/r9_edge_bridge` |
 | Host port | DOMAIN_RESET with the answer drained before the reset (review C30), MAC counters that never show a torn value across a domain reset, bad-preamble frames counted, MDIO (clause 22, 2 MHz), capture buffer of 12,288 samples | `host_port_tb`, `domain_reset`, `host_preamble`, `mdio` (CI), `unit-capture` |
 
 ### Open
 
-Timing is not closed. Every whole-design run of commit 41b7376 now routes
-with router1 (`runs/transmit_reset_layout`), but clk_core reaches only
-57.85 to 68.19 MHz on four seeds against its 120 MHz constraint, and 42.61
-MHz at 26 lanes. The worst paths are the slot loader's command cycle, the
+Timing is not closed. Every whole-design run of the RTL of commit ce3ec5a
+routes with router1 (`runs/receiver_strobe_layout`), but clk_core reaches
+only 54.40 to 67.70 MHz on five runs against its 120 MHz constraint, and
+45.16 MHz at 26 lanes, and clk_eth_tx misses by up to 0.42 ns on two of
+them. The worst paths are the slot loader's command cycle, the
 delay-line write data, and the lanes' counter sweep when a wire-length
 placement spreads the lanes block. The read path alone reaches 106 to 112
 MHz against the 160 MHz aimed at, limited by the slot loader. The next
@@ -128,16 +129,17 @@ hand-off documents) are open, and so are the items in the list below.
 
 | Issue | Reason |
 | --- | --- |
-| Timing is not met. At commit 41b7376 clk_core reaches 57.85 and 59.79 MHz (wire-length placement) and 65.85 and 68.19 MHz (timing-driven) against 120 MHz, and 42.61 MHz at 26 lanes; clk_eth_tx, eth_rxc and clk_ctrl pass on all five (`runs/transmit_reset_layout`) | the worst paths cross the die: the slot loader's command cycle from the read path's bus copy (3.7 ns of logic and 11 ns of routing on the timing-driven runs), the delay-line write data from the lanes to the EBR rows (1.7 and 15.1 ns), and on wire-length placements the lanes' counter sweep. Earlier placement estimates also named the tap receivers' register enables, reached through bus decodes from one tap bus copy. A bus copy per block and a reset tree (a833e5c) took the reset off every failing path; next come a second bus copy for the tap receivers, per-unit reset copies in the read path, a write-data register beside each EBR row and a loader that meets 160 MHz alone |
+| Timing is not met. On the RTL of commit ce3ec5a clk_core reaches 55.04, 54.40 and 58.05 MHz (wire-length placement) and 63.87 and 67.70 MHz (timing-driven) against 120 MHz, and 45.16 MHz at 26 lanes; eth_rxc and clk_ctrl pass on all six (`runs/receiver_strobe_layout`) | the worst paths cross the die: the slot loader's command cycle from the read path's bus copy (3.6 ns of logic and 11 to 12 ns of routing on the timing-driven runs), the delay-line write data from the lanes to the EBR rows (1.7 and 15.1 ns on commit 41b7376), and on wire-length placements the lanes' counter sweep (1.8 and 16.2 ns). Earlier placement estimates also named the tap receivers' register enables, reached through bus decodes from one tap bus copy. A bus copy per block and a reset tree (a833e5c) took the reset off every failing path; next come a second bus copy for the tap receivers, per-unit reset copies in the read path, a write-data register beside each EBR row and a loader that meets 160 MHz alone |
 | The read path out of context reaches 106.48 and 111.89 MHz on two seeds, not the 160 MHz aimed at, so the gate before the next whole-design run is not met | the slot loader's command cycle, seven LUT levels (2.19 ns of logic, 7.20 ns of routing), holds 718 of the 1,182 failing endpoints; it must take a slot write every cycle and show its error bits in the next, and three restructures of that cycle made it slower. `unit_control` (-1.4 ns) and the mesh units' write select (-1.3 ns) follow |
 | A kept link's copies can block an incremental load under the triple rule: 69 of 3,984 incremental `source` loads of full tables (1.7%) and 5 of about 4,000 of uniform tables are refused with the cause `triples` and need `--renew`, which restarts every untouched link (review C46) | the kept taps of a port group force each other's copies so that no copy is left for the new read; with pairs this never happened. Letting a kept link move to another slot and carry its ramp state there at the commit would remove it, and is not built |
 | Incremental packer loads into a full table are mostly rejected ("no room for receiver N"): a mixed edit places 13, 15, 8 and 15 of 200 full tables | untouched links keep their slots, and the freed slots sit on buses other receivers own; `--renew` places them but sets the new flag on every slot, so untouched links are not bit-identical across that commit. The same moved-slot ramp carry is the remedy |
 | The strobe sampler's margin cannot be closed from the tools: with nextpnr's clock model it is 0.17 ns on the hold side, but the clock tree's insertion delay X (bridge, sync, divider, DCCA and the global trees) is modelled as zero, and the sampler closes only for X up to 0.17 ns or between 0.89 and 4.34 ns; its first flop is not pinned beside the PLL | X must come from the data sheet or from the board; the lane budgets also rest on assumed jitter and drift figures (0.05 ns a side on node lanes, 0.02 ns on mesh lanes) and the bridged gearbox transfer of the left lanes is timed by no tool |
 | A late loss is not written as zero in the delay line | a word arriving in cycle 3 or 4 is latched before its loss is known; only the 64th word of a stuck line can be data, no output reads it because its window is muted, but the capture buffer records it as (-1, -1) without a gap bit |
 | The phase-2 loss path assumes that one stream never raises two losses or restarts within six cycles | argued from `lane_receive`, not simulated; if it happened, the mute would end one sample early |
-| The 26-lane latency is derived from the tap path's cycle count, and the 26-lane design is routed on one seed only (wire-length placement, router1, clk_core 42.61 MHz at commit 41b7376) | the top-level testbench runs 24 lanes only |
+| clk_eth_tx fails on two of the three wire-length placements of the RTL of commit ce3ec5a: 120.88 MHz (-0.273 ns) and 118.78 MHz (-0.419 ns) against 125 MHz; it passed on the third (133.64 MHz), on both timing-driven runs and on every run of commit 41b7376 (`runs/receiver_strobe_layout`) | the host transmitter's count decode, seven LUT levels by the transmit pins, drives the clock enable of the transmit shift register, one flip-flop of which those placements put 24 and 34 columns away (2.15 and 2.30 ns in that net). Registering the decode a cycle earlier would remove it, and is not built |
+| The 26-lane latency is derived from the tap path's cycle count, and the 26-lane design is routed on one seed only (wire-length placement, router1, clk_core 45.16 MHz on the RTL of commit ce3ec5a) | the top-level testbench runs 24 lanes only |
 | The fixed multiplier sites in the tap RTL, the kept `register_copy` hierarchy, the loader's clear queue, the per-lane and per-region register copies, the read path's region copies of the sample timer, the core bus copies and the reset tree have no independent design review, and no late change has a Murphi model | the triple rule, write schedule and output register were reviewed (C44 to C48), the accumulator ring, the loader's two-cycle split and the wait before a host reset earlier (C41 to C43) |
-| The tap testbench does not test error bits kept over a core reset or a new flag written after the decision | the shadow table is clean when its mid-run reset comes, and the clash case uses equal gains |
+| The tap testbench does not test error bits kept over a core reset, a new flag written after the decision, or a saturation count from a window before sample 0 | the shadow table is clean when its mid-run reset comes, the clash case uses equal gains, and the gains are zero until boundary 1, so the windows before sample 0 cannot saturate |
 | The packer's copy search has a limit of 20,000 states per port group that no real load reaches, and three tables built to break the triple rule (`class0-twelve`, `class0-eighteen`, `six-classes0123` of the review) are rejected by the search budget without a proof either way | the limit path is tested only by lowering it by hand; no exact solver finished on those tables |
 | If only our direction is down and our data never has I in 0 to 15, the far end loses one sample in 2,048 and mutes our stream for 1,024 samples every 8,192 words | the line has no spare capacity for a request that carries no data change |
 | Lanes block 8,606 TRELLIS_COMB out of context against the requirements' 7,500 estimate | training-run send logic, the early decisions for 160 MHz, the run after a reset and the DELAYF position RAM |
