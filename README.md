@@ -52,8 +52,10 @@ count (`tools/run_checks.py`, logs in `build/checks/`):
 | `mutants` | the faults of `tests/mutants.tsv`, each planted in a copy of the tree |
 
 The tools are Yosys 0.69, nextpnr-ecp5 0.11 with the Trellis database,
-Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.11 with pytest.
-`.ci/run` installs pytest and any missing Debian build tools, and fails if
+Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.11 or 3.13 with
+pytest. `.ci/run` installs pytest in a virtual environment in `build/`
+(with `python3-venv` if the system lacks it) and any missing Debian build
+tools, and fails if
 an FPGA tool is missing.
 
 Full-size runs stay outside CI:
