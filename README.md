@@ -55,8 +55,7 @@ The tools are Yosys 0.69, nextpnr-ecp5 0.11 with the Trellis database,
 Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.11 or 3.13 with
 pytest. `.ci/run` installs pytest in a virtual environment in `build/`
 (with `python3-venv` if the system lacks it) and any missing Debian build
-tools, and fails if
-an FPGA tool is missing.
+tools, and fails if an FPGA tool is missing.
 
 Full-size runs stay outside CI:
 
@@ -74,13 +73,11 @@ Full-size runs stay outside CI:
 ## Status
 
 Figures come from the runs named with them. The test figures are from the
-CI run (`.ci/run` on a clean clone with an empty HOME) of commit b07d4c4,
-which passed in 12 minutes 43 seconds while two place-and-route runs
-shared the machine: `checks: 16 passed, 0 failed` (commit 41b7376, the
-netlist of the layout runs, passed the same 16 in 15 minutes 17 seconds).
-Later commits change this file and the run record, and restate the plan
-reset of `lane_transmit` as one task (2c05642), which yosys proves equal to
-the text that was laid out.
+CI run (`.ci/run` on a clean clone with an empty HOME) of commit 2be9bc1,
+which passed in 11 minutes 36 seconds: `checks: 16 passed, 0 failed`. Its
+`rtl/`, `flow/`, `constraints/`, `tools/` and crossing list are those of
+the layout runs in `runs/receiver_strobe_layout` (the RTL of commit
+ce3ec5a). Later commits change this file only.
 
 ### Met
 
