@@ -154,6 +154,16 @@ StreamSampleArray make_inputs(Bridge& b, int64_t sample, int64_t node_offset, in
   return in;
 }
 
+// Chassis sample in which stream source sent word as data, searched from chassis back over the six
+// before it, as an export forwards it; -1 if it did not
+int64_t sent_chassis(const Bridge& b, int source, int64_t chassis, uint32_t word) {
+  if (source < 0 || source >= kLanes) return -1;
+  const auto& from = b.sent[source];
+  for (int64_t k = chassis; k >= std::max<int64_t>(0, chassis - 6); --k)
+    if (k < static_cast<int64_t>(from.size()) && from[k].data && from[k].word == word) return k;
+  return -1;
+}
+
 bool sensitive(int address) {
   return address == 0x0101 || (address >= 0x0110 && address < 0x0122) || (address >= 0x0140 && address < 0x0168);
 }
@@ -427,15 +437,13 @@ void bridge_received(int lane, int chassis, int word, int kind, long long start_
   if (lane >= kNodes && kind == kData) {
     int source = b.export_source[lane - kNodes];
     if (source < 0 || source >= kLanes) return;
-    const auto& from = b.sent[source];
-    for (int k = chassis; k >= std::max(0, chassis - 6); --k) {
-      if (k < static_cast<int>(from.size()) && from[k].data && from[k].word == (static_cast<uint32_t>(word) & 0xFFFFFF)) {
-        double ns = (start_ps - (100000.0 + k * kSamplePs + b.phase_ps[source])) / 1000.0;
-        b.forward_min_ns = std::min(b.forward_min_ns, ns);
-        b.forward_max_ns = std::max(b.forward_max_ns, ns);
-        ++b.forward_words;
-        return;
-      }
+    int64_t k = sent_chassis(b, source, chassis, static_cast<uint32_t>(word) & 0xFFFFFF);
+    if (k >= 0) {
+      double ns = (start_ps - (100000.0 + k * kSamplePs + b.phase_ps[source])) / 1000.0;
+      b.forward_min_ns = std::min(b.forward_min_ns, ns);
+      b.forward_max_ns = std::max(b.forward_max_ns, ns);
+      ++b.forward_words;
+      return;
     }
     ++b.forward_unmatched;
     if (b.forward_unmatched_first < 0) b.forward_unmatched_first = chassis;
@@ -962,14 +970,8 @@ int bridge_line_restart(long long from_ps, long long mute_until_ps, int sample0,
         before_break = previous;
       }
       if (w.kind == kViolation && !violations++) first_violation = &w;
-      if (lane >= kNodes && w.kind == kData) {
-        bool sent = false;
-        if (source >= 0 && source < kLanes)
-          for (int64_t k = w.chassis; k >= std::max<int64_t>(0, w.chassis - 6) && !sent; --k)
-            sent = k < static_cast<int64_t>(b.sent[source].size()) && b.sent[source][k].data &&
-                   b.sent[source][k].word == w.word;
-        if (!sent && !unsent++) first_unsent = &w;
-      }
+      if (lane >= kNodes && w.kind == kData && sent_chassis(b, source, w.chassis, w.word) < 0 && !unsent++)
+        first_unsent = &w;
       previous = &w;
     }
     if (gaps)
