@@ -477,6 +477,16 @@ fit CI's time.
      - the lane words after each reset, the words before it, every release
        cycle covered, input offsets against ``B``, the far-end view and the
        forward time at the end
+   * - ``counters``
+     - a keyframe of another generation, one boundary's keyframe twice, a
+       push to a full queue, a push right behind another, a push after its
+       decision sample and a commit of a table with a slot written twice,
+       then a write of a nonzero value to each of LATE_COUNT,
+       MISMATCH_COUNT and BLOCKED_COUNT in turn
+     - each refusal as the model decides it, the three counters equal to
+       the model's and nonzero, after each write the counters written so
+       far read zero and the others keep their counts, all before
+       boundary 6, COMMIT disarmed by a write of 3
    * - ``corrupted_model_input``
      - ``bring_up_far_first`` again with bit 10 of slot 0's real mantissa
        flipped on its way to the model only
@@ -523,13 +533,6 @@ fit CI's time.
        nothing or are refused, and an export source mesh A may not carry
      - values after configuration, counters against the model, refused and
        cleared bits, clearing writes, MUTE on the export, SEED_LOW held
-   * - ``counters``
-     - a keyframe of another generation, one boundary's keyframe twice, a
-       push to a full queue, a push right behind another, a push after its
-       decision sample and a commit of a table with a slot written twice
-     - each refusal as the model decides it, LATE_COUNT, MISMATCH_COUNT and
-       BLOCKED_COUNT equal to the model's and nonzero, clearing writes,
-       COMMIT disarmed by a write of 3
 
 The ``smoke`` case (bring-up and one table, 400 samples of comparison) is
 meant for the synthesized netlist.
@@ -763,6 +766,26 @@ the RTL outside the tree:
    * - bit 0 of Q flipped in three words of node lane 3, about 30 samples
        after a core reset
      - ``reset_core``: three data words that are not the restarted outputs
+
+Keyframe counters
+~~~~~~~~~~~~~~~~~
+
+``counters`` runs in CI. On the RTL of commit b77adc6 it passes in 21 s of
+wall time with LATE_COUNT 4, MISMATCH_COUNT 1 and BLOCKED_COUNT 1, as in the
+model, and 8,558 samples compared without a mismatching word. Its clearing
+checks fail on two faults planted in a copy of that RTL outside the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in ``keyframe_engine``
+     - Caught by
+   * - a write to MISMATCH_COUNT loads 1 instead of 0
+     - ``counters``: MISMATCH_COUNT reads 1 after its own write and after
+       the write to BLOCKED_COUNT
+   * - the MISMATCH_COUNT clear decoded at 0x0109, LATE_COUNT's address
+     - ``counters``: MISMATCH_COUNT reads 0 after the write to LATE_COUNT
+       alone, against its count of 1
 
 Core reset release
 ~~~~~~~~~~~~~~~~~~

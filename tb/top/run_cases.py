@@ -25,6 +25,7 @@ CASES = [
     ("lane_loss", "lane_loss", []),
     ("reset_board", "reset_board", ["+max_us=4000"]),
     ("reset_release", "reset_release", []),
+    ("counters", "counters", []),
 ]
 EXTENDED = [
     ("bring_up_far_last", "bring_up_far_last", []),
@@ -36,7 +37,6 @@ EXTENDED = [
     ("saturation", "saturation", []),
     ("delays_edge_1", "delays", ["+clkdivf_start_edge=1"]),
     ("registers", "registers", []),
-    ("counters", "counters", []),
 ]
 SMOKE = [("smoke", "smoke", [])]
 # one gain bit is flipped on its way to the model only, so this case must fail

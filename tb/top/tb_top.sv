@@ -3280,6 +3280,7 @@ module tb_top;
     task automatic counters_body();
         logic [31:0] value;
         logic [31:0] values [$];
+        logic [31:0] counts [$];
         logic [31:0] pairs [$];
         logic [7:0] frame [$];
 
@@ -3366,15 +3367,21 @@ module tb_top;
         read_register(COMMIT, value);
         if (value[0] != (bridge_model_counter(5) != 0))
             error($sformatf("COMMIT %08h, model armed %0d", value, bridge_model_counter(5)));
-        pairs.delete();
-        put(pairs, LATE_COUNT, 32'd0);
-        put(pairs, MISMATCH_COUNT, 32'd0);
-        put(pairs, BLOCKED_COUNT, 32'd0);
-        put(pairs, COMMIT, 32'd3);
-        write_pairs(pairs);
-        read_block(LATE_COUNT, 3, values);
-        if (values[0] != 0 || values[1] != 0 || values[2] != 0)
-            error("keyframe counters not cleared by a write");
+        // Each counter is cleared by a write of its own with a value other than zero, and the
+        // counters not yet written keep their counts. No boundary falls among these accesses.
+        counts = values;
+        for (int i = 0; i < 3; i++) begin
+            write_register(LATE_COUNT + 16'(i), 32'hA5A5_0001 << i);
+            read_block(LATE_COUNT, 3, values);
+            for (int j = 0; j < 3; j++)
+                if (values[j] != (j <= i ? 32'd0 : counts[j]))
+                    error($sformatf("counter %04h reads %0d after writes to %04h to %04h, expected %0d",
+                                    LATE_COUNT + 16'(j), values[j], LATE_COUNT, LATE_COUNT + 16'(i),
+                                    j <= i ? 0 : counts[j]));
+        end
+        if (dut_sample() >= 6 * BOUNDARY)
+            error($sformatf("the clearing writes ran to sample %0d, past boundary 6", dut_sample()));
+        write_register(COMMIT, 32'd3);
         read_register(COMMIT, value);
         if (value[0])
             error("COMMIT still armed after writing 3");

@@ -61,7 +61,7 @@ Full-size runs stay outside CI:
 
     make release                # place and route on four seeds, 26-lane synthesis and packing, full packer measurement, full-length run
     make full-length            # the whole top level at the stated rates for 20 keyframe intervals (Verilator)
-    make -C tb/top extended     # the ten long top-level cases
+    make -C tb/top extended     # the nine long top-level cases
     make coverage               # line coverage of rtl/ by the top-level testbench
     make netlist-smoke          # the top-level smoke case on the synthesized netlist
     make sta SEED=1             # hold and crossings on a routed seed of flow/pnr.sh
@@ -83,7 +83,7 @@ ce3ec5a). Later commits change this file only.
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| Top-level testbench against the bit-exact model, through the RGMII host port | 15 CI cases pass and none is a known miss (bring-up, delays on one CLKDIVF edge, core, control, Ethernet receive and transmit resets in mid-traffic with an access right after each, DOMAIN_RESET, host frames with a drifting receive clock, a bad preamble, overflow, the Murphi BUSY counterexample, MDIO, a lost lane, six board resets in mid-traffic, six core resets released in each of the six core cycles against the reference), and a corrupted model input is caught; after every core and board reset every lane word is checked at the pins (MUTE during a core reset, no data word before the output of sample 0, a run of eight SEARCH words before the first data word after a board reset, lanes up within 3 us through training, 1.21 to 1.41 us measured), and after a core reset also at the offset kept from before it on all 18 lanes (no moved word phase, no missing word, consecutive training sequence numbers, no violation, export words that their source sent); the ten long cases (both bring-up orders, random tables with a second commit and a drifting clock, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays on the second CLKDIVF edge, register reads, counters) 10 of 10 at commit 6a9e6a0 | CI `top-test`, `make -C tb/top extended` |
+| Top-level testbench against the bit-exact model, through the RGMII host port | 16 CI cases pass and none is a known miss (bring-up, delays on one CLKDIVF edge, core, control, Ethernet receive and transmit resets in mid-traffic with an access right after each, DOMAIN_RESET, host frames with a drifting receive clock, a bad preamble, overflow, the Murphi BUSY counterexample, MDIO, a lost lane, six board resets in mid-traffic, six core resets released in each of the six core cycles against the reference, late, mismatched and blocked keyframes counted as the model counts them, each counter cleared by a write of its own while the others keep their counts), and a corrupted model input is caught; after every core and board reset every lane word is checked at the pins (MUTE during a core reset, no data word before the output of sample 0, a run of eight SEARCH words before the first data word after a board reset, lanes up within 3 us through training, 1.21 to 1.41 us measured), and after a core reset also at the offset kept from before it on all 18 lanes (no moved word phase, no missing word, consecutive training sequence numbers, no violation, export words that their source sent); the nine long cases (both bring-up orders, random tables with a second commit and a drifting clock, full 144-slot table, keyframe ramps, slot reuse across 60 dB, saturation counts, delays on the second CLKDIVF edge, register reads) passed at commit 6a9e6a0, in a run of ten that also held the CI case `counters` | CI `top-test`, `make -C tb/top extended` |
 | Zero-delay tap, pin to pin | 388.0 ns local and one hop with the triple crossbar (limit 400 ns); 392.2 ns with the CLKDIVF on the other edge; 26 lanes take the same cycles (tap path simulation), not measured at the top level | `delays_edge_0` (CI) and `delays_edge_1` (extended), both at 6a9e6a0 |
 | Full-length run at the stated rates | all ten node ports and both mesh ports at 20 Msps, a keyframe through RGMII every 100 us with ramps, a table commit during traffic: 42,108 samples of 10 receivers (421,080 words), 22 keyframes, no wrong word, 77 s of simulation, at commit 41b7376 (200,000 samples passed at 6e92483); host-to-port load 11.4% of 1 Gb/s | `make full-length`, `doc/notes/full_length.rst` |
 | Line coverage of `rtl/` by the top-level testbench | 96.3% (2,262 of 2,350 lines) at commit 657b492, before the triple crossbar; not measured since | `make coverage` |
@@ -146,4 +146,5 @@ hand-off documents) are open, and so are the items in the list below.
 | The LANE_DELAY stepper's wait of at most 17 x 515 cycles holds only while no lane is written again; rewriting lower lanes delays a higher one without limit (review C55) | the lowest marked lane goes first; round-robin service is not built |
 | The capture depth is not in the CAPABILITY register; host software reads it from CAPTURE_POINTER | CAPABILITY is answered in the control domain |
 | The host-port bench's check "read right after control reset" sends its frame before the synchronized control reset has ended | it passes, but its timing is marginal; found when the bench was run at a fixed 60 MHz |
+| The top-level bench's verdict line counts each of its own check failures twice (`CASE counters FAIL: 4 errors` for two failed checks) | `error()` counts a failure and also hands it to the model bridge, whose failure list is added to the count at the end; the pass or fail verdict is not affected |
 | `flow/floorplan.py` and `tb/read/timing/floorplan.py` repeat the read path's placement rules (DP16KD order, region boxes, the rule for the LUT in front of a pinned register) | nextpnr runs each script on its own from a different folder, so sharing needs an import path |
