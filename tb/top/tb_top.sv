@@ -69,8 +69,6 @@ module tb_top;
     localparam logic [15:0] TABLE_ERROR = 16'h0107;
     localparam logic [15:0] KEYFRAME_STATUS = 16'h0108;
     localparam logic [15:0] LATE_COUNT = 16'h0109;
-    localparam logic [15:0] MISMATCH_COUNT = 16'h010A;
-    localparam logic [15:0] BLOCKED_COUNT = 16'h010B;
     localparam logic [15:0] KEYFRAME_PUSH = 16'h010C;
     localparam logic [15:0] KEYFRAME_BOUNDARY = 16'h010D;
     localparam logic [15:0] STROBE_TRIM = 16'h010E;
@@ -3281,6 +3279,7 @@ module tb_top;
         logic [31:0] value;
         logic [31:0] values [$];
         logic [31:0] counts [$];
+        logic [31:0] expected;
         logic [31:0] pairs [$];
         logic [7:0] frame [$];
 
@@ -3373,11 +3372,12 @@ module tb_top;
         for (int i = 0; i < 3; i++) begin
             write_register(LATE_COUNT + 16'(i), 32'hA5A5_0001 << i);
             read_block(LATE_COUNT, 3, values);
-            for (int j = 0; j < 3; j++)
-                if (values[j] != (j <= i ? 32'd0 : counts[j]))
+            for (int j = 0; j < 3; j++) begin
+                expected = j <= i ? 32'd0 : counts[j];
+                if (values[j] != expected)
                     error($sformatf("counter %04h reads %0d after writes to %04h to %04h, expected %0d",
-                                    LATE_COUNT + 16'(j), values[j], LATE_COUNT, LATE_COUNT + 16'(i),
-                                    j <= i ? 0 : counts[j]));
+                                    LATE_COUNT + 16'(j), values[j], LATE_COUNT, LATE_COUNT + 16'(i), expected));
+            end
         end
         if (dut_sample() >= 6 * BOUNDARY)
             error($sformatf("the clearing writes ran to sample %0d, past boundary 6", dut_sample()));
