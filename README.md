@@ -73,8 +73,8 @@ Full-size runs stay outside CI:
 ## Status
 
 Figures come from the runs named with them. The test figures are from the
-CI run (`.ci/run` on a clean clone with an empty HOME) of commit fcfc492,
-which passed in 15 minutes 11 seconds: `checks: 16 passed, 0 failed`. Its
+CI run (`.ci/run` on a clean clone with an empty HOME) of commit 4166350,
+which passed in 15 minutes 22 seconds: `checks: 16 passed, 0 failed`. Its
 `rtl/`, `flow/`, `constraints/`, `tools/` and crossing list are those of
 the layout runs in `runs/receiver_strobe_layout` (the RTL of commit
 ce3ec5a). Later commits change this file only.
